@@ -1,0 +1,1143 @@
+=========================
+Rathenow-TXE design plan
+=========================
+
+Rathenow-TXE is the 10GBASE-T transmit encoder for one port of a quad-port BASE-T PHY. It
+takes 64B/65B blocks from the PCS, builds LDPC frames, maps them to 128-DSQ symbols, precodes
+each of the four pairs with a Tomlinson-Harashima precoder and sends one 10-bit level per pair
+in every DAC cycle. It is a flat ASAP7 block with a 900 MHz core clock, 11 SRAMs and two
+supplies. This plan is the block's specification together with its floorplan and clocking.
+What is seen at the ports and registers, with every collision of requests, is specified in
+the interface specification.
+
+One frame carries 50 blocks, 3,200 data bits (50 x 64), and leaves the block as 512 DSQ
+symbols in 320 ns, so the block carries 3,200 bits / 320 ns = 10 Gb/s.
+
+Units and supplies
+==================
+
+The hierarchy follows the two supplies. ``u_tx`` (``txe_tx``) holds everything on the switched
+supply VDD_TX, and ``u_aon`` (``txe_aon``) holds everything on the always-on supply VDD. Every
+signal that leaves ``u_tx`` passes a clamp in ``u_aon``. Signals from ``u_aon`` enter ``u_tx``
+freely.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - module
+     - supply
+     - function
+   * - ``txe_framer``
+     - VDD_TX
+     - Takes 65-bit blocks on valid/ready, adds the auxiliary bit and CRC-8, scrambles the
+       frame and writes it as 64-bit words into the frame buffer being filled.
+   * - ``txe_fbuf_ctrl``
+     - VDD_TX
+     - Frame sequencer. Owns the two frame buffers (``txe_sram_fb``) and swaps them.
+   * - ``txe_ldpc_ctrl``
+     - VDD_TX
+     - Reads the information bits seven per cycle and issues one generator read per cycle.
+   * - ``txe_ldpc_slice`` (9)
+     - VDD_TX
+     - Parity accumulator for the columns of one bank, and its part of the parity chain.
+   * - ``txe_mapper``
+     - VDD_TX
+     - Maps three uncoded and four coded bits to a 128-DSQ point, one level per pair per cycle.
+   * - ``txe_hop``
+     - VDD_TX
+     - One register stage with a skid buffer between the mapper and the precoders.
+   * - ``txe_precoder`` (4)
+     - VDD_TX
+     - Tomlinson-Harashima precoder, one per pair.
+   * - ``txe_fb_bist``
+     - VDD_TX
+     - March C- test of the two frame buffers.
+   * - ``txe_regif``
+     - VDD
+     - Four-phase register port on clk_reg, carried to clk_core.
+   * - ``txe_csr``
+     - VDD
+     - Control and status, coefficients, the 256-bit staging register and bank commands.
+   * - ``txe_gen_bank`` (9)
+     - VDD
+     - One generator bank (``txe_sram_gen``) with its controller for encoder reads, register
+       writes and BIST.
+   * - ``txe_gen_bist``
+     - VDD
+     - March C- test of the nine banks in parallel.
+   * - ``txe_outfifo``
+     - VDD
+     - Asynchronous FIFO from clk_core to clk_dac, 16 words of 41 bits.
+   * - ``txe_outstage``
+     - VDD
+     - ``dac_sym`` and ``echo_sym`` registers, loaded from the same FIFO word.
+   * - ``txe_clamp``
+     - VDD
+     - One AND gate per ``u_tx`` output on ``pmc_iso``.
+
+The wrappers are ``txe_sram_gen`` (``fakeram7_256x256``), ``txe_sram_fb``
+(``fakeregfile_128x64``), ``txe_clkgate`` (``ICGx1_ASAP7_75t_R``), ``txe_sync`` (two
+flip-flops or more, no reset) and ``txe_rstsync``. The generator banks are on VDD, so the
+generator survives a power-down of the transmitter and needs no reload at link-up.
+
+The number of precoder taps is the parameter ``TAPS`` (planned 8, accepted 6 to 10). It sets
+most of the cell count.
+
+Frame format
+============
+
+Frame bits are numbered in transmission order. Block k (k = 0 to 49) takes frame bits 65k to
+65k + 64, and frame bit 65k + i is ``pcs_data[i]`` of that block. Frame bit 3,250 is the
+auxiliary bit (CTRL.AUX). Frame bits 3,251 to 3,258 are the CRC-8, most significant bit
+first. A frame has 50 x 65 + 1 + 8 = 3,259 bits.
+
+The CRC-8 has the polynomial x^8 + x^2 + x + 1. Its register starts at 0x00 in every frame and
+takes frame bits 0 to 3,250 (the blocks and the auxiliary bit, before scrambling) one at a
+time in frame order. For each bit d we compute fb = c[7] XOR d, shift c left by one and XOR in
+0x07 when fb is 1. There is no final XOR. The appended bits are c[7], c[6], ..., c[0]. The
+framer samples CTRL.AUX when it appends the auxiliary bit, after block 49.
+
+The scrambler is the self-synchronizing scrambler 1 + x^39 + x^58. It scrambles every frame
+bit, the auxiliary bit and CRC included, as s[n] = d[n] XOR s[n-39] XOR s[n-58]. Its state is the
+last 58 scrambled bits and carries from one frame into the next. A TX-domain reset sets every
+state bit to 1.
+
+Scrambled frame bits 0 to 1,722 are the 1,723 information bits of the LDPC code. Scrambled
+frame bits 1,723 to 3,258 are the 1,536 uncoded bits (uncoded bit t is frame bit 1,723 + t).
+The information bits come first so that the encoder can start while the framer is still
+filling the frame. The code adds 325 parity bits, so a frame carries 3,259 + 325 = 3,584 bits,
+which is 512 DSQ symbols of seven bits.
+
+When TX_ENABLE is low the framer starts no new frame and takes no block from the PCS. If a frame
+is open (at least one block taken), the framer completes it with its own idle control blocks,
+so a frame is never left half filled. The idle control block is the 65-bit value 0x3D (bit 0 is
+1, the control flag, bits 8 to 1 are 0x1E, the block type, and all other bits are 0).
+
+Frame buffers
+=============
+
+Each frame buffer is a ``fakeregfile_128x64`` (one read and one write port, 128 words of 64
+bits). Every write is a full word. One frame fills 57 of the 128 words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - word
+     - content
+   * - 0 to 50
+     - Scrambled frame bit 64w + k at word w, bit k. Word 50 bits 59 to 63 are 0, since
+       51 x 64 = 3,264 = 3,259 + 5.
+   * - 51 to 55
+     - Parity bit p[5 + 64(w - 51) + k] at word w, bit k (p[5] to p[324], 5 x 64 = 320 bits).
+   * - 56
+     - Parity bits p[0] to p[4] at bits 0 to 4. Bits 5 to 63 are 0.
+
+This layout keeps the coded bits in 64-bit steps. The information bits end at word 26, bit 58
+(1,722 = 26 x 64 + 58), so p[0] to p[4] complete that word as coded bits 1,723 to 1,727 and
+coded bit 1,728 + 64m + k is p[5 + 64m + k] in word 51 + m. The mapper reads the coded bits as
+words 0 to 26 with bits 59 to 63 of word 26 taken from word 56, then words 51 to 55. It reads
+the uncoded bits from word 26, bit 59, to word 50, bit 58.
+
+The two buffers alternate by frame. In frame period N, buffer X is filled by the framer with
+frame N and read by the encoder (information words 0 to 26), and buffer Y, holding frame N-1,
+receives its parity (words 51 to 56) from the parity chain and is read by the mapper. The
+encoder trails the framer and never reads a word before the framer has written it.
+
+The buffers swap when the framer has written frame N, the encoder has finished frame N, the
+mapper has finished frame N-1 (or there is none) and the parity chain is idle. At the swap, the slices load frame N's parity into the chain, the chain starts writing it
+into the new drain buffer, and the mapper starts frame N. The mapper waits if it needs a parity
+word that is not written yet. In the normal schedule it never does (see Frame schedule).
+
+LDPC encoder
+============
+
+The code is the systematic (2048,1723) LDPC code. The parity is the generator's dense parity part
+P (1,723 rows by 325 columns) multiplied by the information bits, so
+p[j] = XOR over i = 0 to 1,722 of (info[i] AND P[i][j]), for j = 0 to 324. The hardware does
+not depend on the matrix. The generator is written through the register port (the bench may
+preload the banks).
+
+Generator word layout
+---------------------
+
+The encoder handles seven information bits (seven rows of P) per cycle, so the generator is
+stored as 247 words of seven rows (1,723 = 7 x 246 + 1). Word k holds rows 7k to 7k + 6 laid out
+by parity column, so bit 7j + r of word k is P[7k + r][j] (j up to 324, r up to 6, 7k + r up to
+1,722). All other bits are 0. A word needs 7 x 325 = 2,275 bits, and the nine banks give
+9 x 256 = 2,304, so 29 bits of bank 8 are unused.
+
+Bank b (0 to 8) holds bits 256b to 256b + 255 of every word at address k, bit t holding word
+bit 256b + t. Addresses 247 to 255 are unused by the encoder. Because the rows of one column
+are adjacent, each bank holds whole columns except at its edges, and each bank feeds only its
+own slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 16 52
+
+   * - bank
+     - columns owned
+     - count
+     - column that straddles into the next bank
+   * - 0
+     - 0 to 36
+     - 37
+     - 36 (rows 0 to 3 in bank 0, rows 4 to 6 in bank 1)
+   * - 1
+     - 37 to 73
+     - 37
+     - 73 (row 0, rows 1 to 6)
+   * - 2
+     - 74 to 109
+     - 36
+     - 109 (rows 0 to 4, rows 5 and 6)
+   * - 3
+     - 110 to 146
+     - 37
+     - 146 (rows 0 and 1, rows 2 to 6)
+   * - 4
+     - 147 to 182
+     - 36
+     - 182 (rows 0 to 5, row 6)
+   * - 5
+     - 183 to 219
+     - 37
+     - 219 (rows 0 to 2, rows 3 to 6)
+   * - 6
+     - 220 to 255
+     - 36
+     - none (column 255 ends at bit 1,791, the last bit of bank 6)
+   * - 7
+     - 256 to 292
+     - 37
+     - 292 (rows 0 to 3, rows 4 to 6)
+   * - 8
+     - 293 to 324
+     - 32
+     - none
+
+A slice owns the columns whose first bit 7j lies in its bank (37 + 37 + 36 + 37 + 36 + 37 + 36
++ 37 + 32 = 325). For a straddling column, the next slice computes the partial sum of the top
+rows from its own bank (a spill fragment) and hands it back when the parity is loaded into the
+chain.
+
+As an example, P[73][40] is row r = 3 of word k = 10. Its word bit is 7 x 40 + 3 = 283, which is
+bank 1, bit 27. Software writes it as bit 27 of STAGE0 and then BANK_CMD with bank 1 and
+address 10.
+
+Read pipeline
+-------------
+
+Encoder cycle k (k = 0 to 246) uses information bits 7k to 7k + 6 and generator word k. In cycle
+246 only bit 1,722 is valid, and bits 1,723 to 1,728 are forced to 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - step
+   * - c
+     - ``txe_ldpc_ctrl`` drives ``gen_rd_en`` and ``gen_rd_addr`` = k from registers. They pass
+       the clamps.
+   * - c + 1
+     - Each ``txe_gen_bank`` registers them onto the SRAM's ``ce_in`` and ``addr_in``.
+   * - c + 2
+     - ``rd_out`` is valid. Each slice takes its bank's 256 bits from the SRAM pins directly,
+       with no capture register, and accumulates.
+
+The seven information bits of cycle k pass two registers in each slice so that they meet the
+bank data of cycle c + 2. Only these seven bits and a valid strobe run along the strip. The
+2,304-bit read bus never runs along the strip, since each bank's outputs go down its own
+channel to its own slice.
+
+Slices and the parity chain
+---------------------------
+
+In every valid encoder cycle slice b computes acc[j] = acc[j] XOR (XOR over r of info[r] AND
+row r of column j) for each column it owns, from the bank's output pins. The accumulators clear
+when their content is loaded into the parity chain.
+
+The parity chain holds the 325 parity bits and shifts them west toward the frame buffers in
+four lanes, four bits per cycle, so no wide bus crosses the strip. At the swap the slices load
+frame N's parity (spill fragments XORed in). The chain then emits p[4i] to p[4i + 3] in cycle i
+after the swap and writes word 56 (p[0] to p[4]) first, then words 51 to 55.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - word written
+     - last bit
+     - chain cycle (4 bits per cycle)
+   * - 56
+     - p[4]
+     - 1
+   * - 51
+     - p[68]
+     - 17
+   * - 52
+     - p[132]
+     - 33
+   * - 53
+     - p[196]
+     - 49
+   * - 54
+     - p[260]
+     - 65
+   * - 55
+     - p[324]
+     - 81
+
+The mapper first needs a parity bit at DSQ symbol 430 (coded bits 1,720 to 1,723), which it
+reaches in cycle 2 x (430 div 4) = 214 after the swap. The chain finishes in 82 cycles, so at
+four bits per cycle it leaves about 130 cycles of margin. At one bit per cycle it would finish
+after 325 cycles, too late, and two bits per cycle is the least rate that meets cycle 214.
+
+Mapper
+======
+
+Coded bit i is information bit i for i up to 1,722 and parity bit p[i - 1,723] above that
+(2,048 coded bits). DSQ symbol s (s = 0 to 511) takes coded bits c0 to c3 = c[4s] to c[4s + 3]
+and uncoded bits u0 to u2 = uncoded bits 3s to 3s + 2. It maps them as follows.
+
+- a = 4 u1 + 2 u0 + c1 and b = 4 u2 + 2 (c3 XOR u0) + c2 (each 0 to 7).
+- i = 2a + c0 and j = 2b + c0 (each 0 to 15, with equal parity, so 128 of the 256 grid points).
+- The first level is x = 2i - 15 and the second level is y = 2j - 15 (odd integers from -15 to
+  15).
+
+For example, c0 to c3 = 1, 0, 1, 1 and u0 to u2 = 1, 0, 1 give a = 2, b = 5, i = 5, j = 11,
+x = -5 and y = 7.
+
+Symbol s goes to pair s mod 4 (pair A is 0, pair D is 3), and its two levels are that pair's
+levels 2 (s div 4) and 2 (s div 4) + 1. So the mapper emits one vector of four levels per cycle,
+one per pair, and a frame is 256 vectors (512 x 2 / 4). Vector m carries, for pair p, level
+m mod 2 of symbol 4 (m div 2) + p. The mapper hands vectors to ``txe_hop`` on valid/ready, and
+the hop's skid buffer keeps any combinational ready path from crossing the strip.
+
+Precoders
+=========
+
+Each pair has a Tomlinson-Harashima precoder with ``TAPS`` feedback taps. All four advance
+together. A coefficient c_k (k = 1 to ``TAPS``) is a 12-bit two's-complement number with value
+c_k / 1024, so it spans [-2, 2). An output y is a 10-bit two's-complement code with value y / 32,
+so it spans [-16, 16). The input level x is the odd integer from the mapper.
+
+We compute in integers in units of 2^-15 (a coefficient unit times an output unit)::
+
+  V[n] = x[n] * 2^15 - (sum over k = 1 to TAPS of c_k * y[n-k])
+  y[n] = V[n][19:10]
+
+Taking bits 19 to 10 is floor(V / 1024) reduced modulo 1,024 into the 10-bit two's-complement
+range. This is the modulo-32 wrap of the level domain, and the rounding is a truncation toward
+minus infinity at 1/32. Only the low 20 bits of each product and sum affect the result, so the
+arithmetic is 20 bits wide. The history y[n-k] before the first level after a clear is 0.
+
+Two examples with c_1 = 512 (0.5) and the other taps 0: x = 15 with y[n-1] = 0 gives
+V = 491,520 and y = 480 (15.0). x = 15 with y[n-1] = -480 and c_1 = 1,024 (1.0) gives
+V = 983,040, whose bits 19 to 10 are 960, which is -64 as a 10-bit code (-2.0, that is 30 wrapped
+by 32).
+
+Transposed look-ahead
+---------------------
+
+The newest output feeds back within one cycle, so only the first tap can sit in the loop. We
+keep look-ahead sums S_k (k = 2 to ``TAPS``, 20 bits each) and the last output y_last. At each
+advance:
+
+- y[n] = bits 19 to 10 of (x[n] x 2^15 - c_1 x y_last - S_2)
+- S_k becomes c_k x y_last + S_(k+1), with S_(TAPS+1) = 0
+- y_last becomes y[n]
+
+Before advance n, S_2 equals the sum over k >= 2 of c_k x y[n-k], so the result equals the
+formula above. The one-cycle loop holds only c_1 x y_last, the subtraction and the wrap. That
+product is built by hand. Radix-4 Booth digits of y_last select precomputed multiples of c_1,
+a carry-save tree sums them with x and S_2, and one prefix adder finishes. Taps 2 and above use
+outputs at least two levels old and are summed a cycle ahead.
+
+The state advances only when a level is accepted, so the pipeline may stall at any cycle. The
+clear input sets y_last and every S_k to 0 before the next level and wins over an advance. A
+coefficient written while precoding is used in every product formed from the next accepted
+level on. The sums already held were formed with the old value, so up to ``TAPS`` - 1 levels
+after a coefficient write mix old and new values.
+
+Each advance pushes one 40-bit word (pair A in bits 9 to 0, pair D in bits 39 to 30) into the
+output FIFO one cycle later. The precoders advance when the hop holds a vector, the FIFO is not
+full and no clear is pending.
+
+Output FIFO and output stage
+============================
+
+``txe_outfifo`` is an asynchronous FIFO of 16 words from clk_core to clk_dac with Gray-coded
+pointers. A word is 40 level bits and one epoch bit. The storage registers are on clk_core, and
+the read side reads them combinationally into the clk_dac output registers, qualified by the
+synchronised write pointer. ``txe_outstage`` loads ``dac_sym`` and ``echo_sym`` from the same
+word in the same clk_dac cycle.
+
+The write side reports full when it holds 15 words or more. The push is registered one cycle
+after the precoders advance, so one more word can arrive after the full flag stops them, and
+15 + 1 = 16 fits.
+
+Read side
+---------
+
+The read side has two states. In WAIT it sends the idle symbol (0 on every pair). In STREAM it
+sends one word per clk_dac cycle. A word is fresh when its epoch bit equals the read side's
+expected epoch, and stale otherwise. The read side discards a stale head word (pops it without
+sending it) in every clk_dac cycle, in either state.
+
+- WAIT becomes STREAM when at least 8 words are held and the head word is fresh. Eight words
+  cover the pointer synchronisation (about three cycles) and the gap at a buffer swap. While
+  TX_ENABLE (synchronised into clk_dac) is 0, one fresh word is enough, so that a frame tail
+  shorter than eight words after a restart is still sent and the FIFO can empty before
+  power-down.
+- In STREAM, when no word is held, the read side sends the idle symbol, counts an underflow if
+  TX_ENABLE (synchronised into clk_dac) is 1, returns to WAIT and starts a restart.
+
+Epoch restart
+-------------
+
+A receiver expects the precoder history to continue across the symbols it sees. After the line
+has carried idle symbols, the next levels must therefore come from cleared history. The epoch
+bit does this.
+
+1. When the read side leaves STREAM, or acts on a flush request, it toggles its expected epoch.
+2. The toggled epoch is synchronised into clk_core. The write side takes it as its own epoch,
+   pulses ``precoder_clear`` to the precoders and tags every later word with it.
+3. Words pushed before step 2 carry the old epoch and are discarded by the read side.
+
+So every level sent after an idle gap was precoded from cleared history. A 1-bit epoch is
+unambiguous as long as no stale word is left when the epoch toggles again. STREAM is entered
+only with a fresh head word, after all stale words ahead of it were discarded, and a flush
+request is acted on only when no stale word is held, which holds the rule.
+
+Flush on TX-domain reset
+------------------------
+
+When the TX-domain reset asserts, the write side sends a flush request to the read side. The
+read side leaves STREAM without counting an underflow, sends the idle symbol and restarts as
+above, which discards every word of the old epoch. ``fifo_flush_busy`` holds ``pcs_ready`` low
+from the reset until the write side has taken the new epoch. Worst case, the flush takes the
+request's synchronisation (3 clk_dac cycles), the discarding of stale words left by a restart
+just before (16 clk_dac cycles), the toggle (1) and the way back (3 clk_core cycles), about
+1.1 + 3.8 + 20 + 1.3 + 3.3 = 29.5 ns or 27 clk_core cycles. Normally no stale word is held and
+it takes about ten clk_core cycles, well inside the 16-cycle reset of the power sequence.
+
+Frame schedule
+==============
+
+A frame period is 320 ns, which is 288 clk_core cycles (288 x 1.111 ns) and 256 clk_dac cycles
+(256 x 1.25 ns). The DAC takes one vector per clk_dac cycle, so it needs 256 vectors per 320 ns,
+exactly one frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - step
+     - clk_core cycles
+     - note
+   * - framer takes 50 blocks
+     - 50 at least
+     - one block per cycle, plus two cycles to write word 50
+   * - encoder, 247 reads
+     - 247 + 2
+     - trails the framer, read latency 2
+   * - parity load and chain
+     - 1 + 82
+     - starts at the swap, six words written
+   * - mapper, 256 vectors
+     - 256
+     - one vector per cycle when not stalled
+   * - DAC, 256 words
+     - 288
+     - 256 clk_dac cycles
+
+The core side can turn a frame around in about 256 cycles plus a few cycles at the swap, so the
+DAC sets the pace through the FIFO's back-pressure and the core side has 288 - 256 = 32 cycles
+(11%) of margin per frame. The encoder needs 249 of the 256 cycles, which leaves a gap of at
+least 7 cycles without bank reads in every frame period. With the PCS at line rate (one block
+per 5.76 cycles) the framer finishes near the end of the period and the encoder, trailing it,
+still finishes within it, since it needs only blocks 0 to 26 for the information bits.
+
+The testbench's workload run prints ``FIGURE frame_cycles N``, the mean clk_core cycles per frame
+in steady state at the specified clocks, rounded to the nearest integer. The goal holds it at
+288 or less. The run also prints the encoder's cycles per frame.
+
+Supplies and power sequence
+===========================
+
+VDD_TX feeds ``u_tx``: the framer, the frame buffers, the encoder logic and slices, the mapper,
+the hop and the precoders. VDD feeds the banks, the register port, the coefficients, the FIFO and
+output stage, the clamps, the clock gate and the reset synchronisers. Both are 0.7 V with a
+common VSS, so no level shifters are needed. Nothing on VDD takes a VDD_TX signal except
+through a clamp, and each clamp holds its signal at 0, which is the idle value of every
+``u_tx`` output (all are active high). This includes ``pcs_ready`` and the ``scan_out`` bit of
+every VDD_TX chain.
+
+Power-down
+----------
+
+1. Software clears TX_ENABLE.
+2. The framer completes the open frame with idle blocks. The pipeline and the FIFO drain.
+3. ``pmc_tx_idle`` rises.
+4. The power controller sets ``pmc_iso``, pulls ``pmc_tx_rst_n`` low with clk_core and clk_dac
+   running, and switches VDD_TX off.
+
+``pmc_tx_idle`` is a clk_reg register behind a synchroniser. It is 1 when TX_ENABLE is 0, no
+frame is open, ``u_tx`` is not busy (through its clamp), no frame-buffer BIST runs, the FIFO is
+empty, its read side is in WAIT and no restart is in progress. STATUS.TX_IDLE is the same
+condition on clk_core.
+
+The bound is 900 clk_core cycles plus 4 clk_reg cycles from the clk_core edge at which TX_ENABLE
+becomes 0, with clk_dac running and TX_CLK_EN at 1. We derive it from the worst case, in which
+TX_ENABLE falls just after a swap with frame N open and frame N-1 starting in the mapper.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - cycles
+     - running total
+   * - mapper finishes frame N-1, paced by the DAC (frame N is completed and encoded meanwhile)
+     - 288
+     - 288
+   * - swap, then the mapper drains frame N, paced by the DAC
+     - 290
+     - 578
+   * - last 16 FIFO words and 3 words in the hop and precoders at 1.25 ns
+     - 21
+     - 599
+   * - restart after the drain, status into clk_core
+     - 9
+     - 608
+   * - synchronisation into clk_reg and the output register
+     - 4 clk_reg
+     -
+
+This gives about 610 clk_core cycles plus 4 clk_reg cycles. The bound keeps about 290 cycles,
+one frame period, for mapper stalls and one restart during the drain.
+
+Restore
+-------
+
+1. The power controller switches VDD_TX on with ``pmc_iso`` at 1 and ``pmc_tx_rst_n`` at 0.
+2. It holds ``pmc_tx_rst_n`` low for at least 16 clk_core cycles with clk_core and clk_dac
+   running, then raises it.
+3. At least one clk_reg cycle later it clears ``pmc_iso``.
+4. Software sets TX_ENABLE.
+
+Sixteen cycles cover the reset synchroniser (2 cycles), the synchronous reset of every ``u_tx``
+flip-flop (1 cycle) and the normal flush (about 10 cycles). One clk_reg cycle (9 clk_core cycles)
+covers the release of the reset synchroniser before the clamps open.
+
+Resets
+======
+
+``rst_n`` resets the whole block and ``pmc_tx_rst_n`` resets the TX domain. Each reset reaches
+each clock domain through its own ``txe_rstsync`` (two flip-flops on the raw reset), so it
+asserts and releases on a clock edge of that domain. All flip-flops use synchronous reset,
+since no scan flip-flop of the kit has an asynchronous one. ``scan_mode`` holds every
+synchroniser output inactive.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 12 58
+
+   * - reset
+     - source
+     - clock
+     - what it resets alone
+   * - ``rst_core_n``
+     - ``rst_n``
+     - clk_core
+     - CSR (all registers to their reset values), staging register, bank controllers (a
+       pending bank write is dropped, ``ce_in`` and ``we_in`` 0), bank BIST, the clk_core side
+       of the register port, the FIFO write pointer and write side.
+   * - ``rst_tx_n``
+     - ``rst_n`` AND ``pmc_tx_rst_n``
+     - clk_core (applied on clk_tx)
+     - All of ``u_tx``: the open frame and every frame in flight are dropped, the scrambler
+       state becomes all ones, the precoder history 0, the frame-buffer BIST results 0. The
+       FIFO is flushed (see Output FIFO). ``pcs_ready`` is 0 in every cycle of the reset and
+       until the flush completes.
+   * - ``rst_dac_n``
+     - ``rst_n``
+     - clk_dac
+     - FIFO read pointer, read side to WAIT, expected epoch 0, ``dac_sym`` and ``echo_sym`` to
+       0.
+   * - ``rst_reg_n``
+     - ``rst_n``
+     - clk_reg
+     - The clk_reg side of the register port and ``pmc_tx_idle`` (0). ``reg_ack`` is 0 in every
+       cycle of the reset.
+
+The clock gate of the TX branch is forced on while ``rst_tx_n`` is asserted, so the synchronous
+reset reaches ``u_tx`` even with TX_CLK_EN at 0. The banks and frame buffers are not reset.
+The banks keep their contents through every reset and every power-down.
+
+``rst_n`` must be held low for at least three clk_reg cycles (30 ns) with all three clocks
+running, so that every synchroniser sees it. The domains then release in any order, within two
+or three cycles of their own clocks. The order is free because nothing crosses between them
+until software has written TX_ENABLE, which takes several clk_reg cycles after ``rst_reg_n``
+releases. A register request that arrives while the clk_core side is still in reset waits.
+
+Test modes and scan
+===================
+
+The block has three modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mode
+     - conditions
+   * - func
+     - Both supplies on. ``scan_en`` and ``scan_mode`` 0. The three clocks at 900, 800 and
+       100 MHz, mutually asynchronous.
+   * - txoff
+     - VDD_TX off and the clamps set. It is func with ``pmc_iso`` held at 1. The banks, the
+       register port, the FIFO and the output stage work, and the DAC port sends the idle symbol.
+   * - shift
+     - Scan shift. ``scan_en`` and ``scan_mode`` 1, ``pmc_iso`` 0, resets inactive. clk_core,
+       clk_dac and clk_reg are driven in phase from one 100 MHz tester source.
+
+After synthesis every flip-flop is swapped to a scan flip-flop (SDFH) and placement stitches
+the chains. Each chain stays inside one clock and one supply domain and holds at most 500
+flip-flops. No chain ends on a synchroniser's first stage. Each VDD_TX chain ends at its clamp's
+input, so its ``scan_out`` bit is 0 while ``pmc_iso`` is 1. The clock gate takes ``scan_en`` on
+its test enable, so clk_tx runs during shift. The SRAMs are not scanned, since the two BISTs
+cover them. Every bank's ``we_in`` is held at 0 while ``scan_en`` is 1, so shifting never
+writes a bank.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 30 32
+
+   * - chains
+     - domain
+     - flip-flops (first estimate)
+     - per chain
+   * - 0 to 5
+     - VDD_TX, clk_core
+     - about 2,200
+     - about 370
+   * - 6 to 9
+     - VDD, clk_core
+     - about 1,800
+     - about 450
+   * - 10
+     - VDD, clk_dac
+     - about 120
+     - about 120
+   * - 11
+     - VDD, clk_reg
+     - about 100
+     - about 100
+
+The VDD_TX estimate counts the framer (about 300), the encoder control (250), the slices with
+their chain (325 + 325 + 30), the mapper and hop (250), the precoders (4 x (7 x 20 + 20) = 640
+at 8 taps) and the rest of the sequencer and BIST (about 100). The VDD/clk_core estimate counts
+the FIFO storage (16 x 41 = 656), the coefficients (4 x 8 x 12 = 384), the staging register
+(256), the bank controllers (9 x 12 = 108), the register port's clk_core side (about 110), the
+CSR and BIST (about 200) and pointers and synchronisers (about 80). At 10 taps the coefficients
+add 96 and the chains still fit.
+
+Capture is at tester speed, with one clock pulsed per capture cycle and shifting on the common
+source. There is no on-chip clock controller, and at-speed test is outside this block.
+
+Register map
+============
+
+The register port uses byte addresses with 32-bit registers. The fields, reset values and
+access rules are in the interface specification. This table shows what each register is for.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 60
+
+   * - address
+     - name
+     - use
+   * - 0x000
+     - ID
+     - Block identification, 0x54584501.
+   * - 0x004
+     - CTRL
+     - TX_ENABLE, TX_CLK_EN and the auxiliary bit.
+   * - 0x008
+     - STATUS
+     - Idle, busy, bank write pending, BIST busy and refused.
+   * - 0x00C
+     - UNDERFLOWS
+     - FIFO underflows while enabled, saturating, cleared by a write.
+   * - 0x010
+     - FRAMES
+     - Frames completed by the framer.
+   * - 0x020
+     - BIST_CTRL
+     - Starts the bank and frame-buffer BISTs.
+   * - 0x024
+     - BIST_STATUS
+     - BIST fail bits and done bits.
+   * - 0x100 to 0x11C
+     - STAGE0 to STAGE7
+     - The 256-bit staging register.
+   * - 0x120
+     - BANK_CMD
+     - Writes the staging register to one bank address.
+   * - 0x200 to 0x2E4
+     - COEF p,k
+     - Precoder coefficient of pair p, tap k, at 0x200 + 4 (16p + k - 1).
+
+Floorplan
+=========
+
+The outline is a first estimate, derived below, and the flow fixes it at the first synthesis
+from the synthesized cell area.
+
+Core area
+---------
+
+The requirements ask for a strip of about 4:1 at 52% starting utilization of cell plus macro
+area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - area
+   * - nine banks, 33.25 x 84 um each
+     - 9 x 2,793 = 25,137 um2
+   * - two frame buffers, 8.36 x 33.6 um each
+     - 2 x 280.9 = 562 um2
+   * - macros
+     - 25,699 um2
+   * - standard cells (first estimate)
+     - about 6,000 um2
+   * - core at 52%
+     - (25,699 + 6,000) / 0.52 = 60,960 um2
+   * - 4:1 strip
+     - width sqrt(4 x 60,960) = 494 um, height 124 um
+
+The cell estimate takes the requirements' 50,000 cells. About 4,000 of them are flip-flops,
+which become SDFHx1 cells of 1.35 x 0.27 = 0.36 um2 (1,460 um2). The other 46,000 average about
+0.1 um2, between a NAND2 (0.058 um2) and an XOR2 (0.131 um2), which gives 4,600 um2. The
+precoders (about 12,000 cells at 8 taps), the BIST comparators (about 4,600), the encoder's AND
+and XOR network (about 5,500) and the staging bus repeaters (about 2,300) are the largest parts.
+
+Regions
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - region
+     - place
+     - content
+   * - bank row (VDD)
+     - north edge, x 0 to 369 um, 84 um high
+     - Nine banks and five channels, the bank controllers, comparators and staging bus
+       repeaters in the channels.
+   * - TX region (VDD_TX)
+     - south band, x 0 to 369 um, y 0 to 40 um
+     - All of ``u_tx``, padded to whole rows.
+   * - always-on east block (VDD)
+     - x 369 to 494 um, full height
+     - Register port, CSR and coefficients, clamps, clock gate, FIFO, output stage, bank BIST.
+
+Bank row
+--------
+
+All bank pins lie on the macro's west edge (M4), with ``rd_out`` in the lower 37 um, ``wd_in``
+above it and ``clk`` near the top. We pair the banks so that two pin edges face one channel.
+Even banks are mirrored (MY, pins east) and odd banks unrotated (R0, pins west). The banks sit
+flush with the north core edge, back to back where no pins face.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - west to east
+     - x (um)
+     - note
+   * - bank 0 (MY), channel 0, bank 1 (R0)
+     - 0 to 80.5
+     - slices 0 and 1 under channel 0
+   * - bank 2 (MY), channel 1, bank 3 (R0)
+     - 80.5 to 161
+     - slices 2 and 3 under channel 1
+   * - bank 4 (MY), channel 2, bank 5 (R0)
+     - 161 to 241.5
+     - slices 4 and 5 under channel 2, clk_core pin above it
+   * - bank 6 (MY), channel 3, bank 7 (R0)
+     - 241.5 to 322
+     - slices 6 and 7 under channel 3
+   * - bank 8 (MY), channel 4
+     - 322 to 369.25
+     - slice 8 under channel 4, next to the east block
+
+The row is 9 x 33.25 + 5 x 14 = 369.25 um wide, with channels of 14 um. Each bank's read data
+leaves its pins into the channel and goes down the channel to its slice in the TX region, a run
+of 40 to 80 um. The staging bus (256 bits) runs from the east block over the banks on M5 to
+M7, with repeaters in the channels, to every bank's ``wd_in``.
+
+TX region
+---------
+
+The TX region is one rectangle under the bank row, 369 x 40 um (14,760 um2 with the two frame
+buffers taking 562 um2). From west to east it holds the framer at the PCS pins, the two frame
+buffers (unrotated, pins west toward the framer), the encoder control and the mapper, then the
+nine slices under their channels and the precoders at the east end against the always-on block,
+where the FIFO takes their words. The hop sits halfway along the strip. Rows in the region get
+VDD_TX rails.
+
+New buffers are assigned by script before each legalisation. A buffer on a net that always-on
+logic or an always-on port reads stays outside the TX region. A clamp's data pin does not count
+as such a reader, so a buffer before a clamp stays inside the TX region, on VDD_TX like the
+unclamped net it drives. Clock buffers of the gated TX branch stay inside.
+
+Pins
+----
+
+Pins on the east and west edges use M4, and pins on the north and south edges use M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 10 30
+
+   * - edge
+     - pins
+     - count
+     - place
+   * - west
+     - ``pcs_valid``, ``pcs_data[64:0]``, ``pcs_ready``
+     - 67
+     - y 0 to 40 um, beside the framer
+   * - south
+     - ``dac_sym[39:0]``, ``clk_dac``
+     - 41
+     - x 369 to 494 um, ``clk_dac`` in the middle of the DAC pins
+   * - north
+     - ``echo_sym[39:0]``
+     - 40
+     - x 369 to 494 um, beside the echo registers
+   * - north
+     - ``clk_core``
+     - 1
+     - x 201 um, above channel 2, the centre of the bank row
+   * - east
+     - ``reg_*`` (79), ``pmc_*`` (3), ``clk_reg``, ``rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[11:0]``, ``scan_out[11:0]``
+     - 110
+     - full height
+
+The block has 259 pins. The densest edge is the west band, 67 pins in 40 um (0.6 um a pin
+against the 0.048 um M4 pitch).
+
+Power grid and bumps
+--------------------
+
+The rails are on M1 and M2. Straps run on M5 and M6, with M5 crossing each bank's M4 supply
+pins, and M8 and M9 carry power only. Signals use M7 at most. Bumps are on a 50 um grid at
+x = 25 + 50i (i = 0 to 9) and y = 20 + 50j (j = 0 to 2), each rail over its own region.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - sites
+     - assignment
+     - count
+   * - y = 20, x = 25 to 325
+     - VDD_TX and VSS alternating, VDD_TX first
+     - 4 VDD_TX, 3 VSS
+   * - y = 20, x = 375 to 475
+     - VDD and VSS alternating
+     - 2 VDD, 1 VSS
+   * - y = 70 and 120
+     - VDD and VSS in a checkerboard
+     - 10 VDD, 10 VSS
+
+Sign-off takes the bumps as the power sources. For static drop we take each bank as 4.0 mW and
+each frame buffer as 1.5 mW at the workload, as the requirements state. VDD carries
+9 x 4.0 = 36 mW of banks, 51 mA at 0.7 V, or 64 mA at 1.25 times peak, over 12 bumps. The limit
+is 3% at 1.25 times peak load, which is 3% / 1.25 = 2.4% (16.8 mV) at the workload's peak,
+since static drop is linear in load.
+
+Clocking
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 44
+
+   * - clock
+     - period
+     - pin
+     - sinks
+   * - clk_core
+     - 1.111 ns (900 MHz)
+     - north, channel 2
+     - Banks and their controllers, CSR, staging register, register port's clk_core side, FIFO
+       write side, and through the gate, clk_tx for all of ``u_tx`` and the frame buffers.
+   * - clk_dac
+     - 1.25 ns (800 MHz)
+     - south, beside the DAC pins
+     - FIFO read side, ``dac_sym`` and ``echo_sym`` registers.
+   * - clk_reg
+     - 10 ns (100 MHz)
+     - east
+     - Register port's clk_reg side, ``pmc_tx_idle`` register.
+
+The three clocks are mutually asynchronous. There are no clock groups. Every crossing between
+registers is constrained explicitly (see Crossings).
+
+The gated TX branch
+-------------------
+
+clk_tx is clk_core through one ``txe_clkgate`` in ``u_aon``, placed in the channel-2 region just
+above the TX region. Its enable is CTRL.TX_CLK_EN OR the TX-domain reset, and its test enable is
+``scan_en``. The enable never depends on ``pmc_iso``, so the domain reset is synchronous in every
+mode. TX_CLK_EN can only be cleared while STATUS.TX_IDLE is 1 (see the interface specification),
+so the gate never stops a transfer, a push or a clear halfway. The branch's clock buffers are
+inside the TX region, and the tree balances the gated and ungated branches as one tree.
+
+SRAM clock pins on the register tree
+------------------------------------
+
+The nine bank ``clk`` pins are sinks of the clk_core tree like the controller flip-flops that
+drive them, and the frame buffers' ``wclk`` and ``rclk`` are sinks of the clk_tx branch beside
+the framer, encoder and mapper registers. No macro gets its own tree, so the address and control
+paths into the SRAMs and the read path into the slices see only the skew of one tree. Clock
+wires are routed on M5.
+
+Crossings
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - crossing
+     - direction
+     - qualification
+   * - register request
+     - clk_reg to clk_core
+     - ``txe_sync``
+   * - held register address, write data and write flag
+     - clk_reg to clk_core
+     - held while the request is high, taken after the synchronised request
+   * - register acknowledge
+     - clk_core to clk_reg
+     - ``txe_sync``
+   * - held read data
+     - clk_core to clk_reg
+     - held while the acknowledge is high, taken after the synchronised acknowledge
+   * - FIFO write pointer (Gray)
+     - clk_core to clk_dac
+     - ``txe_sync``
+   * - FIFO read pointer (Gray)
+     - clk_dac to clk_core
+     - ``txe_sync``
+   * - FIFO words into the output registers
+     - clk_core to clk_dac
+     - qualified by the synchronised write pointer
+   * - expected epoch
+     - clk_dac to clk_core
+     - ``txe_sync``
+   * - flush request (toggle)
+     - clk_core to clk_dac
+     - ``txe_sync``
+   * - underflow event (toggle)
+     - clk_dac to clk_core
+     - ``txe_sync``
+   * - TX_ENABLE
+     - clk_core to clk_dac
+     - ``txe_sync``
+   * - read side state (WAIT, empty)
+     - clk_dac to clk_core
+     - ``txe_sync``
+   * - transmitter idle
+     - clk_core to clk_reg
+     - ``txe_sync``, then the ``pmc_tx_idle`` register
+   * - ``rst_n``, ``pmc_tx_rst_n``
+     - port to every clock
+     - ``txe_rstsync``
+   * - ``pmc_iso``
+     - port (clk_reg) to clamps, ``pcs_ready`` and clk_core logic
+     - none, it changes only while the transmitter is idle or in reset
+
+Constraints by mode
+-------------------
+
+Every port budget is the delay outside the block, taken from the mean clock arrival at the
+block's registers. Inside the block that leaves the following for one cycle, after the 3% setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 20 40
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - ``pcs_*`` in and out
+     - clk_core
+     - 0.45 ns
+     - 1.111 - 0.45 - 0.033 = 0.63 ns
+   * - ``dac_sym``
+     - clk_dac
+     - 0.69 ns
+     - 1.25 - 0.69 - 0.038 = 0.52 ns
+   * - ``echo_sym``
+     - clk_dac
+     - 0.50 ns
+     - 1.25 - 0.50 - 0.038 = 0.71 ns
+   * - ``reg_*``, ``pmc_*``
+     - clk_reg
+     - 4.5 ns
+     - 10 - 4.5 - 0.3 = 5.2 ns
+
+Every output leaves a register of its own interface's clock. ``reg_*`` and ``pmc_tx_idle``
+come from clk_reg registers, ``pcs_ready`` from clk_core (through its clamp and the reset gating), and
+``dac_sym`` and ``echo_sym`` from clk_dac.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - mode
+     - constraints
+   * - func
+     - The three clocks at their periods, setup uncertainty 3% of the period, hold 8 ps. Each
+       crossing has ``set_max_delay -ignore_clock_latency`` of the faster clock's period,
+       which is 1.111 ns since clk_core is on one side of every crossing, and
+       ``set_false_path -hold``. Every path from ``pmc_iso`` and ``pmc_tx_rst_n`` keeps the
+       4.5 ns input delay and is bounded by ``set_max_delay`` 10 ns from the port, one clk_reg
+       period, which leaves 5.5 ns inside, because the power controller changes them only while
+       the transmitter is idle or in reset. Their hold checks stay. ``rst_n`` reaches only the
+       reset synchronisers' first stages and is bounded by 1.111 ns with
+       ``set_false_path -hold``. ``scan_en`` and ``scan_mode`` are 0 by case analysis.
+   * - txoff
+     - func with ``pmc_iso`` at 1 by case analysis.
+   * - shift
+     - Its own SDC. The three clocks are one 10 ns clock source in phase, timed as synchronous,
+       with no asynchronous grouping, so every path between chains is timed. ``scan_en`` and
+       ``scan_mode`` at 1, ``pmc_iso`` at 0, by case analysis. ``scan_in`` and ``scan_out`` have
+       2.0 ns of outside delay, a tester budget we assume.
+
+In shift the functional crossings are ordinary paths. Their hold is never seen by the
+functional repair (the scan flip-flop's D arc is unconditional and those paths carry
+``set_false_path -hold`` in func), so hold is also repaired under the shift constraints, with
+``scan_en`` left free in that pass.
+
+The multicycle path
+-------------------
+
+The only multicycle path runs from the staging register to the 2,304 ``wd_in`` pins of the
+banks, with setup 2 and hold 2. Without it the nearest banks would need hold buffers on most of
+those pins, and the far banks are a long run from the east block.
+
+The rule that makes it true is that the staging register is never loaded at a bank-write edge or
+at the edge before it. So for a load at edge L and a bank write at edge W, either L <= W - 2 or
+L >= W + 1. The first case is the setup check at L + 2. The second case is the hold check,
+which must then sit at L - 1, the edge before the launch, and that is what hold 2 gives (hold 1
+would leave the check at L). The rule holds because a bank write waits at least two cycles
+after its command, the command is acknowledged only after the write, staging writes wait while
+a bank write is pending, and the BIST waits two cycles after each inversion of the staging
+register. An assertion in ``txe_gen_bank`` checks the rule in every bench run. ``wd_in`` matters
+to a bank only on a write. In shift no bank writes (``we_in`` is held at 0 by ``scan_en``), so
+the same pair of exceptions stands in the shift SDC with that reason.
+
+Clock tree targets
+------------------
+
+The own skew check holds the plan's targets, which are first estimates. They are clk_core
+insertion at most 300 ps and skew at most 50 ps, clk_dac and clk_reg insertion at most 150 ps and skew at
+most 30 ps.
+
+Verification
+============
+
+The self-checking top-level testbench compares every ``dac_sym`` and ``echo_sym`` word with the
+reference model, which is exact to the bit at the ports. Every run carries the staging
+register assertion and checks that ``echo_sym`` equals ``dac_sym`` in every clk_dac cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - run
+     - what it shows
+   * - workload
+     - Sustained full-rate traffic at the specified clocks. Every frame matches the model, the
+       run prints ``FIGURE frame_cycles`` and the encoder's cycles per frame, and its activity
+       is the input for power and drop.
+   * - registers
+     - Every register's reset value and access, unmapped addresses, taps above ``TAPS``,
+       fields through a clamp reading 0 while ``pmc_iso`` is 1, and an access in the first
+       clk_reg cycle after the reset ends.
+   * - genwrite
+     - Generator rows written during encoding, back to back, each of eight STAGE writes and a
+       BANK_CMD. The acknowledge comes after the bank write, each frame uses the rows the
+       model says, and a planted fault that breaks the staging rule fails the bench.
+   * - range
+     - Coefficients at both ends of their range, every DSQ point and wrap on every pair, and a
+       coefficient written while precoding, against the model.
+   * - bist
+     - Both BISTs pass on clean memories and report a fault planted in a bank and in a frame
+       buffer. A start during traffic is refused with BIST_REFUSED, and the bank BIST runs in
+       txoff.
+   * - drain
+     - TX_ENABLE cleared after 20 blocks with the PCS stopped. The frame is completed with idle
+       blocks and matches the model, and ``pmc_tx_idle`` rises within the bound.
+   * - resets
+     - ``rst_n`` and ``pmc_tx_rst_n`` each alone, in mid-traffic and with words in the FIFO.
+       ``pcs_ready`` and ``reg_ack`` are 0 in every reset cycle, no block is lost or repeated
+       after the restart, and an access in the first cycle after each reset ends is served.
+   * - txoff
+     - The power-down and restore sequence with traffic before and after. Underflows are not
+       counted during TX-off, the first symbols after restore come from cleared history, and
+       the frames after restore match the model.
+   * - stalls
+     - Random gaps in ``pcs_valid``, FIFO full back-pressure and PCS starvation that causes
+       underflows and restarts. The output matches the model's restarts.
+
+The project's own checks, each seen to fail once on a bad input:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - what it holds
+   * - domain check
+     - On each placed and final database, a net driven from inside the TX region reaches only
+       cells inside it and clamp data pins, and only ``u_tx`` cells and the TX clock branch are
+       inside. A netlist simulation cannot see a buffer on the wrong rail.
+   * - power-state simulation
+     - Four-state simulation of power-down and restore on the final netlist, with VDD_TX
+       flip-flops and frame-buffer outputs unknown while off. No always-on flip-flop, bank
+       control pin or block output goes unknown, and frames match the model after the domain
+       reset.
+   * - reset simulation
+     - Short four-state simulation in which no control output is unknown after reset.
+   * - scan flush
+     - A pattern shifted through every chain on the final netlist.
+   * - floorplan check
+     - Utilization, keep-outs, pin sides, macro orientation, chains and routing layers of the
+       placed design against this plan.
+   * - SLVT share
+     - At most 25% of cells.
+   * - clock tree
+     - Skew and insertion per clock against the targets above.
+   * - bumps
+     - Pitch and rail of every bump against its region.
