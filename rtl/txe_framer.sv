@@ -1,0 +1,216 @@
+// Framer: takes fifty 65-bit PCS blocks per frame, appends the auxiliary bit and the CRC-8,
+// scrambles all 3,259 frame bits and writes them as 64-bit words 0 to 50 of the fill buffer.
+// Three stages: the block register, CRC and scrambler (65 bits a cycle), and the 65-to-64
+// gearbox whose register drives the buffer's write port. With transmission disabled no frame
+// starts, and an open frame is completed with idle control blocks.
+module txe_framer (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        tx_enable,
+  input  logic        aux_bit,
+  input  logic        fifo_flush_busy,
+  input  logic        hold,
+  input  logic        swap,
+  input  logic        pcs_valid,
+  input  logic [64:0] pcs_data,
+  output logic        pcs_ready,
+  output logic        write_enable,
+  output logic [6:0]  write_address,
+  output logic [63:0] write_data,
+  output logic        frame_done,
+  output logic        busy
+);
+
+  localparam logic [5:0] BLOCKS = 6'd50;
+  localparam logic [64:0] IDLE_BLOCK = 65'h3D;
+
+  // dependence of CRC bit bit_index on {state[7:0], block[64:0]} after one block
+  function automatic logic [72:0] crc_mask(input int bit_index);
+    logic [7:0][72:0] dependence;
+    logic [72:0] feedback;
+    for (int i = 0; i < 8; i++) begin
+      dependence[i] = 73'd1 << (65 + i);
+    end
+    for (int n = 0; n < 65; n++) begin
+      feedback = dependence[7] ^ (73'd1 << n);
+      for (int i = 7; i > 2; i--) begin
+        dependence[i] = dependence[i-1];
+      end
+      dependence[2] = dependence[1] ^ feedback;
+      dependence[1] = dependence[0] ^ feedback;
+      dependence[0] = feedback;
+    end
+    return dependence[bit_index];
+  endfunction
+
+  logic [5:0]   taken;
+  logic         closed;
+  logic         ready;
+  logic         slot;
+  logic         accept;
+  logic         insert_idle;
+  logic         take;
+  logic         tail;
+  logic [5:0]   taken_next;
+  logic         closed_next;
+
+  logic         block_valid;
+  logic         block_tail;
+  logic [64:0]  block;
+
+  logic [7:0]   crc;
+  logic [7:0]   crc_block;
+  logic [7:0]   crc_aux;
+  logic [8:0]   tail_bits;
+  logic [64:0]  plain;
+  logic [57:0]  history;
+  logic [64:0]  scrambled;
+  logic         scrambled_valid;
+  logic         scrambled_tail;
+  logic [64:0]  scrambled_bits;
+
+  logic [5:0]   word_index;
+  logic [49:0]  residue;
+  logic [113:0] shifted;
+
+  // block acceptance
+  assign pcs_ready = ready & rst_n & !fifo_flush_busy;
+  assign slot = !closed && taken != BLOCKS && !hold;
+  assign accept = pcs_valid & pcs_ready;
+  assign insert_idle = slot && !tx_enable && taken != 6'd0 && !accept;
+  assign take = accept | insert_idle;
+  assign tail = !closed && taken == BLOCKS;
+
+  assign taken_next = swap ? 6'd0 : taken + 6'(take);
+  assign closed_next = swap ? 1'b0 : closed | tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      taken <= '0;
+      closed <= 1'b0;
+      ready <= 1'b0;
+    end else begin
+      taken <= taken_next;
+      closed <= closed_next;
+      ready <= tx_enable && !closed_next && taken_next != BLOCKS && !hold;
+    end
+  end
+
+  // block register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_valid <= 1'b0;
+      block_tail <= 1'b0;
+    end else begin
+      block_valid <= take | tail;
+      block_tail <= tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      block <= pcs_data;
+    end else if (insert_idle) begin
+      block <= IDLE_BLOCK;
+    end
+  end
+
+  // CRC-8 of one block
+  for (genvar i = 0; i < 8; i++) begin : g_crc
+    localparam logic [72:0] MASK = crc_mask(i);
+    assign crc_block[i] = ^({crc, block} & MASK);
+  end
+
+  // tail: auxiliary bit, then the CRC from its top bit down
+  assign crc_aux = {crc[6:0], 1'b0} ^ ({8{crc[7] ^ aux_bit}} & 8'h07);
+
+  for (genvar i = 0; i < 8; i++) begin : g_tail
+    assign tail_bits[1 + i] = crc_aux[7 - i];
+  end
+
+  assign tail_bits[0] = aux_bit;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc <= '0;
+    end else if (block_valid && block_tail) begin
+      crc <= '0;
+    end else if (block_valid) begin
+      crc <= crc_block;
+    end
+  end
+
+  // scrambler 1 + x^39 + x^58, history[57] the newest bit, unrolled over 65 bits
+  assign plain = block_tail ? {56'd0, tail_bits} : block;
+
+  for (genvar n = 0; n < 39; n++) begin : g_scramble_low
+    assign scrambled[n] = plain[n] ^ history[n + 19] ^ history[n];
+  end
+
+  for (genvar n = 39; n < 58; n++) begin : g_scramble_middle
+    assign scrambled[n] = plain[n] ^ plain[n - 39] ^ history[n - 20] ^ history[n - 39] ^ history[n];
+  end
+
+  for (genvar n = 58; n < 65; n++) begin : g_scramble_high
+    assign scrambled[n] = plain[n] ^ plain[n - 39] ^ plain[n - 58] ^ history[n - 20] ^ history[n - 58];
+  end
+
+  // history: all ones after reset, then carried across frames
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history <= '1;
+    end else if (block_valid && block_tail) begin
+      history <= {scrambled[8:0], history[57:9]};
+    end else if (block_valid) begin
+      history <= scrambled[64:7];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scrambled_valid <= 1'b0;
+      scrambled_tail <= 1'b0;
+    end else begin
+      scrambled_valid <= block_valid;
+      scrambled_tail <= block_tail;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (block_valid) begin
+      scrambled_bits <= block_tail ? {56'd0, scrambled[8:0]} : scrambled;
+    end
+  end
+
+  // gearbox: block k starts at bit k of word k, so every block closes one word
+  assign shifted = {49'd0, scrambled_bits} << word_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      word_index <= '0;
+      residue <= '0;
+      write_enable <= 1'b0;
+      frame_done <= 1'b0;
+    end else begin
+      write_enable <= scrambled_valid;
+      frame_done <= scrambled_valid & scrambled_tail;
+      if (scrambled_valid && scrambled_tail) begin
+        word_index <= '0;
+        residue <= '0;
+      end else if (scrambled_valid) begin
+        word_index <= word_index + 6'd1;
+        residue <= shifted[113:64];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (scrambled_valid) begin
+      write_address <= {1'b0, word_index};
+      write_data <= shifted[63:0] | {14'd0, residue};
+    end
+  end
+
+  assign busy = taken != 6'd0 || closed || block_valid || scrambled_valid || write_enable;
+
+endmodule
