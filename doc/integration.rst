@@ -184,6 +184,6 @@ The block takes its supply from bumps at a 50 um pitch over its own regions, VDD
 row and the east block, VDD_TX over the TX region and VSS throughout. No on-chip level lies
 between those bumps and the block's grid, so as built the block's share is the whole limit.
 When the block is fed through a parent's grid instead, the parent's drop to the block's supply
-pins adds to the block's own, and the 3% must be shared between the two levels. As an example,
+pins adds to the block's own, and the 3% must be divided between the two levels. As an example,
 a parent that takes 1% at 1.25 times peak leaves the block 2%, which is 1.6% at the workload's
 peak, and the block's limit must then be set to that figure.

@@ -37,7 +37,7 @@ freely.
      - Frame sequencer. Owns the two frame buffers (``txe_sram_fb``) and swaps them.
    * - ``txe_ldpc_ctrl``
      - VDD_TX
-     - Reads the information bits seven per cycle and issues one generator read per cycle.
+     - Reads the information bits seven per cycle and makes one generator read per cycle.
    * - ``txe_ldpc_slice`` (9)
      - VDD_TX
      - Parity accumulator for the columns of one bank, and its part of the parity chain.
