@@ -192,8 +192,8 @@ idle symbols. In normal traffic there is one run from the first frame on. After 
 or a flush, vectors that were precoded before the precoders were cleared are discarded and
 never sent.
 
-The read side starts a run when it holds at least 8 fresh words, or one fresh word while
-TX_ENABLE is 0. So the first level of a transmission appears at the DAC port only after 8 words
+The read side starts a run when it holds at least 8 fresh words, or one fresh word once
+TX_ENABLE is 0 and the VDD_TX domain is no longer busy. So the first level of a transmission appears at the DAC port only after 8 words
 have entered the FIFO.
 
 Register port
@@ -235,7 +235,7 @@ Some accesses wait before they are acknowledged.
    * - BANK_CMD during encoding
      - 249 clk_core cycles (one encoding of 247 reads and the two-cycle rule), about 280 ns
    * - STAGE or BANK_CMD while the bank BIST runs
-     - the rest of the BIST, about 2,600 clk_core cycles (2.9 us)
+     - the rest of the BIST, at most 2,584 clk_core cycles (2.9 us)
    * - any access while the clk_core side is in reset
      - until the reset is released
 
@@ -479,11 +479,11 @@ The bank BIST
 
 The bank BIST runs March C- on all 256 addresses of the nine banks in parallel, one operation
 per clk_core cycle, with the staging register as the data background. Each write writes the
-staging register, and each read compares with its complement. The BIST inverts the staging
-register before each element after the first and waits two cycles after each inversion. It
-takes about 10 x 256 + 5 x 2 = 2,570 clk_core cycles (2.9 us). Afterwards every bank address
-holds the staging register's value at the start, and the staging register holds its
-complement. The generator must be written again after a bank BIST.
+staging register, and each read compares with its complement. After each of the six elements
+the BIST pauses four cycles and inverts the staging register in the second of them, so the
+register ends with its start value. The BIST takes 10 x 256 + 6 x 4 = 2,584 clk_core cycles
+(2.9 us). Afterwards every bank address holds the staging register's value, so the generator
+must be written again after a bank BIST.
 
 The frame-buffer BIST runs March C- on the 128 words of both frame buffers with the backgrounds
 all zeros and all ones, in about 10 x 128 = 1,280 clk_core cycles (1.4 us).
@@ -591,7 +591,8 @@ Output FIFO
      - outcome
    * - FIFO empty while streaming
      - The DAC port sends the idle symbol. If TX_ENABLE is 1 the underflow is counted. The
-       read side waits for 8 fresh words (one while TX_ENABLE is 0) and restarts. The precoders
+       read side waits for 8 fresh words (one once TX_ENABLE is 0 and the VDD_TX domain is no
+       longer busy) and restarts. The precoders
        are cleared and the words precoded before the clear are discarded, so the next run starts
        from cleared history.
    * - FIFO full
@@ -649,13 +650,14 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``pcs_ready``
      - 0 from the first clk_core edge at which the reset is asserted. Blocks taken before that
        edge belong to frames that the reset drops.
-     - 0 until the FIFO flush is complete (at most about 27 clk_core cycles after the reset was
+     - 0 until the FIFO flush is complete (at most 24 clk_core cycles after the reset was
        asserted), then 1 when TX_ENABLE is 1. The first block taken starts a new frame, with the
        scrambler state all ones.
    * - ``dac_sym``, ``echo_sym``
      - Words already in the FIFO are sent until the flush request reaches the read side, at
-       most 4 clk_dac cycles after the reset is asserted, then the idle symbol. The words left are discarded. No underflow
-       is counted.
+       most 8 clk_dac cycles after the reset is asserted, then the idle symbol. The words left
+       are discarded. The flush counts no underflow, but if the FIFO runs empty before the
+       request arrives while TX_ENABLE is 1, that one underflow is counted.
      - Idle symbol until the first run of the new frames, which starts from cleared history.
    * - register port
      - Served normally. Clamped fields read the reset values of the VDD_TX domain. CTRL,

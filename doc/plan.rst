@@ -262,8 +262,9 @@ when their content is loaded into the parity chain.
 
 The parity chain holds the 325 parity bits and shifts them west toward the frame buffers in
 four lanes, four bits per cycle, so no wide bus crosses the strip. At the swap the slices load
-frame N's parity (spill fragments XORed in). The chain then emits p[4i] to p[4i + 3] in cycle i
-after the swap and writes word 56 (p[0] to p[4]) first, then words 51 to 55.
+frame N's parity (spill fragments XORed in). The chain holds 328 positions, three zeros ahead of
+p[0] to p[324], and emits positions 4i to 4i + 3 in cycle i after the swap. It writes word 56
+(p[0] to p[4]) first, then words 51 to 55.
 
 .. list-table::
    :header-rows: 1
@@ -389,10 +390,10 @@ expected epoch, and stale otherwise. The read side discards a stale head word (p
 sending it) in every clk_dac cycle, in either state.
 
 - WAIT becomes STREAM when at least 8 words are held and the head word is fresh. Eight words
-  cover the pointer synchronisation (about three cycles) and the gap at a buffer swap. While
-  TX_ENABLE (synchronised into clk_dac) is 0, one fresh word is enough, so that a frame tail
-  shorter than eight words after a restart is still sent and the FIFO can empty before
-  power-down.
+  cover the pointer synchronisation (about three cycles) and the gap at a buffer swap. Once
+  TX_ENABLE is 0 and the VDD_TX domain is no longer busy (both synchronised into clk_dac), one
+  fresh word is enough, so that a frame tail shorter than eight words after a restart is still
+  sent and the FIFO can empty before power-down.
 - In STREAM, when no word is held, the read side sends the idle symbol, counts an underflow if
   TX_ENABLE (synchronised into clk_dac) is 1, returns to WAIT and starts a restart.
 
@@ -403,27 +404,28 @@ A receiver expects the precoder history to continue across the symbols it sees. 
 has carried idle symbols, the next levels must therefore come from cleared history. The epoch
 bit does this.
 
-1. When the read side leaves STREAM, or acts on a flush request, it toggles its expected epoch.
-2. The toggled epoch is synchronised into clk_core. The write side takes it as its own epoch,
-   pulses ``precoder_clear`` to the precoders and tags every later word with it.
+1. When the read side leaves STREAM, or takes a flush request, it toggles its expected epoch.
+2. The toggled epoch is synchronised into clk_core. The write side pulses ``precoder_clear`` to
+   the precoders, takes the new epoch one cycle later and tags every later word with it.
 3. Words pushed before step 2 carry the old epoch and are discarded by the read side.
 
 So every level sent after an idle gap was precoded from cleared history. A 1-bit epoch is
 unambiguous as long as no stale word is left when the epoch toggles again. STREAM is entered
 only with a fresh head word, after all stale words ahead of it were discarded, and a flush
-request is acted on only when no stale word is held, which holds the rule.
+drops every word held, which keeps the rule.
 
 Flush on TX-domain reset
 ------------------------
 
-When the TX-domain reset asserts, the write side sends a flush request to the read side. The
-read side leaves STREAM without counting an underflow, sends the idle symbol and restarts as
-above, which discards every word of the old epoch. ``fifo_flush_busy`` holds ``pcs_ready`` low
-from the reset until the write side has taken the new epoch. Worst case, the flush takes the
-request's synchronisation (3 clk_dac cycles), the discarding of stale words left by a restart
-just before (16 clk_dac cycles), the toggle (1) and the way back (3 clk_core cycles), about
-1.1 + 3.8 + 20 + 1.3 + 3.3 = 29.5 ns or 27 clk_core cycles. Normally no stale word is held and
-it takes about ten clk_core cycles, well inside the 16-cycle reset of the power sequence.
+When the TX-domain reset asserts, pushes stop, and three clk_core cycles later, once the last
+write pointer has reached the read side, the write side sends a flush request. The read side
+drops every word it holds, leaves STREAM without counting an underflow, sends the idle symbol,
+toggles its epoch and acknowledges. ``fifo_flush_busy`` holds ``pcs_ready`` low until the
+acknowledge is back and the write side has taken the new epoch. The flush takes the delay (4
+clk_core cycles), the request's synchronisation (3 clk_dac cycles), the acknowledge (4 clk_dac
+cycles) and its way back (3 clk_core cycles plus 1), about 4.4 + 3.8 + 5.0 + 4.4 = 17.6 ns, so
+at most 24 clk_core cycles after the reset asserts. If the FIFO runs empty before the request
+arrives and TX_ENABLE is 1, that one underflow is counted.
 
 Frame schedule
 ==============
@@ -530,9 +532,10 @@ Restore
 3. At least one clk_reg cycle later it clears ``pmc_iso``.
 4. Software sets TX_ENABLE.
 
-Sixteen cycles cover the reset synchroniser (2 cycles), the synchronous reset of every ``u_tx``
-flip-flop (1 cycle) and the normal flush (about 10 cycles). One clk_reg cycle (9 clk_core cycles)
-covers the release of the reset synchroniser before the clamps open.
+Sixteen cycles cover the reset synchroniser (2 cycles) and the synchronous reset of every
+``u_tx`` flip-flop (1 cycle) with margin. The FIFO flush may still run at the release, and
+``pcs_ready`` stays low until it completes. One clk_reg cycle (9 clk_core cycles) covers the
+release of the reset synchroniser before the clamps open.
 
 Resets
 ======
