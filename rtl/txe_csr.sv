@@ -1,0 +1,257 @@
+// Register map on clk_core: control, status, counters, coefficients, staging register and
+// generator bank commands. An access from the register port stays valid until access_done;
+// most complete in their first cycle, but a bank command completes only in the cycle after its
+// bank has written, and a staging write waits while a bank write is pending or the bank BIST
+// runs, so the staging register never changes at a bank write edge or the edge before it.
+module txe_csr #(
+  parameter int TAPS = 8
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+
+  input  logic                 access_valid,
+  input  logic                 access_write,
+  input  logic [9:0]           access_address,
+  input  logic [31:0]          access_write_data,
+  output logic                 access_done,
+  output logic [31:0]          access_read_data,
+
+  output logic                 tx_enable,
+  output logic                 tx_clock_enable,
+  output logic                 aux_bit,
+  output logic [4*TAPS*12-1:0] coef,
+  output logic                 tx_idle,
+
+  input  logic                 iso,
+  input  logic                 tx_busy,
+  input  logic                 frame_done,
+  input  logic                 fifo_idle,
+  input  logic                 underflow,
+
+  output logic                 fb_bist_start,
+  input  logic                 fb_bist_busy,
+  input  logic                 fb_bist_done,
+  input  logic [1:0]           fb_bist_fail,
+
+  output logic [255:0]         staging,
+  output logic                 staging_load,
+  output logic                 write_pending,
+  output logic [3:0]           write_bank,
+  output logic [7:0]           write_address,
+  input  logic                 write_done,
+
+  output logic                 gen_bist_start,
+  input  logic                 gen_bist_busy,
+  input  logic                 gen_bist_done,
+  input  logic [8:0]           gen_bist_fail,
+  input  logic                 gen_bist_invert
+);
+
+  localparam logic [31:0] IDENTIFIER = 32'h5458_4501;
+
+  // word addresses
+  localparam logic [9:0] ADDRESS_ID = 10'h000;
+  localparam logic [9:0] ADDRESS_CTRL = 10'h001;
+  localparam logic [9:0] ADDRESS_STATUS = 10'h002;
+  localparam logic [9:0] ADDRESS_UNDERFLOWS = 10'h003;
+  localparam logic [9:0] ADDRESS_FRAMES = 10'h004;
+  localparam logic [9:0] ADDRESS_BIST_CTRL = 10'h008;
+  localparam logic [9:0] ADDRESS_BIST_STATUS = 10'h009;
+  localparam logic [9:0] ADDRESS_BANK_CMD = 10'h048;
+  localparam logic [6:0] STAGE_BLOCK = 7'h08;
+  localparam logic [3:0] COEF_BLOCK = 4'h2;
+
+  logic [4*TAPS*12-1:0]       coefficient;
+  logic [15:0]                underflow_count;
+  logic [31:0]                frame_count;
+  logic                       bist_refused;
+
+  logic       write_access;
+  logic       select_ctrl;
+  logic       select_underflows;
+  logic       select_bist_ctrl;
+  logic       select_stage;
+  logic       select_bank_command;
+  logic       select_coef;
+  logic [1:0]  coef_pair;
+  logic [3:0]  coef_tap;
+  logic [11:0] coef_read;
+  logic [2:0]  stage_word;
+  logic       bank_command_valid;
+  logic       stage_blocked;
+  logic       stage_write;
+  logic       bank_command_start;
+  logic       bist_command;
+  logic       encoder_stopped;
+
+  // decode
+  assign write_access = access_valid & access_write;
+  assign select_ctrl = access_address == ADDRESS_CTRL;
+  assign select_underflows = access_address == ADDRESS_UNDERFLOWS;
+  assign select_bist_ctrl = access_address == ADDRESS_BIST_CTRL;
+  assign select_stage = access_address[9:3] == STAGE_BLOCK;
+  assign select_bank_command = access_address == ADDRESS_BANK_CMD;
+  assign select_coef = access_address[9:6] == COEF_BLOCK;
+  assign coef_pair = access_address[5:4];
+  assign coef_tap = access_address[3:0];
+  assign stage_word = access_address[2:0];
+  assign bank_command_valid = access_write_data[11:8] <= 4'd8;
+
+  // completion: staging writes wait, bank commands end after their write
+  assign stage_blocked = write_pending | gen_bist_busy;
+  assign stage_write = write_access & select_stage & !stage_blocked;
+  assign bank_command_start = write_access & select_bank_command & bank_command_valid & !write_pending;
+
+  always_comb begin
+    if (access_write && select_stage) begin
+      access_done = access_valid & !stage_blocked;
+    end else if (access_write && select_bank_command && bank_command_valid) begin
+      access_done = access_valid & write_pending & write_done;
+    end else begin
+      access_done = access_valid;
+    end
+  end
+
+  // bank BIST start, refused unless the encoder is stopped
+  assign bist_command = write_access & select_bist_ctrl & access_write_data[0] & !gen_bist_busy;
+  assign encoder_stopped = (!tx_enable & !tx_busy) | iso;
+  assign gen_bist_start = bist_command & encoder_stopped;
+
+  // control
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_enable <= 1'b0;
+      tx_clock_enable <= 1'b1;
+      aux_bit <= 1'b0;
+    end else if (write_access && select_ctrl) begin
+      tx_enable <= access_write_data[0];
+      tx_clock_enable <= access_write_data[1];
+      aux_bit <= access_write_data[2];
+    end
+  end
+
+  // coefficients, taps above TAPS not implemented
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      coefficient <= '0;
+    end else if (write_access && select_coef) begin
+      for (int p = 0; p < 4; p++) begin
+        for (int k = 0; k < TAPS; k++) begin
+          if (coef_pair == 2'(p) && coef_tap == 4'(k)) begin
+            coefficient[(p*TAPS + k)*12 +: 12] <= access_write_data[11:0];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    coef_read = 12'd0;
+    for (int p = 0; p < 4; p++) begin
+      for (int k = 0; k < TAPS; k++) begin
+        if (coef_pair == 2'(p) && coef_tap == 4'(k)) begin
+          coef_read = coefficient[(p*TAPS + k)*12 +: 12];
+        end
+      end
+    end
+  end
+
+  assign coef = coefficient;
+
+  // staging register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging <= 256'd0;
+    end else if (gen_bist_invert) begin
+      staging <= ~staging;
+    end else if (stage_write) begin
+      for (int i = 0; i < 8; i++) begin
+        if (stage_word == 3'(i)) begin
+          staging[32*i +: 32] <= access_write_data;
+        end
+      end
+    end
+  end
+
+  assign staging_load = stage_write | gen_bist_invert;
+
+  // bank command
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pending <= 1'b0;
+      write_bank <= 4'd0;
+      write_address <= 8'd0;
+    end else if (bank_command_start) begin
+      write_pending <= 1'b1;
+      write_bank <= access_write_data[11:8];
+      write_address <= access_write_data[7:0];
+    end else if (write_done) begin
+      write_pending <= 1'b0;
+    end
+  end
+
+  // BIST commands and refusal
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fb_bist_start <= 1'b0;
+      bist_refused <= 1'b0;
+    end else begin
+      fb_bist_start <= write_access & select_bist_ctrl & access_write_data[1];
+      if (gen_bist_start) begin
+        bist_refused <= 1'b0;
+      end else if (bist_command) begin
+        bist_refused <= 1'b1;
+      end
+    end
+  end
+
+  // underflow count, saturating; a write clears it and wins over an underflow
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      underflow_count <= 16'd0;
+    end else if (write_access && select_underflows) begin
+      underflow_count <= 16'd0;
+    end else if (underflow && underflow_count != 16'hffff) begin
+      underflow_count <= underflow_count + 16'd1;
+    end
+  end
+
+  // frame count
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_count <= 32'd0;
+    end else if (frame_done) begin
+      frame_count <= frame_count + 32'd1;
+    end
+  end
+
+  // transmitter idle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tx_idle <= 1'b0;
+    end else begin
+      tx_idle <= !tx_enable & !tx_busy & fifo_idle;
+    end
+  end
+
+  // read data
+  always_comb begin
+    access_read_data = 32'd0;
+    if (select_stage) begin
+      access_read_data = staging[32*stage_word +: 32];
+    end else if (select_coef) begin
+      access_read_data = {20'd0, coef_read};
+    end else begin
+      case (access_address)
+        ADDRESS_ID: access_read_data = IDENTIFIER;
+        ADDRESS_CTRL: access_read_data = {29'd0, aux_bit, tx_clock_enable, tx_enable};
+        ADDRESS_STATUS: access_read_data = {26'd0, bist_refused, fb_bist_busy, gen_bist_busy, write_pending, tx_busy, tx_idle};
+        ADDRESS_UNDERFLOWS: access_read_data = {16'd0, underflow_count};
+        ADDRESS_FRAMES: access_read_data = frame_count;
+        ADDRESS_BIST_STATUS: access_read_data = {14'd0, fb_bist_done, gen_bist_done, 5'd0, fb_bist_fail, gen_bist_fail};
+        default: access_read_data = 32'd0;
+      endcase
+    end
+  end
+
+endmodule

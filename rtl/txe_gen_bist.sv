@@ -1,0 +1,134 @@
+// March C- test of the nine generator banks in parallel, on one address sequence. Every write
+// writes the staging register, which is inverted between elements, so every read expects its
+// complement, and after the sixth inversion the staging register holds its start value again.
+// Each bank has its own comparator and sticky fail bit, and a read is compared two cycles after
+// it was issued, when the macro output holds its data.
+module txe_gen_bist #(
+  parameter int BANKS = 9
+) (
+  input  logic                 clk,
+  input  logic                 rst_n,
+  input  logic                 start,
+  input  logic [255:0]         staging,
+  input  logic [BANKS*256-1:0] read_data,
+
+  output logic                 busy,
+  output logic                 done,
+  output logic [BANKS-1:0]     fail,
+  output logic                 staging_invert,
+
+  output logic                 bank_active,
+  output logic                 bank_enable,
+  output logic                 bank_write,
+  output logic [7:0]           bank_address
+);
+
+  // elements: 0 up (w), 1 up (r, w), 2 up (r, w), 3 down (r, w), 4 down (r, w), 5 down (r)
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
+  localparam logic [1:0] INVERT_SLOT = 2'd1;
+
+  logic       in_gap;
+  logic [1:0] gap_count;
+  logic [2:0] element;
+  logic [7:0] address;
+  logic       second_operation;
+  logic [1:0] compare_delay;
+
+  logic       has_read;
+  logic       has_write;
+  logic       descending;
+  logic       operation_write;
+  logic       address_last;
+  logic       element_last;
+  logic [255:0] expected;
+
+  assign has_read = element != 3'd0;
+  assign has_write = element != LAST_ELEMENT;
+  assign descending = element >= 3'd3;
+  assign operation_write = !has_read | second_operation;
+  assign address_last = descending ? (address == 8'd0) : (address == 8'd255);
+  assign element_last = !(has_read & has_write) | second_operation;
+
+  // sequencer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      in_gap <= 1'b0;
+      gap_count <= 2'd0;
+      element <= 3'd0;
+      address <= 8'd0;
+      second_operation <= 1'b0;
+    end else if (!busy) begin
+      if (start) begin
+        busy <= 1'b1;
+        done <= 1'b0;
+        in_gap <= 1'b0;
+        element <= 3'd0;
+        address <= 8'd0;
+        second_operation <= 1'b0;
+      end
+    end else if (in_gap) begin
+      gap_count <= gap_count + 2'd1;
+      if (gap_count == 2'd3) begin
+        in_gap <= 1'b0;
+        if (element == LAST_ELEMENT) begin
+          busy <= 1'b0;
+          done <= 1'b1;
+        end else begin
+          element <= element + 3'd1;
+          address <= (element + 3'd1 >= 3'd3) ? 8'd255 : 8'd0;
+        end
+      end
+    end else if (!element_last) begin
+      second_operation <= 1'b1;
+    end else begin
+      second_operation <= 1'b0;
+      if (address_last) begin
+        in_gap <= 1'b1;
+        gap_count <= 2'd0;
+      end else if (descending) begin
+        address <= address - 8'd1;
+      end else begin
+        address <= address + 8'd1;
+      end
+    end
+  end
+
+  // bank port
+  assign bank_active = busy;
+  assign bank_enable = busy & !in_gap;
+  assign bank_write = bank_enable & operation_write;
+  assign bank_address = address;
+
+  // inversion in the second gap cycle: after the last write edge and the last compare
+  assign staging_invert = busy & in_gap & (gap_count == INVERT_SLOT);
+
+  // read data is valid two cycles after the read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      compare_delay <= 2'd0;
+    end else begin
+      compare_delay <= {compare_delay[0], bank_enable & !operation_write};
+    end
+  end
+
+  assign expected = ~staging;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_compare
+    logic mismatch;
+
+    assign mismatch = |(read_data[256*b +: 256] ^ expected);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        fail[b] <= 1'b0;
+      end else if (start && !busy) begin
+        fail[b] <= 1'b0;
+      end else if (compare_delay[1] && mismatch) begin
+        fail[b] <= 1'b1;
+      end
+    end
+  end
+
+endmodule

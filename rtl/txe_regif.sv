@@ -1,0 +1,118 @@
+// Register port: a four-phase request on clk_reg carried to clk_core and acknowledged back.
+// The clk_reg side holds the access in registers and raises a request level, which clk_core
+// synchronises before it copies the held access and runs it against the register map.
+// The clk_core side raises its acknowledge level with the read data held beside it; clk_reg
+// synchronises it, copies the read data to reg_rdata and raises reg_ack until reg_req drops.
+module txe_regif (
+  input  logic        clk_reg,
+  input  logic        rst_reg_n,
+  input  logic        clk_core,
+  input  logic        rst_core_n,
+
+  input  logic        reg_req,
+  input  logic        reg_we,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [9:0]  access_address,
+  output logic [31:0] access_write_data,
+  input  logic        access_done,
+  input  logic [31:0] access_read_data
+);
+
+  // clk_reg side
+  logic        request_level;
+  logic        hold_write;
+  logic [9:0]  hold_address;
+  logic [31:0] hold_write_data;
+  logic        acknowledge;
+  logic        core_acknowledge_sync;
+
+  // clk_core side
+  logic        request_sync;
+  logic        core_busy;
+  logic        core_acknowledge;
+  logic        core_write;
+  logic [9:0]  core_address;
+  logic [31:0] core_write_data;
+  logic [31:0] core_read_data;
+
+  txe_sync u_acknowledge_sync (
+    .clk      (clk_reg),
+    .data_in  (core_acknowledge),
+    .data_out (core_acknowledge_sync)
+  );
+
+  // request, hold, acknowledge on clk_reg
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      request_level <= 1'b0;
+      hold_write <= 1'b0;
+      hold_address <= 10'd0;
+      hold_write_data <= 32'd0;
+      acknowledge <= 1'b0;
+      reg_rdata <= 32'd0;
+    end else if (!request_level) begin
+      if (reg_req && !core_acknowledge_sync) begin
+        request_level <= 1'b1;
+        hold_write <= reg_we;
+        hold_address <= reg_addr[11:2];
+        hold_write_data <= reg_wdata;
+      end
+    end else if (!acknowledge) begin
+      if (core_acknowledge_sync) begin
+        acknowledge <= 1'b1;
+        reg_rdata <= core_read_data;
+      end
+    end else if (!reg_req) begin
+      request_level <= 1'b0;
+      acknowledge <= 1'b0;
+    end
+  end
+
+  // no acknowledge in a reset cycle
+  assign reg_ack = acknowledge & rst_reg_n;
+
+  txe_sync u_request_sync (
+    .clk      (clk_core),
+    .data_in  (request_level),
+    .data_out (request_sync)
+  );
+
+  // copy of the held access, run, acknowledge on clk_core
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_busy <= 1'b0;
+      core_acknowledge <= 1'b0;
+      core_write <= 1'b0;
+      core_address <= 10'd0;
+      core_write_data <= 32'd0;
+      core_read_data <= 32'd0;
+    end else if (core_busy) begin
+      if (access_done) begin
+        core_busy <= 1'b0;
+        core_acknowledge <= 1'b1;
+        core_read_data <= access_read_data;
+      end
+    end else if (core_acknowledge) begin
+      if (!request_sync) begin
+        core_acknowledge <= 1'b0;
+      end
+    end else if (request_sync) begin
+      core_busy <= 1'b1;
+      core_write <= hold_write;
+      core_address <= hold_address;
+      core_write_data <= hold_write_data;
+    end
+  end
+
+  assign access_valid = core_busy;
+  assign access_write = core_write;
+  assign access_address = core_address;
+  assign access_write_data = core_write_data;
+
+endmodule
