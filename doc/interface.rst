@@ -193,8 +193,8 @@ or a flush, vectors that were precoded before the precoders were cleared are dis
 never sent.
 
 The read side starts a run when it holds at least 8 fresh words, or one fresh word once
-TX_ENABLE is 0 and the VDD_TX domain is no longer busy. So the first level of a transmission appears at the DAC port only after 8 words
-have entered the FIFO.
+TX_ENABLE is 0 and the VDD_TX domain is no longer busy. So the first level of a transmission
+appears at the DAC port only after 8 words have entered the FIFO.
 
 Register port
 =============
