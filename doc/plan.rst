@@ -146,9 +146,10 @@ receives its parity (words 51 to 56) from the parity chain and is read by the ma
 encoder trails the framer and never reads a word before the framer has written it.
 
 The buffers swap when the framer has written frame N, the encoder has finished frame N, the
-mapper has finished frame N-1 (or there is none) and the parity chain is idle. At the swap, the slices load frame N's parity into the chain, the chain starts writing it
-into the new drain buffer, and the mapper starts frame N. The mapper waits if it needs a parity
-word that is not written yet. In the normal schedule it never does (see Frame schedule).
+mapper has finished frame N-1 (or there is none) and the parity chain is idle. At the swap, the
+slices load frame N's parity into the chain, the chain starts writing it into the new drain
+buffer, and the mapper starts frame N. The mapper waits if it needs a parity word that is not
+written yet. In the normal schedule it never does (see Frame schedule).
 
 LDPC encoder
 ============
@@ -1009,9 +1010,9 @@ uncertainty.
      - 4.5 ns
      - 10 - 4.5 - 0.3 = 5.2 ns
 
-Every output leaves a register of its own interface's clock. ``reg_*`` and ``pmc_tx_idle``
-come from clk_reg registers, ``pcs_ready`` from clk_core (through its clamp and the reset gating), and
-``dac_sym`` and ``echo_sym`` from clk_dac.
+Every output leaves a register of its own interface's clock. ``reg_*`` and ``pmc_tx_idle`` come
+from clk_reg registers, ``pcs_ready`` from clk_core (through its clamp and the reset gating),
+and ``dac_sym`` and ``echo_sym`` from clk_dac.
 
 .. list-table::
    :header-rows: 1
@@ -1064,8 +1065,8 @@ Clock tree targets
 ------------------
 
 The own skew check holds the plan's targets, which are first estimates. They are clk_core
-insertion at most 300 ps and skew at most 50 ps, clk_dac and clk_reg insertion at most 150 ps and skew at
-most 30 ps.
+insertion at most 300 ps and skew at most 50 ps, clk_dac and clk_reg insertion at most 150 ps
+and skew at most 30 ps.
 
 Verification
 ============
