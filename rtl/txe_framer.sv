@@ -51,8 +51,7 @@ module txe_framer (
   logic         insert_idle;
   logic         take;
   logic         tail;
-  logic [5:0]   taken_next;
-  logic         closed_next;
+  logic         ready_next;
 
   logic         block_valid;
   logic         block_tail;
@@ -81,8 +80,8 @@ module txe_framer (
   assign take = accept | insert_idle;
   assign tail = !closed && taken == BLOCKS;
 
-  assign taken_next = swap ? 6'd0 : taken + 6'(take);
-  assign closed_next = swap ? 1'b0 : closed | tail;
+  // ready for the next cycle; pcs_valid enters late, through the accept of block 49 only
+  assign ready_next = tx_enable && !hold && (swap || (!closed && taken != BLOCKS && !(taken == BLOCKS - 6'd1 && accept)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -90,9 +89,14 @@ module txe_framer (
       closed <= 1'b0;
       ready <= 1'b0;
     end else begin
-      taken <= taken_next;
-      closed <= closed_next;
-      ready <= tx_enable && !closed_next && taken_next != BLOCKS && !hold;
+      ready <= ready_next;
+      if (swap) begin
+        taken <= '0;
+        closed <= 1'b0;
+      end else begin
+        taken <= taken + 6'(take);
+        closed <= closed | tail;
+      end
     end
   end
 

@@ -68,12 +68,13 @@ module txe_mapper (
   logic         load_group;
   logic [15:0]  coded_bits;
   logic [11:0]  uncoded_bits;
-  logic [19:0]  first_levels;
-  logic [19:0]  second_levels;
+  logic [15:0]  first_codes;
+  logic [15:0]  second_codes;
   logic         group_valid;
   logic         group_second;
-  logic [19:0]  group_first_levels;
-  logic [19:0]  group_second_levels;
+  logic [15:0]  group_first_codes;
+  logic [15:0]  group_second_codes;
+  logic [15:0]  codes;
 
   // read requests: coded first, then parity bits 0..4, then uncoded
   assign coded_written = coded_index < 6'd27 || {3'd0, parity_words} >= coded_index - 6'd25;
@@ -125,14 +126,15 @@ module txe_mapper (
   assign coded_bits = coded_current[15:0];
   assign uncoded_bits = 12'({uncoded_next, uncoded_current} >> {uncoded_offset, 2'b00});
 
-  // symbol q on pair q: c0..c3 = coded_bits[4q+:4], u0..u2 = uncoded_bits[3q+:3]
+  // symbol q on pair q: c0..c3 = coded_bits[4q+:4], u0..u2 = uncoded_bits[3q+:3];
+  // level 2i-15 is {!i[3], i[2:0], 1}, so only the upper four bits are stored
   for (genvar q = 0; q < 4; q++) begin : g_symbol
     logic [3:0] c;
     logic [2:0] u;
     assign c = coded_bits[4*q +: 4];
     assign u = uncoded_bits[3*q +: 3];
-    assign first_levels[5*q +: 5] = {!u[1], u[0], c[1], c[0], 1'b1};
-    assign second_levels[5*q +: 5] = {!u[2], c[3] ^ u[0], c[2], c[0], 1'b1};
+    assign first_codes[4*q +: 4] = {!u[1], u[0], c[1], c[0]};
+    assign second_codes[4*q +: 4] = {!u[2], c[3] ^ u[0], c[2], c[0]};
   end
 
   // frame progress
@@ -262,13 +264,17 @@ module txe_mapper (
 
   always_ff @(posedge clk) begin
     if (load_group) begin
-      group_first_levels <= first_levels;
-      group_second_levels <= second_levels;
+      group_first_codes <= first_codes;
+      group_second_codes <= second_codes;
     end
   end
 
   assign level_valid = group_valid;
-  assign levels = group_second ? group_second_levels : group_first_levels;
+  assign codes = group_second ? group_second_codes : group_first_codes;
+
+  for (genvar q = 0; q < 4; q++) begin : g_level
+    assign levels[5*q +: 5] = {codes[4*q +: 4], 1'b1};
+  end
   assign busy = active || group_valid;
 
 endmodule
