@@ -85,7 +85,9 @@ module txe_aon #(
   logic [31:0] access_read_data;
 
   // control and status
+  logic tx_enable_field;
   logic tx_clock_enable;
+  logic tx_clock_run;
   logic tx_idle;
   logic tx_idle_sync;
   logic iso_sync;
@@ -146,10 +148,12 @@ module txe_aon #(
     .reset_out_n (rst_reg_n)
   );
 
-  // TX clock
+  // TX clock, running through a TX-domain reset so that the reset takes effect
+  assign tx_clock_run = tx_clock_enable | !rst_tx_n;
+
   txe_clkgate u_tx_clock_gate (
     .clk         (clk_core),
-    .enable      (tx_clock_enable),
+    .enable      (tx_clock_run),
     .test_enable (scan_en),
     .gated_clk   (clk_tx)
   );
@@ -208,6 +212,7 @@ module txe_aon #(
     .access_done       (access_done),
     .access_read_data  (access_read_data),
     .tx_enable         (tx_enable),
+    .tx_enable_field   (tx_enable_field),
     .tx_clock_enable   (tx_clock_enable),
     .aux_bit           (aux_bit),
     .coef              (coef),
@@ -299,7 +304,7 @@ module txe_aon #(
     .rst_dac_n      (rst_dac_n),
     .push           (clamped_fifo_push),
     .push_data      (clamped_fifo_data),
-    .tx_enable      (tx_enable),
+    .tx_enable      (tx_enable_field),
     .tx_busy        (clamped_tx_busy),
     .full           (fifo_full),
     .flush_busy     (fifo_flush_busy),

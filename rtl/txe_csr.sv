@@ -17,6 +17,7 @@ module txe_csr #(
   output logic [31:0]          access_read_data,
 
   output logic                 tx_enable,
+  output logic                 tx_enable_field,
   output logic                 tx_clock_enable,
   output logic                 aux_bit,
   output logic [4*TAPS*12-1:0] coef,
@@ -83,6 +84,11 @@ module txe_csr #(
   logic       bank_command_start;
   logic       bist_command;
   logic       encoder_stopped;
+  logic       gen_bist_request;
+  logic       fb_bist_request;
+  logic       gen_bist_refused;
+  logic       fb_bist_accepted;
+  logic       fb_bist_refused;
 
   // decode
   assign write_access = access_valid & access_write;
@@ -112,20 +118,29 @@ module txe_csr #(
     end
   end
 
-  // bank BIST start, refused unless the encoder is stopped
-  assign bist_command = write_access & select_bist_ctrl & access_write_data[0] & !gen_bist_busy;
-  assign encoder_stopped = (!tx_enable & !tx_busy) | iso;
-  assign gen_bist_start = bist_command & encoder_stopped;
+  // BIST starts: a start while that BIST runs is ignored, one that finds the transmitter
+  // running is refused
+  assign bist_command = write_access & select_bist_ctrl;
+  assign encoder_stopped = !tx_enable_field & !tx_busy;
+  assign gen_bist_request = bist_command & access_write_data[0] & !gen_bist_busy;
+  assign fb_bist_request = bist_command & access_write_data[1] & !fb_bist_busy;
+  assign gen_bist_start = gen_bist_request & (encoder_stopped | iso);
+  assign gen_bist_refused = gen_bist_request & !(encoder_stopped | iso);
+  assign fb_bist_accepted = fb_bist_request & encoder_stopped & tx_clock_enable & !iso;
+  assign fb_bist_refused = fb_bist_request & !(encoder_stopped & tx_clock_enable & !iso);
 
-  // control
+  // the transmitter stays stopped while the bank BIST runs
+  assign tx_enable = tx_enable_field & !gen_bist_busy;
+
+  // control; the TX clock stops only while the transmitter is idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_enable <= 1'b0;
+      tx_enable_field <= 1'b0;
       tx_clock_enable <= 1'b1;
       aux_bit <= 1'b0;
     end else if (write_access && select_ctrl) begin
-      tx_enable <= access_write_data[0];
-      tx_clock_enable <= access_write_data[1];
+      tx_enable_field <= access_write_data[0];
+      tx_clock_enable <= access_write_data[1] | (tx_clock_enable & !tx_idle);
       aux_bit <= access_write_data[2];
     end
   end
@@ -196,11 +211,11 @@ module txe_csr #(
       fb_bist_start <= 1'b0;
       bist_refused <= 1'b0;
     end else begin
-      fb_bist_start <= write_access & select_bist_ctrl & access_write_data[1];
-      if (gen_bist_start) begin
-        bist_refused <= 1'b0;
-      end else if (bist_command) begin
+      fb_bist_start <= fb_bist_accepted;
+      if (gen_bist_refused || fb_bist_refused) begin
         bist_refused <= 1'b1;
+      end else if (gen_bist_start || fb_bist_accepted) begin
+        bist_refused <= 1'b0;
       end
     end
   end
@@ -228,9 +243,9 @@ module txe_csr #(
   // transmitter idle
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tx_idle <= 1'b0;
+      tx_idle <= 1'b1;
     end else begin
-      tx_idle <= !tx_enable & !tx_busy & fifo_idle;
+      tx_idle <= !tx_enable_field & !tx_busy & !fb_bist_busy & fifo_idle;
     end
   end
 
@@ -244,7 +259,7 @@ module txe_csr #(
     end else begin
       case (access_address)
         ADDRESS_ID: access_read_data = IDENTIFIER;
-        ADDRESS_CTRL: access_read_data = {29'd0, aux_bit, tx_clock_enable, tx_enable};
+        ADDRESS_CTRL: access_read_data = {29'd0, aux_bit, tx_clock_enable, tx_enable_field};
         ADDRESS_STATUS: access_read_data = {26'd0, bist_refused, fb_bist_busy, gen_bist_busy, write_pending, tx_busy, tx_idle};
         ADDRESS_UNDERFLOWS: access_read_data = {16'd0, underflow_count};
         ADDRESS_FRAMES: access_read_data = frame_count;

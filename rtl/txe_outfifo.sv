@@ -183,14 +183,14 @@ module txe_outfifo (
 
   assign underflow = underflow_toggle_sync != underflow_seen;
 
-  // idle: empty, read side waiting, no flush
+  // idle: empty, read side waiting, no restart or flush in progress
   txe_sync u_streaming_sync (
     .clk      (clk_core),
     .data_in  (streaming),
     .data_out (streaming_sync)
   );
 
-  assign idle = (write_binary == read_binary_sync) & !streaming_sync & !flush_busy;
+  assign idle = (write_binary == read_binary_sync) & !streaming_sync & !flush_busy & (read_epoch_sync == write_epoch) & !precoder_clear;
 
   // drained: transmitter disabled and empty
   always_ff @(posedge clk_core) begin
@@ -238,13 +238,13 @@ module txe_outfifo (
   assign flush_now = flush_request_sync != flush_taken;
   assign stream_start = !streaming & head_fresh & ((words_held >= 5'(START_LEVEL)) | drain_sync);
   assign stream_end = streaming & (words_held == 5'd0);
-  assign read_valid = streaming & (words_held != 5'd0) & !flush_now;
+  assign read_valid = streaming & head_fresh & !flush_now;
   assign read_data = head[39:0];
 
   always_comb begin
     if (flush_now) begin
       read_binary_next = write_binary_sync;
-    end else if (read_valid || (!streaming && head_stale)) begin
+    end else if (read_valid || head_stale) begin
       read_binary_next = read_binary + 5'd1;
     end else begin
       read_binary_next = read_binary;
