@@ -17,7 +17,10 @@ STREAM_SEED = 65
 COEF_SEED = 1024
 ROW_SEED = 2304
 
-FRAMES = 24
+FRAMES = 32
+PLAIN0_FRAMES = 12
+WORKLOAD_FRAMES = 20
+RANGE_FRAMES = 6
 CLOSE_FRAMES = 10
 CLOSED_FRAME = 3
 CLOSED_AFTER = 20
@@ -118,7 +121,7 @@ def main():
 
     plain = m.plain_schedule(stream, FRAMES)
     plain_aux1 = m.frames_of(generator, 1, plain)
-    plain_aux0 = m.frames_of(generator, 0, plain)
+    plain_aux0 = m.frames_of(generator, 0, plain[:PLAIN0_FRAMES])
     write_lines("lv_plain1.hex", level_lines(plain_aux1))
     write_lines("lv_plain0.hex", level_lines(plain_aux0))
 
@@ -139,11 +142,11 @@ def main():
     generator_new = m.Generator.from_bank_images(new_images)
     write_lines("lv_gen1.hex", level_lines(m.frames_of(generator_new, 1, plain)))
 
-    tables = {"workload": workload_coefs(), "range": range_coefs()}
-    for name, table in tables.items():
+    tables = {"workload": (workload_coefs(), WORKLOAD_FRAMES), "range": (range_coefs(), RANGE_FRAMES)}
+    for name, (table, frames) in tables.items():
         write_lines("coef_%s.hex" % name, coef_lines(table))
         for taps in TAPS_RANGE:
-            lines, precoders = symbol_lines(plain_aux1, table, taps, name)
+            lines, precoders = symbol_lines(plain_aux1[:frames], table, taps, name)
             if name == "range":
                 for pair, precoder in enumerate(precoders):
                     assert precoder.wrapped_high and precoder.wrapped_low, \
@@ -156,13 +159,15 @@ def main():
         "gen/bank<N>.hex      generator bank N, 256 lines of 64 hex digits, line = address, bit 255 first",
         "pcs_blocks.hex       PCS blocks in order, 65 bits a line",
         "lv_plain1.hex        level vectors of %d frames of the block stream, AUX 1, from TX reset" % FRAMES,
-        "lv_plain0.hex        the same with AUX 0",
+        "lv_plain0.hex        the first %d of those frames with AUX 0" % PLAIN0_FRAMES,
         "lv_gen1.hex          as lv_plain1.hex with the generator after the genwrite rows",
         "lv_close.hex         %d frames, AUX 1, frame %d closed with idle blocks after %d blocks"
         % (CLOSE_FRAMES, CLOSED_FRAME, CLOSED_AFTER),
         "genwrite.hex         generator rows to write: phase, bank, address, 256 data bits",
         "coef_<set>.hex       coefficients, line 10p + k - 1 = pair p, tap k, 12-bit two's complement",
-        "sym_<set>_t<T>.hex   symbol words of lv_plain1.hex precoded with coef_<set>.hex and T taps",
+        "sym_<set>_t<T>.hex   symbol words of the first frames of lv_plain1.hex (workload %d, range %d)"
+        % (WORKLOAD_FRAMES, RANGE_FRAMES),
+        "                     precoded with coef_<set>.hex and T taps from cleared history",
         "",
         "A level vector is 20 bits: pair p's level in bits 5p+4..5p, two's complement.",
         "A symbol word is 40 bits: pair p's symbol in bits 10p+9..10p, as on dac_sym.",
