@@ -2,7 +2,8 @@
 // scrambles all 3,259 frame bits and writes them as 64-bit words 0 to 50 of the fill buffer.
 // Three stages: the block register, CRC and scrambler (65 bits a cycle), and the 65-to-64
 // gearbox whose register drives the buffer's write port. With transmission disabled no frame
-// starts, and an open frame is completed with idle control blocks.
+// starts, and an open frame is completed with idle control blocks, even if transmission is
+// enabled again before it is complete.
 module txe_framer (
   input  logic        clk,
   input  logic        rst_n,
@@ -45,6 +46,7 @@ module txe_framer (
 
   logic [5:0]   taken;
   logic         closed;
+  logic         closing;
   logic         ready;
   logic         slot;
   logic         accept;
@@ -76,20 +78,22 @@ module txe_framer (
   assign pcs_ready = ready & rst_n & !fifo_flush_busy;
   assign slot = !closed && taken != BLOCKS && !hold;
   assign accept = pcs_valid & pcs_ready;
-  assign insert_idle = slot && !tx_enable && taken != 6'd0 && !accept;
+  assign insert_idle = slot && (closing || (!tx_enable && taken != 6'd0)) && !accept;
   assign take = accept | insert_idle;
   assign tail = !closed && taken == BLOCKS;
 
   // ready for the next cycle; pcs_valid enters late, through the accept of block 49 only
-  assign ready_next = tx_enable && !hold && (swap || (!closed && taken != BLOCKS && !(taken == BLOCKS - 6'd1 && accept)));
+  assign ready_next = tx_enable && !hold && (swap || (!closed && !closing && taken != BLOCKS && !(taken == BLOCKS - 6'd1 && accept)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       taken <= '0;
       closed <= 1'b0;
+      closing <= 1'b0;
       ready <= 1'b0;
     end else begin
       ready <= ready_next;
+      closing <= (closing || insert_idle) && !tail;
       if (swap) begin
         taken <= '0;
         closed <= 1'b0;

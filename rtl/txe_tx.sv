@@ -235,7 +235,7 @@ module txe_tx #(
     .rst_n         (rst_n),
     .start         (fb_bist_start),
     .tx_enable     (tx_enable),
-    .pipeline_idle (!busy && !pcs_ready),
+    .pipeline_idle (!busy && !tx_busy && !pcs_ready),
     .write_enable  (bist_write_enable),
     .write_address (bist_write_address),
     .write_data    (bist_write_data),
