@@ -1,6 +1,7 @@
-// March C- test of both frame buffers in parallel with all-zero and all-one words: up w0;
-// up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0. A read and the write after it take one
-// cycle each, and each buffer has its own comparator one cycle behind the read.
+// March C- test of both frame buffers in parallel, with all-zero and all-one words. The six
+// elements are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0. A read and the
+// write after it take one cycle each, and each buffer has its own comparator one cycle behind
+// the read. A start is taken only while transmission is disabled and the datapath is idle.
 module txe_fb_bist (
   input  logic        clk,
   input  logic        rst_n,

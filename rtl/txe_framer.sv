@@ -83,7 +83,9 @@ module txe_framer (
   assign tail = !closed && taken == BLOCKS;
 
   // ready for the next cycle; pcs_valid enters late, through the accept of block 49 only
-  assign ready_next = tx_enable && !hold && (swap || (!closed && !closing && taken != BLOCKS && !(taken == BLOCKS - 6'd1 && accept)));
+  assign ready_next = tx_enable && !hold
+                      && (swap || (!closed && !closing && taken != BLOCKS
+                                   && !(taken == BLOCKS - 6'd1 && accept)));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

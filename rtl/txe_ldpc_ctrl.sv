@@ -52,14 +52,17 @@ module txe_ldpc_ctrl (
   logic [6:0]   chain_step;
   logic [63:0]  collected;
 
-  // bits 7k to 7k+6 lie in current, or straddle into next (the buffer's read data)
+  // Bits 7k to 7k+6 lie in current or straddle into the next word. The next word is the fill
+  // buffer's read data itself, with no capture register: it holds until the next read of
+  // that buffer, and only this unit reads the fill buffer.
   assign last_step = step_count == 8'(READS - 1);
   assign need_next = offset > 6'd57 && !last_step;
   assign step = step_count != 8'(READS) && current_valid && (!need_next || next_valid);
   assign wrap = step && offset >= 6'd57;
   assign consume_next = wrap || (!current_valid && next_valid);
 
-  assign read_enable = (!next_valid || consume_next) && read_index != 5'(INFO_WORDS) && {1'b0, read_index} < fill_words;
+  assign read_enable = (!next_valid || consume_next) && read_index != 5'(INFO_WORDS)
+                       && {1'b0, read_index} < fill_words;
   assign read_address = {2'b00, read_index};
 
   // seven bits at the offset; information ends at bit 1,722

@@ -83,7 +83,8 @@ module txe_mapper (
                          && (coded_index != 6'd26 || parity_low_valid);
   assign parity_request = active && !parity_low_valid && !(pending && pending_target == TARGET_PARITY)
                           && parity_words != 3'd0;
-  assign uncoded_slots = 2'(uncoded_current_valid) + 2'(uncoded_next_valid) + 2'(pending && pending_target == TARGET_UNCODED);
+  assign uncoded_slots = 2'(uncoded_current_valid) + 2'(uncoded_next_valid)
+                         + 2'(pending && pending_target == TARGET_UNCODED);
   assign uncoded_request = active && uncoded_index != 5'(UNCODED_READS) && uncoded_slots < 2'd2;
 
   assign read_enable = coded_request || parity_request || uncoded_request;

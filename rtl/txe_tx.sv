@@ -249,7 +249,8 @@ module txe_tx #(
   );
 
   // open frame or anything in flight
-  assign busy = framer_busy || fill_words != 6'd0 || drain_busy || parity_busy || mapper_busy || hop_busy || fifo_push;
+  assign busy = framer_busy || fill_words != 6'd0 || drain_busy || parity_busy
+                || mapper_busy || hop_busy || fifo_push;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
