@@ -287,8 +287,8 @@ class Transmitter:
         self.aux = aux
         self.scrambler = Scrambler()
 
-    def frame(self, blocks):
-        bits = frame_bits(blocks, self.aux)
+    def frame(self, blocks, aux=None):
+        bits = frame_bits(blocks, self.aux if aux is None else aux)
         scrambled = self.scrambler.run(bits)
         parity = self.generator.parity(scrambled[:INFO_BITS])
         return {
@@ -306,8 +306,10 @@ def pcs_stream(seed, count):
 
 
 def frames_of(generator, aux, blocks_by_frame):
-    transmitter = Transmitter(generator, aux)
-    return [transmitter.frame(blocks) for blocks in blocks_by_frame]
+    """Frames from one TX reset on; aux is one value or one value per frame."""
+    auxes = aux if isinstance(aux, list) else [aux] * len(blocks_by_frame)
+    transmitter = Transmitter(generator, auxes[0])
+    return [transmitter.frame(blocks, a) for blocks, a in zip(blocks_by_frame, auxes)]
 
 
 def plain_schedule(stream, frames):

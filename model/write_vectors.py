@@ -18,13 +18,18 @@ COEF_SEED = 1024
 ROW_SEED = 2304
 
 FRAMES = 32
-PLAIN0_FRAMES = 12
+STALLS_FRAMES = 12
+AUX_CHANGE_FRAME = 6
 WORKLOAD_FRAMES = 20
 RANGE_FRAMES = 6
 CLOSE_FRAMES = 10
 CLOSED_FRAME = 3
 CLOSED_AFTER = 20
 TAPS_RANGE = range(6, m.MAX_TAPS + 1)
+
+# Staging words of the bank BIST run, which leaves every bank address holding them
+BIST_STAGE = [0x5A5AC3C3, 0x3C3CA5A5] * 4
+BIST_FRAMES = 2
 
 # Generator rows that the genwrite run writes: first with their own content, then with new content
 SAME_ROWS = [(0, 10), (2, 50), (7, 245), (3, 3)]
@@ -121,9 +126,10 @@ def main():
 
     plain = m.plain_schedule(stream, FRAMES)
     plain_aux1 = m.frames_of(generator, 1, plain)
-    plain_aux0 = m.frames_of(generator, 0, plain[:PLAIN0_FRAMES])
+    stalls_aux = [0 if f < AUX_CHANGE_FRAME else 1 for f in range(STALLS_FRAMES)]
+    stalls = m.frames_of(generator, stalls_aux, plain[:STALLS_FRAMES])
     write_lines("lv_plain1.hex", level_lines(plain_aux1))
-    write_lines("lv_plain0.hex", level_lines(plain_aux0))
+    write_lines("lv_stalls.hex", level_lines(stalls))
 
     closing = m.closing_schedule(stream, CLOSE_FRAMES, CLOSED_FRAME, CLOSED_AFTER)
     write_lines("lv_close.hex", level_lines(m.frames_of(generator, 1, closing)))
@@ -142,6 +148,18 @@ def main():
     generator_new = m.Generator.from_bank_images(new_images)
     write_lines("lv_gen1.hex", level_lines(m.frames_of(generator_new, 1, plain)))
 
+    stage = sum(word << (32 * i) for i, word in enumerate(BIST_STAGE))
+    generator_bist = m.Generator.from_bank_images([[stage] * m.BANK_DEPTH for _ in range(m.BANKS)])
+    write_lines("lv_bist.hex", level_lines(m.frames_of(generator_bist, 1, plain[:BIST_FRAMES])))
+
+    points = set()
+    for frame in plain_aux1[:RANGE_FRAMES]:
+        for s in range(m.SYMBOLS):
+            vector = 2 * (s // m.PAIRS)
+            pair = s % m.PAIRS
+            points.add((frame["vectors"][vector][pair], frame["vectors"][vector + 1][pair]))
+    assert len(points) == 128, "the range frames reach %d of the 128 DSQ points" % len(points)
+
     tables = {"workload": (workload_coefs(), WORKLOAD_FRAMES), "range": (range_coefs(), RANGE_FRAMES)}
     for name, (table, frames) in tables.items():
         write_lines("coef_%s.hex" % name, coef_lines(table))
@@ -159,10 +177,13 @@ def main():
         "gen/bank<N>.hex      generator bank N, 256 lines of 64 hex digits, line = address, bit 255 first",
         "pcs_blocks.hex       PCS blocks in order, 65 bits a line",
         "lv_plain1.hex        level vectors of %d frames of the block stream, AUX 1, from TX reset" % FRAMES,
-        "lv_plain0.hex        the first %d of those frames with AUX 0" % PLAIN0_FRAMES,
+        "lv_stalls.hex        the first %d of those frames, AUX 0 up to frame %d and 1 from it on"
+        % (STALLS_FRAMES, AUX_CHANGE_FRAME - 1),
         "lv_gen1.hex          as lv_plain1.hex with the generator after the genwrite rows",
         "lv_close.hex         %d frames, AUX 1, frame %d closed with idle blocks after %d blocks"
         % (CLOSE_FRAMES, CLOSED_FRAME, CLOSED_AFTER),
+        "lv_bist.hex          %d frames, AUX 1, with every bank address holding the bank BIST's staging words"
+        % BIST_FRAMES,
         "genwrite.hex         generator rows to write: phase, bank, address, 256 data bits",
         "coef_<set>.hex       coefficients, line 10p + k - 1 = pair p, tap k, 12-bit two's complement",
         "sym_<set>_t<T>.hex   symbol words of the first frames of lv_plain1.hex (workload %d, range %d)"
