@@ -1,0 +1,39 @@
+# txe scan shift mode (ps, fF)
+
+# The tester drives all three clock pins from one 100 MHz source, in phase
+create_clock -name clk_shift -period 10000 [get_ports {clk_core clk_dac clk_reg}]
+
+# Uncertainty: setup 3% of the period, hold 8 ps
+set_clock_uncertainty -setup 300 [get_clocks clk_shift]
+set_clock_uncertainty -hold 8 [get_clocks clk_shift]
+
+# On-chip variation, and more on the SRAMs, whose views are typical only
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_256x256 */fakeregfile_128x64}]
+
+# Shifting: scan enable and test mode on, clamps open, resets inactive
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports scan_mode]
+set_case_analysis 0 [get_ports pmc_iso]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports pmc_tx_rst_n]
+
+# Tester's driver and load
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Every other port is timed against the shift clock at 40% of its period
+source /opt/signoff/sdc.tcl
+
+set tester_side [at_mean_arrival clk_shift]
+
+set shift_inputs [get_ports {scan_in[*] pcs_valid pcs_data[*] reg_req reg_we reg_addr[*] reg_wdata[*]}]
+set shift_outputs [all_outputs]
+set_input_delay {*}$tester_side -max 4000 $shift_inputs
+set_input_delay {*}$tester_side -min 0 $shift_inputs
+set_output_delay {*}$tester_side -max 4000 $shift_outputs
+set_output_delay {*}$tester_side -min 0 $shift_outputs
