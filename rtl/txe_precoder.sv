@@ -1,9 +1,9 @@
 // Tomlinson-Harashima precoder of one pair: each accepted level x[n] gives the 10-bit symbol
-// y[n] = bits [19:10] of x[n]*2^15 - sum of c_k*y[n-k], so the two's-complement wrap of the
-// sum is the modulo. Taps 2 to TAPS are summed one level ahead in the transposed registers
-// lookahead[k], so the one-cycle loop holds only c_1 times the last symbol, built from radix-4
-// Booth digits, registered multiples of c_1, a carry-save tree and one prefix adder.
-// The state moves only while advance is high; clear and reset zero the history.
+// y[n] = bits [19:10] of x[n]*2^15 - sum of c_k*y[n-k], so the two's-complement wrap is the
+// modulo. Taps 2 to TAPS are summed one level ahead in the registers lookahead[k], so the
+// one-cycle loop holds only c_1*y[n-1]: radix-4 Booth digits of y[n-1], registered multiples
+// of c_1, a carry-save tree and one prefix adder. The state moves only while advance is high;
+// clear and reset zero the history.
 module txe_precoder #(
   parameter int TAPS = 8
 ) (
@@ -16,90 +16,119 @@ module txe_precoder #(
   output logic [9:0]           symbol
 );
 
-  // negated Booth digit picks a multiple of c_1
-  function automatic logic [19:0] booth_row(
-    input logic [2:0]  digit,
-    input logic [19:0] plus,
-    input logic [19:0] minus
+  // one-hot picks of one Booth digit d from bits {2i+1, 2i, 2i-1}: {d = 2, d = -2, d = 1, d = -1}
+  function automatic logic [3:0] digit_picks(
+    input logic [2:0] digit
   );
-    logic pick_plus;
-    logic pick_minus;
-    logic pick_plus_double;
-    logic pick_minus_double;
-    pick_plus = digit[2] & (digit[1] ^ digit[0]);
-    pick_minus = !digit[2] & (digit[1] ^ digit[0]);
-    pick_plus_double = digit[2] & !digit[1] & !digit[0];
-    pick_minus_double = !digit[2] & digit[1] & digit[0];
-    booth_row = ({20{pick_plus}} & plus)
-              | ({20{pick_minus}} & minus)
-              | ({20{pick_plus_double}} & {plus[18:0], 1'b0})
-              | ({20{pick_minus_double}} & {minus[18:0], 1'b0});
+    digit_picks[0] = digit[2] & (digit[1] ^ digit[0]);
+    digit_picks[1] = !digit[2] & (digit[1] ^ digit[0]);
+    digit_picks[2] = digit[2] & !digit[1] & !digit[0];
+    digit_picks[3] = !digit[2] & digit[1] & digit[0];
   endfunction
 
-  // carry-save sum
-  function automatic logic [19:0] csa_sum(
-    input logic [19:0] a,
-    input logic [19:0] b,
-    input logic [19:0] c
+  // five rows -d * multiple, each at its digit's weight
+  function automatic logic [99:0] booth_rows(
+    input logic [19:0] picks,
+    input logic [19:0] multiple,
+    input logic [19:0] negated
   );
-    csa_sum = a ^ b ^ c;
+    logic [19:0] row;
+    for (int index = 0; index < 5; index++) begin
+      row = ({20{picks[4*index]}} & multiple)
+          | ({20{picks[4*index+1]}} & negated)
+          | ({20{picks[4*index+2]}} & {multiple[18:0], 1'b0})
+          | ({20{picks[4*index+3]}} & {negated[18:0], 1'b0});
+      booth_rows[20*index +: 20] = row << (2 * index);
+    end
   endfunction
 
-  // carry-save carry, moved up one bit
-  function automatic logic [19:0] csa_carry(
-    input logic [19:0] a,
-    input logic [19:0] b,
-    input logic [19:0] c,
+  function automatic logic [18:0] majority(
+    input logic [18:0] a,
+    input logic [18:0] b,
+    input logic [18:0] c
+  );
+    majority = (a & b) | (a & c) | (b & c);
+  endfunction
+
+  // carry-save tree, six rows to {carry, sum}; carry_in enters at bit 0
+  function automatic logic [39:0] reduce_six(
+    input logic [99:0] rows,
+    input logic [19:0] extra,
     input logic        carry_in
   );
-    logic [19:0] majority;
-    majority = (a & b) | (a & c) | (b & c);
-    csa_carry = {majority[18:0], carry_in};
+    logic [19:0] sum_low;
+    logic [19:0] carry_low;
+    logic [19:0] sum_high;
+    logic [19:0] carry_high;
+    logic [19:0] sum_middle;
+    logic [19:0] carry_middle;
+    logic [19:0] sum_final;
+    logic [19:0] carry_final;
+    sum_low = rows[19:0] ^ rows[39:20] ^ rows[59:40];
+    carry_low = {majority(rows[18:0], rows[38:20], rows[58:40]), carry_in};
+    sum_high = rows[79:60] ^ rows[99:80] ^ extra;
+    carry_high = {majority(rows[78:60], rows[98:80], extra[18:0]), 1'b0};
+    sum_middle = sum_low ^ carry_low ^ sum_high;
+    carry_middle = {majority(sum_low[18:0], carry_low[18:0], sum_high[18:0]), 1'b0};
+    sum_final = sum_middle ^ carry_middle ^ carry_high;
+    carry_final = {majority(sum_middle[18:0], carry_middle[18:0], carry_high[18:0]), 1'b0};
+    reduce_six = {carry_final, sum_final};
   endfunction
 
-  // Kogge-Stone prefix: bit i of the result is the carry out of bits [i:0]
-  function automatic logic [19:0] prefix_carry(
+  // Sklansky prefix: bit i is the carry out of bits [i:0] of a + b
+  function automatic logic [19:0] prefix_carries(
     input logic [19:0] a,
     input logic [19:0] b
   );
     logic [19:0] generate_bits;
     logic [19:0] propagate_bits;
-    logic [19:0] generate_next;
-    logic [19:0] propagate_next;
+    int source;
     generate_bits = a & b;
     propagate_bits = a ^ b;
     for (int distance = 1; distance < 20; distance = distance * 2) begin
-      generate_next = generate_bits;
-      propagate_next = propagate_bits;
-      for (int bit_index = distance; bit_index < 20; bit_index++) begin
-        generate_next[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[bit_index - distance]);
-        propagate_next[bit_index] = propagate_bits[bit_index] & propagate_bits[bit_index - distance];
+      for (int bit_index = 0; bit_index < 20; bit_index++) begin
+        if ((bit_index & distance) != 0) begin
+          source = (bit_index & ~(2 * distance - 1)) + distance - 1;
+          generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[source]);
+          propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[source];
+        end
       end
-      generate_bits = generate_next;
-      propagate_bits = propagate_next;
     end
-    prefix_carry = generate_bits;
+    prefix_carries = generate_bits;
   endfunction
 
-  logic signed [9:0]  last_symbol;
-  logic [9:0]         next_symbol;
-  logic [19:0]        lookahead [2:TAPS];
-  logic [11:0]        tap1_plus;
-  logic [12:0]        tap1_minus;
-  logic [19:0]        multiple_plus;
-  logic [19:0]        multiple_minus;
-  logic [10:0]        digit_bits;
-  logic [19:0]        partial [0:4];
-  logic [19:0]        early_row;
-  logic [19:0]        level1_sum_low;
-  logic [19:0]        level1_carry_low;
-  logic [19:0]        level1_sum_high;
-  logic [19:0]        level1_carry_high;
-  logic [19:0]        level2_sum;
-  logic [19:0]        level2_carry;
-  logic [19:0]        final_sum;
-  logic [19:0]        final_carry;
-  logic [19:0]        carries;
+  // a + b modulo 2^20
+  function automatic logic [19:0] prefix_add(
+    input logic [19:0] a,
+    input logic [19:0] b
+  );
+    logic [19:0] carries;
+    carries = prefix_carries(a, b);
+    prefix_add = a ^ b ^ {carries[18:0], 1'b0};
+  endfunction
+
+  logic [11:0] tap1_plus;
+  logic [12:0] tap1_minus;
+  logic [19:0] multiple_plus;
+  logic [19:0] multiple_minus;
+  logic [19:0] picks_zero;
+  logic [19:0] picks_one;
+  logic [4:0]  window_carry;
+  logic [19:0] loop_picks;
+  logic [99:0] loop_rows;
+  logic [19:0] early_row;
+  logic [39:0] loop_reduced;
+  logic [19:0] loop_sum_row;
+  logic [19:0] loop_carry_row;
+  logic [19:0] loop_carries;
+  logic [9:0]  next_symbol;
+  logic [19:0] next_picks_zero;
+  logic [19:0] next_picks_one;
+  logic [4:0]  next_window_carry;
+  logic [9:0]  last_symbol;
+  logic [19:0] picks_difference;
+  logic [19:0] tap_picks;
+  logic [19:0] lookahead [2:TAPS];
 
   // multiples of c_1, loaded every cycle outside the loop
   always_ff @(posedge clk) begin
@@ -110,53 +139,88 @@ module txe_precoder #(
   assign multiple_plus = {{8{tap1_plus[11]}}, tap1_plus};
   assign multiple_minus = {{7{tap1_minus[12]}}, tap1_minus};
 
-  // Booth digits of the last symbol
-  assign digit_bits = {last_symbol, 1'b0};
-
-  for (genvar digit = 0; digit < 5; digit++) begin : g_partial
-    logic [19:0] row;
-    assign row = booth_row(digit_bits[2*digit +: 3], multiple_plus, multiple_minus);
-    assign partial[digit] = row << (2 * digit);
+  // Booth digits of y[n-1]: each digit's window carry chooses between its two candidates,
+  // once for the loop and once, through picks_difference, for the taps
+  for (genvar digit = 0; digit < 5; digit++) begin : g_digit
+    assign loop_picks[4*digit +: 4] = window_carry[digit] ? picks_one[4*digit +: 4] : picks_zero[4*digit +: 4];
+    assign tap_picks[4*digit +: 4] = picks_zero[4*digit +: 4] ^ ({4{window_carry[digit]}} & picks_difference[4*digit +: 4]);
   end
 
-  // x*2^15 - S_2: the +1 of the negation enters as the first carry-in
+  // -c_1*y[n-1] as five rows
+  assign loop_rows = booth_rows(loop_picks, multiple_plus, multiple_minus);
+
+  // x*2^15 - S_2; the +1 of the negation enters as the tree's carry-in
   assign early_row = {level + ~lookahead[2][19:15], ~lookahead[2][14:0]};
 
-  // carry-save tree, six rows to two
-  assign level1_sum_low = csa_sum(partial[0], partial[1], partial[2]);
-  assign level1_carry_low = csa_carry(partial[0], partial[1], partial[2], 1'b1);
-  assign level1_sum_high = csa_sum(partial[3], partial[4], early_row);
-  assign level1_carry_high = csa_carry(partial[3], partial[4], early_row, 1'b0);
+  assign loop_reduced = reduce_six(loop_rows, early_row, 1'b1);
+  assign loop_sum_row = loop_reduced[19:0];
+  assign loop_carry_row = loop_reduced[39:20];
+  assign loop_carries = prefix_carries(loop_sum_row, loop_carry_row);
+  assign next_symbol = loop_sum_row[19:10] ^ loop_carry_row[19:10] ^ loop_carries[18:9];
 
-  assign level2_sum = csa_sum(level1_sum_low, level1_carry_low, level1_sum_high);
-  assign level2_carry = csa_carry(level1_sum_low, level1_carry_low, level1_sum_high, 1'b0);
+  // Booth picks of y[n] for carry 0 and carry 1 into each digit's three bits, formed from
+  // the tree's rows beside the prefix adder; the carry itself is registered, so the loop
+  // ends at the prefix adder
+  for (genvar digit = 0; digit < 5; digit++) begin : g_recode
+    logic [2:0] window_sum;
+    logic [2:0] window_carry_row;
+    logic [2:0] bits_zero;
+    logic [2:0] bits_one;
 
-  assign final_sum = csa_sum(level2_sum, level2_carry, level1_carry_high);
-  assign final_carry = csa_carry(level2_sum, level2_carry, level1_carry_high, 1'b0);
+    if (digit == 0) begin : g_lowest
+      assign window_sum = {loop_sum_row[11:10], 1'b0};
+      assign window_carry_row = {loop_carry_row[11:10], 1'b0};
+      assign bits_zero = {window_sum[2:1] + window_carry_row[2:1], 1'b0};
+      assign bits_one = {window_sum[2:1] + window_carry_row[2:1] + 2'd1, 1'b0};
+      assign next_window_carry[digit] = loop_carries[9];
+    end else begin : g_upper
+      assign window_sum = loop_sum_row[9+2*digit +: 3];
+      assign window_carry_row = loop_carry_row[9+2*digit +: 3];
+      assign bits_zero = window_sum + window_carry_row;
+      assign bits_one = window_sum + window_carry_row + 3'd1;
+      assign next_window_carry[digit] = loop_carries[8+2*digit];
+    end
 
-  // prefix adder, bits [19:10] kept
-  assign carries = prefix_carry(final_sum, final_carry);
-  assign next_symbol = final_sum[19:10] ^ final_carry[19:10] ^ carries[18:9];
+    assign next_picks_zero[4*digit +: 4] = digit_picks(bits_zero);
+    assign next_picks_one[4*digit +: 4] = digit_picks(bits_one);
+  end
 
-  // loop register
+  // y[n-1] held as window candidates and carries, and in binary for the output;
+  // picks_difference gives the taps their own select logic, so the tap fanout stays off the
+  // loop (a copy of picks_one would be merged with it by synthesis)
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
+      picks_zero <= '0;
+      picks_one <= '0;
+      window_carry <= '0;
+      picks_difference <= '0;
       last_symbol <= '0;
     end else if (advance) begin
+      picks_zero <= next_picks_zero;
+      picks_one <= next_picks_one;
+      window_carry <= next_window_carry;
+      picks_difference <= next_picks_zero ^ next_picks_one;
       last_symbol <= next_symbol;
     end
   end
 
   assign symbol = last_symbol;
 
-  // look-ahead sums S_k <= c_k*y_last + S_(k+1), modulo 2^20
+  // look-ahead sums S_k <= c_k*y[n-1] + S_(k+1), modulo 2^20
   for (genvar tap = 2; tap <= TAPS; tap++) begin : g_tap
-    logic signed [11:0] tap_coef;
-    logic [19:0]        product;
-    logic [19:0]        upper_sum;
+    logic [11:0] tap_coef;
+    logic [12:0] tap_negated;
+    logic [19:0] tap_plus;
+    logic [19:0] tap_minus;
+    logic [99:0] tap_rows;
+    logic [19:0] upper_sum;
+    logic [39:0] tap_reduced;
 
     assign tap_coef = coef[12*tap-1 -: 12];
-    assign product = 20'(tap_coef) * 20'(last_symbol);
+    assign tap_negated = -{tap_coef[11], tap_coef};
+    assign tap_plus = {{8{tap_coef[11]}}, tap_coef};
+    assign tap_minus = {{7{tap_negated[12]}}, tap_negated};
+    assign tap_rows = booth_rows(tap_picks, tap_minus, tap_plus);
 
     if (tap == TAPS) begin : g_last
       assign upper_sum = '0;
@@ -164,11 +228,13 @@ module txe_precoder #(
       assign upper_sum = lookahead[tap+1];
     end
 
+    assign tap_reduced = reduce_six(tap_rows, upper_sum, 1'b0);
+
     always_ff @(posedge clk) begin
       if (!rst_n || clear) begin
         lookahead[tap] <= '0;
       end else if (advance) begin
-        lookahead[tap] <= product + upper_sum;
+        lookahead[tap] <= prefix_add(tap_reduced[19:0], tap_reduced[39:20]);
       end
     end
   end
