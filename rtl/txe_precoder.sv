@@ -50,7 +50,8 @@ module txe_precoder #(
     majority = (a & b) | (a & c) | (b & c);
   endfunction
 
-  // carry-save tree, six rows to {carry, sum}; carry_in enters at bit 0
+  // carry-save tree, six rows to {carry, sum}: two 3:2 rows, then one 4:2 row whose
+  // four-input sum is a balanced pair of XORs; carry_in enters at bit 0
   function automatic logic [39:0] reduce_six(
     input logic [99:0] rows,
     input logic [19:0] extra,
@@ -60,18 +61,18 @@ module txe_precoder #(
     logic [19:0] carry_low;
     logic [19:0] sum_high;
     logic [19:0] carry_high;
-    logic [19:0] sum_middle;
-    logic [19:0] carry_middle;
+    logic [19:0] parity;
+    logic [19:0] transfer;
     logic [19:0] sum_final;
     logic [19:0] carry_final;
     sum_low = rows[19:0] ^ rows[39:20] ^ rows[59:40];
     carry_low = {majority(rows[18:0], rows[38:20], rows[58:40]), carry_in};
     sum_high = rows[79:60] ^ rows[99:80] ^ extra;
     carry_high = {majority(rows[78:60], rows[98:80], extra[18:0]), 1'b0};
-    sum_middle = sum_low ^ carry_low ^ sum_high;
-    carry_middle = {majority(sum_low[18:0], carry_low[18:0], sum_high[18:0]), 1'b0};
-    sum_final = sum_middle ^ carry_middle ^ carry_high;
-    carry_final = {majority(sum_middle[18:0], carry_middle[18:0], carry_high[18:0]), 1'b0};
+    parity = (sum_low ^ carry_low) ^ (sum_high ^ carry_high);
+    transfer = {majority(sum_low[18:0], carry_low[18:0], sum_high[18:0]), 1'b0};
+    sum_final = parity ^ transfer;
+    carry_final = {(parity[18:0] & transfer[18:0]) | (~parity[18:0] & carry_high[18:0]), 1'b0};
     reduce_six = {carry_final, sum_final};
   endfunction
 
@@ -82,13 +83,13 @@ module txe_precoder #(
   );
     logic [19:0] generate_bits;
     logic [19:0] propagate_bits;
-    int source;
+    logic [4:0] source;
     generate_bits = a & b;
     propagate_bits = a ^ b;
     for (int distance = 1; distance < 20; distance = distance * 2) begin
       for (int bit_index = 0; bit_index < 20; bit_index++) begin
         if ((bit_index & distance) != 0) begin
-          source = (bit_index & ~(2 * distance - 1)) + distance - 1;
+          source = 5'((bit_index & ~(2 * distance - 1)) + distance - 1);
           generate_bits[bit_index] = generate_bits[bit_index] | (propagate_bits[bit_index] & generate_bits[source]);
           propagate_bits[bit_index] = propagate_bits[bit_index] & propagate_bits[source];
         end
@@ -104,7 +105,7 @@ module txe_precoder #(
   );
     logic [19:0] carries;
     carries = prefix_carries(a, b);
-    prefix_add = a ^ b ^ {carries[18:0], 1'b0};
+    prefix_add = a ^ b ^ (carries << 1);
   endfunction
 
   logic [11:0] tap1_plus;
@@ -120,13 +121,13 @@ module txe_precoder #(
   logic [39:0] loop_reduced;
   logic [19:0] loop_sum_row;
   logic [19:0] loop_carry_row;
-  logic [19:0] loop_carries;
+  logic [9:0]  loop_carries;
   logic [9:0]  next_symbol;
   logic [19:0] next_picks_zero;
   logic [19:0] next_picks_one;
   logic [4:0]  next_window_carry;
   logic [9:0]  last_symbol;
-  logic [19:0] picks_difference;
+  logic [19:0] next_tap_picks;
   logic [19:0] tap_picks;
   logic [19:0] lookahead [2:TAPS];
 
@@ -139,11 +140,9 @@ module txe_precoder #(
   assign multiple_plus = {{8{tap1_plus[11]}}, tap1_plus};
   assign multiple_minus = {{7{tap1_minus[12]}}, tap1_minus};
 
-  // Booth digits of y[n-1]: each digit's window carry chooses between its two candidates,
-  // once for the loop and once, through picks_difference, for the taps
+  // Booth digits of y[n-1]: each digit's window carry chooses between its two candidates
   for (genvar digit = 0; digit < 5; digit++) begin : g_digit
     assign loop_picks[4*digit +: 4] = window_carry[digit] ? picks_one[4*digit +: 4] : picks_zero[4*digit +: 4];
-    assign tap_picks[4*digit +: 4] = picks_zero[4*digit +: 4] ^ ({4{window_carry[digit]}} & picks_difference[4*digit +: 4]);
   end
 
   // -c_1*y[n-1] as five rows
@@ -155,51 +154,54 @@ module txe_precoder #(
   assign loop_reduced = reduce_six(loop_rows, early_row, 1'b1);
   assign loop_sum_row = loop_reduced[19:0];
   assign loop_carry_row = loop_reduced[39:20];
-  assign loop_carries = prefix_carries(loop_sum_row, loop_carry_row);
-  assign next_symbol = loop_sum_row[19:10] ^ loop_carry_row[19:10] ^ loop_carries[18:9];
+  // bit i is the carry out of bits [i+9:0]
+  assign loop_carries = 10'(prefix_carries(loop_sum_row, loop_carry_row) >> 9);
+  assign next_symbol = loop_sum_row[19:10] ^ loop_carry_row[19:10] ^ loop_carries;
 
   // Booth picks of y[n] for carry 0 and carry 1 into each digit's three bits, formed from
   // the tree's rows beside the prefix adder; the carry itself is registered, so the loop
-  // ends at the prefix adder
+  // registers end at the prefix carries
   for (genvar digit = 0; digit < 5; digit++) begin : g_recode
-    logic [2:0] window_sum;
-    logic [2:0] window_carry_row;
     logic [2:0] bits_zero;
     logic [2:0] bits_one;
 
     if (digit == 0) begin : g_lowest
-      assign window_sum = {loop_sum_row[11:10], 1'b0};
-      assign window_carry_row = {loop_carry_row[11:10], 1'b0};
-      assign bits_zero = {window_sum[2:1] + window_carry_row[2:1], 1'b0};
-      assign bits_one = {window_sum[2:1] + window_carry_row[2:1] + 2'd1, 1'b0};
-      assign next_window_carry[digit] = loop_carries[9];
+      logic [1:0] window_sum;
+      logic [1:0] window_carry_row;
+      assign window_sum = loop_sum_row[11:10];
+      assign window_carry_row = loop_carry_row[11:10];
+      assign bits_zero = {window_sum + window_carry_row, 1'b0};
+      assign bits_one = {window_sum + window_carry_row + 2'd1, 1'b0};
+      assign next_window_carry[digit] = loop_carries[0];
     end else begin : g_upper
+      logic [2:0] window_sum;
+      logic [2:0] window_carry_row;
       assign window_sum = loop_sum_row[9+2*digit +: 3];
       assign window_carry_row = loop_carry_row[9+2*digit +: 3];
       assign bits_zero = window_sum + window_carry_row;
       assign bits_one = window_sum + window_carry_row + 3'd1;
-      assign next_window_carry[digit] = loop_carries[8+2*digit];
+      assign next_window_carry[digit] = loop_carries[2*digit-1];
     end
 
     assign next_picks_zero[4*digit +: 4] = digit_picks(bits_zero);
     assign next_picks_one[4*digit +: 4] = digit_picks(bits_one);
+    assign next_tap_picks[4*digit +: 4] = next_window_carry[digit] ? next_picks_one[4*digit +: 4] : next_picks_zero[4*digit +: 4];
   end
 
-  // y[n-1] held as window candidates and carries, and in binary for the output;
-  // picks_difference gives the taps their own select logic, so the tap fanout stays off the
-  // loop (a copy of picks_one would be merged with it by synthesis)
+  // y[n-1] held three ways: window candidates and carries for the loop, chosen picks for
+  // the taps, binary for the output; the taps' own register keeps their fanout off the loop
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       picks_zero <= '0;
       picks_one <= '0;
       window_carry <= '0;
-      picks_difference <= '0;
+      tap_picks <= '0;
       last_symbol <= '0;
     end else if (advance) begin
       picks_zero <= next_picks_zero;
       picks_one <= next_picks_one;
       window_carry <= next_window_carry;
-      picks_difference <= next_picks_zero ^ next_picks_one;
+      tap_picks <= next_tap_picks;
       last_symbol <= next_symbol;
     end
   end
@@ -217,7 +219,13 @@ module txe_precoder #(
     logic [39:0] tap_reduced;
 
     assign tap_coef = coef[12*tap-1 -: 12];
-    assign tap_negated = -{tap_coef[11], tap_coef};
+
+    // -c_k loaded every cycle, so the negation's carry chain stays out of the tap path;
+    // like the multiples of c_1 it follows a coefficient write one cycle later
+    always_ff @(posedge clk) begin
+      tap_negated <= -{tap_coef[11], tap_coef};
+    end
+
     assign tap_plus = {{8{tap_coef[11]}}, tap_coef};
     assign tap_minus = {{7{tap_negated[12]}}, tap_negated};
     assign tap_rows = booth_rows(tap_picks, tap_minus, tap_plus);
