@@ -1,0 +1,42 @@
+# txe: build targets
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+WORK_HOME := $(CURDIR)/build/flow
+RESULTS := $(WORK_HOME)/results/asap7/txe/base
+
+# The platform resets DONT_USE_CELLS, so it is given on the command line.
+# DFFHQx4 has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(WORK_HOME) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan place cts route final clean-flow
+
+# Synthesis, then the scan flip-flop swap on its database
+synth:
+	$(ORFS) synth
+	TXE_FLOW=$(CURDIR)/flow TXE_RESULTS=$(RESULTS) TXE_SDC=$(CURDIR)/constraints/flow.sdc TXE_ROOT=$(CURDIR) \
+	  openroad -no_init -exit flow/scan_swap.tcl
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+cts: place
+	$(ORFS) cts
+
+route: cts
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
+
+clean-flow:
+	rm -rf $(WORK_HOME)

@@ -1,0 +1,126 @@
+# Domain assignment ahead of placement and of each legalisation. Logic of
+# u_tx belongs to the TX group and logic of u_aon stays out of it. Buffers
+# and inverters go by what they drive, whatever their name (the resizer names
+# a repair buffer after either side's hierarchy): they join the group only if
+# everything they drive, through further buffers, is u_tx logic or a clamp's
+# data input. So a buffer between u_tx and a clamp stays in the TX region,
+# one after a clamp stays outside. Global
+# placement leaves some always-on cells inside the region (drivers of u_tx
+# inputs, mostly); they are moved to the always-on rows just above it, and
+# TX cells left outside are moved to its nearest edge, since the legaliser
+# will not carry them that far.
+source $::env(TXE_FLOW)/plan.tcl
+
+proc txe_is_aon {inst} {
+  return [string match "u_aon/*" [$inst getName]]
+}
+
+proc txe_is_buffer {inst} {
+  return [regexp {^(BUF|HB|INV)\w*_ASAP7} [[$inst getMaster] getName]]
+}
+
+proc txe_is_clamp_input {iterm} {
+  set inst [$iterm getInst]
+  return [expr {[string match "u_aon/u_clamp.*" [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+}
+
+# 1 when every load reached from the instance's outputs is u_tx logic or a
+# clamp's data input; loads_name counts those loads
+proc txe_feeds_tx_only {inst visited_name loads_name} {
+  upvar $visited_name visited
+  upvar $loads_name loads
+  if {[info exists visited([$inst getName])]} {
+    return 1
+  }
+  set visited([$inst getName]) 1
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      set load_inst [$load getInst]
+      if {[txe_is_buffer $load_inst]} {
+        if {![txe_feeds_tx_only $load_inst visited loads]} {
+          return 0
+        }
+      } elseif {[txe_is_tx $load_inst] || [txe_is_clamp_input $load]} {
+        incr loads
+      } else {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+proc txe_assign_domains {} {
+  set block [txe_block]
+  set group [txe_tx_group]
+  set members 0
+  set added 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCoreAutoPlaceable]} {
+      continue
+    }
+    if {[txe_is_buffer $inst] || (![txe_is_tx $inst] && ![txe_is_aon $inst])} {
+      array unset visited
+      set loads 0
+      set wanted [expr {[txe_feeds_tx_only $inst visited loads] && $loads > 0}]
+      incr added [expr {$wanted && ![txe_is_tx $inst]}]
+    } else {
+      set wanted [txe_is_tx $inst]
+    }
+    set current [expr {[$inst getGroup] eq $group}]
+    if {$wanted && !$current} {
+      $group addInst $inst
+    } elseif {!$wanted && $current} {
+      $group removeInst $inst
+    }
+    incr members $wanted
+  }
+  utl::report "Domain assignment: $members cells in TX, $added of them from outside u_tx"
+}
+
+proc txe_move_into_domains {} {
+  set block [txe_block]
+  set group [txe_tx_group]
+  set box [lindex [[$block findRegion TX] getBoundaries] 0]
+  set row [txe_dbu 0.27]
+  set above [expr {[$box yMax] + ($::txe_domain_gap_rows + 1) * $row}]
+  set moved_out 0
+  set moved_in 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isCoreAutoPlaceable] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set bounds [$inst getBBox]
+    set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
+    set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
+    set inside [expr {$x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax]}]
+    if {[$inst getGroup] eq $group && !$inside} {
+      set to_x [expr {min(max([$bounds xMin], [$box xMin]), [$box xMax] - [$bounds getDX])}]
+      set to_y [expr {min(max([$bounds yMin], [$box yMin]), [$box yMax] - [$bounds getDY] - $row)}]
+      $inst setLocation $to_x $to_y
+      incr moved_in
+    } elseif {[$inst getGroup] ne $group && $inside} {
+      $inst setLocation [$bounds xMin] $above
+      incr moved_out
+    }
+  }
+  utl::report "Domain assignment: $moved_out always-on cells moved out of the TX region, $moved_in TX cells into it"
+}
+
+txe_assign_domains
+txe_move_into_domains
