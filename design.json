@@ -50,7 +50,7 @@
       "+test=bist +gen_preload",
       "+test=bist +gen_preload +gen_fault=6:201:133:1 +fb_fault=1:40:17:0",
       "+test=drain +gen_preload",
-      "+test=resets +gen_preload",
+      "+test=resets +gen_preload +verilator+rand+reset+2",
       "+test=txoff +gen_preload",
       "+test=stalls +gen_preload +seed=2"
     ]
