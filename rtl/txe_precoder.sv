@@ -218,14 +218,10 @@ module txe_precoder #(
     logic [19:0] upper_sum;
     logic [39:0] tap_reduced;
 
+    // both multiples come from the port in the same cycle, so a product never mixes an old
+    // and a new coefficient
     assign tap_coef = coef[12*tap-1 -: 12];
-
-    // -c_k loaded every cycle, so the negation's carry chain stays out of the tap path;
-    // like the multiples of c_1 it follows a coefficient write one cycle later
-    always_ff @(posedge clk) begin
-      tap_negated <= -{tap_coef[11], tap_coef};
-    end
-
+    assign tap_negated = -{tap_coef[11], tap_coef};
     assign tap_plus = {{8{tap_coef[11]}}, tap_coef};
     assign tap_minus = {{7{tap_negated[12]}}, tap_negated};
     assign tap_rows = booth_rows(tap_picks, tap_minus, tap_plus);
