@@ -105,19 +105,12 @@ set_false_path -hold -from $core_registers -to $reg_registers
 set_max_delay 1111 -ignore_clock_latency -from $core_registers -to $dac_registers
 set_false_path -hold -from $core_registers -to $dac_registers
 
-# clk_dac to clk_core: the FIFO read pointer, the expected epoch and the
-# underflow event into their synchronisers
+# clk_dac to clk_core: the FIFO read pointer, the expected epoch, the
+# underflow event and the read side's state into their synchronisers. No
+# path joins clk_dac and clk_reg directly: the idle status reaches clk_reg
+# through clk_core.
 set_max_delay 1111 -ignore_clock_latency -from $dac_registers -to $core_registers
 set_false_path -hold -from $dac_registers -to $core_registers
-
-# clk_dac to clk_reg: the read side's state into the idle status synchroniser
-set_max_delay 1250 -ignore_clock_latency -from $dac_registers -to $reg_registers
-set_false_path -hold -from $dac_registers -to $reg_registers
-
-# clk_reg to clk_dac: listed for completeness; any such path is a
-# synchroniser input and gets the same bound
-set_max_delay 1250 -ignore_clock_latency -from $reg_registers -to $dac_registers
-set_false_path -hold -from $reg_registers -to $dac_registers
 
 # Staging register to the banks' write data. The staging register is never
 # loaded at a bank-write edge or the edge before it (asserted in every
