@@ -1,6 +1,6 @@
 // 10GBASE-T transmit encoder: switched transmit path u_tx and always-on part u_aon
 module txe #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic        clk_core,
   input  logic        clk_dac,

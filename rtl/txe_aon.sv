@@ -3,7 +3,7 @@
 // and the clamps. Every signal from the switched domain enters through one clamp bank and is
 // 0 while pmc_iso is 1; every signal to the switched domain comes from a register here.
 module txe_aon #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                 clk_core,
   input  logic                 clk_dac,

@@ -4,7 +4,7 @@
 // bank has written, and a staging write waits while a bank write is pending or the bank BIST
 // runs, so the staging register never changes at a bank write edge or the edge before it.
 module txe_csr #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

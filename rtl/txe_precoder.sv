@@ -5,7 +5,7 @@
 // of c_1, a carry-save tree and one prefix adder. The state moves only while advance is high;
 // clear and reset zero the history.
 module txe_precoder #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -3,7 +3,7 @@
 // BIST. Blocks enter from the PCS, generator words come from the always-on banks, and precoded
 // symbol words leave toward the output FIFO.
 module txe_tx #(
-  parameter int TAPS = 8
+  parameter int TAPS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
