@@ -40,3 +40,22 @@ final: route
 
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+# Own checks of the floorplan and placed databases
+OPENROAD_CHECK = openroad -no_init -exit
+
+.PHONY: checks check-utilisation check-domains check-slvt check-floorplan
+
+checks: check-utilisation check-domains check-slvt check-floorplan
+
+check-utilisation:
+	TXE_ODB=$(RESULTS)/2_1_floorplan.odb $(OPENROAD_CHECK) scripts/check_utilisation.tcl
+
+check-domains:
+	TXE_ODB=$(RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/check_domains.tcl
+
+check-slvt:
+	TXE_ODB=$(RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/check_slvt.tcl
+
+check-floorplan:
+	TXE_ODB=$(RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
