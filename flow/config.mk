@@ -43,13 +43,14 @@ export SYNTH_HIERARCHICAL = 1
 export SYNTH_KEEP_MODULES = txe_tx$$txe.u_tx txe_aon$$txe.u_aon
 export SYNTH_MINIMUM_KEEP_SIZE = 100000000
 
-# Floorplan. The outline comes from the first full synthesis: 9,377 um2 of
-# standard cells and 25,699 um2 of macros at 52% utilisation give 67,452 um2,
-# four times as wide as high: a core of 520.56 x 129.6 um, whose height is a
-# multiple of 2.16 um so that the banks, flush with its top, have their pins
-# on the M4 tracks. A margin of 2.16 um holds the pins.
-export DIE_AREA = 0 0 524.88 133.92
-export CORE_AREA = 2.16 2.16 522.72 131.76
+# Floorplan. The outline comes from the first full synthesis at six taps:
+# 6,303 um2 of standard cells and 25,699 um2 of macros at 52% utilisation
+# give 61,542 um2, four times as wide as high: a core of 499.878 x 123.12
+# um, whose height is a multiple of 2.16 um so that the banks, flush with
+# its top, have their pins on the M4 tracks. A margin of 2.16 um holds the
+# pins.
+export DIE_AREA = 0 0 504.198 127.44
+export CORE_AREA = 2.16 2.16 502.038 125.28
 export PRE_FLOORPLAN_TCL = $(TXE_FLOW)/domain.tcl
 # Pins are placed at the floorplan, so the flow skips its own pin placement
 export FOOTPRINT_TCL = $(TXE_FLOW)/pins.tcl

@@ -1,7 +1,7 @@
 # Floorplan figures and shared procedures for the txe hook scripts
 
 # Standard-cell area of the first full synthesis, which set the outline
-set ::txe_first_synthesis_cells_um2 9376.5
+set ::txe_first_synthesis_cells_um2 6302.8
 
 # Bank row: nine generator banks flush with the north core edge, in pairs
 # whose pin edges face one channel; bank 8 has a channel of its own.
@@ -10,12 +10,11 @@ set ::txe_fb_master fakeregfile_128x64
 set ::txe_channel_um 14.04
 set ::txe_macro_halo_um 1.0
 
-# TX region: south band from the west edge, under the bank row and on to
-# 440 um, so that u_tx (7,603 um2 of cells and 562 um2 of frame buffers at
-# the first synthesis) fills about 45% of it. Above it, the default gap of
-# six rows between voltage domains, then a band of always-on rows under the
-# banks for clamps and bank controls.
-set ::txe_tx_width_um 440.0
+# TX region: south band under the bank row, from the west edge to the row's
+# end. u_tx (4,564 um2 of cells and 562 um2 of frame buffers at the first
+# synthesis) fills about 41% of it. Above it, the default gap of six rows
+# between voltage domains, then a band of always-on rows under the banks
+# for clamps and bank controls.
 set ::txe_domain_gap_rows 6
 set ::txe_aon_band_rows 8
 
@@ -95,8 +94,7 @@ proc txe_tx_region {} {
   set row 0.27
   set top [expr {[txe_bank_y] - $::txe_macro_halo_um - ($::txe_aon_band_rows + $::txe_domain_gap_rows) * $row}]
   set rows [expr {int(floor(($top - $core_lly) / $row + 1e-9))}]
-  set right [txe_snap_up [expr {max($row_end, $core_llx + $::txe_tx_width_um)}] 0.054]
-  return [list $core_llx $core_lly $right [expr {$core_lly + $rows * $row}]]
+  return [list $core_llx $core_lly [txe_snap_up $row_end 0.054] [expr {$core_lly + $rows * $row}]]
 }
 
 # Instances of the switched domain, by hierarchy

@@ -108,12 +108,14 @@ if {$region eq "NULL"} {
   }
   set rows 0
   foreach row [$block getRows] {
-    if {[string match "*_TX" [$row getName]]} {
-      incr rows
-      set row_box [$row getBBox]
-      if {[$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} {
-        miss "row [$row getName] leaves the TX region"
-      }
+    set row_box [$row getBBox]
+    set overlap [expr {[$row_box xMax] > [$box xMin] && [$row_box xMin] < [$box xMax] && [$row_box yMax] > [$box yMin] && [$row_box yMin] < [$box yMax]}]
+    if {!$overlap} {
+      continue
+    }
+    incr rows
+    if {[$row_box xMin] < [$box xMin] || [$row_box xMax] > [$box xMax] || [$row_box yMin] < [$box yMin] || [$row_box yMax] > [$box yMax]} {
+      miss "row [$row getName] crosses the TX region's edge"
     }
   }
   if {$rows == 0} {

@@ -61,10 +61,8 @@ sources.VDD = [
   ["M9", 19.860, 80.333],
   ["M9", 32.360, 119.667],
   ["M9", 32.360, 125.000],
-  ["M9", 32.360, 130.333],
   ["M9", 19.860, 119.667],
   ["M9", 19.860, 125.000],
-  ["M9", 19.860, 130.333],
   ["M9", 82.360, 69.667],
   ["M9", 82.360, 75.000],
   ["M9", 82.360, 80.333],
@@ -73,10 +71,8 @@ sources.VDD = [
   ["M9", 69.860, 80.333],
   ["M9", 82.360, 119.667],
   ["M9", 82.360, 125.000],
-  ["M9", 82.360, 130.333],
   ["M9", 69.860, 119.667],
   ["M9", 69.860, 125.000],
-  ["M9", 69.860, 130.333],
   ["M9", 132.360, 69.667],
   ["M9", 132.360, 75.000],
   ["M9", 132.360, 80.333],
@@ -85,10 +81,8 @@ sources.VDD = [
   ["M9", 119.860, 80.333],
   ["M9", 132.360, 119.667],
   ["M9", 132.360, 125.000],
-  ["M9", 132.360, 130.333],
   ["M9", 119.860, 119.667],
   ["M9", 119.860, 125.000],
-  ["M9", 119.860, 130.333],
   ["M9", 182.360, 69.667],
   ["M9", 182.360, 75.000],
   ["M9", 182.360, 80.333],
@@ -97,10 +91,8 @@ sources.VDD = [
   ["M9", 169.860, 80.333],
   ["M9", 182.360, 119.667],
   ["M9", 182.360, 125.000],
-  ["M9", 182.360, 130.333],
   ["M9", 169.860, 119.667],
   ["M9", 169.860, 125.000],
-  ["M9", 169.860, 130.333],
   ["M9", 232.360, 69.667],
   ["M9", 232.360, 75.000],
   ["M9", 232.360, 80.333],
@@ -109,10 +101,8 @@ sources.VDD = [
   ["M9", 219.860, 80.333],
   ["M9", 232.360, 119.667],
   ["M9", 232.360, 125.000],
-  ["M9", 232.360, 130.333],
   ["M9", 219.860, 119.667],
   ["M9", 219.860, 125.000],
-  ["M9", 219.860, 130.333],
   ["M9", 282.360, 69.667],
   ["M9", 282.360, 75.000],
   ["M9", 282.360, 80.333],
@@ -121,10 +111,8 @@ sources.VDD = [
   ["M9", 269.860, 80.333],
   ["M9", 282.360, 119.667],
   ["M9", 282.360, 125.000],
-  ["M9", 282.360, 130.333],
   ["M9", 269.860, 119.667],
   ["M9", 269.860, 125.000],
-  ["M9", 269.860, 130.333],
   ["M9", 332.360, 69.667],
   ["M9", 332.360, 75.000],
   ["M9", 332.360, 80.333],
@@ -133,10 +121,11 @@ sources.VDD = [
   ["M9", 319.860, 80.333],
   ["M9", 332.360, 119.667],
   ["M9", 332.360, 125.000],
-  ["M9", 332.360, 130.333],
   ["M9", 319.860, 119.667],
   ["M9", 319.860, 125.000],
-  ["M9", 319.860, 130.333],
+  ["M9", 382.360, 19.667],
+  ["M9", 382.360, 25.000],
+  ["M9", 382.360, 30.333],
   ["M9", 382.360, 69.667],
   ["M9", 382.360, 75.000],
   ["M9", 382.360, 80.333],
@@ -145,10 +134,14 @@ sources.VDD = [
   ["M9", 369.860, 80.333],
   ["M9", 382.360, 119.667],
   ["M9", 382.360, 125.000],
-  ["M9", 382.360, 130.333],
   ["M9", 369.860, 119.667],
   ["M9", 369.860, 125.000],
-  ["M9", 369.860, 130.333],
+  ["M9", 432.360, 19.667],
+  ["M9", 432.360, 25.000],
+  ["M9", 432.360, 30.333],
+  ["M9", 419.860, 19.667],
+  ["M9", 419.860, 25.000],
+  ["M9", 419.860, 30.333],
   ["M9", 432.360, 69.667],
   ["M9", 432.360, 75.000],
   ["M9", 432.360, 80.333],
@@ -157,10 +150,8 @@ sources.VDD = [
   ["M9", 419.860, 80.333],
   ["M9", 432.360, 119.667],
   ["M9", 432.360, 125.000],
-  ["M9", 432.360, 130.333],
   ["M9", 419.860, 119.667],
   ["M9", 419.860, 125.000],
-  ["M9", 419.860, 130.333],
   ["M9", 482.360, 19.667],
   ["M9", 482.360, 25.000],
   ["M9", 482.360, 30.333],
@@ -175,10 +166,8 @@ sources.VDD = [
   ["M9", 469.860, 80.333],
   ["M9", 482.360, 119.667],
   ["M9", 482.360, 125.000],
-  ["M9", 482.360, 130.333],
   ["M9", 469.860, 119.667],
   ["M9", 469.860, 125.000],
-  ["M9", 469.860, 130.333],
 ]
 sources.VDD_TX = [
   ["M9", 32.360, 19.667],
@@ -223,18 +212,6 @@ sources.VDD_TX = [
   ["M9", 319.860, 19.667],
   ["M9", 319.860, 25.000],
   ["M9", 319.860, 30.333],
-  ["M9", 382.360, 19.667],
-  ["M9", 382.360, 25.000],
-  ["M9", 382.360, 30.333],
-  ["M9", 369.860, 19.667],
-  ["M9", 369.860, 25.000],
-  ["M9", 369.860, 30.333],
-  ["M9", 432.360, 19.667],
-  ["M9", 432.360, 25.000],
-  ["M9", 432.360, 30.333],
-  ["M9", 419.860, 19.667],
-  ["M9", 419.860, 25.000],
-  ["M9", 419.860, 30.333],
 ]
 sources.VSS = [
   ["M9", 54.160, 44.667],
@@ -291,10 +268,4 @@ sources.VSS = [
   ["M9", 454.160, 94.667],
   ["M9", 454.160, 100.000],
   ["M9", 454.160, 105.333],
-  ["M9", 504.160, 44.667],
-  ["M9", 504.160, 50.000],
-  ["M9", 504.160, 55.333],
-  ["M9", 504.160, 94.667],
-  ["M9", 504.160, 100.000],
-  ["M9", 504.160, 105.333],
 ]
