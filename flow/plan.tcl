@@ -39,17 +39,8 @@ proc txe_master_size {name} {
   return [list [txe_um [$master getWidth]] [txe_um [$master getHeight]]]
 }
 
-proc txe_row_height {} {
-  set site [[lindex [[txe_block] getRows] 0] getSite]
-  return [txe_um [$site getHeight]]
-}
-
 proc txe_snap_up {value grid} {
   return [expr {ceil($value / $grid - 1e-9) * $grid}]
-}
-
-proc txe_snap_down {value grid} {
-  return [expr {floor($value / $grid + 1e-9) * $grid}]
 }
 
 # Core area as the configuration gives it: llx lly urx ury in um

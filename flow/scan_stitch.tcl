@@ -7,7 +7,6 @@
 source $::env(TXE_FLOW)/plan.tcl
 
 set block [txe_block]
-set db [ord::get_db]
 
 # Domains: {first chain, chain count, clock, supply}
 set domains {
@@ -91,7 +90,7 @@ proc txe_keep_tail_clear {order} {
   error "scan: a chain holds only synchroniser first stages"
 }
 
-proc txe_is_buffer {inst} {
+proc txe_is_plain_buffer {inst} {
   return [regexp {^(BUF|HB)\w*_ASAP7} [[$inst getMaster] getName]]
 }
 
@@ -150,7 +149,7 @@ proc txe_tail_pin {index} {
     if {[string match "TIE*" $master]} {
       return $load
     }
-    if {[txe_is_buffer $inst]} {
+    if {[txe_is_plain_buffer $inst]} {
       set load [$inst findITerm A]
     } elseif {[string match "AND2*" $master] && [string match "u_aon/u_clamp.*" [$inst getName]]} {
       set load [$inst findITerm A]
