@@ -1,6 +1,7 @@
 // Register map on clk_core: control, status, counters, coefficients, staging register and
 // generator bank commands. An access from the register port stays valid until access_done;
-// most complete in their first cycle, but a bank command completes only in the cycle after its
+// writes complete in their first cycle and reads in their second, since the read data passes
+// two register stages (by group, then the group select); a bank command completes only in the cycle after its
 // bank has written, and a staging write waits while a bank write is pending or the bank BIST
 // runs, so the staging register never changes at a bank write edge or the edge before it.
 module txe_csr #(
@@ -89,6 +90,13 @@ module txe_csr #(
   logic       gen_bist_refused;
   logic       fb_bist_accepted;
   logic       fb_bist_refused;
+  logic        read_ready;
+  logic        read_from_stage;
+  logic        read_from_coef;
+  logic [31:0] stage_read;
+  logic [11:0] coef_read_held;
+  logic [31:0] status_read;
+  logic [31:0] status_select;
 
   // decode
   assign write_access = access_valid & access_write;
@@ -113,6 +121,8 @@ module txe_csr #(
       access_done = access_valid & !stage_blocked;
     end else if (access_write && select_bank_command && bank_command_valid) begin
       access_done = access_valid & write_pending & write_done;
+    end else if (!access_write) begin
+      access_done = access_valid & read_ready;
     end else begin
       access_done = access_valid;
     end
@@ -249,23 +259,45 @@ module txe_csr #(
     end
   end
 
-  // read data
+  // read data, first stage: one register per group
   always_comb begin
-    access_read_data = 32'd0;
-    if (select_stage) begin
-      access_read_data = staging[32*stage_word +: 32];
-    end else if (select_coef) begin
-      access_read_data = {20'd0, coef_read};
+    case (access_address)
+      ADDRESS_ID: status_select = IDENTIFIER;
+      ADDRESS_CTRL: status_select = {29'd0, aux_bit, tx_clock_enable, tx_enable_field};
+      ADDRESS_STATUS: status_select = {26'd0, bist_refused, fb_bist_busy, gen_bist_busy, write_pending, tx_busy, tx_idle};
+      ADDRESS_UNDERFLOWS: status_select = {16'd0, underflow_count};
+      ADDRESS_FRAMES: status_select = frame_count;
+      ADDRESS_BIST_STATUS: status_select = {14'd0, fb_bist_done, gen_bist_done, 5'd0, fb_bist_fail, gen_bist_fail};
+      default: status_select = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_ready <= 1'b0;
+      read_from_stage <= 1'b0;
+      read_from_coef <= 1'b0;
+      stage_read <= 32'd0;
+      coef_read_held <= 12'd0;
+      status_read <= 32'd0;
     end else begin
-      case (access_address)
-        ADDRESS_ID: access_read_data = IDENTIFIER;
-        ADDRESS_CTRL: access_read_data = {29'd0, aux_bit, tx_clock_enable, tx_enable_field};
-        ADDRESS_STATUS: access_read_data = {26'd0, bist_refused, fb_bist_busy, gen_bist_busy, write_pending, tx_busy, tx_idle};
-        ADDRESS_UNDERFLOWS: access_read_data = {16'd0, underflow_count};
-        ADDRESS_FRAMES: access_read_data = frame_count;
-        ADDRESS_BIST_STATUS: access_read_data = {14'd0, fb_bist_done, gen_bist_done, 5'd0, fb_bist_fail, gen_bist_fail};
-        default: access_read_data = 32'd0;
-      endcase
+      read_ready <= access_valid & !access_write & !read_ready;
+      read_from_stage <= select_stage;
+      read_from_coef <= select_coef;
+      stage_read <= staging[32*stage_word +: 32];
+      coef_read_held <= coef_read;
+      status_read <= status_select;
+    end
+  end
+
+  // read data, second stage: group select
+  always_comb begin
+    if (read_from_stage) begin
+      access_read_data = stage_read;
+    end else if (read_from_coef) begin
+      access_read_data = {20'd0, coef_read_held};
+    end else begin
+      access_read_data = status_read;
     end
   end
 
