@@ -59,3 +59,6 @@ check-slvt:
 
 check-floorplan:
 	TXE_ODB=$(RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+
+# Continuous integration
+include ci.mk
