@@ -41,6 +41,16 @@ final: route
 clean-flow:
 	rm -rf $(WORK_HOME)
 
+# Layout picture of one stage's database, by supply domain
+PICTURE_DB ?= 3_place.odb
+PICTURE_PNG ?= runs/place.png
+
+.PHONY: picture
+
+picture:
+	TXE_ODB=$(RESULTS)/$(PICTURE_DB) TXE_BOXES=$(WORK_HOME)/picture_boxes.txt $(OPENROAD_CHECK) flow/picture.tcl
+	TXE_BOXES=$(WORK_HOME)/picture_boxes.txt TXE_PNG=$(PICTURE_PNG) klayout -b -r flow/picture.py
+
 # Own checks of the floorplan and placed databases
 OPENROAD_CHECK = openroad -no_init -exit
 
