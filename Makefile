@@ -15,7 +15,7 @@ ORFS = $(MAKE) -C $(FLOW_HOME) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan place cts route final clean-flow
+.PHONY: synth floorplan place cts grt route final eco clean-flow
 
 # Synthesis, then the scan flip-flop swap on its database
 synth:
@@ -29,12 +29,23 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 
+# Clock tree with setup and hold repair in func, then hold repair in shift
 cts: place
 	$(ORFS) cts
+	$(MAKE) $(RESULTS)/4_2_shift_hold.odb
 
-route: cts
+$(RESULTS)/4_2_shift_hold.odb: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constraints/flow_shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -f $@
+
+# Global routing alone, to judge congestion and timing before detailed routing
+grt: cts
+	$(ORFS) grt
+
+route: grt
 	$(ORFS) route
 
+# Fill, final report and GDS
 final: route
 	$(ORFS) finish
 

@@ -68,3 +68,30 @@ export PRE_RESIZE_TCL = $(TXE_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL = $(TXE_FLOW)/place_domains.tcl
 export POST_DETAIL_PLACE_TCL = $(TXE_FLOW)/supplies.tcl
 
+
+# Stock metrics off: with scan_en on the TX clock gate's test enable, their
+# report_checks -from never ends. The hooks write flow/report_timing.tcl's
+# summary instead.
+export SKIP_REPORT_METRICS = 1
+
+# Clock tree: a BUFx12 tree, estimated and routed on M5 and above; SRAM
+# clock pins hung on the register tree; the constraints read again and
+# repair at both corners after the tree, in the hook
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(TXE_FLOW)/cts_prepare.tcl
+export POST_CTS_TCL = $(TXE_FLOW)/cts_finish.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 10
+
+# Routing: signals M2 to M7, clocks M5 to M7; M8 and M9 carry power only.
+# The global router's own repair is off, since detailed routing after it
+# stops with DRT-9419 on this kit: repair ends after the tree, and later
+# fixes are a scripted ECO on the routed database.
+export MIN_CLK_ROUTING_LAYER = M5
+export MAX_ROUTING_LAYER = M7
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TXE_FLOW)/grt_report.tcl
+
+# Final report: fill cells on their supplies, and M8/M9 resistance
+export PRE_FINAL_REPORT_TCL = $(TXE_FLOW)/final_prepare.tcl

@@ -63,11 +63,37 @@ proc txe_feeds_tx_only {inst visited_name loads_name} {
   return 1
 }
 
+# 1 when the cell that drives the instance's input is in the TX group
+proc txe_driven_from_tx {inst} {
+  set group [txe_tx_group]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getInst] getGroup] eq $group} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+proc txe_set_domain {inst wanted} {
+  set group [txe_tx_group]
+  set current [expr {[$inst getGroup] eq $group}]
+  if {$wanted && !$current} {
+    $group addInst $inst
+  } elseif {!$wanted && $current} {
+    $group removeInst $inst
+  }
+}
+
 proc txe_assign_domains {} {
   set block [txe_block]
-  set group [txe_tx_group]
   set members 0
   set added 0
+  set unloaded {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$master isCoreAutoPlaceable]} {
@@ -76,20 +102,30 @@ proc txe_assign_domains {} {
     if {[txe_is_buffer $inst] || (![txe_is_tx $inst] && ![txe_is_aon $inst])} {
       array unset visited
       set loads 0
-      set wanted [expr {[txe_feeds_tx_only $inst visited loads] && $loads > 0}]
+      set feeds_tx [txe_feeds_tx_only $inst visited loads]
+      if {$feeds_tx && $loads == 0} {
+        lappend unloaded $inst
+        continue
+      }
+      set wanted [expr {$feeds_tx && $loads > 0}]
       incr added [expr {$wanted && ![txe_is_tx $inst]}]
     } else {
       set wanted [txe_is_tx $inst]
     }
-    set current [expr {[$inst getGroup] eq $group}]
-    if {$wanted && !$current} {
-      $group addInst $inst
-    } elseif {!$wanted && $current} {
-      $group removeInst $inst
-    }
+    txe_set_domain $inst $wanted
     incr members $wanted
   }
-  utl::report "Domain assignment: $members cells in TX, $added of them from outside u_tx"
+
+  # Cells that drive nothing, such as the clock tree's dummy loads, take
+  # the domain of their driver, so that no always-on input hangs on a
+  # VDD_TX net
+  foreach inst $unloaded {
+    set wanted [txe_driven_from_tx $inst]
+    txe_set_domain $inst $wanted
+    incr members $wanted
+    incr added $wanted
+  }
+  utl::report "Domain assignment: $members cells in TX, $added of them from outside u_tx, [llength $unloaded] without loads"
 }
 
 proc txe_move_into_domains {} {

@@ -47,6 +47,12 @@ proc txe_connect_supplies {} {
     }
   }
   utl::report "Supplies: $inside cells on VDD_TX, $moved reconnected"
+
+  # The flow's later global_connect (final report) would put every VDD pin
+  # back on VDD, so only the ground rule is kept. Cells added later get
+  # their power pin here, in the hook after the step that adds them.
+  clear_global_connect
+  add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 }
 
 txe_connect_supplies

@@ -1,0 +1,82 @@
+# After the tree: SRAM clock pins onto the register tree, constraints read
+# again against the built tree, then setup and hold repair at both corners
+source $::env(TXE_FLOW)/plan.tcl
+source $::env(TXE_FLOW)/report_timing.tcl
+
+proc txe_is_clock_buffer {inst} {
+  return [regexp {^(BUF|INV)\w*_ASAP7} [[$inst getMaster] getName]]
+}
+
+# Nets below the given one, through tree buffers, that clock a flip-flop
+# directly, each with its driver's location. Clock gates end the walk, so
+# the free clk_core tree and the gated TX branch stay apart.
+proc txe_leaf_nets {net leaves_name} {
+  upvar $leaves_name leaves
+  set clocks_flop 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[txe_is_clock_buffer $inst]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          txe_leaf_nets [$output getNet] leaves
+        }
+      }
+    } elseif {[[$inst getMaster] isSequential] && ![string match "ICG*" [[$inst getMaster] getName]]} {
+      set clocks_flop 1
+    }
+  }
+  if {!$clocks_flop} {
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set box [[$iterm getInst] getBBox]
+      lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+}
+
+# Each SRAM clock pin goes to the nearest leaf net of the tree that its
+# original net roots
+set block [txe_block]
+foreach entry $::txe_sram_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  set leaves {}
+  txe_leaf_nets [$block findNet $net_name] leaves
+  if {[llength $leaves] == 0} {
+    error "clock tree: no register leaf below $net_name for $inst_name/$pin_name"
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign $leaf leaf_net x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf_net
+      set best $distance
+    }
+  }
+  $iterm connect $nearest
+  utl::report [format "Clock tree: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$nearest getName] [txe_um $best]]
+}
+
+# Port budgets count from the mean arrival at the registers, which exists
+# only now: the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+source $::env(TXE_ROOT)/constraints/flow.sdc
+estimate_parasitics -placement
+txe_report_timing cts_before_repair
+
+# Setup and hold at the slow and the fast corner, then legalisation, which
+# assigns the new buffers to their domains first
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+source $::env(TXE_FLOW)/supplies.tcl
+estimate_parasitics -placement
+txe_report_timing cts_after_repair
