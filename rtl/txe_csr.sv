@@ -1,7 +1,8 @@
 // Register map on clk_core: control, status, counters, coefficients, staging register and
 // generator bank commands. An access from the register port stays valid until access_done;
-// writes complete in their first cycle and reads in their second, since the read data passes
-// two register stages (by group, then the group select); a bank command completes only in the cycle after its
+// writes complete in their first cycle and reads in their third, since the read data passes
+// register stages (a coefficient the tap, then the pair; the rest by group) before the group
+// select; a bank command completes only in the cycle after its
 // bank has written, and a staging write waits while a bank write is pending or the bank BIST
 // runs, so the staging register never changes at a bank write edge or the edge before it.
 module txe_csr #(
@@ -90,7 +91,11 @@ module txe_csr #(
   logic       gen_bist_refused;
   logic       fb_bist_accepted;
   logic       fb_bist_refused;
+  logic [1:0]  read_phase;
   logic        read_ready;
+  logic [1:0]  coef_pair_held;
+  logic [47:0] coef_by_pair;
+  logic [47:0] coef_by_pair_held;
   logic        read_from_stage;
   logic        read_from_coef;
   logic [31:0] stage_read;
@@ -170,16 +175,19 @@ module txe_csr #(
     end
   end
 
+  // coefficient read: the tap of each pair, then the pair
   always_comb begin
-    coef_read = 12'd0;
+    coef_by_pair = 48'd0;
     for (int p = 0; p < 4; p++) begin
       for (int k = 0; k < TAPS; k++) begin
-        if (coef_pair == 2'(p) && coef_tap == 4'(k)) begin
-          coef_read = coefficient[(p*TAPS + k)*12 +: 12];
+        if (coef_tap == 4'(k)) begin
+          coef_by_pair[12*p +: 12] = coefficient[(p*TAPS + k)*12 +: 12];
         end
       end
     end
   end
+
+  assign coef_read = coef_by_pair_held[12*coef_pair_held +: 12];
 
   assign coef = coefficient;
 
@@ -274,14 +282,22 @@ module txe_csr #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_ready <= 1'b0;
+      read_phase <= 2'd0;
+      coef_pair_held <= 2'd0;
+      coef_by_pair_held <= 48'd0;
       read_from_stage <= 1'b0;
       read_from_coef <= 1'b0;
       stage_read <= 32'd0;
       coef_read_held <= 12'd0;
       status_read <= 32'd0;
     end else begin
-      read_ready <= access_valid & !access_write & !read_ready;
+      if (access_valid && !access_write && !read_ready) begin
+        read_phase <= read_phase + 2'd1;
+      end else begin
+        read_phase <= 2'd0;
+      end
+      coef_pair_held <= coef_pair;
+      coef_by_pair_held <= coef_by_pair;
       read_from_stage <= select_stage;
       read_from_coef <= select_coef;
       stage_read <= staging[32*stage_word +: 32];
@@ -290,7 +306,9 @@ module txe_csr #(
     end
   end
 
-  // read data, second stage: group select
+  assign read_ready = read_phase == 2'd2;
+
+  // read data, last stage: group select
   always_comb begin
     if (read_from_stage) begin
       access_read_data = stage_read;
