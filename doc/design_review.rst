@@ -5,8 +5,9 @@ Rathenow-TXE design review
 The plan was reviewed before design work by reviewers who had no part in it and who worked
 concrete cases through it. DR-1 to DR-10 are the faults of the first review, and DR2-1 to
 DR2-5 those of a second review of the plan. Each row gives the failing case, the fix now in the
-plan and the test or run that must show it. "Open" means that the test or run does not exist
-yet, so the fix stands in the plan but no run has shown it.
+plan, the test or run that shows it, and its state: "Shown" where that run exists and passes,
+"Open" where part of the showing run does not exist yet or has not been run. Run names are
+those of runs/ and of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +27,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - Paths from ``pmc_iso`` and ``pmc_tx_rst_n`` are bounded by one clk_reg period (10 ns
        from the port, 5.5 ns inside) with the written reason. Budget and hold checks kept.
      - Sign-off timing in func and txoff, exceptions check.
-     - Fixed in the plan. Open.
+     - Constraints written; early sign-off passes constrained and exceptions in func and txoff (place4). Sign-off slack not yet run. Open.
    * - DR-2
      - The FIFO storage on clk_core, read into the clk_dac output registers, was not a listed
        crossing. Timed as synchronous it misses by about 0.4 ns on all 80 output registers and
@@ -35,7 +36,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - Qualified crossing by the synchronised write pointer, with ``set_max_delay`` and
        ``set_false_path -hold``. The same for every control bit read in clk_dac.
      - Sign-off crossings and timing at SS and FF.
-     - Fixed in the plan. Open.
+     - Constraints written; early sign-off passes constrained (place4). Crossings check and sign-off slack not yet run. Open.
    * - DR-3
      - With VDD_TX off the last flip-flop of each VDD_TX chain drove its ``scan_out`` pin,
        which floats in silicon and is unknown in the power-state simulation.
@@ -43,7 +44,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - Scan ports in the RTL, one clamp per VDD_TX chain tail, and stitching ends each VDD_TX
        chain at its clamp's input.
      - Power-state simulation watching ``scan_out``, scan flush.
-     - Fixed in the plan. Open.
+     - Clamps and stitching in place (twelve chains, place4). Power-state simulation and flush not written. Open.
    * - DR-4
      - shift at FF with the clocks in phase. About 50 crossing endpoints into clk_core miss hold
        by 100 to 250 ps. Functional repair never sees them, since they are false for hold in
@@ -51,7 +52,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - serious
      - Hold is also repaired under the shift constraints, with ``scan_en`` free in that pass.
      - Sign-off hold in shift at SS and FF.
-     - Fixed in the plan. Open.
+     - Shift hold repair in the flow: +10 ps in shift after the clock tree (cts2, flow repair only). Sign-off not run. Open.
    * - DR-5
      - TX_ENABLE cleared after 20 blocks with the PCS stopped. The encoder stops near read 185,
        the buffers never swap and ``pmc_tx_idle`` never rises.
@@ -59,7 +60,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - With TX_ENABLE low the framer takes no block and completes the open frame with idle
        blocks. ``pmc_tx_idle`` rises within 900 clk_core plus 4 clk_reg cycles.
      - drain run.
-     - Fixed in the plan. Open.
+     - Shown: drain run passes.
    * - DR-6
      - A reset falls just after a clk_core edge with ``pcs_valid`` and ``pcs_ready`` high.
        ``pcs_ready`` stays high to the next edge while the framer resets, and the PCS loses
@@ -68,7 +69,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - Each domain reset asserts and releases on its own clock's edge. ``pcs_ready`` and
        ``reg_ack`` are 0 while it is asserted.
      - resets run.
-     - Fixed in the plan. Open.
+     - Shown: resets run passes.
    * - DR-7
      - The staging rule was to be checked by the bench, which cannot see inside the design.
        Setup 2 with hold 1 leaves hold at the launch edge, 30 to 45 ps against 58 ps at FF on
@@ -77,21 +78,21 @@ yet, so the fix stands in the plan but no run has shown it.
      - Setup 2 and hold 2 from the staging register to ``wd_in``. The rule is asserted inside
        ``txe_gen_bank``.
      - Every bench run carries the assertion. genwrite run, and a planted fault that fails it.
-     - Fixed in the plan. Open.
+     - Shown: the assertion runs in every bench run, genwrite passes, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail. Sign-off hold not run.
    * - DR-8
      - A repair buffer on an always-on net placed inside the TX region cannot be seen by a
        netlist simulation.
      - lesser
      - Own domain check on the placed and final databases.
      - Domain check, seen to fail on a buffer moved into the region.
-     - Fixed in the plan. Open.
+     - Shown at placement: the domain check passes on place4 and failed on cts1's dummy loads (131 faults), fixed in cts2.
    * - DR-9
      - At one bit per cycle the parity chain takes 325 cycles, but the mapper needs parity at
        cycle 214 after the swap.
      - lesser
      - Four lanes, 82 cycles.
      - workload run.
-     - Fixed in the plan. Open.
+     - Shown: workload run passes (parity chain of four lanes).
    * - DR-10
      - Once started, the FIFO read side counts an underflow in every clk_dac cycle of TX-off
        and restarts without waiting to be half full.
@@ -99,7 +100,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - Underflows counted only while TX_ENABLE is 1. The read side returns to WAIT after an
        underflow, TX-off or reset.
      - txoff run, reading UNDERFLOWS and the first symbols after restore.
-     - Fixed in the plan. Open.
+     - Shown: txoff run passes.
    * - DR2-1
      - After the line carried idle symbols, the precoders continue from their old history, so
        the first levels after the gap are wrong at the receiver.
@@ -107,7 +108,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - Epoch restart. The read side toggles its epoch on leaving STREAM, the write side clears
        the precoders and tags later words, and older words are discarded.
      - txoff and stalls runs.
-     - Fixed in the plan. Open.
+     - Shown: the line check decodes every run after an idle gap in drain, txoff, stalls and resets.
    * - DR2-2
      - A BANK_CMD waiting for a cycle without encoder reads was acknowledged at once, so the
        next row's STAGE writes could change the staging data before the bank write.
@@ -115,14 +116,14 @@ yet, so the fix stands in the plan but no run has shown it.
      - BANK_CMD is acknowledged after the write, and staging writes are held while a bank
        write is pending.
      - genwrite run with back-to-back row writes during encoding.
-     - Fixed in the plan. Open.
+     - Shown: genwrite run passes.
    * - DR2-3
      - A TX-domain reset with words in the FIFO leaves them there. The FIFO never empties,
        ``pmc_tx_idle`` stays low, and old words would be sent after the restart.
      - serious
      - Flush handshake on the TX-domain reset. ``pcs_ready`` is held low until it completes.
      - resets run.
-     - Fixed in the plan. Open.
+     - Shown: resets run passes with 0 to 7 words held.
    * - DR2-4
      - The buffer assignment put a buffer before a clamp on VDD, because a clamp is always-on.
        That buffer then reads a VDD_TX net without a clamp, which floats when VDD_TX is off.
@@ -130,7 +131,7 @@ yet, so the fix stands in the plan but no run has shown it.
      - In the flow, buffers before a clamp stay in the TX region, and the domain check lets a
        VDD_TX net reach no always-on pin other than a clamp's data pin.
      - Own domain check.
-     - Fixed in the plan. Open.
+     - Shown at placement: domain check passes on place4. Routed database not checked yet.
    * - DR2-5
      - Scan capture relied on clk_core, clk_dac and clk_reg, three separate ports with their
        own trees, being aligned to 8 ps at every capture edge.
