@@ -17,6 +17,11 @@ of its own: 5 min 45 s of wall time from RTL to 3_place.odb. Timing was read wit
    -28.0  u_aon/u_rstsync_tx.second_stage -> u_tx/u_framer.taken[5]
     -2.9  u_aon/u_csr.staging[252] -> u_aon/u_gen_bist.fail[3]
     -0.4  u_aon/u_csr.staging[252] -> u_aon/u_gen_bist.fail[2]
+   clk_dac  +251.4  u_aon/u_outfifo.read_binary[1] -> u_aon/u_outstage.echo_sym[16]
+   clk_reg +4729.5  reg_req -> u_aon/u_regif.hold_write_data[12]
+   areas: 31,642 um2 at synthesis with 25,699 um2 of macros (5,943 um2 of cells);
+          placed 32,537 um2 with taps, 53% of the core
+   core 2.16..502.038 x 2.16..125.28 um (499.878 x 123.12), die 504.198 x 127.44 um
    precoder loop, worst path among each pair's loop registers (picks, window carries):
    pair 0 +178.5, pair 1 +157.6, pair 2 +193.9, pair 3 +175.1 ps
    make checks: check_utilisation, check_domains, check_slvt, check_floorplan PASS
