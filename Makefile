@@ -83,3 +83,4 @@ check-floorplan:
 
 # Continuous integration
 include ci.mk
+include sims.mk
