@@ -38,8 +38,14 @@ $(RESULTS)/4_2_shift_hold.odb: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constr
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 	test -f $@
 
-# Global routing alone, to judge congestion and timing before detailed routing
+# Repair on global-route parasitics, then global routing afresh, to judge
+# congestion and timing before detailed routing
+$(RESULTS)/4_3_route_repair.odb: $(RESULTS)/4_2_shift_hold.odb flow/route_repair.tcl
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=4_3_route_repair
+	test -f $@
+
 grt: cts
+	$(MAKE) $(RESULTS)/4_3_route_repair.odb
 	$(ORFS) grt
 
 route: grt

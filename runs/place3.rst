@@ -64,4 +64,11 @@ pcs_ready              +33.8 ps      -11.8 ps
 runs/place.png shows this placement (make picture): always-on cells blue,
 TX cells orange, macros grey, the TX region outlined.
 
-Unchecked here: global routing of this placement, and early sign-off.
+Early sign-off on this database (``signoff run signoff/txe.toml --early``):
+
+.. code-block:: text
+
+   PASS  lock  placement  constrained  sdc  exceptions
+   SIGNOFF PARTIAL txe (not signed off): 5 passed
+
+Unchecked here: global routing of this placement.

@@ -14,4 +14,15 @@ run      commit   stage         WNS       TNS         hold      overflow  DRC   
 place1   ab3897d  place         -223.9    -2,218.8    (-11.4)   --        --     10,361
 place2   b72dce2  global route  -105.2    -326.2      (-11.0)   0         --     6,973
 place3   5c356b0  place         -111.8    -560.7      (-11.4)   --        --     6,960
+cts1     (1)      clock tree    -1.8      -2.0        +9.8      --        --     7,309
+cts2     1392e40  clock tree    -3.6      -3.8        +9.9      --        --     7,310
+grt1     1392e40  global route  -1,269.5  -37,995.7   -199.5    0         --     7,310
+grt2     (2)      grt repair    (+0.1)    --          (+10.0)   0         --     --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
+
+(1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
+(2) flow/route_repair.tcl before its legalisation reach was widened; its
+repair reached these figures on global-route parasitics, and legalisation
+then failed (DPL-0036), so no database was kept.
+From the clock tree on, slack is with propagated clocks; cts rows read
+placement parasitics, grt rows global-route parasitics.

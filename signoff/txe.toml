@@ -52,6 +52,15 @@ output_pct = [0, 40]
 # from the floorplan database.
 [power]
 mode = "func"
+
+# Macro power for drop: 4.0 mW a bank and 1.5 mW a frame buffer at the
+# workload, less what their Liberty views already give. fakeram7_256x256:
+# 1.345 pJ a clock edge, two edges a cycle at 900 MHz (2.42 mW), 0.13 mW
+# of leakage and 0.013 pJ a transition on about 1.7 address and enable
+# transitions a cycle (0.02 mW), so 2.57 mW, and 1.43 mW is added. The
+# frame buffer's view gives 4.97 mW (two clock pins on clk_tx at 900 MHz
+# and 0.13 mW of leakage), already above 1.5 mW, so nothing is added.
+macro_mw.fakeram7_256x256 = 1.43
 sources.VDD = [
   ["M9", 32.360, 69.667],
   ["M9", 32.360, 75.000],
