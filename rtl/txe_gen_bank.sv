@@ -8,6 +8,7 @@ module txe_gen_bank #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         read_enable,
   input  logic [7:0]   read_address,
@@ -37,6 +38,7 @@ module txe_gen_bank #(
   logic [7:0] sram_address_next;
   logic       sram_enable;
   logic       sram_write;
+  logic       macro_write;
   logic [7:0] sram_address;
 
   assign write_request = write_pending & (write_bank == 4'(BANK));
@@ -88,10 +90,14 @@ module txe_gen_bank #(
     end
   end
 
+  // no bank writes while scan shifts, so shifting keeps the generator and the staging
+  // multicycle path holds in shift too
+  assign macro_write = sram_write & !scan_en;
+
   txe_sram_gen u_sram (
     .clk          (clk),
     .chip_enable  (sram_enable),
-    .write_enable (sram_write),
+    .write_enable (macro_write),
     .address      (sram_address),
     .write_data   (staging),
     .read_data    (read_data)
