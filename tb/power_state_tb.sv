@@ -287,6 +287,7 @@ module power_state_tb;
     int taps;
     int unknown_flops;
     int first_runs;
+    int clamped;
     logic [31:0] value;
     logic [11:0] coef [PAIRS * MAX_TAPS];
 
@@ -357,6 +358,19 @@ module power_state_tb;
     reg_expect(ADDR_FRAMES, FRAMES, 32'hFFFF_FFFF, "FRAMES while VDD_TX is off");
     reg_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS while VDD_TX is off");
     #(OFF_NS);
+    clamped = 0;
+    for (int i = 0; i < CLAMPS; i++) begin
+      if ($isunknown(clamp_inputs[i])) begin
+        clamped++;
+      end else begin
+        $display("note: the data input of %s is %b while VDD_TX is off", clamp_name(i), clamp_inputs[i]);
+      end
+    end
+    if (clamped == 0) begin
+      fail("no clamp input is unknown while VDD_TX is off");
+    end else begin
+      $display("note: %0d of %0d clamp inputs unknown while VDD_TX is off", clamped, CLAMPS);
+    end
     if (pcs_index != 0 || pmc_tx_idle !== 1'b1 || scan_out[5:0] !== 6'h0 || runs != first_runs) begin
       fail($sformatf("while VDD_TX is off: %0d blocks taken, pmc_tx_idle %b, scan_out[5:0] %b, %0d runs",
                      pcs_index, pmc_tx_idle, scan_out[5:0], runs - first_runs));

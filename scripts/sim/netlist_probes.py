@@ -11,6 +11,7 @@ INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+)\s*\(")
 BANK = "fakeram7_256x256"
 BUFFER = "fakeregfile_128x64"
 BANK_PINS = ("ce_in", "we_in", "addr_in", "wd_in", "clk")
+CLAMP = re.compile(r"^u_aon/u_clamp\.g_bit\[\d+\]\.u_and$")
 
 
 def reference(name):
@@ -29,6 +30,7 @@ def main():
     aon_flops = []
     banks = []
     buffers = []
+    clamps = []
     with open(netlist) as handle:
         for line in handle:
             match = INSTANCE.match(line)
@@ -41,9 +43,11 @@ def main():
                 banks.append(name)
             elif cell == BUFFER:
                 buffers.append(name)
-    if not tx_flops or not aon_flops or len(banks) != 9 or len(buffers) != 2:
-        sys.exit("netlist_probes: %s holds %d VDD_TX and %d VDD flip-flops, %d banks and %d frame buffers"
-                 % (netlist, len(tx_flops), len(aon_flops), len(banks), len(buffers)))
+            elif CLAMP.match(plain(name)):
+                clamps.append(name)
+    if not tx_flops or not aon_flops or len(banks) != 9 or len(buffers) != 2 or not clamps:
+        sys.exit("netlist_probes: %s holds %d VDD_TX and %d VDD flip-flops, %d banks, %d frame buffers and %d clamps"
+                 % (netlist, len(tx_flops), len(aon_flops), len(banks), len(buffers), len(clamps)))
     if not all(plain(name).startswith(TX_PREFIX) for name in buffers):
         sys.exit("netlist_probes: a frame buffer lies outside %s" % TX_PREFIX)
 
@@ -63,6 +67,19 @@ def main():
     lines.append("};")
     lines.append("")
 
+    lines.append("localparam int CLAMPS = %d;" % len(clamps))
+    lines.append("wire [CLAMPS-1:0] clamp_inputs = {")
+    lines.append(",\n".join("  %s.A" % reference(name) for name in clamps))
+    lines.append("};")
+    lines.append("")
+    lines.append("function automatic string clamp_name(input int index);")
+    lines.append("  case (index)")
+    for index, name in enumerate(reversed(clamps)):
+        lines.append('    %d: return "%s";' % (index, plain(name)))
+    lines.append('    default: return "?";')
+    lines.append("  endcase")
+    lines.append("endfunction")
+    lines.append("")
     lines.append("wire [%d:0] bank_writes = {" % (len(banks) - 1))
     lines.append(",\n".join("  %s.we_in & %s.ce_in" % (reference(name), reference(name)) for name in banks))
     lines.append("};")
@@ -128,8 +145,8 @@ def main():
 
     with open(output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    print("netlist_probes: %d VDD_TX and %d VDD flip-flops, %d banks, %d frame buffers"
-          % (len(tx_flops), len(aon_flops), len(banks), len(buffers)))
+    print("netlist_probes: %d VDD_TX and %d VDD flip-flops, %d banks, %d frame buffers, %d clamps"
+          % (len(tx_flops), len(aon_flops), len(banks), len(buffers), len(clamps)))
 
 
 if __name__ == "__main__":
