@@ -119,3 +119,13 @@ set_false_path -hold -from $dac_registers -to $core_registers
 set bank_write_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] -filter "direction == input && name =~ wd_in*"]
 set_multicycle_path 2 -setup -to $bank_write_data
 set_multicycle_path 2 -hold -to $bank_write_data
+
+# Staging register to its read-back register and to the bank BIST
+# comparators, both along the whole bank row. A staging read waits while the
+# bank BIST runs, so no staging load falls within it (asserted in txe_csr),
+# and no BIST compare falls in the cycle after an inversion (asserted in
+# txe_gen_bist), so setup gets two cycles; hold stays at the launch edge.
+set staging_bits [get_cells {u_aon/u_csr.staging[*}]
+set staging_readers [get_cells {u_aon/u_csr.stage_read[* u_aon/u_gen_bist.fail[*}]
+set_multicycle_path 2 -setup -from $staging_bits -to $staging_readers
+set_multicycle_path 1 -hold -from $staging_bits -to $staging_readers

@@ -234,7 +234,7 @@ Some accesses wait before they are acknowledged.
      - longest wait
    * - BANK_CMD during encoding
      - 249 clk_core cycles (one encoding of 247 reads and the two-cycle rule), about 280 ns
-   * - STAGE or BANK_CMD while the bank BIST runs
+   * - STAGE (read or write) or BANK_CMD while the bank BIST runs
      - the rest of the BIST, at most 2,584 clk_core cycles (2.9 us)
    * - any access while the clk_core side is in reset
      - until the reset is released
@@ -521,7 +521,8 @@ Generator banks and staging register
    * - STAGE or BANK_CMD while the bank BIST runs
      - The access waits until the BIST ends and then takes effect.
    * - STAGE read while the bank BIST runs
-     - Returns the staging register's current value, which the BIST may have inverted.
+     - The read waits until the BIST ends and then returns the staging register, which the BIST
+       leaves at its start value.
    * - BANK_CMD while VDD_TX is off or the TX clock is stopped
      - No encoder read occurs, so the write takes place two cycles after the command.
 

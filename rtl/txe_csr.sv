@@ -2,7 +2,9 @@
 // generator bank commands. An access from the register port stays valid until access_done;
 // writes complete in their first cycle and reads in their third, since the read data passes
 // register stages (a coefficient the tap, then the pair; the rest by group) before the group
-// select; a bank command completes only in the cycle after its
+// select. The staging word reaches its read register as a two-cycle path, so a staging read
+// waits while the bank BIST runs, and an assertion checks that no staging load falls within the
+// read; a bank command completes only in the cycle after its
 // bank has written, and a staging write waits while a bank write is pending or the bank BIST
 // runs, so the staging register never changes at a bank write edge or the edge before it.
 module txe_csr #(
@@ -92,6 +94,9 @@ module txe_csr #(
   logic       fb_bist_accepted;
   logic       fb_bist_refused;
   logic [1:0]  read_phase;
+  logic        read_step;
+  logic        staging_load_1;
+  logic        staging_load_2;
   logic        read_ready;
   logic [1:0]  coef_pair_held;
   logic [47:0] coef_by_pair;
@@ -291,9 +296,9 @@ module txe_csr #(
       coef_read_held <= 12'd0;
       status_read <= 32'd0;
     end else begin
-      if (access_valid && !access_write && !read_ready) begin
+      if (read_step) begin
         read_phase <= read_phase + 2'd1;
-      end else begin
+      end else if (!access_valid || access_write || read_ready) begin
         read_phase <= 2'd0;
       end
       coef_pair_held <= coef_pair;
@@ -306,7 +311,26 @@ module txe_csr #(
     end
   end
 
+  assign read_step = access_valid & !access_write & !read_ready & !(select_stage & gen_bist_busy);
   assign read_ready = read_phase == 2'd2;
+
+  // staging register stable through every staging read
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staging_load_1 <= 1'b0;
+      staging_load_2 <= 1'b0;
+    end else begin
+      staging_load_1 <= staging_load;
+      staging_load_2 <= staging_load_1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && access_done && !access_write && read_from_stage) begin
+      assert (!staging_load_1 && !staging_load_2)
+        else $error("staging register loaded during a staging read");
+    end
+  end
 
   // read data, last stage: group select
   always_comb begin

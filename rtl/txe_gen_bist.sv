@@ -2,7 +2,9 @@
 // writes the staging register, which is inverted between elements, so every read expects its
 // complement, and after the sixth inversion the staging register holds its start value again.
 // Each bank has its own comparator and sticky fail bit, and a read is compared two cycles after
-// it was issued, when the macro output holds its data.
+// it was issued, when the macro output holds its data. The staging register reaches the
+// comparators along the whole bank row as a two-cycle path: no compare falls in the cycle after
+// an inversion, which the assertion below checks.
 module txe_gen_bist #(
   parameter int BANKS = 9
 ) (
@@ -33,6 +35,7 @@ module txe_gen_bist #(
   logic [7:0] address;
   logic       second_operation;
   logic [1:0] compare_delay;
+  logic       invert_previous;
 
   logic       has_read;
   logic       has_write;
@@ -108,8 +111,18 @@ module txe_gen_bist #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       compare_delay <= 2'd0;
+      invert_previous <= 1'b0;
     end else begin
       compare_delay <= {compare_delay[0], bank_enable & !operation_write};
+      invert_previous <= staging_invert;
+    end
+  end
+
+  // staging register stable for two cycles before every compare
+  always @(posedge clk) begin
+    if (rst_n && compare_delay[1]) begin
+      assert (!invert_previous)
+        else $error("bank BIST: compare in the cycle after a staging inversion");
     end
   end
 
