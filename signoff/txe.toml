@@ -278,3 +278,10 @@ sources.VSS = [
   ["M9", 454.160, 100.000],
   ["M9", 454.160, 105.333],
 ]
+
+# The staging rule: a bank BIST that inverts the staging register next to a
+# bank write must fail the bench through the assertions of the banks and the
+# BIST comparators
+[[fault]]
+patch = "tests/faults/staging_rule.patch"
+fails = "bench"
