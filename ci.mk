@@ -12,3 +12,9 @@ ci-early:
 
 ci:
 	bash scripts/ci_steps.sh
+
+# Whole sign-off from a clean checkout: the flow to GDS, the command, the own simulations
+.PHONY: signoff
+signoff: final
+	signoff run signoff/txe.toml -j $(NUM_CORES)
+	$(MAKE) sims
