@@ -50,6 +50,14 @@ wire length            790,827     --          776,341
 cell area (um2)        7,310       7,458       7,458
 =====================  ==========  ==========  ==========
 
+Read on grt3's routes with other constraints as well: in shift (scan_en
+free, constraints/flow_shift.sdc) hold is -74.7 ps at SS and -137.6 ps at
+FF, on the same staging scan link; setup has 4.86 ns to spare. clk_core's
+insertion at SS is 358 to 601 ps (mean 404), against 406 to 518 ps after
+the tree: one leaf in the channel between banks 6 and 7 is 200 ps late.
+The domain check passes on grt3 (67,403 cells, 40,827 of them logic in
+the TX region), and 726 of 60,569 cells are SLVT (1.2%).
+
 A last try repaired grt3's own routes and rerouted only the changed nets
 (global_route -start_incremental and -end_incremental around the repair,
 in a separate session). It stopped in repair_timing:
