@@ -61,9 +61,6 @@ precoder loops         +97..+125 ps  +60..+154 ps
 pcs_ready              +33.8 ps      -11.8 ps
 =====================  ============  ============
 
-runs/place.png shows this placement (make picture): always-on cells blue,
-TX cells orange, macros grey, the TX region outlined.
-
 Early sign-off on this database (``signoff run signoff/txe.toml --early``):
 
 .. code-block:: text
