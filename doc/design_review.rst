@@ -44,7 +44,7 @@ those of runs/ and of the bench.
      - Scan ports in the RTL, one clamp per VDD_TX chain tail, and stitching ends each VDD_TX
        chain at its clamp's input.
      - Power-state simulation watching ``scan_out``, scan flush.
-     - Clamps and stitching in place (twelve chains, place4). Power-state simulation and flush not written. Open.
+     - Shown at the tree stage: the power-state simulation, which watches every output including ``scan_out``, and the scan flush pass on the tree netlist (sims-e33a15d). Final netlist not simulated yet. Open.
    * - DR-4
      - shift at FF with the clocks in phase. About 50 crossing endpoints into clk_core miss hold
        by 100 to 250 ps. Functional repair never sees them, since they are false for hold in
@@ -52,7 +52,7 @@ those of runs/ and of the bench.
      - serious
      - Hold is also repaired under the shift constraints, with ``scan_en`` free in that pass.
      - Sign-off hold in shift at SS and FF.
-     - Shift hold repair in the flow: +10 ps in shift after the clock tree (cts2, flow repair only). Sign-off not run. Open.
+     - Shift hold repair in the flow: +7.6 ps in shift after the clock tree (grt4, the flow's own timing). Sign-off not run. Open.
    * - DR-5
      - TX_ENABLE cleared after 20 blocks with the PCS stopped. The encoder stops near read 185,
        the buffers never swap and ``pmc_tx_idle`` never rises.

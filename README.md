@@ -7,80 +7,92 @@ of the four pairs with a Tomlinson-Harashima precoder and sends one 10-bit level
 every DAC cycle, with an echo copy. It is one flat ASAP7 block: a 900 MHz core clock, an 800 MHz
 DAC clock and a 100 MHz register port, 11 SRAMs, and two supplies (VDD_TX, switched off-chip,
 and the always-on VDD). The specification is doc/plan.rst, the ports and registers are in
-doc/interface.rst.
+doc/interface.rst, the integration notes in doc/integration.rst and the review of the plan in
+doc/design_review.rst.
 
 ![Placed design](runs/place.png)
 
-The picture is the placed design of run place3 (runs/place3.rst): the nine generator banks along
-the north edge, the VDD_TX region (orange, outlined) under them with the two frame buffers at its
-west end, always-on logic in blue.
+The picture is the placed design of run place4 (runs/place4.rst, commit e33a15d): the nine
+generator banks along the north edge, the VDD_TX region (orange, outlined) under them with the
+two frame buffers at its west end, always-on logic in blue.
 
-**The design is not signed off.** It has been carried through placement; the clock tree,
-routing, GDS and the whole sign-off run are the next work. What is closed and what is open is
-listed below.
+**The design is not signed off.** It has been carried through placement, the clock tree and a
+global route; global routing of the current netlist still overflows (runs/grt4.rst), so there
+is no routed database, no GDS and no whole `signoff run` yet. Closed and open items are listed
+below.
 
 ## Targets and results
 
-Figures are from the commit and run named in each row; a run's record is in runs/.
+Each figure names its run (records in runs/) and the commit it was made from.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean over frames 4 to 19 of the workload) | bench, 01dec9a |
-| function | self-checking bench against the reference model | 10 runs pass (lock, design, bench) | bench, 01dec9a |
-| coverage | 90% of lines and branches | passes | coverage, f762c11 |
-| mutants | 26 of 30, 14 of 20 control | passes, 3 survivors | mutants, f762c11 |
-| clk_core | 900 MHz (1.111 ns), setup uncertainty 3% | placed, SS, ideal clocks: WNS -37.9 ps, 5 endpoints | place4, 01dec9a |
-| clk_dac, clk_reg | 800 MHz, 100 MHz | placed: met | place3, 5c356b0 |
-| hold | 8 ps at SS and FF | not judged before the clock tree | |
-| modes | func, txoff, shift sign off | early sign-off (constraints, taps) passes in all three | place4, 01dec9a |
-| cells | about 50,000 (ceiling 100,000) | 55,340 at synthesis with TAPS 6 (84,063 with 8) | place4, place1 |
-| outline | about 4:1 at 52% starting utilisation | core 499.878 x 123.12 um, 52.5% at floorplan | place3 |
-| SLVT share | at most 25% of cells | 0% at placement | place4 |
-| layers | signals to M7, M8 and M9 for power | set in the flow; not yet routed | |
-| static IR drop | at most 3% at 1.25 x peak (2.4% at the workload) | not measured | |
-| power-state simulation | four-state, power-down and restore | not written | |
+| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | bench, 5dbd6e0 |
+| function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | bench, 5dbd6e0; gatesim (synthesis only), e33a15d |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass (3 survivors, see below) | CI run at HEAD |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | placed, ideal clocks: +18.4 ps; after the tree: +10.1 ps | place4, grt4 (tree stage), e33a15d |
+| clk_dac, clk_reg setup | 1.25 ns, 10 ns | placed: +269.8 ps, +4,706.8 ps | place4, e33a15d |
+| hold | 8 ps uncertainty, SS and FF | after the tree, placement parasitics: +9.0 ps func, +7.6 ps shift (slack beyond the 8 ps) | grt4 (tree stage), e33a15d |
+| routed timing | every mode at SS and FF with extracted parasitics | not reached: global route overflows (301, 293 on M6) | grt4, e33a15d |
+| modes | func, txoff and shift sign off | early sign-off (constraints and taps) passes in all three on the placed database | CI run at HEAD |
+| cells | about 50,000 (ceiling 100,000) | 84,063 at the first synthesis (TAPS 8); 54,781 with TAPS 6 | place1 ab3897d; place4 e33a15d |
+| outline | about 4:1 at 52% starting utilisation | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um, 52.5% at floorplan | place4 |
+| SLVT share | at most 25% of cells | 0 of 55,260 placed cells | place4 |
+| layers | signals to M7; M8, M9 power | set in the flow (signals M2 to M7) | flow/config.mk |
+| static IR drop | at most 3% per rail at 1.25 x peak (2.4% at the workload) | not measured | |
+| power-state simulation | four-state power-down and restore on the netlist | passes on the tree netlist (make sim-power); the four-state reset simulation passes too | sims-e33a15d |
+| scan | chains inside one clock and supply domain, flushed | 12 chains (6 x 395 VDD_TX, 416, 416, 416 and 417 VDD clk_core, 114 clk_dac, 84 clk_reg); every chain flushes and no bank writes during shift (make sim-scan) | sims-e33a15d |
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit at full size (TAPS 6), its self-checking bench (ten runs, under 40 s
-  of simulation) and the Python reference model; coverage and mutants within the bars.
+- The RTL of every unit at full size (TAPS 6), its self-checking bench (ten runs) and the
+  Python reference model. The RTL is frozen only in the sense that the last changes came from
+  placed timing (register read, staging paths) and the scan flush simulation (bank writes
+  during shift); it is not declared frozen.
 - Constraints by mode (constraints/func.sdc, txoff.sdc, shift.sdc) with a reason for every
-  exception; early sign-off passes in all three modes on the placed database.
-- Synthesis, floorplan (outline from the first synthesis, bank row, VDD_TX region, pins by
-  interface), two-rail grid to M9, scan swap and stitching into 12 chains by domain, placement
-  with domain assignment; placed setup within 5% of the clk_core period.
-- Own checks on the placed database: domain, SLVT share, utilisation, floorplan and scan
-  targets.
+  exception; the three multicycle paths from the staging register each have an assertion in
+  the RTL, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail.
+- Synthesis, floorplan, two-rail grid to M9, scan swap and stitching, placement with domain
+  assignment, the clock tree with repair at SS and FF and hold repair in shift. Placed setup
+  meets every clock.
+- Own checks: domain check, SLVT share, utilisation, floorplan and scan targets (make checks),
+  and the netlist simulations (make sims): power-state, four-state reset, scan flush.
+- The review of the plan and its state: doc/design_review.rst.
 
 Open:
-- Clock tree, repair at SS and FF and in shift, routing, GDS, ECO stage, and the whole
-  `signoff run` in every mode.
-- Gate-level simulation, equivalence, crossings, static IR drop, DRC and LVS: not run.
-- The power-state simulation of power-down and restore, the scan flush test and the
-  four-state reset simulation: not written.
-- Hand-off views (LEF, Liberty, SPEF) are not built yet. upf/txe.upf is written by hand
-  (UPF 2.1); no tool on this machine reads full UPF 2.1 (OpenROAD's read_upf takes a subset
-  without supply commands), so it has not been read by a tool.
+- Global routing of the current netlist overflows on M6 (grt4); detailed routing, GDS, the ECO
+  stage and the whole `signoff run` (timing with extracted parasitics, crossings, equivalence,
+  IR drop, DRC, LVS) have not been run.
+- The own netlist simulations ran on the tree-stage netlist only (sims-e33a15d), not on a
+  routed or final netlist.
+- Mutant survivors (all three change nothing visible at the ports, as far as the bench can
+  tell): the parity-word counter of txe_ldpc_ctrl (the mapper's interlock never engages), the
+  frame-buffer BIST's idle term (the CSR refuses such a start first), the register port's held
+  write bit (copied only once it is stable).
+- Hand-off views: LEF, Liberty and SPEF are not built. upf/txe.upf is written by hand (UPF 2.1);
+  no tool here reads full UPF 2.1 (OpenROAD's read_upf lacks the supply commands), so no tool
+  has read it.
 
 ## Build and test
 
 Tools: the `signoff` command (the project's sign-off), OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`, Yosys (with read_slang), OpenROAD, OpenSTA, Verilator, Icarus Verilog,
+platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA, Verilator, Icarus Verilog,
 KLayout and Python 3.
 
 The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, coverage and
-mutants through `signoff`, the flow through placement, early sign-off on the placed database,
-and the own checks; it prints `ci: N passed, M failed`.
+mutants through `signoff`, the flow through placement, early sign-off on the placed database and
+the own checks. It prints one line a step and `ci: N passed, M failed`.
 
 | command | what it does |
 |---|---|
 | `make synth` | synthesis at the slow corner and the scan flip-flop swap |
-| `make floorplan`, `make place` | floorplan, grid, placement with scan stitching |
-| `make cts`, `make route`, `make final` | clock tree, routing, GDS |
+| `make floorplan`, `make place` | floorplan and grid, placement with scan stitching |
+| `make cts`, `make route`, `make final` | clock tree and repair, routing, GDS |
 | `make checks` | own checks on the floorplan and placed databases |
+| `make sims` | power-state, reset and scan flush simulations on the latest netlist |
+| `make signoff` | the flow to GDS, `signoff run signoff/txe.toml` and `make sims` |
 | `make ci` | the CI run |
 
-Work goes to build/ (a link to a cache folder on the development machine; a plain folder in a
-fresh clone). The reference vectors in tests/cases/ are written by `python3
-model/write_vectors.py`.
+Work goes to build/ (a link to a cache folder on the development machine, a plain folder in a
+fresh clone). The vectors in tests/cases/ are written by `python3 model/write_vectors.py`.
