@@ -29,12 +29,12 @@ Each figure names its run (records in runs/) and the commit it was made from.
 |---|---|---|---|
 | throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | bench, 5dbd6e0 |
 | function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | bench, 5dbd6e0; gatesim (synthesis only), e33a15d |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass (3 survivors, see below) | CI run at HEAD |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 survivors in the CI draw, see below | CI run, b4bbf02 |
 | clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | placed, ideal clocks: +18.4 ps; after the tree: +10.1 ps | place4, grt4 (tree stage), e33a15d |
 | clk_dac, clk_reg setup | 1.25 ns, 10 ns | placed: +269.8 ps, +4,706.8 ps | place4, e33a15d |
 | hold | 8 ps uncertainty, SS and FF | after the tree, placement parasitics: +9.0 ps func, +7.6 ps shift (slack beyond the 8 ps) | grt4 (tree stage), e33a15d |
 | routed timing | every mode at SS and FF with extracted parasitics | not reached: global route overflows (301, 293 on M6) | grt4, e33a15d |
-| modes | func, txoff and shift sign off | early sign-off (constraints and taps) passes in all three on the placed database | CI run at HEAD |
+| modes | func, txoff and shift sign off | early sign-off (constraints and taps) passes in all three on the placed database | CI run, b4bbf02 |
 | cells | about 50,000 (ceiling 100,000) | 84,063 at the first synthesis (TAPS 8); 54,781 with TAPS 6 | place1 ab3897d; place4 e33a15d |
 | outline | about 4:1 at 52% starting utilisation | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um, 52.5% at floorplan | place4 |
 | SLVT share | at most 25% of cells | 0 of 55,260 placed cells | place4 |
@@ -66,10 +66,11 @@ Open:
   IR drop, DRC, LVS) have not been run.
 - The own netlist simulations ran on the tree-stage netlist only (sims-e33a15d), not on a
   routed or final netlist.
-- Mutant survivors (all three change nothing visible at the ports, as far as the bench can
-  tell): the parity-word counter of txe_ldpc_ctrl (the mapper's interlock never engages), the
-  frame-buffer BIST's idle term (the CSR refuses such a start first), the register port's held
-  write bit (copied only once it is stable).
+- Mutant survivors, none of which changes anything the bench can see at the ports: the
+  parity-word counter of txe_ldpc_ctrl (the mapper's interlock never engages) and the
+  frame-buffer BIST's idle term (the CSR refuses such a start first) in the CI draw; earlier
+  runs and other seeds also left the register port's held write bit (copied only once it is
+  stable) and five more, listed with their reasons in runs/mutants.rst.
 - Hand-off views: LEF, Liberty and SPEF are not built. upf/txe.upf is written by hand (UPF 2.1);
   no tool here reads full UPF 2.1 (OpenROAD's read_upf lacks the supply commands), so no tool
   has read it.
