@@ -20,6 +20,8 @@ grt1     1392e40  global route  -1,269.5  -37,995.7   -199.5    0         --    
 grt2     (2)      grt repair    (+0.1)    --          (+10.0)   0         --     --
 grt3     371278d  global route  -398.4    -11,079.0   -137.6    0         --     7,458
 place4   e33a15d  place         +18.4     0           (-11.1)   --        --     6,904
+cts4     e33a15d  clock tree    +10.1     0           +7.6      --        --     7,264
+grt4     e33a15d  global route  --        --          --        301       --     7,264
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
