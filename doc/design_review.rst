@@ -52,7 +52,7 @@ those of runs/ and of the bench.
      - serious
      - Hold is also repaired under the shift constraints, with ``scan_en`` free in that pass.
      - Sign-off hold in shift at SS and FF.
-     - Shift hold repair in the flow: +7.6 ps in shift after the clock tree (grt4, the flow's own timing). Sign-off not run. Open.
+     - Shift hold repair in the flow: +7.6 ps in shift after the clock tree (cts4, the flow's own timing). Sign-off not run. Open.
    * - DR-5
      - TX_ENABLE cleared after 20 blocks with the PCS stopped. The encoder stops near read 185,
        the buffers never swap and ``pmc_tx_idle`` never rises.

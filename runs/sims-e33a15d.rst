@@ -1,7 +1,7 @@
-sims-e33a15d: netlist simulations on the tree of grt4
+sims-e33a15d: netlist simulations on the tree of cts4
 =====================================================
 
-``make sims`` on build/flow's 4_cts.odb of grt4 (RTL e33a15d, which holds the bank write
+``make sims`` on build/flow's 4_cts.odb of cts4 (RTL e33a15d, which holds the bank write
 enable at 0 during shift), netlist written by scripts/sim/write_netlist.tcl, Icarus, one
 process: 1 min 14 s in all.
 

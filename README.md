@@ -30,9 +30,9 @@ Each figure names its run (records in runs/) and the commit it was made from.
 | throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | bench, 5dbd6e0 |
 | function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | bench, 5dbd6e0; gatesim (synthesis only), e33a15d |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 survivors in the CI draw, see below | CI run, b4bbf02 |
-| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | placed, ideal clocks: +18.4 ps; after the tree: +10.1 ps | place4, grt4 (tree stage), e33a15d |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | placed, ideal clocks: +18.4 ps; after the tree: +10.1 ps | place4, cts4, e33a15d |
 | clk_dac, clk_reg setup | 1.25 ns, 10 ns | placed: +269.8 ps, +4,706.8 ps | place4, e33a15d |
-| hold | 8 ps uncertainty, SS and FF | after the tree, placement parasitics: +9.0 ps func, +7.6 ps shift (slack beyond the 8 ps) | grt4 (tree stage), e33a15d |
+| hold | 8 ps uncertainty, SS and FF | after the tree, placement parasitics: +9.0 ps func, +7.6 ps shift (slack beyond the 8 ps) | cts4, e33a15d |
 | routed timing | every mode at SS and FF with extracted parasitics | not reached: global route overflows (301, 293 on M6) | grt4, e33a15d |
 | modes | func, txoff and shift sign off | early sign-off (constraints and taps) passes in all three on the placed database | CI run, b4bbf02 |
 | cells | about 50,000 (ceiling 100,000) | 84,063 at the first synthesis (TAPS 8); 54,781 with TAPS 6 | place1 ab3897d; place4 e33a15d |
@@ -61,9 +61,14 @@ Closed:
 - The review of the plan and its state: doc/design_review.rst.
 
 Open:
-- Global routing of the current netlist overflows on M6 (grt4); detailed routing, GDS, the ECO
-  stage and the whole `signoff run` (timing with extracted parasitics, crossings, equivalence,
-  IR drop, DRC, LVS) have not been run.
+- Global routing of the current netlist overflows on M6 (grt4). The likely cause is the clock
+  routing layers (M5 to M7 leave only M6 for horizontal clock wires), which the floorplan
+  stores, so the next run changes them from the floorplan on. Read on grt3's wires, the
+  staging register's load controls (bank BIST and pending bank write into the staging
+  flip-flops) still miss by up to 250 ps, and shift-mode hold repair adds about 1,400 buffers
+  because clk_core's tree is about 290 ps longer than clk_reg's.
+- Detailed routing, GDS, the ECO stage and the whole `signoff run` (timing with extracted
+  parasitics, crossings, equivalence, IR drop, DRC, LVS) have not been run.
 - The own netlist simulations ran on the tree-stage netlist only (sims-e33a15d), not on a
   routed or final netlist.
 - Mutant survivors, none of which changes anything the bench can see at the ports: the
