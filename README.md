@@ -27,8 +27,8 @@ Each figure names its run (records in runs/) and the commit it was made from.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | bench, 5dbd6e0 |
-| function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | bench, 5dbd6e0; gatesim (synthesis only), e33a15d |
+| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | CI run, b4bbf02 |
+| function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | CI run, b4bbf02; gatesim on the synthesised netlist only, e33a15d |
 | coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 survivors in the CI draw, see below | CI run, b4bbf02 |
 | clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | placed, ideal clocks: +18.4 ps; after the tree: +10.1 ps | place4, cts4, e33a15d |
 | clk_dac, clk_reg setup | 1.25 ns, 10 ns | placed: +269.8 ps, +4,706.8 ps | place4, e33a15d |
@@ -47,9 +47,9 @@ Each figure names its run (records in runs/) and the commit it was made from.
 
 Closed:
 - The RTL of every unit at full size (TAPS 6), its self-checking bench (ten runs) and the
-  Python reference model. The RTL is frozen only in the sense that the last changes came from
-  placed timing (register read, staging paths) and the scan flush simulation (bank writes
-  during shift); it is not declared frozen.
+  Python reference model. The RTL is not declared frozen: its last changes came from placed
+  timing (register read, staging paths) and the scan flush simulation (bank writes during
+  shift).
 - Constraints by mode (constraints/func.sdc, txoff.sdc, shift.sdc) with a reason for every
   exception; the three multicycle paths from the staging register each have an assertion in
   the RTL, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail.
