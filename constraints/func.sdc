@@ -126,6 +126,6 @@ set_multicycle_path 2 -hold -to $bank_write_data
 # and no BIST compare falls in the cycle after an inversion (asserted in
 # txe_gen_bist), so setup gets two cycles; hold stays at the launch edge.
 set staging_bits [get_cells {u_aon/u_csr.staging[*}]
-set staging_readers [get_cells {u_aon/u_csr.stage_read[* u_aon/u_gen_bist.fail[*}]
+set staging_readers [get_cells {u_aon/u_csr.stage_read[* u_aon/u_gen_bist.g_compare[*].mismatch_seen*}]
 set_multicycle_path 2 -setup -from $staging_bits -to $staging_readers
 set_multicycle_path 1 -hold -from $staging_bits -to $staging_readers

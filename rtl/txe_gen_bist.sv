@@ -128,17 +128,27 @@ module txe_gen_bist #(
 
   assign expected = ~staging;
 
+  // the compare is registered beside each bank, the sticky fail bit a cycle later
   for (genvar b = 0; b < BANKS; b++) begin : g_compare
     logic mismatch;
+    logic mismatch_seen;
 
     assign mismatch = |(read_data[256*b +: 256] ^ expected);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        mismatch_seen <= 1'b0;
+      end else begin
+        mismatch_seen <= compare_delay[1] & mismatch;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         fail[b] <= 1'b0;
       end else if (start && !busy) begin
         fail[b] <= 1'b0;
-      end else if (compare_delay[1] && mismatch) begin
+      end else if (mismatch_seen) begin
         fail[b] <= 1'b1;
       end
     end
