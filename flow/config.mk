@@ -84,12 +84,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
-# Routing: signals M2 to M7, clocks M5 to M7; M8 and M9 carry power only.
+# Routing: signals M2 to M7, clocks M4 to M7; M8 and M9 carry power only.
 # The global router's own repair is off, since detailed routing after it
 # stops with DRT-9419 on this kit. Repair runs after the tree and on
 # global-route parasitics before the final global route (make grt,
 # flow/route_repair.tcl).
-export MIN_CLK_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TXE_FLOW)/grt_report.tcl

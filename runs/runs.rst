@@ -22,11 +22,13 @@ grt3     371278d  global route  -398.4    -11,079.0   -137.6    0         --    
 place4   e33a15d  place         +18.4     0           (-11.1)   --        --     6,904
 cts4     e33a15d  clock tree    +10.1     0           +7.6      --        --     7,264
 grt4     e33a15d  global route  --        --          --        301       --     7,264
+grt5     (3)      global route  -74.0     -109.5      -54.5     0         --     --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
 (2) flow/route_repair.tcl before its legalisation reach was widened; its
 repair reached these figures on global-route parasitics, and legalisation
 then failed (DPL-0036), so no database was kept.
+(3) bd06716 with clock routing on M4 to M7, committed afterwards.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.
