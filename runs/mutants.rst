@@ -2,7 +2,7 @@ Mutants: survivors and what they change
 =======================================
 
 ``signoff run signoff/txe.toml --only coverage,mutants`` passes both bars at the default draw
-(CI run at b4bbf02) and at seeds 2 and 3 (bench at 0c58675). A survivor is answered with a
+(CI runs at b4bbf02 and c44b6b7) and at seeds 2 and 3 (bench at 0c58675). A survivor is answered with a
 better test; where the bench cannot see a survivor from the ports, the reason is given here.
 The reasons come from reading the RTL and the specification and, where stated, from running the
 bench on the mutant.

@@ -17,9 +17,8 @@ generator banks along the north edge, the VDD_TX region (orange, outlined) under
 two frame buffers at its west end, always-on logic in blue.
 
 **The design is not signed off.** It has been carried through placement, the clock tree and a
-global route; global routing of the current netlist still overflows (runs/grt4.rst), so there
-is no routed database, no GDS and no whole `signoff run` yet. Closed and open items are listed
-below.
+global route without overflow (runs/grt5.rst); detailed routing has not been run, so there is no
+routed database, no GDS and no whole `signoff run` yet. Closed and open items are listed below.
 
 ## Targets and results
 
@@ -27,14 +26,14 @@ Each figure names its run (records in runs/) and the commit it was made from.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | CI run, b4bbf02 |
-| function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | CI run, b4bbf02; gatesim on the synthesised netlist only, e33a15d |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 survivors in the CI draw, see below | CI run, b4bbf02 |
+| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | CI run, c44b6b7 |
+| function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | CI run, c44b6b7; gatesim on the synthesised netlist only, e33a15d |
+| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 survivors in the CI draw, see below | CI run, c44b6b7 |
 | clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | placed, ideal clocks: +18.4 ps; after the tree: +10.1 ps | place4, cts4, e33a15d |
 | clk_dac, clk_reg setup | 1.25 ns, 10 ns | placed: +269.8 ps, +4,706.8 ps | place4, e33a15d |
 | hold | 8 ps uncertainty, SS and FF | after the tree, placement parasitics: +9.0 ps func, +7.6 ps shift (slack beyond the 8 ps) | cts4, e33a15d |
-| routed timing | every mode at SS and FF with extracted parasitics | not reached: global route overflows (301, 293 on M6) | grt4, e33a15d |
-| modes | func, txoff and shift sign off | early sign-off (constraints and taps) passes in all three on the placed database | CI run, b4bbf02 |
+| routed timing | every mode at SS and FF with extracted parasitics | not reached; on global-route parasitics: setup -74.0 ps, hold -54.5 ps, no overflow | grt5, bd06716 with clocks on M4 to M7 |
+| modes | func, txoff and shift sign off | early sign-off (constraints and taps) passes in all three on the placed database | CI run, c44b6b7 |
 | cells | about 50,000 (ceiling 100,000) | 84,063 at the first synthesis (TAPS 8); 54,781 with TAPS 6 | place1 ab3897d; place4 e33a15d |
 | outline | about 4:1 at 52% starting utilisation | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um, 52.5% at floorplan | place4 |
 | SLVT share | at most 25% of cells | 0 of 55,260 placed cells | place4 |
@@ -61,12 +60,10 @@ Closed:
 - The review of the plan and its state: doc/design_review.rst.
 
 Open:
-- Global routing of the current netlist overflows on M6 (grt4). The likely cause is the clock
-  routing layers (M5 to M7 leave only M6 for horizontal clock wires), which the floorplan
-  stores, so the next run changes them from the floorplan on. Read on grt3's wires, the
-  staging register's load controls (bank BIST and pending bank write into the staging
-  flip-flops) still miss by up to 250 ps, and shift-mode hold repair adds about 1,400 buffers
-  because clk_core's tree is about 290 ps longer than clk_reg's.
+- On global-route parasitics (grt5) setup misses by 74 ps on the bank BIST compare, which the
+  RTL now registers beside each bank (1f209fd, not yet through the flow), and hold misses by
+  55 ps on scan links between always-on registers. Shift-mode hold repair adds about 1,400
+  buffers because clk_core's tree is about 290 ps longer than clk_reg's.
 - Detailed routing, GDS, the ECO stage and the whole `signoff run` (timing with extracted
   parasitics, crossings, equivalence, IR drop, DRC, LVS) have not been run.
 - The own netlist simulations ran on the tree-stage netlist only (sims-e33a15d), not on a
