@@ -68,24 +68,8 @@ picture:
 	TXE_ODB=$(RESULTS)/$(PICTURE_DB) TXE_BOXES=$(WORK_HOME)/picture_boxes.txt $(OPENROAD_CHECK) flow/picture.tcl
 	TXE_BOXES=$(WORK_HOME)/picture_boxes.txt TXE_PNG=$(PICTURE_PNG) klayout -b -r flow/picture.py
 
-# Own checks of the floorplan and placed databases
-OPENROAD_CHECK = openroad -no_init -exit
-
-.PHONY: checks check-utilisation check-domains check-slvt check-floorplan
-
-checks: check-utilisation check-domains check-slvt check-floorplan
-
-check-utilisation:
-	TXE_ODB=$(RESULTS)/2_1_floorplan.odb $(OPENROAD_CHECK) scripts/check_utilisation.tcl
-
-check-domains:
-	TXE_ODB=$(RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/check_domains.tcl
-
-check-slvt:
-	TXE_ODB=$(RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/check_slvt.tcl
-
-check-floorplan:
-	TXE_ODB=$(RESULTS)/3_place.odb $(OPENROAD_CHECK) scripts/check_floorplan.tcl
+# Own checks
+include checks.mk
 
 # Continuous integration
 include ci.mk

@@ -1,0 +1,51 @@
+# Own checks on one stage's database: the latest of final, routed, clock tree
+# and placed, unless CHECK_DB names another (CHECK_SPEF: parasitics for the
+# clock check, the final extraction by default). The utilisation check
+# holds the starting utilisation, so it reads the floorplan database of the
+# same run.
+
+OPENROAD_CHECK = openroad -no_init -exit
+CHECK_THREADS ?= 2
+CHECK_DB ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb $(RESULTS)/3_place.odb) $(RESULTS)/3_place.odb)
+CHECK_SPEF ?= $(if $(filter 6_final.odb,$(notdir $(CHECK_DB))),$(wildcard $(dir $(CHECK_DB))6_final.spef))
+CHECK_HOME := $(CURDIR)/build/checks
+CHECK_FLOORPLAN_DB ?= $(firstword $(wildcard $(dir $(CHECK_DB))2_1_floorplan.odb) $(RESULTS)/2_1_floorplan.odb)
+
+# The clock check reads the corners' Liberty files from the flow's settings
+CHECK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(CHECK_HOME)/flow \
+	NUM_CORES=$(CHECK_THREADS) \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: checks checks-placed check-utilisation check-domains check-slvt check-floorplan check-clocks check-bumps
+
+checks: check-utilisation check-domains check-slvt check-floorplan check-bumps check-clocks
+
+# Those that hold a placed database, before the clock tree
+checks-placed: check-utilisation check-domains check-slvt check-floorplan check-bumps
+
+check-utilisation:
+	TXE_ODB=$(CHECK_FLOORPLAN_DB) $(OPENROAD_CHECK) -threads $(CHECK_THREADS) scripts/check_utilisation.tcl
+
+check-domains:
+	TXE_ODB=$(CHECK_DB) $(OPENROAD_CHECK) -threads $(CHECK_THREADS) scripts/check_domains.tcl
+
+check-slvt:
+	TXE_ODB=$(CHECK_DB) $(OPENROAD_CHECK) -threads $(CHECK_THREADS) scripts/check_slvt.tcl
+
+check-floorplan:
+	TXE_ODB=$(CHECK_DB) $(OPENROAD_CHECK) -threads $(CHECK_THREADS) scripts/check_floorplan.tcl
+
+check-bumps:
+	TXE_ODB=$(CHECK_DB) $(OPENROAD_CHECK) -threads 1 -python scripts/check_bumps.py
+
+# Each corner in a session of its own; both run before the verdict
+check-clocks:
+	@status=0; \
+	for corner in slow fast; do \
+	  TXE_ODB=$(abspath $(CHECK_DB)) TXE_SPEF=$(abspath $(CHECK_SPEF)) TXE_CORNER=$$corner \
+	    $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$$corner \
+	    || status=1; \
+	done; \
+	exit $$status
