@@ -74,3 +74,4 @@ include checks.mk
 # Continuous integration
 include ci.mk
 include sims.mk
+include views.mk

@@ -1,0 +1,186 @@
+===========================
+Rathenow-TXE hand-off views
+===========================
+
+The block is handed to chip integration as a set of views of its final layout. ``make views``
+writes them into ``build/views/`` from the flow's final database and GDS and from the
+constraints in ``constraints/``. Each view is checked by a small step of its own right after it
+is written, and a view that fails its check is deleted, so that every file in the folder has
+passed. The UPF (``upf/txe.upf``) and the pin order are handed off beside these views and are
+not built here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 48
+
+   * - view
+     - file
+     - made by
+   * - GDS
+     - ``txe.gds``
+     - the flow's final stream, copied
+   * - abstract
+     - ``txe.lef``
+     - ``write_abstract_lef`` (scripts/views/lef.tcl)
+   * - netlist
+     - ``txe.v``
+     - ``write_verilog`` (scripts/views/netlist.tcl)
+   * - parasitics
+     - ``txe_slow.spef``, ``txe_fast.spef``
+     - ``extract_parasitics`` with the kit's rules (scripts/views/spef.tcl)
+   * - timing models
+     - ``txe_<mode>_<corner>.lib`` for func, txoff and shift at slow and fast
+     - ``write_timing_model`` (scripts/views/lib.tcl)
+   * - constraints
+     - ``txe_func.sdc``, ``txe_txoff.sdc``, ``txe_shift.sdc``
+     - the project's constraints, made to stand alone (scripts/views/sdc.tcl)
+
+The inputs are ``6_final.odb`` and ``6_final.gds`` of the flow. ``VIEWS_DB`` and ``VIEWS_GDS``
+name other files, and ``VIEWS`` another folder, for example to try the scripts on an earlier
+stage. Every script runs in OpenROAD with the flow's own settings (libraries, LEFs and
+extraction rules of the platform) and two threads. Its log is in ``build/views/logs/``, and
+intermediate files, such as the constraints as the timer holds them, are in
+``build/views/check/``.
+
+Names, units and corners
+========================
+
+Every view names the block ``txe``: the GDS top cell, the LEF macro, the Verilog module and the
+Liberty cell. Times are in ps and capacitances in fF, as in the kit's libraries. The slow corner
+is SS at 0.63 V and 100 C, the fast corner FF at 0.77 V and 0 C, both with the kit's NLDM libraries of
+the three threshold voltages that the flow uses, and the SRAMs with their typical-only views in
+both corners. The kit has one set of extraction rules, so both corners have the same
+parasitics.
+
+Each view
+=========
+
+GDS
+---
+
+``txe.gds`` is the flow's ``6_final.gds``: the routed block with fill, merged with the
+standard cells' layouts. The SRAM macros are empty cells in it, because the kit gives the
+SRAMs as abstracts only. The integrator has to merge the SRAM layouts of the chip's memory
+compiler under the same cell names (``fakeram7_256x256``, ``fakeregfile_128x64``).
+
+Check (scripts/views/check_gds.py, in KLayout, which has no Tcl): the file has exactly one top
+cell, ``txe``, whose extent lies inside the abstract's outline; every master of the netlist is
+a cell of the GDS, and only the SRAMs are empty.
+
+Abstract
+--------
+
+``txe.lef`` is the block as a ``CLASS BLOCK`` macro of the die's size (504.198 x 127.44 um) with
+every signal pin and the three supply pins. Signal pins are on M4 on the east and west edges
+and on M5 on the north and south edges, as ``flow/pins.tcl`` placed them. VDD, VDD_TX and VSS are
+the M9 straps of the grid, with VDD_TX only over the switched region. ``-bloat_occupied_layers``
+obstructs every layer that the block uses over the whole outline, M1 to M9 and the threshold
+voltage layers, so the parent routes nothing across the block and reaches the pins from
+outside it.
+
+Check (scripts/views/check_lef.tcl): the abstract is read back with ``read_lef`` beside the
+database. Its pins must be exactly the netlist's ports, each with the database terminal's
+direction, use and shapes, its size must be the die's, the die must start at the origin, and
+every routing layer up to the highest pin must be obstructed.
+
+Netlist
+-------
+
+``txe.v`` is the flat final netlist, written with ``write_verilog -include_pwr_gnd``. We leave
+out the cells without a signal pin (taps, fill and decaps), since they carry no logic and
+STA, simulation and equivalence have no use for them. The supply pins are kept, and the
+module has the ports VDD, VDD_TX and VSS, matching the abstract. The supply of a cell follows
+its place, not its hierarchy: a clock buffer at the top level that sits in the switched region
+is on VDD_TX. So only a netlist with its supply connections tells the integrator which rail
+feeds each cell, for power-aware simulation and for a rail check against the UPF. The kit's
+Liberty files declare the supply pins as ``pg_pin``, so OpenSTA reads this netlist as it is.
+
+Check (scripts/views/check_netlist.tcl): the netlist is parsed and held to the database. It
+must have the same ports with the same directions, every cell that has a signal pin with the
+same master, no cell without one, and each cell's supply pins on the nets that the layout
+connects them to.
+
+Parasitics
+----------
+
+``txe_slow.spef`` and ``txe_fast.spef`` come from one extraction of the routed database with
+``extract_parasitics`` and the platform's rules (``rcx_patterns.rules``), in the way of the
+flow's final report, with the via resistances that the flow set in the database. Since the kit
+has a single rule set, the two files are the same extraction written under both corners' names.
+The names are those of the flat netlist, which contain slashes (``u_aon/...``), so the files use
+``|`` as the hierarchy divider and a slash is part of a name. A reader must keep the file's
+divider: in OpenSTA that works as it is, and OpenROAD needs ``sta::set_path_divider |`` around
+``read_spef``.
+
+Check (scripts/views/check_spef.tcl, once per corner): the netlist view is linked from the kit's
+LEFs and Liberty files, as an integrator would link it, and the SPEF is read onto it.
+``report_parasitic_annotation`` must list no signal net's driver as unannotated or partly
+annotated.
+
+Timing models
+-------------
+
+``txe_<mode>_<corner>.lib`` is an extracted timing model of the block, made by
+``write_timing_model`` on the routed database with that corner's SPEF and the mode's
+constraints view. Each input has setup and hold arcs to the clock pins of its registers (a
+combinational arc where it reaches an output), and each output a clock-to-output table over its
+load. The clock pins carry the tree's latency as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs. The supplies are ``pg_pin`` groups on voltage maps.
+
+Two rules of the model maker set how the models are made. A session holds one corner only:
+with both corners loaded, the fast model gets the slow corner's clock-to-output, which at the
+parent hides hold violations on every path from the block. The constraints are read without
+their ``set_driving_cell``, which the model maker would otherwise count into every arc from the
+clock ports. Port delays, loads and derates are
+put aside by the model maker itself, so the models hold the block's own delays without OCV, and
+the parent's derates apply to them as to any cell. The model maker also writes the supply ports
+as plain inputs and the area without its semicolon, and lib.tcl corrects both.
+
+Parent levels use the func models for timing: the slow one for setup and the fast one for
+hold. The txoff models hold the arcs with the clamps set (``pmc_iso`` at 1), and the shift
+models the arcs of scan shift at 100 MHz, where the three clock pins carry one clock.
+
+Check (scripts/views/check_lib.tcl, once per mode and corner): OpenSTA must read the model
+beside the design, loaded at the same corner with the mode's constraints. The model's signal
+pins must be exactly the netlist's signal ports and its supplies ``pg_pin`` groups. A port must
+have an arc exactly when the design times a path through it in that mode, and each clocked arc
+must be related to a clock port of the mode. Every clock-to-output table, at its smallest load,
+must agree with the design's latest arrival from a register at that load, with the clock ports
+undriven and no derates, within 5 ps or 3%. The allowance is there because the model maker
+builds each table from the output driver's own table, which leaves it up to about 1.5% from the
+path's delay. A model made with both corners loaded, or with the driving cells, is 10% to 70%
+off.
+
+Constraints
+-----------
+
+``txe_<mode>.sdc`` holds the project's constraints of that mode with their comments, as one
+file that any SDC reader in Tcl can read without the project. The project's files source a
+helper of the sign-off tool that finds, on the layout, the register clock pin nearest the
+mean clock arrival, which the port budgets count from. sdc.tcl reads the project's constraints
+on the final database with its parasitics and both corners loaded, and writes each such
+reference out as the pin that the helper found. ``txe_txoff.sdc`` holds the functional
+constraints inline. Clocks are to be propagated, as in the project.
+
+The references are pins inside the block, so these files constrain the block with its netlist
+and parasitics (a flat analysis at the parent, or the block on its own). A parent level timed
+with the Liberty models uses its own constraints, in which the block's budgets are the
+interface figures of the integration notes.
+
+Check (scripts/views/check_sdc.tcl, once per mode): the view must not call ``source`` or the
+helper. Read alone on the database, it must leave the timer with the same constraints as the
+project's files: ``write_sdc`` of both must give the same lines.
+
+Using the views at a parent level
+=================================
+
+A parent that hardens around the block takes ``txe.lef``, ``txe.gds`` and the func models as
+the block's macro views (in sign-off's configuration, a ``[[macro]]`` entry with ``lef``,
+``gds`` and ``lib = {slow = ..., fast = ...}``), and the block's RTL for simulation. The parent
+connects VDD, VDD_TX and VSS to the M9 supply pins. Its timing through the block then rests on
+the models, and leaves out paths inside the block, which the block's own sign-off covers. For
+a flat analysis the parent reads ``txe.v``, links the top, reads the block's SPEF with
+``-path`` set to the block's instance, and the block's constraints view of the mode.
+
+Each check was seen to fail on a changed copy of its view. The record of the runs, with the
+database that each used and the figures, is runs/views.rst.
