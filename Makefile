@@ -51,9 +51,38 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# Fill, final report and GDS
-final: route
-	$(ORFS) finish
+# ECO stage on the routed database: a round under the shift constraints,
+# then one under the functional constraints (flow/eco.tcl); the result is
+# the routed database of the flow variant 'eco', which the final stage
+# fills, reports and streams to GDS. A round with nothing to repair writes
+# its input unchanged.
+ECO_RESULTS := $(WORK_HOME)/results/asap7/txe/eco
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+
+eco: route
+	$(MAKE) $(ECO_RESULTS)/5_route.odb
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/flow.sdc constraints/flow_shift.sdc
+	TXE_ECO_IN=$(RESULTS)/5_route.odb TXE_ECO_OUT=$(RESULTS)/5_4_eco_shift.odb \
+	  TXE_ECO_SDC=$(CURDIR)/constraints/flow_shift.sdc TXE_ECO_TAG=eco_shift \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift
+	test -f $(RESULTS)/5_4_eco_shift.odb
+	TXE_ECO_IN=$(RESULTS)/5_4_eco_shift.odb TXE_ECO_OUT=$(RESULTS)/5_5_eco_func.odb \
+	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=eco_func \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_func
+	test -f $(RESULTS)/5_5_eco_func.odb
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
+	cp $(RESULTS)/5_5_eco_func.odb $@
+
+# Fill, final report and GDS of the ECO result
+FINAL_RESULTS := $(ECO_RESULTS)
+
+final: eco
+	$(ORFS) FLOW_VARIANT=eco do-finish
+	$(ORFS) FLOW_VARIANT=eco do-gds
+	test -f $(FINAL_RESULTS)/6_final.odb
+	test -f $(FINAL_RESULTS)/6_final.gds
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -3,8 +3,9 @@
 # for example one that scripts/sim/plant_fault.py has written with a fault.
 
 SIM_HOME := build/sims
-SIM_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) $(RESULTS)/3_place.odb)
-SIM_NETLIST ?= $(SIM_HOME)/$(basename $(notdir $(SIM_DB)))/txe.v
+SIM_DB ?= $(firstword $(wildcard $(FINAL_RESULTS)/6_final.odb $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb $(RESULTS)/4_cts.odb) $(RESULTS)/3_place.odb)
+SIM_DB_NETLIST := $(SIM_HOME)/$(notdir $(patsubst %/,%,$(dir $(SIM_DB))))_$(basename $(notdir $(SIM_DB)))/txe.v
+SIM_NETLIST ?= $(SIM_DB_NETLIST)
 SIM_WORK = $(patsubst %/,%,$(dir $(SIM_NETLIST)))
 SIM_CELLS := $(SIM_HOME)/cells/asap7_cells.v
 SIM_CHAINS ?= $(WORK_HOME)/reports/asap7/txe/base/scan_chains.txt
@@ -18,9 +19,9 @@ sims: sim-xreset sim-scan sim-power
 $(SIM_CELLS): scripts/sim/cell_models.py
 	python3 scripts/sim/cell_models.py $(FLOW_HOME)/platforms/asap7/verilog/stdcell $@
 
-$(SIM_HOME)/%/txe.v: $(RESULTS)/%.odb scripts/sim/write_netlist.tcl
+$(SIM_DB_NETLIST): $(SIM_DB) scripts/sim/write_netlist.tcl
 	mkdir -p $(dir $@)
-	TXE_ODB=$< TXE_NETLIST=$@ $(OPENROAD_CHECK) scripts/sim/write_netlist.tcl
+	TXE_ODB=$(SIM_DB) TXE_NETLIST=$@ $(OPENROAD_CHECK) scripts/sim/write_netlist.tcl
 	test -s $@
 
 %/netlist_probes.svh: %/txe.v scripts/sim/netlist_probes.py

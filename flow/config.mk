@@ -85,14 +85,15 @@ export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
 # Routing: signals M2 to M7, clocks M4 to M7; M8 and M9 carry power only.
-# The global router's own repair is off, since detailed routing after it
-# stops with DRT-9419 on this kit. Repair runs after the tree and on
-# global-route parasitics before the final global route (make grt,
-# flow/route_repair.tcl).
+# The global router's own repair is off: its legalisation does not assign
+# new cells to their supply domains. Repair runs after the tree, on a first
+# global route (flow/route_repair.tcl), and once more on the final global
+# route with incremental routing (flow/grt_repair.tcl, which assigns the
+# domains first).
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL = $(TXE_FLOW)/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TXE_FLOW)/grt_repair.tcl
 
 # Final report: fill cells on their supplies, and M8/M9 resistance
 export PRE_FINAL_REPORT_TCL = $(TXE_FLOW)/final_prepare.tcl

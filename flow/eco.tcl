@@ -1,0 +1,139 @@
+# ECO round on a routed database: timing on extracted parasitics, setup
+# and hold repair under one mode's constraints, and routing of only what
+# the repair touched. Run by make eco through the flow's 'run' target,
+# once under the shift constraints (hold between clocks that shift from
+# one source) and once under the functional ones.
+#
+#   TXE_ECO_IN   routed database (5_route.odb or an earlier round's result)
+#   TXE_ECO_OUT  database written, routed and filled
+#   TXE_ECO_SDC  the flow's constraints of the mode
+#   TXE_ECO_TAG  name of the round in the reports (timing_TAG_before.txt
+#                and timing_TAG.txt)
+#
+# Slack is read with OpenRCX parasitics of the routed wires at both
+# corners. Cells that the repair leaves alone are locked while the new
+# and resized cells are legalised, so only those move; every net with a
+# pin on a new, resized or moved cell loses its wires and is routed again
+# from an incremental global route. Fill cells are taken out before the
+# repair and put back after routing, on the supply of their place.
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(TXE_FLOW)/report_timing.tcl
+
+foreach name {TXE_ECO_IN TXE_ECO_OUT TXE_ECO_SDC TXE_ECO_TAG} {
+  if {![info exists ::env($name)]} {
+    error "eco: $name is not set"
+  }
+}
+set tag $::env(TXE_ECO_TAG)
+
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(TXE_ECO_IN)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(TXE_ECO_SDC)
+set_propagated_clock [all_clocks]
+
+proc txe_extract {name} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_spef $spef
+  read_spef $spef
+}
+
+txe_extract eco_${tag}_before
+txe_report_timing ${tag}_before
+
+set margin $::env(HOLD_SLACK_MARGIN)
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+utl::report "eco $tag: setup wns [format %.1f $setup_wns] ps, hold wns [format %.1f $hold_wns] ps (hold margin $margin ps)"
+if {$setup_wns >= 0 && $hold_wns >= 0} {
+  utl::report "eco $tag: nothing to repair; the database is written unchanged"
+  write_db $::env(TXE_ECO_OUT)
+  exit
+}
+
+set block [ord::get_db_block]
+
+# Every placed instance before the repair: master and place
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+if {$setup_wns < 0} {
+  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -verbose
+}
+repair_timing -hold -hold_margin $margin -verbose
+
+# Cells left as they were stay where they are; new and resized ones are
+# assigned to their domain and legalised around them
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend changed $inst
+  }
+}
+utl::report "eco $tag: [llength $changed] new or resized cells"
+source $::env(TXE_FLOW)/place_domains.tcl
+detailed_placement -max_displacement {200 40}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+source $::env(TXE_FLOW)/supplies.tcl
+
+# Wires of every net that touches a new, resized or moved cell are removed
+array set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      set touched([$net getName]) $net
+    }
+  }
+}
+foreach {name net} [array get touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "eco $tag: [array size touched] nets routed again"
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$tag.rpt
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_${tag}_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty OR_SEED]} {
+  lappend route_args -or_seed $::env(OR_SEED)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco $tag: the design has unrouted nets"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_${tag}_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+source $::env(TXE_FLOW)/supplies.tcl
+
+txe_extract eco_${tag}_after
+txe_report_timing $tag
+write_db $::env(TXE_ECO_OUT)
