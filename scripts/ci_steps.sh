@@ -24,7 +24,7 @@ step function make ci-function
 step place make place
 if [ -f build/flow/results/asap7/txe/base/3_place.odb ]; then
   step early make ci-early
-  step checks make checks
+  step checks make checks-placed
 else
   echo "ci step early: FAIL (no placed database)"
   echo "ci step checks: FAIL (no placed database)"

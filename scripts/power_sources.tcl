@@ -1,9 +1,11 @@
 # Writes the [power] feed points of signoff/txe.toml from the grid of a
-# database (openroad; TXE_ODB names it). Bumps stand at a 50 um pitch for
-# each rail: VDD and VDD_TX on one lattice, VDD_TX where it lies over the TX
-# region, and VSS on a lattice offset by half a pitch both ways. Each bump
-# feeds its net's M9 straps under a 16 um pad, at three points a strap.
+# database (openroad; TXE_ODB names it). Bumps stand on the plan's 50 um
+# grid with the plan's rail for each site: VDD_TX only over the TX region.
+# Each bump feeds its net's M9 straps under a 16 um pad, at three points a
+# strap.
 set pitch 50.0
+set x0 25.0
+set y0 20.0
 set pad 16.0
 
 if {![info exists ::env(TXE_ODB)] || ![file readable $::env(TXE_ODB)]} {
@@ -52,14 +54,27 @@ proc feed {name x y} {
 foreach name {VDD VDD_TX VSS} {
   set sources($name) {}
 }
-for {set x [expr {$pitch / 2}]} {$x < $width} {set x [expr {$x + $pitch}]} {
-  for {set y [expr {$pitch / 2}]} {$y < $height} {set y [expr {$y + $pitch}]} {
-    feed [expr {$x < $tx_right && $y < $tx_top ? "VDD_TX" : "VDD"}] $x $y
-  }
-}
-for {set x $pitch} {$x < $width} {set x [expr {$x + $pitch}]} {
-  for {set y $pitch} {$y < $height} {set y [expr {$y + $pitch}]} {
-    feed VSS $x $y
+# The plan's bump map (Floorplan, Power grid and bumps): sites at
+# x = 25 + 50i and y = 20 + 50j. On the bottom row the sites over the TX
+# region alternate VDD_TX and VSS, VDD_TX first, and the three beyond it
+# alternate VDD and VSS, VDD first; the two upper rows are a checkerboard
+# of VDD and VSS.
+for {set j 0} {$j < 3} {incr j} {
+  set y [expr {$y0 + $j * $pitch}]
+  set first_vdd -1
+  for {set i 0} {$i < 10} {incr i} {
+    set x [expr {$x0 + $i * $pitch}]
+    if {$j == 0 && $x < $tx_right} {
+      set name [expr {$i % 2 == 0 ? "VDD_TX" : "VSS"}]
+    } elseif {$j == 0} {
+      if {$first_vdd < 0} {
+        set first_vdd $i
+      }
+      set name [expr {($i - $first_vdd) % 2 == 0 ? "VDD" : "VSS"}]
+    } else {
+      set name [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+    }
+    feed $name $x $y
   }
 }
 

@@ -47,7 +47,7 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
-# Bumps at a 50 um pitch for each rail, fed on the M9 straps under each
+# Bumps on the plan's 50 um map, each rail over its own region, fed on the M9 straps under each
 # 16 um pad. The points below are written by scripts/power_sources.tcl
 # from the floorplan database.
 [power]
@@ -62,221 +62,130 @@ mode = "func"
 # and 0.13 mW of leakage), already above 1.5 mW, so nothing is added.
 macro_mw.fakeram7_256x256 = 1.43
 sources.VDD = [
-  ["M9", 32.360, 69.667],
-  ["M9", 32.360, 75.000],
-  ["M9", 32.360, 80.333],
-  ["M9", 19.860, 69.667],
-  ["M9", 19.860, 75.000],
-  ["M9", 19.860, 80.333],
-  ["M9", 32.360, 119.667],
-  ["M9", 32.360, 125.000],
-  ["M9", 19.860, 119.667],
-  ["M9", 19.860, 125.000],
-  ["M9", 82.360, 69.667],
-  ["M9", 82.360, 75.000],
-  ["M9", 82.360, 80.333],
-  ["M9", 69.860, 69.667],
-  ["M9", 69.860, 75.000],
-  ["M9", 69.860, 80.333],
-  ["M9", 82.360, 119.667],
-  ["M9", 82.360, 125.000],
-  ["M9", 69.860, 119.667],
-  ["M9", 69.860, 125.000],
-  ["M9", 132.360, 69.667],
-  ["M9", 132.360, 75.000],
-  ["M9", 132.360, 80.333],
-  ["M9", 119.860, 69.667],
-  ["M9", 119.860, 75.000],
-  ["M9", 119.860, 80.333],
-  ["M9", 132.360, 119.667],
-  ["M9", 132.360, 125.000],
-  ["M9", 119.860, 119.667],
-  ["M9", 119.860, 125.000],
-  ["M9", 182.360, 69.667],
-  ["M9", 182.360, 75.000],
-  ["M9", 182.360, 80.333],
-  ["M9", 169.860, 69.667],
-  ["M9", 169.860, 75.000],
-  ["M9", 169.860, 80.333],
-  ["M9", 182.360, 119.667],
-  ["M9", 182.360, 125.000],
-  ["M9", 169.860, 119.667],
-  ["M9", 169.860, 125.000],
-  ["M9", 232.360, 69.667],
-  ["M9", 232.360, 75.000],
-  ["M9", 232.360, 80.333],
-  ["M9", 219.860, 69.667],
-  ["M9", 219.860, 75.000],
-  ["M9", 219.860, 80.333],
-  ["M9", 232.360, 119.667],
-  ["M9", 232.360, 125.000],
-  ["M9", 219.860, 119.667],
-  ["M9", 219.860, 125.000],
-  ["M9", 282.360, 69.667],
-  ["M9", 282.360, 75.000],
-  ["M9", 282.360, 80.333],
-  ["M9", 269.860, 69.667],
-  ["M9", 269.860, 75.000],
-  ["M9", 269.860, 80.333],
-  ["M9", 282.360, 119.667],
-  ["M9", 282.360, 125.000],
-  ["M9", 269.860, 119.667],
-  ["M9", 269.860, 125.000],
-  ["M9", 332.360, 69.667],
-  ["M9", 332.360, 75.000],
-  ["M9", 332.360, 80.333],
-  ["M9", 319.860, 69.667],
-  ["M9", 319.860, 75.000],
-  ["M9", 319.860, 80.333],
-  ["M9", 332.360, 119.667],
-  ["M9", 332.360, 125.000],
-  ["M9", 319.860, 119.667],
-  ["M9", 319.860, 125.000],
-  ["M9", 382.360, 19.667],
-  ["M9", 382.360, 25.000],
-  ["M9", 382.360, 30.333],
-  ["M9", 382.360, 69.667],
-  ["M9", 382.360, 75.000],
-  ["M9", 382.360, 80.333],
-  ["M9", 369.860, 69.667],
-  ["M9", 369.860, 75.000],
-  ["M9", 369.860, 80.333],
-  ["M9", 382.360, 119.667],
-  ["M9", 382.360, 125.000],
-  ["M9", 369.860, 119.667],
-  ["M9", 369.860, 125.000],
-  ["M9", 432.360, 19.667],
-  ["M9", 432.360, 25.000],
-  ["M9", 432.360, 30.333],
-  ["M9", 419.860, 19.667],
-  ["M9", 419.860, 25.000],
-  ["M9", 419.860, 30.333],
-  ["M9", 432.360, 69.667],
-  ["M9", 432.360, 75.000],
-  ["M9", 432.360, 80.333],
-  ["M9", 419.860, 69.667],
-  ["M9", 419.860, 75.000],
-  ["M9", 419.860, 80.333],
-  ["M9", 432.360, 119.667],
-  ["M9", 432.360, 125.000],
-  ["M9", 419.860, 119.667],
-  ["M9", 419.860, 125.000],
-  ["M9", 482.360, 19.667],
-  ["M9", 482.360, 25.000],
-  ["M9", 482.360, 30.333],
-  ["M9", 469.860, 19.667],
-  ["M9", 469.860, 25.000],
-  ["M9", 469.860, 30.333],
-  ["M9", 482.360, 69.667],
-  ["M9", 482.360, 75.000],
-  ["M9", 482.360, 80.333],
-  ["M9", 469.860, 69.667],
-  ["M9", 469.860, 75.000],
-  ["M9", 469.860, 80.333],
-  ["M9", 482.360, 119.667],
-  ["M9", 482.360, 125.000],
-  ["M9", 469.860, 119.667],
-  ["M9", 469.860, 125.000],
+  ["M9", 382.360, 14.667],
+  ["M9", 382.360, 20.000],
+  ["M9", 382.360, 25.333],
+  ["M9", 482.360, 14.667],
+  ["M9", 482.360, 20.000],
+  ["M9", 482.360, 25.333],
+  ["M9", 469.860, 14.667],
+  ["M9", 469.860, 20.000],
+  ["M9", 469.860, 25.333],
+  ["M9", 82.360, 64.667],
+  ["M9", 82.360, 70.000],
+  ["M9", 82.360, 75.333],
+  ["M9", 69.860, 64.667],
+  ["M9", 69.860, 70.000],
+  ["M9", 69.860, 75.333],
+  ["M9", 182.360, 64.667],
+  ["M9", 182.360, 70.000],
+  ["M9", 182.360, 75.333],
+  ["M9", 169.860, 64.667],
+  ["M9", 169.860, 70.000],
+  ["M9", 169.860, 75.333],
+  ["M9", 282.360, 64.667],
+  ["M9", 282.360, 70.000],
+  ["M9", 282.360, 75.333],
+  ["M9", 269.860, 64.667],
+  ["M9", 269.860, 70.000],
+  ["M9", 269.860, 75.333],
+  ["M9", 382.360, 64.667],
+  ["M9", 382.360, 70.000],
+  ["M9", 382.360, 75.333],
+  ["M9", 369.860, 64.667],
+  ["M9", 369.860, 70.000],
+  ["M9", 369.860, 75.333],
+  ["M9", 482.360, 64.667],
+  ["M9", 482.360, 70.000],
+  ["M9", 482.360, 75.333],
+  ["M9", 469.860, 64.667],
+  ["M9", 469.860, 70.000],
+  ["M9", 469.860, 75.333],
+  ["M9", 32.360, 114.667],
+  ["M9", 32.360, 120.000],
+  ["M9", 19.860, 114.667],
+  ["M9", 19.860, 120.000],
+  ["M9", 132.360, 114.667],
+  ["M9", 132.360, 120.000],
+  ["M9", 119.860, 114.667],
+  ["M9", 119.860, 120.000],
+  ["M9", 232.360, 114.667],
+  ["M9", 232.360, 120.000],
+  ["M9", 219.860, 114.667],
+  ["M9", 219.860, 120.000],
+  ["M9", 332.360, 114.667],
+  ["M9", 332.360, 120.000],
+  ["M9", 319.860, 114.667],
+  ["M9", 319.860, 120.000],
+  ["M9", 432.360, 114.667],
+  ["M9", 432.360, 120.000],
+  ["M9", 419.860, 114.667],
+  ["M9", 419.860, 120.000],
 ]
 sources.VDD_TX = [
-  ["M9", 32.360, 19.667],
-  ["M9", 32.360, 25.000],
-  ["M9", 32.360, 30.333],
-  ["M9", 19.860, 19.667],
-  ["M9", 19.860, 25.000],
-  ["M9", 19.860, 30.333],
-  ["M9", 82.360, 19.667],
-  ["M9", 82.360, 25.000],
-  ["M9", 82.360, 30.333],
-  ["M9", 69.860, 19.667],
-  ["M9", 69.860, 25.000],
-  ["M9", 69.860, 30.333],
-  ["M9", 132.360, 19.667],
-  ["M9", 132.360, 25.000],
-  ["M9", 132.360, 30.333],
-  ["M9", 119.860, 19.667],
-  ["M9", 119.860, 25.000],
-  ["M9", 119.860, 30.333],
-  ["M9", 182.360, 19.667],
-  ["M9", 182.360, 25.000],
-  ["M9", 182.360, 30.333],
-  ["M9", 169.860, 19.667],
-  ["M9", 169.860, 25.000],
-  ["M9", 169.860, 30.333],
-  ["M9", 232.360, 19.667],
-  ["M9", 232.360, 25.000],
-  ["M9", 232.360, 30.333],
-  ["M9", 219.860, 19.667],
-  ["M9", 219.860, 25.000],
-  ["M9", 219.860, 30.333],
-  ["M9", 282.360, 19.667],
-  ["M9", 282.360, 25.000],
-  ["M9", 282.360, 30.333],
-  ["M9", 269.860, 19.667],
-  ["M9", 269.860, 25.000],
-  ["M9", 269.860, 30.333],
-  ["M9", 332.360, 19.667],
-  ["M9", 332.360, 25.000],
-  ["M9", 332.360, 30.333],
-  ["M9", 319.860, 19.667],
-  ["M9", 319.860, 25.000],
-  ["M9", 319.860, 30.333],
+  ["M9", 32.360, 14.667],
+  ["M9", 32.360, 20.000],
+  ["M9", 32.360, 25.333],
+  ["M9", 19.860, 14.667],
+  ["M9", 19.860, 20.000],
+  ["M9", 19.860, 25.333],
+  ["M9", 132.360, 14.667],
+  ["M9", 132.360, 20.000],
+  ["M9", 132.360, 25.333],
+  ["M9", 119.860, 14.667],
+  ["M9", 119.860, 20.000],
+  ["M9", 119.860, 25.333],
+  ["M9", 232.360, 14.667],
+  ["M9", 232.360, 20.000],
+  ["M9", 232.360, 25.333],
+  ["M9", 219.860, 14.667],
+  ["M9", 219.860, 20.000],
+  ["M9", 219.860, 25.333],
+  ["M9", 332.360, 14.667],
+  ["M9", 332.360, 20.000],
+  ["M9", 332.360, 25.333],
+  ["M9", 319.860, 14.667],
+  ["M9", 319.860, 20.000],
+  ["M9", 319.860, 25.333],
 ]
 sources.VSS = [
-  ["M9", 54.160, 44.667],
-  ["M9", 54.160, 50.000],
-  ["M9", 54.160, 55.333],
-  ["M9", 54.160, 94.667],
-  ["M9", 54.160, 100.000],
-  ["M9", 54.160, 105.333],
-  ["M9", 104.160, 44.667],
-  ["M9", 104.160, 50.000],
-  ["M9", 104.160, 55.333],
-  ["M9", 104.160, 94.667],
-  ["M9", 104.160, 100.000],
-  ["M9", 104.160, 105.333],
-  ["M9", 154.160, 44.667],
-  ["M9", 154.160, 50.000],
-  ["M9", 154.160, 55.333],
-  ["M9", 154.160, 94.667],
-  ["M9", 154.160, 100.000],
-  ["M9", 154.160, 105.333],
-  ["M9", 204.160, 44.667],
-  ["M9", 204.160, 50.000],
-  ["M9", 204.160, 55.333],
-  ["M9", 204.160, 94.667],
-  ["M9", 204.160, 100.000],
-  ["M9", 204.160, 105.333],
-  ["M9", 254.160, 44.667],
-  ["M9", 254.160, 50.000],
-  ["M9", 254.160, 55.333],
-  ["M9", 254.160, 94.667],
-  ["M9", 254.160, 100.000],
-  ["M9", 254.160, 105.333],
-  ["M9", 304.160, 44.667],
-  ["M9", 304.160, 50.000],
-  ["M9", 304.160, 55.333],
-  ["M9", 304.160, 94.667],
-  ["M9", 304.160, 100.000],
-  ["M9", 304.160, 105.333],
-  ["M9", 354.160, 44.667],
-  ["M9", 354.160, 50.000],
-  ["M9", 354.160, 55.333],
-  ["M9", 354.160, 94.667],
-  ["M9", 354.160, 100.000],
-  ["M9", 354.160, 105.333],
-  ["M9", 404.160, 44.667],
-  ["M9", 404.160, 50.000],
-  ["M9", 404.160, 55.333],
-  ["M9", 404.160, 94.667],
-  ["M9", 404.160, 100.000],
-  ["M9", 404.160, 105.333],
-  ["M9", 454.160, 44.667],
-  ["M9", 454.160, 50.000],
-  ["M9", 454.160, 55.333],
-  ["M9", 454.160, 94.667],
-  ["M9", 454.160, 100.000],
-  ["M9", 454.160, 105.333],
+  ["M9", 79.160, 14.667],
+  ["M9", 79.160, 20.000],
+  ["M9", 79.160, 25.333],
+  ["M9", 179.160, 14.667],
+  ["M9", 179.160, 20.000],
+  ["M9", 179.160, 25.333],
+  ["M9", 279.160, 14.667],
+  ["M9", 279.160, 20.000],
+  ["M9", 279.160, 25.333],
+  ["M9", 429.160, 14.667],
+  ["M9", 429.160, 20.000],
+  ["M9", 429.160, 25.333],
+  ["M9", 29.160, 64.667],
+  ["M9", 29.160, 70.000],
+  ["M9", 29.160, 75.333],
+  ["M9", 129.160, 64.667],
+  ["M9", 129.160, 70.000],
+  ["M9", 129.160, 75.333],
+  ["M9", 229.160, 64.667],
+  ["M9", 229.160, 70.000],
+  ["M9", 229.160, 75.333],
+  ["M9", 329.160, 64.667],
+  ["M9", 329.160, 70.000],
+  ["M9", 329.160, 75.333],
+  ["M9", 429.160, 64.667],
+  ["M9", 429.160, 70.000],
+  ["M9", 429.160, 75.333],
+  ["M9", 79.160, 114.667],
+  ["M9", 79.160, 120.000],
+  ["M9", 179.160, 114.667],
+  ["M9", 179.160, 120.000],
+  ["M9", 279.160, 114.667],
+  ["M9", 279.160, 120.000],
+  ["M9", 379.160, 114.667],
+  ["M9", 379.160, 120.000],
+  ["M9", 479.160, 114.667],
+  ["M9", 479.160, 120.000],
 ]
 
 # The staging rule: a bank BIST that inverts the staging register next to a
