@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 if {$setup_wns < 0} {
-  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer" -verbose
+  repair_timing -setup -setup_margin 0 -verbose
 }
 repair_timing -hold -hold_margin $margin -verbose
 
