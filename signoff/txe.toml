@@ -188,6 +188,60 @@ sources.VSS = [
   ["M9", 479.160, 120.000],
 ]
 
+# Crossings, as the plan lists them (Clocking, Crossings). Every single-bit
+# control between clk_core, clk_dac and clk_reg goes through txe_sync; the
+# top bits of the FIFO's binary and Gray pointers are one flip-flop after
+# synthesis, so the binary bit is named here as well.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon.u_csr.tx_enable_field", "u_aon.u_csr.tx_idle", "u_aon.u_outfifo.drain", "u_aon.u_outfifo.flush_acknowledge", "u_aon.u_outfifo.flush_request", "u_aon.u_outfifo.read_binary[4]", "u_aon.u_outfifo.read_epoch", "u_aon.u_outfifo.read_gray", "u_aon.u_outfifo.streaming", "u_aon.u_outfifo.underflow_toggle", "u_aon.u_outfifo.write_binary[4]", "u_aon.u_outfifo.write_gray", "u_aon.u_regif.core_acknowledge", "u_aon.u_regif.request_level"]
+reason = "TX_ENABLE, transmitter idle, drain, the flush handshake, the FIFO pointers (Gray), the expected epoch, the read side state, the underflow toggle and the register request and acknowledge levels, each through a two-stage txe_sync"
+
+# Both resets are asserted asynchronously and released through a reset
+# synchroniser in each clock domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_aon.u_rstsync_core.first_stage", "u_aon.u_rstsync_dac.first_stage", "u_aon.u_rstsync_reg.first_stage", "u_aon.u_rstsync_tx.first_stage"]
+reason = "the block reset, released in each domain by txe_rstsync"
+
+[[crossing]]
+scheme = "reset"
+from = ["pmc_tx_rst_n"]
+to = ["u_aon.u_rstsync_tx.first_stage"]
+reason = "the TX-domain reset, released on clk_core by txe_rstsync"
+
+# Held data taken after a synchronised level
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.u_regif.hold_address", "u_aon.u_regif.hold_write", "u_aon.u_regif.hold_write_data"]
+to = ["u_aon.u_regif.access_address", "u_aon.u_regif.access_write", "u_aon.u_regif.access_write_data"]
+reason = "register address, write flag and write data, held in clk_reg while the request is high and taken in clk_core after the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.u_regif.core_read_data"]
+to = ["u_aon.u_regif.reg_rdata"]
+reason = "read data, held in clk_core while the acknowledge is high and taken in clk_reg after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.u_outfifo.storage"]
+to = ["u_aon.u_outfifo.read_binary", "u_aon.u_outfifo.read_gray", "u_aon.u_outfifo.streaming", "u_aon.u_outstage.dac_sym", "u_aon.u_outstage.echo_sym"]
+reason = "FIFO words, written in clk_core and read in clk_dac only below the synchronised write pointer; the word's epoch tag decides whether the read side drops it"
+
+# pmc_iso is the power controller's isolation level
+[[crossing]]
+scheme = "static"
+from = ["pmc_iso"]
+reason = "pmc_iso changes only while the transmitter is idle or in reset (the power sequence of the plan, Supplies and power sequence), so no register that it reaches is capturing a change of it"
+
+# The register port takes 32-bit words at byte addresses
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]"]
+reason = "reg_addr is a byte address of 32-bit registers and its two low bits are ignored (interface, Register port)"
+
 # The staging rule: a bank BIST that inverts the staging register next to a
 # bank write must fail the bench through the assertions of the banks and the
 # BIST comparators
