@@ -84,6 +84,7 @@ proc serves_tx {inst seen_name} {
 set faults {}
 set counted 0
 set in_region 0
+set unconnected 0
 set vdd [$block findNet VDD]
 set vdd_tx [$block findNet VDD_TX]
 set vss [$block findNet VSS]
@@ -100,14 +101,25 @@ foreach inst [$block getInsts] {
   set here [inside $inst]
   incr counted
 
-  # Supplies by location
+  # Supplies by location. Fill and decaps placed after routing take their
+  # rails by abutment, and their supply pins are connected only in the
+  # final stage; unconnected, they are counted, not faults.
   set power [$inst findITerm VDD]
+  set ground [$inst findITerm VSS]
   set wanted [expr {$here ? $vdd_tx : $vdd}]
-  if {$power ne "NULL" && [$power getNet] ne $wanted} {
+  foreach supply [list $power $ground] {
+    if {$supply ne "NULL" && [$supply getNet] eq "NULL"} {
+      if {[physical_only $inst]} {
+        incr unconnected
+      } else {
+        lappend faults "$name: [[$supply getMTerm] getName] pin unconnected"
+      }
+    }
+  }
+  if {$power ne "NULL" && [$power getNet] ne "NULL" && [$power getNet] ne $wanted} {
     lappend faults "$name: VDD pin on [[$power getNet] getName], wanted [$wanted getName]"
   }
-  set ground [$inst findITerm VSS]
-  if {$ground ne "NULL" && [$ground getNet] ne $vss} {
+  if {$ground ne "NULL" && [$ground getNet] ne "NULL" && [$ground getNet] ne $vss} {
     lappend faults "$name: VSS pin not on VSS"
   }
   if {[physical_only $inst]} {
@@ -147,7 +159,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-puts "check_domains: [file tail $::env(TXE_ODB)]: $counted cells, $in_region of them logic in the TX region"
+puts "check_domains: [file tail $::env(TXE_ODB)]: $counted cells, $in_region of them logic in the TX region, $unconnected fill supply pins not yet connected"
 if {[llength $faults] > 0} {
   foreach fault [lrange $faults 0 49] {
     puts "  $fault"

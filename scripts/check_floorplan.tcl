@@ -43,10 +43,13 @@ if {abs($core_area / $wanted_area - 1) > 0.01} {
   miss [format "core area %.0f um2, while 52%% of the first synthesis gives %.0f" $core_area $wanted_area]
 }
 
-# Placed utilisation, for the record
+# Placed utilisation, for the record, fill and decaps left out
 set placed 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+    continue
+  }
   set placed [expr {$placed + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilisation [expr {100.0 * $placed / $core_area}]
@@ -223,13 +226,22 @@ set top [[ord::get_db_tech] findRoutingLayer [$block getMaxRoutingLayer]]
 if {$top eq "NULL" || [$top getName] ne "M7"} {
   miss "the flow routes signals up to [expr {$top eq "NULL" ? "an unset layer" : [$top getName]}], wanted M7"
 }
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     continue
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [regexp {M8|M9} [$wire getTechLayers]]} {
-    miss "signal net [$net getName] is wired on M8 or M9"
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getName] in {M8 M9}} {
+      miss "signal net [$net getName] is wired on [$layer getName]"
+      break
+    }
   }
 }
 foreach layer {M8 M9} {
