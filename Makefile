@@ -58,17 +58,19 @@ route: grt
 # its input unchanged.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/txe/eco
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
+# ECO_REPAIR=0 reports the routed timing of both rounds and repairs nothing
+ECO_REPAIR ?= 1
 
 eco: route
 	$(MAKE) $(ECO_RESULTS)/5_route.odb
 
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/flow.sdc constraints/flow_shift.sdc
 	TXE_ECO_IN=$(RESULTS)/5_route.odb TXE_ECO_OUT=$(RESULTS)/5_4_eco_shift.odb \
-	  TXE_ECO_SDC=$(CURDIR)/constraints/flow_shift.sdc TXE_ECO_TAG=eco_shift \
+	  TXE_ECO_SDC=$(CURDIR)/constraints/flow_shift.sdc TXE_ECO_TAG=eco_shift TXE_ECO_REPAIR=$(ECO_REPAIR) \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift
 	test -f $(RESULTS)/5_4_eco_shift.odb
 	TXE_ECO_IN=$(RESULTS)/5_4_eco_shift.odb TXE_ECO_OUT=$(RESULTS)/5_5_eco_func.odb \
-	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=eco_func \
+	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=eco_func TXE_ECO_REPAIR=$(ECO_REPAIR) \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_func
 	test -f $(RESULTS)/5_5_eco_func.odb
 	mkdir -p $(ECO_RESULTS)

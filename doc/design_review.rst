@@ -2,9 +2,9 @@
 Rathenow-TXE design review
 ==========================
 
-The plan was reviewed before design work by reviewers who had no part in it and who worked
-concrete cases through it. DR-1 to DR-10 are the faults of the first review, and DR2-1 to
-DR2-5 those of a second review of the plan. Each row gives the failing case, the fix now in the
+The faults below are those found in the plan by reading it before design work (Rathenow-TXE:
+design review of the architecture plan), each worked through a concrete case. DR-1 to DR-10 are
+the faults of the first reading, and DR2-1 to DR2-5 those of a second reading of the plan. Each row gives the failing case, the fix now in the
 plan, the test or run that shows it, and its state: "Shown" where that run exists and passes,
 "Open" where part of the showing run does not exist yet or has not been run. Run names are
 those of runs/ and of the bench.

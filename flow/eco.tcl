@@ -1,21 +1,23 @@
-# ECO round on a routed database: timing on extracted parasitics, setup
-# and hold repair under one mode's constraints, and routing of only what
-# the repair touched. Run by make eco through the flow's 'run' target,
-# once under the shift constraints (hold between clocks that shift from
-# one source) and once under the functional ones.
+# ECO round on a routed database: timing on extracted parasitics, then
+# setup and hold repair under one mode's constraints. Run by make eco
+# through the flow's 'run' target, once under the shift constraints (hold
+# between clocks that shift from one source) and once under the
+# functional ones.
 #
-#   TXE_ECO_IN   routed database (5_route.odb or an earlier round's result)
-#   TXE_ECO_OUT  database written, routed and filled
-#   TXE_ECO_SDC  the flow's constraints of the mode
-#   TXE_ECO_TAG  name of the round in the reports (timing_TAG_before.txt
-#                and timing_TAG.txt)
+#   TXE_ECO_IN     routed database (5_route.odb or an earlier round's result)
+#   TXE_ECO_OUT    database written, routed and filled
+#   TXE_ECO_SDC    the flow's constraints of the mode
+#   TXE_ECO_TAG    name of the round in the reports (timing_TAG_before.txt
+#                  and timing_TAG.txt)
+#   TXE_ECO_REPAIR 0 to report the timing only and write the database
+#                  with nothing changed but the VSS joins
 #
 # Slack is read with OpenRCX parasitics of the routed wires at both
 # corners. Cells that the repair leaves alone are locked while the new
-# and resized cells are legalised, so only those move; every net with a
-# pin on a new, resized or moved cell loses its wires and is routed again
-# from an incremental global route. Fill cells are taken out before the
-# repair and put back after routing, on the supply of their place.
+# and resized cells are legalised, so only those move. The touched nets
+# get new global routes, and the signal nets are then routed again in
+# detail from the guides. Fill cells are taken out before the repair and
+# put back after routing, on the supply of their place.
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TXE_FLOW)/report_timing.tcl
 
@@ -35,6 +37,8 @@ source $::env(TXE_FLOW)/vss_bridge.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
+# Routing layers and global-route adjustments as in the flow's routing
+source $::env(FASTROUTE_TCL)
 set ::clock_tree_built 1
 source $::env(TXE_ECO_SDC)
 set_propagated_clock [all_clocks]
@@ -54,8 +58,12 @@ set margin $::env(HOLD_SLACK_MARGIN)
 set setup_wns [sta::worst_slack -max]
 set hold_wns [sta::worst_slack -min]
 utl::report "eco $tag: setup wns [format %.1f $setup_wns] ps, hold wns [format %.1f $hold_wns] ps (hold margin $margin ps)"
-if {$setup_wns >= 0 && $hold_wns >= 0} {
-  utl::report "eco $tag: nothing to repair; the database is written unchanged"
+set repair 1
+if {[info exists ::env(TXE_ECO_REPAIR)] && $::env(TXE_ECO_REPAIR) eq "0"} {
+  set repair 0
+}
+if {!$repair || ($setup_wns >= 0 && $hold_wns >= 0)} {
+  utl::report "eco $tag: [expr {$repair ? {nothing to repair} : {repair not asked for}}]; the database is written unchanged"
   write_db $::env(TXE_ECO_OUT)
   exit
 }
@@ -99,27 +107,22 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 source $::env(TXE_FLOW)/supplies.tcl
 
-# Wires of every net that touches a new, resized or moved cell are removed
-array set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+# Signal wires are removed and routed again from the guides, those of the
+# touched nets renewed by the incremental global route. Removing only the
+# touched nets' wires left the detailed router with about 900,000
+# violations against the wires kept (on grt6's routed database).
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      set touched([$net getName]) $net
-    }
-  }
-}
-foreach {name net} [array get touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr touched
   }
 }
-utl::report "eco $tag: [array size touched] nets routed again"
+utl::report "eco $tag: wires of $touched nets removed"
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_$tag.rpt
 
