@@ -61,6 +61,9 @@ if {[info exists ::env(TXE_SPEF)] && $::env(TXE_SPEF) ne ""} {
   set parasitics "placement estimate"
 }
 
+# Timing found once for the whole design, so that every pin has its arrival
+sta::worst_slack_cmd max
+
 proc is_clock_gate {master} {
   return [string match "ICG*" [$master getName]]
 }
