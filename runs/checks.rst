@@ -1,13 +1,16 @@
 checks: own checks on the stage databases of one full run
 =========================================================
 
-We ran the own checks of checks.mk at 597baba on the databases of one
-full flow run of 1a2e339, stage by stage (``make checks
-CHECK_DB=<database>``, two threads). The clock check runs each corner in an
-openroad session of its own, under the flow's settings, with clock wires
-estimated on M5 from placement unless the record names a SPEF. Skew and
-insertion are taken from each clock pin, driven ideally, to every register
-and SRAM clock pin, without the on-chip variation derate.
+We ran the own checks of checks.mk (``make checks CHECK_DB=<database>``,
+two threads) on the databases of one full flow run. The run started from
+1a2e339, and its global-route repair, ECO stage and final stage ran with
+the flow scripts of 8182591. The scripts of the checks are those of
+ee0d1e0, and for the clock check on 6_final those of 3e90c21. The clock
+check runs each corner in an openroad session of its own under the flow's
+settings, with clock wires estimated on M5 from placement, except on
+6_final, where it reads 6_final.spef. Skew and insertion are taken from
+each clock pin, driven ideally, to every register and SRAM clock pin,
+without the on-chip variation derate.
 
 The limits are the specification's. The clock tree targets of the plan
 (Clocking, Clock tree targets) are held at both corners: clk_core insertion
@@ -22,54 +25,74 @@ the run's floorplan database whatever stage is named.
 Results
 -------
 
-=================  ==================  ==================
-check              3_place             4_cts
-=================  ==================  ==================
-utilisation        52.5% PASS          52.5% PASS
-domains            PASS                PASS
-SLVT               0.0% PASS           0.2% PASS
-floorplan          PASS                PASS
-bumps              FAIL, 71 faults     FAIL, 71 faults
-clocks             cannot run, no      FAIL, clk_core
-                   clock tree
-=================  ==================  ==================
+4_2_shift_hold is the clock tree database (the stage's 4_cts.odb, before
+the route repair stage wrote its own result under that name). 6_final is
+the final stage's database of the ECO result.
 
-Clock figures on 4_cts, placement estimate, in ps:
+============  =========  ==============  =========  =========  =========
+check         3_place    4_2_shift_hold  5_1_grt    5_route    6_final
+============  =========  ==============  =========  =========  =========
+utilisation   52.5%      52.5%           52.5%      52.5%      52.5%
+domains       PASS       PASS            PASS       PASS       PASS
+SLVT          0.0%       0.2%            0.4%       0.4%       0.4%
+floorplan     PASS       PASS            PASS       PASS       PASS
+bumps         PASS       PASS            PASS       PASS       PASS
+clocks        no tree    FAIL            FAIL       FAIL       FAIL
+============  =========  ==============  =========  =========  =========
 
-==========  ======  ===============  ======  ===============  ================
-clock       corner  insertion        skew    gated TX skew    always-on skew
-==========  ======  ===============  ======  ===============  ================
-clk_core    slow    291.1 to 454.5   163.5   49.3             163.5
-clk_core    fast    186.5 to 317.8   131.3   33.4             131.3
-clk_dac     slow    125.3 to 139.2   13.9    --               --
-clk_dac     fast    83.6 to 95.1     11.4    --               --
-clk_reg     slow    88.4 to 89.0     0.7     --               --
-clk_reg     fast    61.0 to 61.6     0.6     --               --
-==========  ======  ===============  ======  ===============  ================
+Every check but the clock check passes at every stage. The clock check
+can't run on 3_place, which has no tree, and fails on clk_core from the
+tree on. In ps:
+
+==============  ======  ===========  ===============  ======  ========  =========
+database        corner  clock        insertion        skew    gated TX  always-on
+==============  ======  ===========  ===============  ======  ========  =========
+4_2_shift_hold  slow    clk_core     291.1 to 454.5   163.5   49.3      163.5
+4_2_shift_hold  fast    clk_core     186.5 to 317.8   131.3   33.4      131.3
+4_2_shift_hold  slow    clk_dac      125.3 to 139.2   13.9
+4_2_shift_hold  fast    clk_dac      83.6 to 95.1     11.4
+4_2_shift_hold  slow    clk_reg      88.4 to 89.0     0.7
+4_2_shift_hold  fast    clk_reg      61.0 to 61.6     0.6
+6_final, SPEF   slow    clk_core     297.8 to 500.3   202.5   46.6      202.5
+6_final, SPEF   fast    clk_core     191.0 to 351.9   160.9   35.2      160.9
+6_final, SPEF   slow    clk_dac      102.8 to 114.1   11.3
+6_final, SPEF   fast    clk_dac      67.6 to 77.4     9.8
+6_final, SPEF   slow    clk_reg      71.3 to 72.9     1.5
+6_final, SPEF   fast    clk_reg      47.6 to 49.1     1.5
+==============  ======  ===========  ===============  ======  ========  =========
+
+On placement estimates 5_1_grt, 5_route and 6_final give the same tree
+figures, clk_core skew 158.8 ps at the slow corner and 120.6 ps at the
+fast one.
 
 .. code-block:: text
 
-   check_clocks: slow: clk_core: 4057 sinks, 377 buffers and inverters, 269 dummy loads,
-     insertion 291.1 to 454.5 ps, mean 330.6 (at most 300), skew 163.5 ps (at most 50);
-     gated TX branch 2374 sinks, 318.3 to 367.6 ps, skew 49.3; always-on branch 1683 sinks,
-     291.1 to 454.5 ps, skew 163.5; SRAM clock pins 13, 322.9 to 454.5 ps: FAIL
-     clk_core: skew 163.5 ps between u_aon/u_csr.coef\[134\]$_SDFFE_PN0P_/CLK (291.1 ps)
-       and u_aon/g_bank\[0\].u_bank.u_sram.u_macro/clk (454.5 ps), above 50 ps
+   check_clocks: slow: clk_core: 4057 sinks, 378 buffers and inverters, 269 dummy loads,
+     insertion 297.8 to 500.3 ps, mean 336.0 (at most 300), skew 202.5 ps (at most 50);
+     gated TX branch 2374 sinks, 314.6 to 361.2 ps, skew 46.6; always-on branch 1683 sinks,
+     297.8 to 500.3 ps, skew 202.5; SRAM clock pins 13, 327.6 to 500.3 ps: FAIL
+   check_clocks: slow: 6_final.odb, 6_final.spef
+     clk_core: insertion 500.3 ps at u_aon/g_bank\[0\].u_bank.u_sram.u_macro/clk, above 300 ps
+     clk_core: skew 202.5 ps between u_aon/u_csr.coef\[143\]$_SDFFE_PN0P_/CLK (297.8 ps)
+       and u_aon/g_bank\[0\].u_bank.u_sram.u_macro/clk (500.3 ps), above 50 ps
 
 The gated TX branch meets the skew target at both corners, and clk_dac
 and clk_reg meet both targets. The always-on branch of clk_core does not.
 Its late sinks are the bank clock pins and the address and enable
 flip-flops of the bank controllers beside them, later the further west
-the bank: bank 0 at 454.5 ps, bank 4 at 398.8 ps, banks 6 to 8 near
-325 ps at the slow corner, while the rest of the always-on logic lies
-between 291 and 359 ps. The leaves over the west banks are what the tree
-has to balance next.
+the bank. On 6_final at the slow corner bank 0's clock pin is at
+500.3 ps, bank 4's at 438.0 ps and those of banks 6 to 8 near 330 ps,
+while the rest of the always-on logic lies between 298 and 401 ps. The
+figures of the SRAM clock pins rest on typical-only SRAM views, so they
+are estimates.
 
-The bump check fails on the feed points in the sign-off configuration,
-which scripts/power_sources.tcl writes on a different map from the plan's:
-VDD and VDD_TX on a lattice at y = 25 + 50j, and VSS on its own lattice
-offset by 25 um both ways, so that bumps of two rails stand 35 um apart
-(28.9 um at the top row, where the pads meet the die edge).
+The bump check failed on the feed points of 1a2e339, which
+scripts/power_sources.tcl wrote on a different map from the plan's: VDD
+and VDD_TX on a lattice at y = 25 + 50j, and VSS on its own lattice offset
+by 25 um both ways, so that bumps of two rails stood 35 um apart (28.9 um
+at the top row). The first excerpt below is that run, on 4_cts.odb when it
+was still the clock tree database. Since 1a9ec4f the script writes the
+plan's map, and the table above shows the check on those points.
 
 .. code-block:: text
 
@@ -80,36 +103,47 @@ offset by 25 um both ways, so that bumps of two rails stand 35 um apart
      ...
    check_bumps: FAIL, 71 faults
 
-The same script with its two lattice loops replaced by the plan's table
-(one grid, the rail of each site as listed) gives feed points that pass:
-VDD 12 bumps, VDD_TX 4 and VSS 14, 50.0 um apart at the nearest. That
-file was made in the build folder for this test and is not part of the
-repository.
+   check_bumps: 6_final.odb, signoff/txe.toml: VDD 12 bumps (59 points), VDD_TX 4 bumps
+     (24 points), VSS 14 bumps (37 points); nearest bumps of two rails 50.0 um
+   check_bumps: PASS
+
+On the routed databases the domain and floorplan checks first stopped with
+Tcl errors: the domain check on the supply pins of fill and decaps, which
+have no net until the final stage connects them (268,922 such pins on
+5_route), and the floorplan check on the first routed signal wire, whose
+layers it read with a method that dbWire lacks. ee0d1e0 counts those
+supply pins and reads each wire's layers with a wire decoder. On 6_final
+every fill supply pin is connected.
 
 Bad inputs
 ----------
 
-Each new check was seen to fail on a bad input made at run time. The
-scripts that make them are deliberate bad inputs under tests/faults.
+Each new check, and the floorplan check's rule on signal wires, which had
+never run on a routed database, was seen to fail on a bad input made at run
+time. The scripts that make them are deliberate bad inputs under
+tests/faults.
 
-=========================  ===================================================  ===========
-input                      how it was made                                      result
-=========================  ===================================================  ===========
-bump over the TX region    tests/faults/move_bump.py: the VDD bump at           exit 1, 8
-                           (375, 20) of the passing feed points moved 50 um     faults
-                           west, onto the VDD_TX bump at (325, 20)
-bump off the grid          the VDD bump at (425, 120) moved 12.5 um east,       exit 1, 3
-                           still on VDD straps                                  faults
-clock buffer removed       tests/faults/clock_buffer.tcl on 4_cts: the clk_dac  exit 1
-                           buffer with the most register clock pins
-                           (clkbuf_4_0__f_clk_dac, 14) removed and its loads
-                           moved to its input net
-no clock tree              3_place.odb                                          exit 1
-=========================  ===================================================  ===========
+=======================  ====================================================  ===========
+input                    how it was made                                       result
+=======================  ====================================================  ===========
+bump over the TX region  tests/faults/move_bump.py on signoff/txe.toml of      exit 1, 8
+                         1a9ec4f: the VDD bump at (375, 20) moved 50 um west,  faults
+                         onto the VDD_TX bump at (325, 20)
+bump off the grid        the VDD bump at (425, 120) moved 12.5 um east, still  exit 1, 3
+                         on VDD straps                                         faults
+clock buffer removed     tests/faults/clock_buffer.tcl on 4_2_shift_hold: the  exit 1
+                         clk_dac buffer with the most register clock pins
+                         (clkbuf_4_0__f_clk_dac, 14) removed and its loads
+                         moved to its input net
+no clock tree            3_place.odb                                           exit 1
+signal wire on M8        tests/faults/signal_on_m8.tcl on 5_route: the wire    exit 1
+                         of net aux_bit replaced by a segment on M8
+=======================  ====================================================  ===========
 
 .. code-block:: text
 
-   check_bumps: ... nearest bumps of two rails 0.0 um
+   check_bumps: 4_2_shift_hold.odb, build/checks/txe_bump_over_tx.toml: ... nearest bumps
+     of two rails 0.0 um
      VDD point (332.360, 20.000) is on no VDD M9 strap, but on VDD_TX's
      VDD point (332.360, 20.000) lies over the TX region
      VDD bump at (325.0, 20.0) and VDD_TX bump at (325.0, 20.0) stand 0.0 um apart, closer
@@ -117,7 +151,8 @@ no clock tree              3_place.odb                                          
      no bump at (375, 20)
    check_bumps: FAIL, 8 faults
 
-   check_bumps: ... nearest bumps of two rails 36.5 um
+   check_bumps: 4_2_shift_hold.odb, build/checks/txe_bump_off_grid.toml: ... nearest bumps
+     of two rails 36.5 um
      VDD bump of 4 points about (438.6, 117.3) is off the 50 um bump grid
      VDD bump at (438.6, 117.3) and VSS bump at (475.0, 120.0) stand 36.5 um apart, closer
        than the 50 um pitch
@@ -130,16 +165,17 @@ no clock tree              3_place.odb                                          
 
    check_clocks: cannot run: clk_core has no clock tree in 3_place.odb
 
-Removing the buffer moves its 14 output registers one stage earlier, so
-clk_dac's skew grows from 13.9 to 35.7 ps at the slow corner, and from
-11.4 to 20.5 ps at the fast corner, which is still within 30 ps.
+   check_floorplan: 5_route_m8.odb: ... placed utilisation 53.8%, 4242 flip-flops in 12 chains
+     signal net aux_bit is wired on M8
+   check_floorplan: FAIL, 1 misses
+
+Removing the buffer moves its 14 registers one stage earlier, so clk_dac's
+skew grows from 13.9 to 35.7 ps at the slow corner, and from 11.4 to
+20.5 ps at the fast corner, which is still within 30 ps.
 
 Not checked
 -----------
 
-The clock figures rest on placement estimates except where a SPEF is
-named, and the SRAM views are typical only, so the SRAM clock pins'
-figures are estimates. CI runs ``make checks`` on the placed database,
-where the clock check can't run and the bump check fails on the present
-feed points, so that step fails. ``make checks-placed`` runs the five
-checks that hold a placed database.
+The clock figures before 6_final rest on placement estimates. CI stops at
+placement, where the clock check can't run, so it runs
+``make checks-placed``, the five checks that hold a placed database.
