@@ -93,7 +93,14 @@ clean-flow:
 PICTURE_DB ?= 3_place.odb
 PICTURE_PNG ?= runs/place.png
 
-.PHONY: picture
+.PHONY: picture picture-routed
+
+# Routed picture of the final GDS
+ROUTED_PNG ?= runs/route.png
+picture-routed:
+	TXE_GDS=$(FINAL_RESULTS)/6_final.gds \
+	  TXE_PNG=$(ROUTED_PNG) klayout -b -r flow/picture_gds.py
+	test -s $(ROUTED_PNG)
 
 picture:
 	TXE_ODB=$(RESULTS)/$(PICTURE_DB) TXE_BOXES=$(WORK_HOME)/picture_boxes.txt $(OPENROAD_CHECK) flow/picture.tcl

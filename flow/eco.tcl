@@ -51,6 +51,10 @@ proc txe_extract {name} {
   read_spef $spef
 }
 
+# Extraction drops the router's patches from the wires in memory, so a
+# database is written only before it: here the input as read, which is
+# the result when nothing is repaired
+write_db $::env(TXE_ECO_OUT)
 txe_extract eco_${tag}_before
 txe_report_timing ${tag}_before
 
@@ -64,7 +68,6 @@ if {[info exists ::env(TXE_ECO_REPAIR)] && $::env(TXE_ECO_REPAIR) eq "0"} {
 }
 if {!$repair || ($setup_wns >= 0 && $hold_wns >= 0)} {
   utl::report "eco $tag: [expr {$repair ? {nothing to repair} : {repair not asked for}}]; the database is written unchanged"
-  write_db $::env(TXE_ECO_OUT)
   exit
 }
 
@@ -140,6 +143,6 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 source $::env(TXE_FLOW)/supplies.tcl
 
+write_db $::env(TXE_ECO_OUT)
 txe_extract eco_${tag}_after
 txe_report_timing $tag
-write_db $::env(TXE_ECO_OUT)
