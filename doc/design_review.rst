@@ -27,7 +27,7 @@ those of runs/ and of the bench.
      - Paths from ``pmc_iso`` and ``pmc_tx_rst_n`` are bounded by one clk_reg period (10 ns
        from the port, 5.5 ns inside) with the written reason. Budget and hold checks kept.
      - Sign-off timing in func and txoff, exceptions check.
-     - Constraints written; early sign-off passes constrained and exceptions in func and txoff (place4). Sign-off slack not yet run. Open.
+     - Shown for the bound: in the whole sign-off run on the routed design (signoff-route6) constrained and exceptions pass in func and txoff, and no setup path from ``pmc_iso`` or ``pmc_tx_rst_n`` misses. Hold from the input ``pmc_tx_rst_n`` to its synchroniser misses by 21.2 ps at FF on the routed wires, a layout item in signoff/pending. Open for that hold.
    * - DR-2
      - The FIFO storage on clk_core, read into the clk_dac output registers, was not a listed
        crossing. Timed as synchronous it misses by about 0.4 ns on all 80 output registers and
@@ -36,7 +36,7 @@ those of runs/ and of the bench.
      - Qualified crossing by the synchronised write pointer, with ``set_max_delay`` and
        ``set_false_path -hold``. The same for every control bit read in clk_dac.
      - Sign-off crossings and timing at SS and FF.
-     - Constraints written; early sign-off passes constrained (place4). Crossings check and sign-off slack not yet run. Open.
+     - Shown: the crossings check passes with the FIFO words listed as qualified by the synchronised write pointer, and no setup or hold path into the clk_dac output registers misses in func or txoff at any corner (signoff-route6).
    * - DR-3
      - With VDD_TX off the last flip-flop of each VDD_TX chain drove its ``scan_out`` pin,
        which floats in silicon and is unknown in the power-state simulation.
@@ -44,7 +44,7 @@ those of runs/ and of the bench.
      - Scan ports in the RTL, one clamp per VDD_TX chain tail, and stitching ends each VDD_TX
        chain at its clamp's input.
      - Power-state simulation watching ``scan_out``, scan flush.
-     - Shown at the tree stage: the power-state simulation, which watches every output including ``scan_out``, and the scan flush pass on the tree netlist (sims-e33a15d). Final netlist not simulated yet. Open.
+     - Shown: the power-state simulation, which watches every output including ``scan_out``, and the scan flush pass on the final netlist (sims-route6). Sign-off's electrical check asks for a buffer between each of these clamps and its ``scan_out`` port, which the flow does not place yet (signoff/pending).
    * - DR-4
      - shift at FF with the clocks in phase. About 50 crossing endpoints into clk_core miss hold
        by 100 to 250 ps. Functional repair never sees them, since they are false for hold in
@@ -52,7 +52,7 @@ those of runs/ and of the bench.
      - serious
      - Hold is also repaired under the shift constraints, with ``scan_en`` free in that pass.
      - Sign-off hold in shift at SS and FF.
-     - Shift hold repair in the flow: +7.6 ps in shift after the clock tree (cts4, the flow's own timing). Sign-off not run. Open.
+     - Open. The flow's shift hold repair meets on placement parasitics (+5.1 ps, cts6), but on the routed wires sign-off finds hold in shift missing by 54.0 ps at FF on 152 endpoints, most of them the staging register into the banks' write data, and output hold in shift missing on the DAC and echo outputs (signoff-route6). The ECO stage's repair, which takes the shift constraints first, has not completed a run.
    * - DR-5
      - TX_ENABLE cleared after 20 blocks with the PCS stopped. The encoder stops near read 185,
        the buffers never swap and ``pmc_tx_idle`` never rises.
@@ -78,14 +78,14 @@ those of runs/ and of the bench.
      - Setup 2 and hold 2 from the staging register to ``wd_in``. The rule is asserted inside
        ``txe_gen_bank``.
      - Every bench run carries the assertion. genwrite run, and a planted fault that fails it.
-     - Shown: the assertion runs in every bench run, genwrite passes, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail. Sign-off hold not run.
+     - Shown: the assertion runs in every bench run, genwrite passes, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail (the faults check of signoff-route6). In func and txoff no hold path into ``wd_in`` misses at any corner (signoff-route6).
    * - DR-8
      - A repair buffer on an always-on net placed inside the TX region cannot be seen by a
        netlist simulation.
      - lesser
      - Own domain check on the placed and final databases.
      - Domain check, seen to fail on a buffer moved into the region.
-     - Shown at placement: the domain check passes on place4 and failed on cts1's dummy loads (131 faults), fixed in cts2.
+     - Shown: the domain check passes on the placed, tree, routed and final databases of route6 (runs/checks.rst), and failed on cts1's dummy loads (131 faults), fixed in cts2.
    * - DR-9
      - At one bit per cycle the parity chain takes 325 cycles, but the mapper needs parity at
        cycle 214 after the swap.
@@ -131,7 +131,7 @@ those of runs/ and of the bench.
      - In the flow, buffers before a clamp stay in the TX region, and the domain check lets a
        VDD_TX net reach no always-on pin other than a clamp's data pin.
      - Own domain check.
-     - Shown at placement: domain check passes on place4. Routed database not checked yet.
+     - Shown: the domain check passes on the routed and final databases of route6 (runs/checks.rst).
    * - DR2-5
      - Scan capture relied on clk_core, clk_dac and clk_reg, three separate ports with their
        own trees, being aligned to 8 ps at every capture edge.

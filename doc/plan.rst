@@ -94,7 +94,7 @@ first. A frame has 50 x 65 + 1 + 8 = 3,259 bits.
 
 The CRC-8 has the polynomial x^8 + x^2 + x + 1. Its register starts at 0x00 in every frame and
 takes frame bits 0 to 3,250 (the blocks and the auxiliary bit, before scrambling) one at a
-time in frame order. For each bit d we compute fb = c[7] XOR d, shift c left by one and XOR in
+time in frame order. For each bit d the CRC computes fb = c[7] XOR d, shifts c left by one and XORs in
 0x07 when fb is 1. There is no final XOR. The appended bits are c[7], c[6], ..., c[0]. The
 framer samples CTRL.AUX when it appends the auxiliary bit, after block 49.
 
@@ -327,7 +327,7 @@ together. A coefficient c_k (k = 1 to ``TAPS``) is a 12-bit two's-complement num
 c_k / 1024, so it spans [-2, 2). An output y is a 10-bit two's-complement code with value y / 32,
 so it spans [-16, 16). The input level x is the odd integer from the mapper.
 
-We compute in integers in units of 2^-15 (a coefficient unit times an output unit)::
+The precoder computes in integers in units of 2^-15 (a coefficient unit times an output unit)::
 
   V[n] = x[n] * 2^15 - (sum over k = 1 to TAPS of c_k * y[n-k])
   y[n] = V[n][19:10]
@@ -495,7 +495,7 @@ empty, its read side is in WAIT and no restart is in progress. STATUS.TX_IDLE is
 condition on clk_core.
 
 The bound is 900 clk_core cycles plus 4 clk_reg cycles from the clk_core edge at which TX_ENABLE
-becomes 0, with clk_dac running and TX_CLK_EN at 1. We derive it from the worst case, in which
+becomes 0, with clk_dac running and TX_CLK_EN at 1. It is derived from the worst case, in which
 TX_ENABLE falls just after a swap with frame N open and frame N-1 starting in the mapper.
 
 .. list-table::
@@ -760,7 +760,7 @@ Bank row
 --------
 
 All bank pins lie on the macro's west edge (M4), with ``rd_out`` in the lower 37 um, ``wd_in``
-above it and ``clk`` near the top. We pair the banks so that two pin edges face one channel.
+above it and ``clk`` near the top. The banks are paired so that two pin edges face one channel.
 Even banks are mirrored (MY, pins east) and odd banks unrotated (R0, pins west). The banks sit
 flush with the north core edge, back to back where no pins face.
 
@@ -869,7 +869,7 @@ x = 25 + 50i (i = 0 to 9) and y = 20 + 50j (j = 0 to 2), each rail over its own 
      - VDD and VSS in a checkerboard
      - 10 VDD, 10 VSS
 
-Sign-off takes the bumps as the power sources. For static drop we take each bank as 4.0 mW and
+Sign-off takes the bumps as the power sources. For static drop each bank is taken as 4.0 mW and
 each frame buffer as 1.5 mW at the workload, as the requirements state. VDD carries
 9 x 4.0 = 36 mW of banks, 51 mA at 0.7 V, or 64 mA at 1.25 times peak, over 12 bumps. The limit
 is 3% at 1.25 times peak load, which is 3% / 1.25 = 2.4% (16.8 mV) at the workload's peak,
@@ -1036,7 +1036,7 @@ and ``dac_sym`` and ``echo_sym`` from clk_dac.
      - Its own SDC. The three clocks are one 10 ns clock source in phase, timed as synchronous,
        with no asynchronous grouping, so every path between chains is timed. ``scan_en`` and
        ``scan_mode`` at 1, ``pmc_iso`` at 0, by case analysis. ``scan_in`` and ``scan_out`` have
-       2.0 ns of outside delay, a tester budget we assume.
+       2.0 ns of outside delay, a tester budget assumed here.
 
 In shift the functional crossings are ordinary paths. Their hold is never seen by the
 functional repair (the scan flip-flop's D arc is unconditional and those paths carry
@@ -1145,3 +1145,14 @@ The project's own checks, each seen to fail once on a bad input:
      - Skew and insertion per clock against the targets above.
    * - bumps
      - Pitch and rail of every bump against its region.
+
+RTL freeze
+==========
+
+The RTL is frozen at the sources of 1f209fd. The first pass through routing and the whole
+sign-off run (runs/route6.rst, runs/signoff.rst) asked for no further RTL change: what misses
+there is of the layout (hold after routing, slew on the long staging nets, the clock tree over
+the bank row, the grid under the frame buffers, the router's spacing). The bank BIST compare,
+the one setup miss (21.9 ps at SS), is clocked from a bank whose clock arrives about 120 ps
+after the compare register's, and is left to the tree. From here an RTL change needs a reason
+from a report, a review or a failing test, named in its commit.

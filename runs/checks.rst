@@ -1,8 +1,8 @@
 checks: own checks on the stage databases of one full run
 =========================================================
 
-We ran the own checks of checks.mk (``make checks CHECK_DB=<database>``,
-two threads) on the databases of one full flow run. The run started from
+The own checks of checks.mk (``make checks CHECK_DB=<database>``, two
+threads) ran on the databases of one full flow run (route6). The run started from
 1a2e339, and its global-route repair, ECO stage and final stage ran with
 the flow scripts of 8182591. The scripts of the checks are those of
 ee0d1e0, and for the clock check on 6_final those of 3e90c21. The clock
@@ -27,7 +27,10 @@ Results
 
 4_2_shift_hold is the clock tree database (the stage's 4_cts.odb, before
 the route repair stage wrote its own result under that name). 6_final is
-the final stage's database of the ECO result.
+the final stage's database of the ECO result, from the first final stage
+of route6 (scripts of 8182591); the final stage that the whole sign-off
+run read was run again at b75774c, which restored the router's patches
+on the wires and left cells, places and nets as they were.
 
 ============  =========  ==============  =========  =========  =========
 check         3_place    4_2_shift_hold  5_1_grt    5_route    6_final

@@ -23,6 +23,9 @@ place4   e33a15d  place         +18.4     0           (-11.1)   --        --    
 cts4     e33a15d  clock tree    +10.1     0           +7.6      --        --     7,264
 grt4     e33a15d  global route  --        --          --        301       --     7,264
 grt5     (3)      global route  -74.0     -109.5      -54.5     0         --     --
+cts6     1a2e339  clock tree    +7.5      0           +5.1      --        --     --
+grt6     (4)      global route  +0.9      0           +10.0     0         --     --
+route6   (5)      routed        -21.9     -64.9       -54.0     0         pass   7,230
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -30,5 +33,11 @@ grt5     (3)      global route  -74.0     -109.5      -54.5     0         --    
 repair reached these figures on global-route parasitics, and legalisation
 then failed (DPL-0036), so no database was kept.
 (3) bd06716 with clock routing on M4 to M7, committed afterwards.
+(4) 1a2e339 with the flow changes of b301f81 (repair on the final global route).
+(5) grt6 routed in detail; the final stage with the flow scripts of b75774c, timed by the whole
+sign-off run (runs/signoff.rst) on extracted parasitics: setup and hold are sign-off's worst
+over func, txoff and shift at SS, TT and FF, the DRC column is sign-off's drc and routing
+checks, and the area is its standard-cell area without fill, decap or tap. cts7 (runs/cts7.rst)
+was a trial of the tree stage that was not kept.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.
