@@ -1151,8 +1151,8 @@ RTL freeze
 
 The RTL is frozen at the sources of 1f209fd. The first pass through routing and the whole
 sign-off run (runs/route6.rst, runs/signoff.rst) asked for no further RTL change: what misses
-there is of the layout (hold after routing, slew on the long staging nets, the clock tree over
-the bank row, the grid under the frame buffers, the router's spacing). The bank BIST compare,
-the one setup miss (21.9 ps at SS), is clocked from a bank whose clock arrives about 120 ps
-after the compare register's, and is left to the tree. From here an RTL change needs a reason
+there is of the layout (hold after routing, slew on long nets, the clock tree over the bank
+row, the VSS drop at a frame buffer, the port buffers of the scan outputs). The bank BIST
+compare, the one setup miss (21.9 ps at SS), is clocked from a bank whose clock arrives over
+100 ps after the compare register's, and is left to the tree. From here an RTL change needs a reason
 from a report, a review or a failing test, named in its commit.

@@ -10,72 +10,87 @@ and the always-on VDD). The specification is doc/plan.rst, the ports and registe
 doc/interface.rst, the integration notes in doc/integration.rst and the review of the plan in
 doc/design_review.rst.
 
-![Placed design](runs/place.png)
 
-The picture is the placed design of run place4 (runs/place4.rst, commit e33a15d): the nine
-generator banks along the north edge, the VDD_TX region (orange, outlined) under them with the
-two frame buffers at its west end, always-on logic in blue.
+![Routed design](runs/route.png)
 
-**The design is not signed off.** It has been carried through placement, the clock tree and a
-global route without overflow (runs/grt5.rst); detailed routing has not been run, so there is no
-routed database, no GDS and no whole `signoff run` yet. Closed and open items are listed below.
+The picture is the routed design of run route6 (runs/route6.rst; RTL of 1f209fd, flow scripts
+of b75774c), drawn from its GDS by `make picture-routed`: M4 grey, M5 blue, M6 red, M7 green.
+The nine generator banks lie along the north edge, with the 256-bit staging bus over them on M6
+and the bank channels between them; the VDD_TX region, with the two frame buffers at its west
+end, lies under the banks; the always-on logic fills the east end.
+
+**The design is not signed off.** The whole `signoff run` on the routed design
+(runs/signoff.rst, run signoff-route6) passes 25 checks and fails four: ir, slack, clocks and
+electrical. Every failing item is listed in signoff/pending with its reason. The RTL is frozen
+at the sources of 1f209fd (doc/plan.rst, RTL freeze).
 
 ## Targets and results
 
-Each figure names its run (records in runs/) and the commit it was made from.
+Each figure names its run (records in runs/) and the commit it was made from. The layout
+figures are of route6, whose database was built from 1a2e339 with the flow scripts of b301f81
+(through global routing) and b75774c (final stage), and judged by the whole sign-off run at
+b75774c.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` (mean of frames 4 to 19 of the workload run) | CI run, c44b6b7 |
-| function | self-checking bench from the specification | 10 runs pass on RTL; 10 runs pass on the synthesised netlist from three random starts and all ones | CI run, c44b6b7; gatesim on the synthesised netlist only, e33a15d |
-| coverage, mutants | 90% of lines and branches; 26 of 30 and 14 of 20 mutants | pass; 2 survivors in the CI draw, see below | CI run, c44b6b7 |
-| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | placed, ideal clocks: +18.4 ps; after the tree: +10.1 ps | place4, cts4, e33a15d |
-| clk_dac, clk_reg setup | 1.25 ns, 10 ns | placed: +269.8 ps, +4,706.8 ps | place4, e33a15d |
-| hold | 8 ps uncertainty, SS and FF | after the tree, placement parasitics: +9.0 ps func, +7.6 ps shift (slack beyond the 8 ps) | cts4, e33a15d |
-| routed timing | every mode at SS and FF with extracted parasitics | not reached; on global-route parasitics: setup -74.0 ps, hold -54.5 ps, no overflow | grt5, bd06716 with clocks on M4 to M7 |
-| modes | func, txoff and shift sign off | early sign-off (constraints and taps) passes in all three on the placed database | CI run, c44b6b7 |
-| cells | about 50,000 (ceiling 100,000) | 84,063 at the first synthesis (TAPS 8); 54,781 with TAPS 6 | place1 ab3897d; place4 e33a15d |
-| outline | about 4:1 at 52% starting utilisation | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um, 52.5% at floorplan | place4 |
-| SLVT share | at most 25% of cells | 0 of 55,260 placed cells | place4 |
-| layers | signals to M7; M8, M9 power | set in the flow (signals M2 to M7) | flow/config.mk |
-| static IR drop | at most 3% per rail at 1.25 x peak (2.4% at the workload) | not measured | |
-| power-state simulation | four-state power-down and restore on the netlist | passes on the tree netlist (make sim-power); the four-state reset simulation passes too | sims-e33a15d |
-| scan | chains inside one clock and supply domain, flushed | 12 chains (6 x 395 VDD_TX, 416, 416, 416 and 417 VDD clk_core, 114 clk_dac, 84 clk_reg); every chain flushes and no bank writes during shift (make sim-scan) | sims-e33a15d |
+| throughput | one frame every 288 core cycles or fewer | `FIGURE frame_cycles 288` | signoff-route6, b75774c |
+| function | self-checking bench from the specification | bench, coverage, mutants and gatesim (synthesised and final netlists) pass | signoff-route6, b75774c |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | -21.9 ps on 7 endpoints (bank read data to the bank BIST compare) | signoff-route6 |
+| clk_dac, clk_reg setup | 1.25 ns, 10 ns | met: sign-off's setup misses are all on clk_core; the flow's routed report gives clk_dac +227.6 ps and clk_reg +4,690.3 ps at SS | signoff-route6; route6 |
+| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | SS +18.3 ps, TT +9.3 ps, FF -21.2 ps (input pmc_tx_rst_n, 3 endpoints) | signoff-route6 |
+| hold, shift | 100 MHz, SS, TT, FF | SS +18.3 ps, TT -25.4 ps, FF -54.0 ps (152 endpoints); output hold -44.3 ps at FF | signoff-route6 |
+| slew, capacitance | Liberty and SDC limits | 248 pins over 0.32 ns at SS; 6 scan outputs without a port buffer; clock pin slew 79.3 ps at TT (at most 60) at 12 pins | signoff-route6 |
+| static IR drop | at most 3% per rail at 1.25 x peak (2.4% at the workload) | VDD 1.23%, VDD_TX 2.06%, VSS 6.34% | signoff-route6 |
+| power | at the workload | 63.36 mW at TT (macros 46.97 mW, clock 4.75 mW, leakage 1.45 mW) | signoff-route6 |
+| routing, DRC, LVS | no marker; every pin on its net | routing 0 violations; drc (133 of 663 windows) and lvs pass | signoff-route6 |
+| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv, rtl, crossings, structure pass | signoff-route6 |
+| cells | about 50,000 (ceiling 100,000) | 55,138 synthesised (84,063 at the first synthesis, TAPS 8) | signoff-route6; place1, ab3897d |
+| area | | standard cells 5,937 um2 at synthesis (before the scan swap), 7,230.1 um2 routed (no fill, tap or decap); macros 25,699 um2 | route6 synth_stat; signoff-route6 |
+| outline | about 4:1 at 52% starting utilisation | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um, 52.5% at floorplan | runs/checks.rst |
+| SLVT share | at most 25% of cells | 0.4% on the final database | runs/checks.rst |
+| clock tree | plan: clk_core insertion <= 300 ps, skew <= 50 ps; others 150 ps, 30 ps | clk_core skew 202.5 ps at SS (always-on branch; gated TX branch 46.6 ps), insertion to 500.3 ps; clk_dac and clk_reg meet | runs/checks.rst (6_final with its SPEF) |
+| layers | signals to M7; M8, M9 power | met (sign-off routing, top layer M7) | signoff-route6 |
+| bumps | 50 um pitch, each rail over its own region | the plan's map (12 VDD, 4 VDD_TX, 14 VSS bumps, 50 um apart); the bump check passes | runs/checks.rst |
+| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; 12 chains flush | sims-route6 |
 
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit at full size (TAPS 6), its self-checking bench (ten runs) and the
-  Python reference model. The RTL is not declared frozen: its last changes came from placed
-  timing (register read, staging paths) and the scan flush simulation (bank writes during
-  shift).
-- Constraints by mode (constraints/func.sdc, txoff.sdc, shift.sdc) with a reason for every
-  exception; the three multicycle paths from the staging register each have an assertion in
-  the RTL, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail.
-- Synthesis, floorplan, two-rail grid to M9, scan swap and stitching, placement with domain
-  assignment, the clock tree with repair at SS and FF and hold repair in shift. Placed setup
-  meets every clock.
-- Own checks: domain check, SLVT share, utilisation, floorplan and scan targets (make checks),
-  and the netlist simulations (make sims): power-state, four-state reset, scan flush.
-- The review of the plan and its state: doc/design_review.rst.
+- The RTL of every unit at full size (TAPS 6), frozen at 1f209fd; its self-checking bench (ten
+  runs), the Python reference model, coverage and mutants within their bars.
+- Constraints by mode with a reason for every exception; every crossing listed with its
+  scheme, and the crossings check passes.
+- The flow from RTL to GDS: synthesis, scan swap and stitching by placement (12 chains, each in
+  one clock and supply domain), floorplan from the data flow, a two-rail grid to M9 with the
+  VSS grids of both domains joined, placement with domain assignment, the clock tree with SRAM
+  clock pins on the register tree, repair at SS and FF and hold repair in shift, repair on
+  global-route parasitics, detailed routing without violations, fill and GDS.
+- In the whole sign-off run: function, logic (equivalence, RTL match, structure, crossings),
+  placement, macros, grid, routing, power, DRC and LVS pass, as do sdc, constrained,
+  exceptions, corners and parasitics.
+- Own checks, each seen to fail once on a bad input (runs/checks.rst): domains, SLVT share,
+  utilisation, floorplan, bumps, clock skew and insertion; the netlist simulations on the final
+  netlist (runs/sims-route6.rst).
 
-Open:
-- On global-route parasitics (grt5) setup misses by 74 ps on the bank BIST compare, which the
-  RTL now registers beside each bank (1f209fd, not yet through the flow), and hold misses by
-  55 ps on scan links between always-on registers. Shift-mode hold repair adds about 1,400
-  buffers because clk_core's tree is about 290 ps longer than clk_reg's.
-- Detailed routing, GDS, the ECO stage and the whole `signoff run` (timing with extracted
-  parasitics, crossings, equivalence, IR drop, DRC, LVS) have not been run.
-- The own netlist simulations ran on the tree-stage netlist only (sims-e33a15d), not on a
-  routed or final netlist.
-- Mutant survivors, none of which changes anything the bench can see at the ports: the
-  parity-word counter of txe_ldpc_ctrl (the mapper's interlock never engages) and the
-  frame-buffer BIST's idle term (the CSR refuses such a start first) in the CI draw; earlier
-  runs and other seeds also left the register port's held write bit (copied only once it is
-  stable) and five more, listed with their reasons in runs/mutants.rst.
-- Hand-off views: LEF, Liberty and SPEF are not built. upf/txe.upf is written by hand (UPF 2.1);
-  no tool here reads full UPF 2.1 (OpenROAD's read_upf lacks the supply commands), so no tool
-  has read it.
+Open (signoff/pending lists each failing item of sign-off):
+- Timing after routing. No repair has run on the routed database: the ECO stage's repair
+  (flow/eco.tcl: repair at both corners, the shift round first, then a detailed route of the
+  signal nets from the guides) has not completed a run; its one trial ran out of memory beside
+  a sign-off run (runs/route6.rst). So setup misses by 21.9 ps, hold by 21.2 ps in func and
+  54.0 ps in shift, and output hold in shift by 44.3 ps; 248 pins exceed the slew limit.
+- The clk_core tree: the always-on branch is 202.5 ps wide at SS, with the banks' clocks late
+  by a fourth-level net over banks 1 to 3 that carries two repeaters (runs/cts7.rst); the
+  bank's clock arrives over 100 ps after the compare register's, which is
+  more than the setup miss. clk_dac's and clk_reg's trees are about 200 ps shorter than
+  clk_core's; by reasoning from the paths, that is the cause of the output hold misses in
+  shift and of most of the 1,535 hold buffers of the shift repair.
+- Clock pin slew at TT at 12 pins of the gated TX branch; no port buffer after the six scan
+  output clamps.
+- VSS drop of 6.34% at frame buffer 0 against 2.4%.
+- The hand-off views are built by `make views` (doc/handoff.rst); upf/txe.upf is written by
+  hand and read by no tool here (OpenROAD's read_upf lacks the supply commands).
+- Mutant survivors (the LDPC parity-word counter's bit 2 and the frame-buffer BIST's idle term)
+  are explained in runs/mutants.rst.
 
 ## Build and test
 
@@ -85,15 +100,20 @@ KLayout and Python 3.
 
 The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, coverage and
 mutants through `signoff`, the flow through placement, early sign-off on the placed database and
-the own checks. It prints one line a step and `ci: N passed, M failed`.
+the own checks that hold a placed database. It prints one line a step and
+`ci: N passed, M failed`.
 
 | command | what it does |
 |---|---|
 | `make synth` | synthesis at the slow corner and the scan flip-flop swap |
 | `make floorplan`, `make place` | floorplan and grid, placement with scan stitching |
-| `make cts`, `make route`, `make final` | clock tree and repair, routing, GDS |
-| `make checks` | own checks on the floorplan and placed databases |
+| `make cts`, `make grt`, `make route` | clock tree and repair, repair on global-route parasitics, detailed routing |
+| `make eco` | ECO stage on the routed database (`ECO_REPAIR=0` reports the routed timing only) |
+| `make final` | fill, final report and GDS of the ECO result |
+| `make checks`, `make checks-placed` | own checks on the latest database, or those that hold a placed one |
 | `make sims` | power-state, reset and scan flush simulations on the latest netlist |
+| `make views` | hand-off views: GDS, LEF, netlist, SPEF, Liberty per mode and corner, SDC per mode |
+| `make picture-routed` | the routed picture above |
 | `make signoff` | the flow to GDS, `signoff run signoff/txe.toml` and `make sims` |
 | `make ci` | the CI run |
 
