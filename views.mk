@@ -1,6 +1,4 @@
-# Hand-off views of the final layout: GDS, abstract, netlist, parasitics,
-# timing models and constraints by mode. Each view is checked as it is
-# written, and a view that fails its check is deleted.
+# Hand-off views of the final layout; a view that fails its check is deleted
 
 VIEWS ?= build/views
 VIEWS_RESULTS := $(or $(FINAL_RESULTS),$(RESULTS))
@@ -79,11 +77,10 @@ $(VIEWS)/txe_%.sdc: constraints/%.sdc constraints/func.sdc $(VIEWS_DB) $(VIEW_PA
 	TXE_VIEW_MODE=$* $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/check_sdc.tcl RUN_LOG_NAME_STEM=check_sdc_$* \
 	  || { rm -f $@; exit 1; }
 
-# Timing models, one mode and one corner a session. The fast model is
-# checked against the slow one.
+# Timing models, one mode and one corner a session
 define view_lib
 $(VIEWS)/txe_$(1)_$(2).lib: $(VIEWS)/txe_$(1).sdc $(VIEWS_DB) $(if $(filter spef,$(VIEWS_PARASITICS)),$(VIEWS)/txe_$(2).spef) \
-		$(if $(filter fast,$(2)),$(VIEWS)/txe_$(1)_slow.lib) scripts/views/lib.tcl scripts/views/check_lib.tcl $(VIEW_COMMON)
+		scripts/views/lib.tcl scripts/views/check_lib.tcl $(VIEW_COMMON)
 	TXE_VIEW_MODE=$(1) TXE_VIEW_CORNER=$(2) $$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/lib.tcl RUN_LOG_NAME_STEM=lib_$(1)_$(2)
 	TXE_VIEW_MODE=$(1) TXE_VIEW_CORNER=$(2) $$(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/check_lib.tcl RUN_LOG_NAME_STEM=check_lib_$(1)_$(2) \
 	  || { rm -f $$@; exit 1; }

@@ -35,9 +35,12 @@ not built here.
      - ``txe_func.sdc``, ``txe_txoff.sdc``, ``txe_shift.sdc``
      - the project's constraints, made to stand alone (scripts/views/sdc.tcl)
 
-The inputs are ``6_final.odb`` and ``6_final.gds`` of the flow. ``VIEWS_DB`` and ``VIEWS_GDS``
-name other files, and ``VIEWS`` another folder, for example to try the scripts on an earlier
-stage. Every script runs in OpenROAD with the flow's own settings (libraries, LEFs and
+The inputs are ``6_final.odb`` and ``6_final.gds`` of the flow's final stage (the results folder
+that the Makefile names ``FINAL_RESULTS``, else ``RESULTS``). ``VIEWS_DB`` and ``VIEWS_GDS`` name
+other files, and ``VIEWS`` another folder, for example to try the scripts on an earlier
+stage. On a database that is not routed, ``VIEWS_PARASITICS=placement`` reads placement
+estimates in place of the SPEF, and only the netlist, abstract, constraints and models can be
+built. ``make view-check VIEW_CHECK=<view>`` runs one check alone on a folder. Every script runs in OpenROAD with the flow's own settings (libraries, LEFs and
 extraction rules of the platform) and two threads. Its log is in ``build/views/logs/``, and
 intermediate files, such as the constraints as the timer holds them, are in
 ``build/views/check/``.
@@ -94,6 +97,8 @@ its place, not its hierarchy: a clock buffer at the top level that sits in the s
 is on VDD_TX. So only a netlist with its supply connections tells the integrator which rail
 feeds each cell, for power-aware simulation and for a rail check against the UPF. The kit's
 Liberty files declare the supply pins as ``pg_pin``, so OpenSTA reads this netlist as it is.
+The SRAMs' Liberty files have no supply pins, so OpenSTA warns that the SRAM instances'
+VDD and VSS connections find no port (STA-0201) and leaves them out.
 
 Check (scripts/views/check_netlist.tcl): the netlist is parsed and held to the database. It
 must have the same ports with the same directions, every cell that has a signal pin with the
@@ -108,14 +113,16 @@ Parasitics
 flow's final report, with the via resistances that the flow set in the database. Since the kit
 has a single rule set, the two files are the same extraction written under both corners' names.
 The names are those of the flat netlist, which contain slashes (``u_aon/...``), so the files use
-``|`` as the hierarchy divider and a slash is part of a name. A reader must keep the file's
-divider: in OpenSTA that works as it is, and OpenROAD needs ``sta::set_path_divider |`` around
-``read_spef``.
+``|`` as the hierarchy divider and a slash is part of a name. On the netlist view, where the
+Verilog escapes such names, ``read_spef`` reads the files as they are. On the flow's database,
+which keeps the names unescaped, OpenROAD needs ``sta::set_path_divider |`` around
+``read_spef``, as the view scripts do.
 
 Check (scripts/views/check_spef.tcl, once per corner): the netlist view is linked from the kit's
 LEFs and Liberty files, as an integrator would link it, and the SPEF is read onto it.
-``report_parasitic_annotation`` must list no signal net's driver as unannotated or partly
-annotated.
+``report_parasitic_annotation`` must list no driver of a signal net with loads as unannotated or
+partly annotated. Drivers whose net reaches nothing, such as unused inputs and the outputs of
+the dummy clock loads, have no wire and are counted apart.
 
 Timing models
 -------------
@@ -133,8 +140,17 @@ parent hides hold violations on every path from the block. The constraints are r
 their ``set_driving_cell``, which the model maker would otherwise count into every arc from the
 clock ports. Port delays, loads and derates are
 put aside by the model maker itself, so the models hold the block's own delays without OCV, and
-the parent's derates apply to them as to any cell. The model maker also writes the supply ports
-as plain inputs and the area without its semicolon, and lib.tcl corrects both.
+the parent's derates apply to them as to any cell. The loads are left out of the constraints
+that the model is made with, since a load changed after the SPEF is read is timed wrongly.
+
+lib.tcl corrects three things in the model maker's output. Its output tables run over the
+whole net's capacitance, the block's own wire from the output driver to the pin included,
+while a parent sees only its own load on the pin. Left as they are, the tables give a parent a
+clock-to-output that is short by the block's output wire, which reaches tens of femtofarads on
+some pins. Each table is therefore evaluated again, along its own axis, at the block's wire
+plus the parent's load. The model maker also writes the supply ports as plain inputs and the
+area without its semicolon; the supplies become ``pg_pin`` groups and the area gets its
+semicolon.
 
 Parent levels use the func models for timing: the slow one for setup and the fast one for
 hold. The txoff models hold the arcs with the clamps set (``pmc_iso`` at 1), and the shift
@@ -147,9 +163,9 @@ have an arc exactly when the design times a path through it in that mode, and ea
 must be related to a clock port of the mode. Every clock-to-output table, at its smallest load,
 must agree with the design's latest arrival from a register at that load, with the clock ports
 undriven and no derates, within 5 ps or 3%. The allowance is there because the model maker
-builds each table from the output driver's own table, which leaves it up to about 1.5% from the
-path's delay. A model made with both corners loaded, or with the driving cells, is 10% to 70%
-off.
+builds each table from the output driver's own table, which leaves it a little off the path's
+delay. A model made with both corners loaded, with the driving cells, or with the output
+tables left over the whole net's capacitance is well outside it.
 
 Constraints
 -----------
@@ -178,7 +194,10 @@ A parent that hardens around the block takes ``txe.lef``, ``txe.gds`` and the fu
 the block's macro views (in sign-off's configuration, a ``[[macro]]`` entry with ``lef``,
 ``gds`` and ``lib = {slow = ..., fast = ...}``), and the block's RTL for simulation. The parent
 connects VDD, VDD_TX and VSS to the M9 supply pins. Its timing through the block then rests on
-the models, and leaves out paths inside the block, which the block's own sign-off covers. For
+the models, and leaves out paths inside the block, which the block's own sign-off covers. The
+models' setup, hold and clock-to-output count from the block's clock pins and so include its
+clock insertion delay, which the clock tree path arcs give for the parent's clock tree. The
+block's own budgets count from the mean arrival at its registers instead. For
 a flat analysis the parent reads ``txe.v``, links the top, reads the block's SPEF with
 ``-path`` set to the block's instance, and the block's constraints view of the mode.
 

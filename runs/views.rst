@@ -3,85 +3,133 @@ views: the hand-off views and their checks
 
 ``make views`` (views.mk, scripts/views/) writes the GDS, abstract, netlist, parasitics, timing
 models and constraints views into build/views and checks each one as it is written
-(doc/handoff.rst). This record covers the trials on databases before routing, in which each
-check was also made to fail once on a changed copy of its view.
+(doc/handoff.rst). It was first tried on databases before routing, then run whole on the final
+database. Every check was also run once on a copy of its view with a fault planted, and
+failed.
 
-Trials before routing
----------------------
+The databases came from one full run of the flow at 1a2e339 with the global-route repair
+(flow/grt_repair.tcl) and the ECO stage (flow/eco.tcl) that were then in the working tree, so
+its final database is that of the flow variant ``eco``.
 
-The databases came from a full run of the flow at 1a2e339 with the global-route repair
-(flow/grt_repair.tcl) and the ECO stage (flow/eco.tcl) that were then in the working tree. The
-scripts were tried on three of its stages, each time with ``VIEWS_PARASITICS=placement``, so
-that the constraints and timing models rest on placement estimates and no SPEF is written; the
-SPEF and GDS views need the routed database and were not built in these trials.
+The whole target on the final database
+--------------------------------------
 
-.. code-block:: text
-
-   make view-netlist view-lef view-sdc view-lib VIEWS=build/views/trial-cts \
-     VIEWS_DB=<run>/4_cts.odb VIEWS_PARASITICS=placement
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 26 40
-
-   * - database
-     - views
-     - result
-   * - 3_place
-     - netlist, LEF, SDC, 6 models
-     - all checks pass; the first SDC check failed, see below
-   * - 4_cts, after the tree (59,585 cells)
-     - netlist, LEF, SDC, 6 models
-     - all checks pass
-   * - 4_cts, after repair on global-route parasitics (60,175 cells)
-     - netlist, LEF, SDC, 6 models
-     - all checks pass, after the model check was changed, see below
-
-The second 4_cts is the run's 4_cts.odb after the route-repair stage had replaced it. A
-SPEF step on it stops as it should::
-
-   [WARNING RCX-0107] Nothing is extracted out of 61851 nets!
-   spef: cannot run: extraction found no routed net in .../4_cts.odb
-
-Lines of the checks on the second 4_cts:
+The final database and GDS were copied first (the run's folder was rewritten during the work),
+and the target was run on the copies:
 
 .. code-block:: text
 
-   check_netlist: 262 ports (3 supplies), 60175 cells, 6823 without signal pins left out
-   check_netlist: supply pins by rail: VDD 19651 VSS 60175 VDD_TX 40524
+   make views VIEWS_DB=build/views/input/6_final.odb VIEWS_GDS=build/views/input/6_final.gds
+   6_final.odb  135,332,419 bytes  md5 9b93b6a8f0322f0d03644cc569874849
+   6_final.gds   94,157,548 bytes  md5 f25d8ac0c8e8d556593a2cc02f2e47ab
+   real 17m53.5s (one job at a time, two threads a job)
+
+Every check passed. Lines from the logs:
+
+.. code-block:: text
+
+   check_netlist: 262 ports (3 supplies), 60276 cells, 141284 without signal pins left out
+   check_netlist: supply pins by rail: VDD 19738 VSS 60276 VDD_TX 40538
    check_lef: 262 pins (3 supplies), size 504.198 x 127.440 um, obstructions on LVTN LVTP
               M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   check_gds: top ['txe'], extent (0,0;504.198,127.44), outline 504.198 x 127.44 um,
+              183 cells, 141 masters of the netlist, empty: fakeram7_256x256, fakeregfile_128x64
+   spef: 62539 nets, written for slow, fast
+   check_spef: slow: 0 unannotated drivers of signal nets with loads
+   check_spef: slow: 0 partially unannotated drivers of signal nets with loads
+   check_spef: slow: 290 drivers without a load, and so without a wire
    check_sdc: txe_func.sdc: 31144 lines as written by the timer, 506 port delays,
               15 exceptions and case settings
+   lib: 536 output tables moved by the block's own output wire, the widest 35.61 fF (scan_out[4])
    check_lib: txe_func_slow.lib: 259 signal pins, supplies VSS, VDD, VDD_TX; arcs
               {min clock tree path} 3 {max clock tree path} 3 combinational 7
               {Reg Clk to Q} 127 hold 124 setup 127
    check_lib: 252 ports timed in the design
-   check_lib: 254 clock-to-output tables against the design, differences up to 6.0 ps,
-              44% of the allowed
+   check_lib: 254 clock-to-output tables against the design, differences up to 4.8 ps,
+              47% of the allowed
 
-What the trials changed
------------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 54
 
-The first SDC check compared the two ``write_sdc`` outputs line by line and failed on 3_place
-with four lines, the SRAM derates, which the writer gives in a different order in each session.
-The check now compares the lines as sorted lists.
+   * - view
+     - size
+     - check
+   * - txe.gds
+     - 94.2 MB
+     - one top cell, inside the outline; only the two SRAMs empty
+   * - txe.lef
+     - 47 kB
+     - 262 pins (259 signal, 3 supply) equal to the netlist's ports and the database's pins
+   * - txe.v
+     - 10.5 MB
+     - 60,276 cells; 40,538 supply pins on VDD_TX, 19,738 on VDD
+   * - txe_slow.spef, txe_fast.spef
+     - 101.9 MB each
+     - 62,539 nets; every signal net with a load annotated; 290 drivers without a load
+   * - txe_func.sdc, txe_txoff.sdc, txe_shift.sdc
+     - 7.5, 7.7, 2.0 kB
+     - the same constraints as the project's files (31,144, 31,145 and 797 lines as written by
+       the timer)
+   * - six models
+     - 208 to 465 kB
+     - func: 252 timed ports, 254 tables within 4.8 ps (SS) and 2.2 ps (FF); txoff: 244 and
+       240; shift: 171 and 242
 
-The model check first compared the fast model's clock-to-output with the slow model's and asked
-only that it be faster. A fast model made with both corners loaded still passed that (at most
-1.00 of the slow one, so only just below it), because its clock-to-output is the slow corner's
-with the fast corner's load slope. The check now holds every clock-to-output table, at its
-smallest load, to the design's own latest arrival from a register at that load, with the clock
-ports undriven and no derates, as the model maker works. On the trials the tables come out up
-to 2.6 ps (FF) and 6.0 ps (SS) above the design's arrival, about 1.5% at most, because the model
-maker builds each table from the output driver's own table. The check allows 5 ps or 3%,
-whichever is larger.
+The func model at SS gives ``dac_sym[0]`` a clock-to-output of 367.9 ps at 1.44 fF and the FF
+model 200.1 ps; ``pcs_data[0]`` needs 154.5 ps of hold at SS. Both count from the clock pin,
+so they include the tree's insertion delay (clk_core 500 to 547 ps at SS by the
+``max_clock_tree_path`` arc).
+
+Trials before routing, and what they changed
+--------------------------------------------
+
+The scripts were first run on 3_place and twice on 4_cts (after the tree with 59,585 cells,
+and after the repair on global-route parasitics with 60,175 cells, which replaced it), with
+``VIEWS_PARASITICS=placement``: the constraints and models then rest on placement estimates,
+and no SPEF or GDS is made. A SPEF step on 4_cts stops as it should::
+
+   [WARNING RCX-0107] Nothing is extracted out of 61851 nets!
+   spef: cannot run: extraction found no routed net in .../4_cts.odb
+
+The netlist, LEF, SDC and six models passed on all three. Before the final database existed,
+the target also ran on the routed 5_route.odb of the base variant. These runs changed the
+scripts as follows.
+
+- SDC check. The two ``write_sdc`` outputs were first compared line by line; on 3_place four
+  lines differed, the SRAM derates, which the writer gives in a different order in each
+  session. They are now compared as sorted lists.
+- Model check. It first asked only that each fast clock-to-output be faster than the slow one.
+  A fast model made with both corners loaded still passed that, at up to 1.00 of the slow one,
+  since it carries the slow clock-to-output with the fast load slope. The check now holds every
+  clock-to-output table, at its smallest load, to the design's own latest arrival from a
+  register at that load, with the clock ports undriven and no derates. The model maker builds
+  each table from the output driver's own table, and the difference seen is 6.0 ps at most
+  (about 1.5%), so 5 ps or 3% is allowed.
+- Parasitics check on 5_route. With ``sta::set_path_divider |`` around ``read_spef``, as the
+  database needs, 56,817 drivers were unannotated: the netlist linked from Verilog escapes the
+  slash in a flat name, so the SPEF is read there as it is. Then 290 drivers stayed
+  unannotated, two unused inputs (``reg_addr[0]``, ``reg_addr[1]``) and the outputs of the
+  dummy clock loads, whose nets reach nothing and have no wire; they are now counted apart.
+- Output tables. On 5_route the model check failed on 86 of 254 tables, up to 112.6 ps,
+  always with the model faster (``reg_rdata[31] ^: model 348.0 ps, design 386.3 ps``). The
+  model maker's tables run over the whole net's capacitance, so the block's own output wire
+  (13.0 fF on ``reg_rdata[31]``, whose last hold buffer stands 49 um from the pin, and up to
+  35.6 fF on ``scan_out[4]``) is lost to a parent, which sees only its own load. lib.tcl now
+  evaluates each table again at the block's wire plus the parent's load; the same tables then
+  agree within 4.8 ps.
+- Loads. The model is made from constraints without ``set_load``, and the check sets its loads
+  before reading the SPEF, since a load changed after the SPEF is read is timed wrongly. On
+  5_route this changed no figure.
 
 Each check seen to fail
 -----------------------
 
-Each check was run alone (``make view-check VIEW_CHECK=... VIEWS=<copy>``) on a copy of a good
-view with one fault planted, on the first 4_cts except where noted.
+Each check was run alone (``make view-check VIEW_CHECK=... VIEWS=<copy>``) on a copy of a final
+view with one fault planted, against the copied final database. The three model faults were
+made by copies of lib.tcl changed in one place each: both corners loaded with
+``write_timing_model -scene``, the mode's view read with its ``set_driving_cell``, and the block's
+output wire set to zero.
 
 .. list-table::
    :header-rows: 1
@@ -94,36 +142,39 @@ view with one fault planted, on the first 4_cts except where noted.
      - ``clkbuf_3_0_0_clk_tx/VDD on VDD, database VDD_TX``
      - FAIL, 1 difference
    * - LEF: SIZE 2 nm narrower, pin scan_out[11] removed
-     - ``size 504.196 x 127.440, die 504.198 x 127.440``; ``port scan_out[11] of the netlist has no pin``
+     - ``size 504.196 x 127.440, die 504.198 x 127.440``; ``port scan_out[11] of the netlist
+       has no pin``
      - FAIL, 2
+   * - GDS: the kit's RVT standard-cell library as txe.gds
+     - ``212 top cells (...), not txe alone``; ``master AND2x2_ASAP7_75t_L has no cell``
+     - FAIL, 90
+   * - SPEF: the net of reg_rdata[31] removed
+     - ``1 unannotated drivers of signal nets with loads``, ``hold14201/Y``
+     - FAIL
    * - SDC: DAC output budget changed from 690 to 650 ps
      - ``only in the project: set_output_delay 690.0000 ... [get_ports {dac_sym[0]}]``
      - FAIL, 80 lines
    * - model: pcs_valid's arcs removed
      - ``pcs_valid is timed in the design but has no arc``
      - FAIL, 1
-   * - model made with both corners loaded (fast)
-     - ``pcs_ready ^: model 978.1 ps, design 625.7 ps``; up to 352.3 ps off
+   * - FF model made with both corners loaded
+     - ``pcs_ready ^: model 849.3 ps, design 508.3 ps``; up to 341.0 ps off
      - FAIL, 254 tables
-   * - model made with the driving cells kept
-     - fast: up to 24.9 ps off; slow: up to 67.7 ps off
-     - FAIL, 254 tables each
-   * - SPEF: placement estimate of 128 nets only (on 3_2_place_iop)
-     - ``57711 unannotated drivers of signal nets``, ``256 partially unannotated``
-     - FAIL
-   * - GDS: the kit's standard-cell library as txe.gds
-     - ``212 top cells ..., not txe alone``; ``master AND2x2_ASAP7_75t_L has no cell``
-     - FAIL, 57 faults
+   * - FF model made with the driving cells
+     - ``pmc_tx_idle ^: model 192.7 ps, design 175.0 ps``; up to 24.0 ps off
+     - FAIL, 254 tables
+   * - SS model with the tables over the whole net
+     - ``reg_ack ^: model 324.8 ps, design 351.8 ps``; up to 112.6 ps off
+     - FAIL, 86 tables
 
-The two model faults were made with lib.tcl changed in a copy only: the first with
-``views_read_libraries $step {slow fast}``, the matching parasitics and ``write_timing_model
--scene $corner``, the second reading the mode's view with its ``set_driving_cell``. The model
-with both corners loaded was made on the first 4_cts and checked on the second, which moves
-its figures by a few picoseconds at most. The GDS check was run on a scratch copy outside the
-views' folder, since no GDS existed yet.
-
-Not done yet
+What is open
 ------------
 
-The whole target on the final database: GDS, SPEF with the kit's extraction rules, and the
-constraints and models on extracted parasitics.
+- Both SPEF files are the same extraction, since the kit has one rule set; sign-off's corners
+  take it the same way.
+- The SRAMs are empty in the GDS and have no supply pins in their Liberty files; OpenSTA warns
+  about their VDD and VSS connections in the netlist (STA-0201).
+- No parent level exists, so no tool has yet read these views as a macro. The checks read each
+  view back with OpenROAD, OpenSTA and KLayout only.
+- The views of the earlier final database (run at 13:01, before the ECO stage was run again)
+  passed the same checks with the same figures; they were replaced by those above.

@@ -25,18 +25,49 @@ proc fault {text} {
   lappend faults $text
 }
 
-# The design at this corner, constrained as the model was made
+# The model's clock-to-output tables: the smallest load of each output and
+# the latest value at it, by output transition
+set channel [open $model]
+set text [read $channel]
+close $channel
+set tables {}
+set pin ""
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    continue
+  }
+  if {[regexp {^\s*timing\(\)} $line]} {
+    set type ""
+    set table ""
+  } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)} $line -> table]} {
+  } elseif {[regexp {index_1\("\s*([-0-9.eE]+)} $line -> load]} {
+  } elseif {[regexp {values\("\s*([-0-9.eE]+)} $line -> value] && $table in {cell_rise cell_fall} && $type in {rising_edge falling_edge}} {
+    set key [list $pin [expr {$table eq "cell_rise" ? "^" : "v"}]]
+    if {![dict exists $tables $key] || $value > [lindex [dict get $tables $key] 1]} {
+      dict set tables $key [list $load $value]
+    }
+  }
+}
+
+# The design at this corner, constrained as the model was made: without
+# driving cells, and with each output at its table's smallest load. The
+# loads are set before the SPEF is read, since a load set later is timed
+# wrongly.
 views_read_libraries $step [list $corner]
 views_read_db $step
-views_read_parasitics $step [list $corner]
 set channel [open $view]
 set lines [split [read $channel] "\n"]
 close $channel
 set undriven [views_path check/txe_${mode}_${corner}_check.sdc]
 set channel [open $undriven w]
-puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] "\n"]
+puts $channel [join [lsearch -all -inline -not -regexp $lines {^\s*set_(driving_cell|load)\M}] "\n"]
 close $channel
 read_sdc $undriven
+dict for {key entry} $tables {
+  set_load [lindex $entry 0] [get_ports [lindex $key 0]]
+}
+views_read_parasitics $step [list $corner]
 set_propagated_clock [all_clocks]
 
 if {[catch {read_liberty $model} message]} {
@@ -51,9 +82,6 @@ if {$cell eq ""} {
 
 # Pins against the netlist's ports
 set ports [dict get [views_read_verilog $verilog] ports]
-set channel [open $model]
-set text [read $channel]
-close $channel
 set model_pins {}
 foreach {all name} [regexp -all -inline {\n\s*pin\("([^"]+)"\)} $text] {
   dict set model_pins $name 1
@@ -130,37 +158,14 @@ foreach port [get_ports *] {
 # Clock to output: each output's model table at its smallest load against
 # the design's latest arrival from a register at that load, with the clock
 # ports undriven and no derates, as the model is made. write_timing_model
-# builds each table from the output driver's own table, which leaves it up
-# to about 1.5% from the path's delay, so 5 ps or 3% is allowed. A model
-# made with several corners loaded, or with the clock ports' driving
-# cells, is 10% to 70% off.
+# builds each table from the output driver's own table, which leaves it a
+# little off the path's delay, so 5 ps or 3% is allowed. A model made with
+# several corners loaded, with the clock ports' driving cells, or with its
+# tables left over the whole net's capacitance is well outside that.
 set tolerance_ps 5.0
 set tolerance_share 0.03
-set tables {}
-set pin ""
-foreach line [split $text "\n"] {
-  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
-    continue
-  }
-  if {[regexp {^\s*timing\(\)} $line]} {
-    set type ""
-    set table ""
-  } elseif {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
-  } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)} $line -> table]} {
-  } elseif {[regexp {index_1\("\s*([-0-9.eE]+)} $line -> load]} {
-  } elseif {[regexp {values\("\s*([-0-9.eE]+)} $line -> value] && $table in {cell_rise cell_fall} && $type in {rising_edge falling_edge}} {
-    set key [list $pin [expr {$table eq "cell_rise" ? "^" : "v"}]]
-    if {![dict exists $tables $key] || $value > [lindex [dict get $tables $key] 1]} {
-      dict set tables $key [list $load $value]
-    }
-  }
-}
-
 unset_timing_derate
 set_false_path -from [all_inputs]
-dict for {key entry} $tables {
-  set_load [lindex $entry 0] [get_ports [lindex $key 0]]
-}
 set compared 0
 set largest 0.0
 set largest_ps 0.0

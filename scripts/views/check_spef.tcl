@@ -34,7 +34,10 @@ set file [views_path txe_$corner.spef]
 if {![file readable $file]} {
   views_fail $step "no parasitics $file"
 }
-views_read_spef $corner $file
+
+# Read as an integrator reads it: the netlist escapes the slash in a flat
+# name, and the file's divider '|' leaves the slash a part of the name
+read_spef $file
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set report [sta::redirect_string_end]
@@ -53,15 +56,52 @@ foreach line [split $report "\n"] {
 if {[dict size $found] != 2} {
   views_fail $step "unparsed annotation report for $file: $report"
 }
+
+# A driver whose net reaches nothing (an unused input, a dummy clock load's
+# output) has no wire to extract
+proc loads_of {driver} {
+  set bterm [[ord::get_db_block] findBTerm $driver]
+  if {$bterm ne "NULL"} {
+    set net [$bterm getNet]
+  } else {
+    set pin [get_pins -quiet $driver]
+    if {$pin eq ""} {
+      return -1
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      return 0
+    }
+    set net [sta::sta_to_db_net $net]
+  }
+  if {$net eq "NULL" || $net eq ""} {
+    return 0
+  }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+}
+set unloaded 0
 dict for {kind drivers} $found {
-  puts "$step: $corner: [llength $drivers] $kind drivers of signal nets"
-  foreach driver [lrange $drivers 0 9] {
+  set missing {}
+  foreach driver $drivers {
+    set loads [loads_of $driver]
+    if {$loads < 0} {
+      views_fail $step "unknown driver $driver in the annotation report"
+    }
+    if {$loads == 0} {
+      incr unloaded
+    } else {
+      lappend missing $driver
+    }
+  }
+  puts "$step: $corner: [llength $missing] $kind drivers of signal nets with loads"
+  foreach driver [lrange $missing 0 9] {
     puts "$step: $corner:   $driver"
   }
-  if {[llength $drivers] > 0} {
+  if {[llength $missing] > 0} {
     set failed 1
   }
 }
+puts "$step: $corner: $unloaded drivers without a load, and so without a wire"
 set nets [expr {[llength [[ord::get_db_block] getNets]] - [llength $supplies]}]
 puts "$step: $corner: $nets signal nets in the netlist, supplies [join $supplies {, }]"
 if {$failed || $nets == 0} {

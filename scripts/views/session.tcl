@@ -46,7 +46,8 @@ proc views_read_db {step} {
 }
 
 # The layout is flat, so a slash in a SPEF name is part of the name: the
-# views are written with the divider '|', and read with it
+# views are written with the divider '|'. The database keeps such names
+# unescaped, so the timer takes the same divider while it reads them.
 proc views_read_spef {corner file {corners {}}} {
   sta::set_path_divider |
   if {[llength $corners] > 1} {
