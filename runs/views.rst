@@ -7,15 +7,16 @@ models and constraints views into build/views and checks each one as it is writt
 database. Every check was also run once on a copy of its view with a fault planted, and
 failed.
 
-The databases came from one full run of the flow at 1a2e339 with the global-route repair
-(flow/grt_repair.tcl) and the ECO stage (flow/eco.tcl) that were then in the working tree, so
-its final database is that of the flow variant ``eco``.
+The databases came from the run of grt6 and route6 (runs/grt6.rst, runs/route6.rst): its
+placed, tree and routed stages, and the final database of the flow variant ``eco`` that the
+final stage with the flow scripts of b75774c wrote.
 
 The whole target on the final database
 --------------------------------------
 
-The final database and GDS were copied first (the run's folder was rewritten during the work),
-and the target was run on the copies:
+The final database and GDS of route6 were copied first, since the run's folder is rewritten
+when the final stage runs again, and the target was run on the copies with the scripts of
+17f70af:
 
 .. code-block:: text
 
@@ -176,5 +177,6 @@ What is open
   about their VDD and VSS connections in the netlist (STA-0201).
 - No parent level exists, so no tool has yet read these views as a macro. The checks read each
   view back with OpenROAD, OpenSTA and KLayout only.
-- The views of the earlier final database (run at 13:01, before the ECO stage was run again)
-  passed the same checks with the same figures; they were replaced by those above.
+- The first final database of the run (the final stage at 8182591, whose ECO stage dropped
+  the router's patches) passed the same checks with the same figures; its views were replaced
+  by those above.
