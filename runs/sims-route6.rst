@@ -25,3 +25,13 @@ Every chain flushes on the final netlist, the reset from unknown state leaves no
 unknown, and power-down and restore pass with the VDD_TX state unknown while off. The scan
 flush runs at 100 MHz without delays (functional cell models), so it shows the chains' order
 and connection, not their hold timing, which sign-off's shift mode judges.
+
+The flush was seen to fail on a broken chain: ``scripts/sim/plant_fault.py`` wrote a copy of
+the final netlist with the tenth flip-flop of chain 0
+(``u_tx/g_pair[2].u_precoder.lookahead[0][13]``) left out of its chain, and ``make sim-scan
+SIM_NETLIST=build/sims/fault_chain/txe.v`` failed:
+
+.. code-block:: text
+
+   ERROR 6190000 ps: chain 0 (395 flip-flops): 111 of 224 bits wrong at scan_out, first at cycle 395
+   SCAN FAIL 1 errors

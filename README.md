@@ -68,9 +68,14 @@ Closed:
 - In the whole sign-off run: function, logic (equivalence, RTL match, structure, crossings),
   placement, macros, grid, routing, power, DRC and LVS pass, as do sdc, constrained,
   exceptions, corners and parasitics.
+- Hand-off views (`make views`, doc/handoff.rst): GDS, LEF, netlist with supply pins, SPEF,
+  Liberty timing models per mode and corner (one corner a session) and SDC per mode, each
+  checked against the final database as it is written; every check passed on route6's final
+  database and failed once on a planted fault (runs/views.rst).
 - Own checks, each seen to fail once on a bad input (runs/checks.rst): domains, SLVT share,
   utilisation, floorplan, bumps, clock skew and insertion; the netlist simulations on the final
-  netlist (runs/sims-route6.rst).
+  netlist (runs/sims-route6.rst), where the scan flush failed once on a chain with one
+  flip-flop left out.
 
 Open (signoff/pending lists each failing item of sign-off):
 - Timing after routing. No repair has run on the routed database: the ECO stage's repair
@@ -87,8 +92,8 @@ Open (signoff/pending lists each failing item of sign-off):
 - Clock pin slew at TT at 12 pins of the gated TX branch; no port buffer after the six scan
   output clamps.
 - VSS drop of 6.34% at frame buffer 0 against 2.4%.
-- The hand-off views are built by `make views` (doc/handoff.rst); upf/txe.upf is written by
-  hand and read by no tool here (OpenROAD's read_upf lacks the supply commands).
+- No parent level has read the hand-off views yet; upf/txe.upf is written by hand and read by
+  no tool here (OpenROAD's read_upf lacks the supply commands).
 - Mutant survivors (the LDPC parity-word counter's bit 2 and the frame-buffer BIST's idle term)
   are explained in runs/mutants.rst.
 
