@@ -89,7 +89,7 @@ every routing layer up to the highest pin must be obstructed.
 Netlist
 -------
 
-``txe.v`` is the flat final netlist, written with ``write_verilog -include_pwr_gnd``. We leave
+``txe.v`` is the flat final netlist, written with ``write_verilog -include_pwr_gnd``. It leaves
 out the cells without a signal pin (taps, fill and decaps), since they carry no logic and
 STA, simulation and equivalence have no use for them. The supply pins are kept, and the
 module has the ports VDD, VDD_TX and VSS, matching the abstract. The supply of a cell follows
@@ -172,10 +172,10 @@ Constraints
 
 ``txe_<mode>.sdc`` holds the project's constraints of that mode with their comments, as one
 file that any SDC reader in Tcl can read without the project. The project's files source a
-helper of the sign-off tool that finds, on the layout, the register clock pin nearest the
+procedure of the sign-off tool that finds, on the layout, the register clock pin nearest the
 mean clock arrival, which the port budgets count from. sdc.tcl reads the project's constraints
 on the final database with its parasitics and both corners loaded, and writes each such
-reference out as the pin that the helper found. ``txe_txoff.sdc`` holds the functional
+reference out as the pin that the procedure found. ``txe_txoff.sdc`` holds the functional
 constraints inline. Clocks are to be propagated, as in the project.
 
 The references are pins inside the block, so these files constrain the block with its netlist
@@ -184,7 +184,7 @@ with the Liberty models uses its own constraints, in which the block's budgets a
 interface figures of the integration notes.
 
 Check (scripts/views/check_sdc.tcl, once per mode): the view must not call ``source`` or the
-helper. Read alone on the database, it must leave the timer with the same constraints as the
+procedure. Read alone on the database, it must leave the timer with the same constraints as the
 project's files: ``write_sdc`` of both must give the same lines.
 
 Using the views at a parent level

@@ -29,7 +29,7 @@ proc reference {clock} {
   return "\[list [join $words]\]"
 }
 
-# A sourced file of the project is inlined; the sign-off helper that
+# A sourced file of the project is inlined; the sign-off procedure that
 # defines at_mean_arrival is dropped, since its result is written out
 proc inline {file} {
   set channel [open $file]
