@@ -81,6 +81,9 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Slew and capacitance on the routed wires first (sign-off found 248 pins
+# over the slew limit on route6), then setup and hold
+repair_design -verbose
 if {$setup_wns < 0} {
   repair_timing -setup -setup_margin 0 -verbose
 }
