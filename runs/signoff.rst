@@ -76,3 +76,17 @@ The first whole run on route6 (at 8182591) read a database written by the ECO st
 extraction, which drops the router's patches: routing then failed with over 6,000 spacing faults,
 drc with 323 M2 corner-spacing markers and lvs with one missing M2 shape. The ECO stage now
 writes before it extracts (b75774c), and this run found all three clean.
+
+signoff-route6-open: the same run with signoff/pending
+------------------------------------------------------
+
+``signoff run signoff/txe.toml -j 8 --out build/signoff/open`` at 49e9af1, on the same
+database and GDS, with every failing item of the first run listed in signoff/pending:
+
+.. code-block:: text
+
+   SIGNOFF OPEN txe (not signed off): 26 passed; open: ir, slack, clocks, electrical;
+     not applicable: frozen, antenna, rebuilt, levels
+
+The record check, which compares the run's main figures with runs/signoff.csv, passes; every
+other check gave the same result as in the first run.

@@ -21,7 +21,8 @@ end, lies under the banks; the always-on logic fills the east end.
 
 **The design is not signed off.** The whole `signoff run` on the routed design
 (runs/signoff.rst, run signoff-route6) passes 25 checks and fails four: ir, slack, clocks and
-electrical. Every failing item is listed in signoff/pending with its reason. The RTL is frozen
+electrical. Every failing item is listed in signoff/pending with its reason, and with that list
+the same run gives SIGNOFF OPEN (26 passed, record included; run signoff-route6-open). The RTL is frozen
 at the sources of 1f209fd (doc/plan.rst, RTL freeze).
 
 ## Targets and results
