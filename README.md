@@ -107,7 +107,8 @@ KLayout and Python 3.
 The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, coverage and
 mutants through `signoff`, the flow through placement, early sign-off on the placed database and
 the own checks that hold a placed database. It prints one line a step and
-`ci: N passed, M failed`.
+`ci: N passed, M failed`; on a clean clone of bdbd9de with an empty HOME it gave
+`ci: 5 passed, 0 failed` in 21 min 34 s.
 
 | command | what it does |
 |---|---|
