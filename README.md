@@ -79,11 +79,13 @@ Closed:
   flip-flop left out.
 
 Open (signoff/pending lists each failing item of sign-off):
-- Timing after routing. No repair has run on the routed database: the ECO stage's repair
-  (flow/eco.tcl: repair at both corners, the shift round first, then a detailed route of the
-  signal nets from the guides) has not completed a run; its one trial ran out of memory beside
-  a sign-off run (runs/route6.rst). So setup misses by 21.9 ps, hold by 21.2 ps in func and
-  54.0 ps in shift, and output hold in shift by 44.3 ps; 248 pins exceed the slew limit.
+- Timing after routing. The signed database has had no repair after routing: setup misses by
+  21.9 ps, hold by 21.2 ps in func and 54.0 ps in shift, and output hold in shift by 44.3 ps;
+  248 pins exceed the slew limit. The ECO stage's repair (flow/eco.tcl) ran its shift round in
+  a trial (runs/eco6.rst): the signal nets routed again without violations and shift hold
+  went from -56.5 to -13.9 ps, but the new route put the staging register's hold loop, whose
+  output drives the staging bus over the bank row, at -266.1 ps of setup. Every fresh route
+  has shown that loop; the lasting fix is to drive the bus apart from the loop.
 - The clk_core tree: the always-on branch is 202.5 ps wide at SS, with the banks' clocks late
   by a fourth-level net over banks 1 to 3 that carries two repeaters (runs/cts7.rst); the
   bank's clock arrives over 100 ps after the compare register's, which is
