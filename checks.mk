@@ -18,7 +18,7 @@ CHECK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(CHECK_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: checks checks-placed check-utilisation check-domains check-slvt check-floorplan check-clocks check-bumps
+.PHONY: check-shift-write check-shift-write-fault checks checks-placed check-utilisation check-domains check-slvt check-floorplan check-clocks check-bumps
 
 checks: check-utilisation check-domains check-slvt check-floorplan check-bumps check-clocks
 
@@ -49,3 +49,14 @@ check-clocks:
 	    || status=1; \
 	done; \
 	exit $$status
+
+# Proof behind the shift mode's multicycle path to the banks' write data,
+# and the same proof on RTL with the planted fault, which must fail
+check-shift-write:
+	bash scripts/prove_shift_write.sh
+
+check-shift-write-fault:
+	rm -rf $(CHECK_HOME)/shift_write && mkdir -p $(CHECK_HOME)/shift_write
+	cp -r rtl $(CHECK_HOME)/shift_write/rtl
+	cd $(CHECK_HOME)/shift_write && patch -p1 < $(CURDIR)/tests/faults/shift_write.patch
+	! RTL_DIR=$(CHECK_HOME)/shift_write/rtl bash scripts/prove_shift_write.sh

@@ -37,3 +37,11 @@ set_input_delay {*}$tester_side -max 4000 $shift_inputs
 set_input_delay {*}$tester_side -min 0 $shift_inputs
 set_output_delay {*}$tester_side -max 4000 $shift_outputs
 set_output_delay {*}$tester_side -min 0 $shift_outputs
+
+# Staging register to the banks' write data, as in the functional mode. A
+# bank writes only while scan enable is low (txe_gen_bank gates its write
+# enable with scan enable; proved by make check-shift-write), so in shift no
+# bank samples wd_in, and the hold check moves to the edge before the launch.
+set bank_write_data [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram7_256x256" *] -filter "direction == input && name =~ wd_in*"]
+set_multicycle_path 2 -setup -to $bank_write_data
+set_multicycle_path 2 -hold -to $bank_write_data

@@ -81,11 +81,20 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# Slew and capacitance on the routed wires first (sign-off found 248 pins
-# over the slew limit on route6), then setup and hold
+# Structure first: a buffer on each output port driven by no buffer, and a
+# second buffer on each clock leaf over the slew limit (both find nothing
+# on a database that has them)
+source $::env(TXE_FLOW)/port_buffers.tcl
+source $::env(TXE_FLOW)/clock_split.tcl
+txe_buffer_output_ports
+txe_split_slow_clock_leaves
+# Slew and capacitance on the routed wires next (sign-off found 248 pins
+# over the slew limit on route6), then setup and hold. Setup repair keeps
+# the buffers it finds: under one mode's constraints it would take out hold
+# buffers that the other mode's round put in.
 repair_design -verbose
 if {$setup_wns < 0} {
-  repair_timing -setup -setup_margin 0 -verbose
+  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 }
 repair_timing -hold -hold_margin $margin -verbose
 

@@ -212,3 +212,9 @@ foreach domain $domains {
   }
 }
 close $report
+
+# The ports that the stitching gave a switching driver without a buffer (the
+# VDD_TX chains' scan outputs, behind their clamps): port buffering ran at
+# global placement, when these ports were still constant
+source $::env(TXE_FLOW)/port_buffers.tcl
+txe_buffer_output_ports
