@@ -869,6 +869,13 @@ x = 25 + 50i (i = 0 to 9) and y = 20 + 50j (j = 0 to 2), each rail over its own 
      - VDD and VSS in a checkerboard
      - 10 VDD, 10 VSS
 
+The grid generator ends each voltage domain's straps short of the other's, so the VSS straps
+of the TX region are joined to those of the always-on rows by script after the grid is built:
+M8 across the region's east edge and M9 across its north edge (flow/vss_bridge.tcl). The TX
+region's west end, with the framer and both frame buffers, has no VSS bump over it; two more
+VSS straps on M8 in each 12.5 um pitch of the region carry its VSS along the band to the bumps
+(flow/vss_straps.tcl), joined to the VSS straps of M7 and M9 that they cross.
+
 Sign-off takes the bumps as the power sources. For static drop each bank is taken as 4.0 mW and
 each frame buffer as 1.5 mW at the workload, as the requirements state. VDD carries
 9 x 4.0 = 36 mW of banks, 51 mA at 0.7 V, or 64 mA at 1.25 times peak, over 12 bumps. The limit
@@ -1046,7 +1053,7 @@ functional repair (the scan flip-flop's D arc is unconditional and those paths c
 The multicycle path
 -------------------
 
-The only multicycle path runs from the staging register to the 2,304 ``wd_in`` pins of the
+The main multicycle path runs from the staging register to the 2,304 ``wd_in`` pins of the
 banks, with setup 2 and hold 2. Without it the nearest banks would need hold buffers on most of
 those pins, and the far banks are a long run from the east block.
 
@@ -1059,7 +1066,14 @@ after its command, the command is acknowledged only after the write, staging wri
 a bank write is pending, and the BIST waits two cycles after each inversion of the staging
 register. An assertion in ``txe_gen_bank`` checks the rule in every bench run. ``wd_in`` matters
 to a bank only on a write. In shift no bank writes (``we_in`` is held at 0 by ``scan_en``), so
-the same pair of exceptions stands in the shift SDC with that reason.
+the same pair of exceptions stands in the shift SDC with that reason. ``make check-shift-write``
+proves it: a SAT proof over ``txe_gen_bank``, its registers taken as free, that ``scan_en`` at 1
+gives the macro's write enable 0 (it fails on tests/faults/shift_write.patch, which drops the
+gating; ``make check-shift-write-fault`` runs that case, and CI runs both).
+
+A second pair starts at the staging register: to its read-back register and to the bank BIST
+comparators, setup 2 and hold 1, asserted in ``txe_csr`` and ``txe_gen_bist`` (see the
+comments in the functional SDC).
 
 Clock tree targets
 ------------------

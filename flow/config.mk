@@ -59,7 +59,7 @@ export MACRO_ROWS_HALO_X = 1
 export MACRO_ROWS_HALO_Y = 1
 export POST_TAPCELL_TCL = $(TXE_FLOW)/supplies.tcl
 export PDN_TCL = $(TXE_FLOW)/pdn.tcl
-export POST_PDN_TCL = $(TXE_FLOW)/vss_bridge.tcl
+export POST_PDN_TCL = $(TXE_FLOW)/vss_grid.tcl
 
 # Placement: domains assigned before global placement and before each
 # legalisation; scan chains stitched once the cells have places

@@ -31,9 +31,10 @@ set tag $::env(TXE_ECO_TAG)
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(TXE_ECO_IN)
-# The VSS joins across the TX region's edge, for a database whose grid was
-# built without them (flow/vss_bridge.tcl adds nothing where they exist)
-source $::env(TXE_FLOW)/vss_bridge.tcl
+# The VSS joins across the TX region's edges and its extra M8 straps, for a
+# database whose grid was built without them (flow/vss_grid.tcl adds
+# nothing that exists)
+source $::env(TXE_FLOW)/vss_grid.tcl
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $::env(DONT_USE_CELLS)
