@@ -149,27 +149,69 @@ sources.VDD_TX = [
   ["M9", 319.860, 25.333],
 ]
 sources.VSS = [
+  ["M9", 75.960, 14.667],
+  ["M9", 75.960, 20.000],
+  ["M9", 75.960, 25.333],
+  ["M9", 73.060, 14.667],
+  ["M9", 73.060, 20.000],
+  ["M9", 73.060, 25.333],
   ["M9", 79.160, 14.667],
   ["M9", 79.160, 20.000],
   ["M9", 79.160, 25.333],
+  ["M9", 175.960, 14.667],
+  ["M9", 175.960, 20.000],
+  ["M9", 175.960, 25.333],
+  ["M9", 173.060, 14.667],
+  ["M9", 173.060, 20.000],
+  ["M9", 173.060, 25.333],
   ["M9", 179.160, 14.667],
   ["M9", 179.160, 20.000],
   ["M9", 179.160, 25.333],
+  ["M9", 275.960, 14.667],
+  ["M9", 275.960, 20.000],
+  ["M9", 275.960, 25.333],
+  ["M9", 273.060, 14.667],
+  ["M9", 273.060, 20.000],
+  ["M9", 273.060, 25.333],
   ["M9", 279.160, 14.667],
   ["M9", 279.160, 20.000],
   ["M9", 279.160, 25.333],
   ["M9", 429.160, 14.667],
   ["M9", 429.160, 20.000],
   ["M9", 429.160, 25.333],
+  ["M9", 25.960, 64.667],
+  ["M9", 25.960, 70.000],
+  ["M9", 25.960, 75.333],
+  ["M9", 23.060, 64.667],
+  ["M9", 23.060, 70.000],
+  ["M9", 23.060, 75.333],
   ["M9", 29.160, 64.667],
   ["M9", 29.160, 70.000],
   ["M9", 29.160, 75.333],
+  ["M9", 125.960, 64.667],
+  ["M9", 125.960, 70.000],
+  ["M9", 125.960, 75.333],
+  ["M9", 123.060, 64.667],
+  ["M9", 123.060, 70.000],
+  ["M9", 123.060, 75.333],
   ["M9", 129.160, 64.667],
   ["M9", 129.160, 70.000],
   ["M9", 129.160, 75.333],
+  ["M9", 225.960, 64.667],
+  ["M9", 225.960, 70.000],
+  ["M9", 225.960, 75.333],
+  ["M9", 223.060, 64.667],
+  ["M9", 223.060, 70.000],
+  ["M9", 223.060, 75.333],
   ["M9", 229.160, 64.667],
   ["M9", 229.160, 70.000],
   ["M9", 229.160, 75.333],
+  ["M9", 325.960, 64.667],
+  ["M9", 325.960, 70.000],
+  ["M9", 325.960, 75.333],
+  ["M9", 323.060, 64.667],
+  ["M9", 323.060, 70.000],
+  ["M9", 323.060, 75.333],
   ["M9", 329.160, 64.667],
   ["M9", 329.160, 70.000],
   ["M9", 329.160, 75.333],
