@@ -1,13 +1,14 @@
 # Clock leaves over the slew limit are split. Sign-off holds clock-pin slew
 # to 60 ps at the typical corner; route6's worst leaf, a BUFx12 driving 19
-# flip-flops of u_tx/g_slice[0] spread over 18 x 29 um, read 79.3 ps there
+# flip-flops of u_tx/g_slice[0] and both clock pins of frame buffer 0 (25 fF
+# each, forty times a flip-flop's, so most of its load), read 79.3 ps there
 # and 98.2 ps at the slow corner on the same extracted wires, a ratio of
-# 1.24. A leaf whose worst clock pin exceeds TXE_CLOCK_SLEW_PS at the slow
-# corner (70 ps by default, about 56 ps at the typical one) gets a second
-# buffer of the same cell on the same input net: its sinks are cut at the
-# median along the wider side of their box, the half away from the driver
-# moves to the new buffer, placed at that half's centre. Needs the timer
-# with the routed parasitics; returns the new buffers.
+# 1.24. A leaf whose worst clock pin exceeds
+# TXE_CLOCK_SLEW_PS at the slow corner (70 ps by default, about 56 ps at the
+# typical one) gets more buffers of the same cell on the same input net:
+# one for each macro clock pin on it, or, with none, one for the half of
+# its sinks away from the driver. Needs the timer with the routed
+# parasitics; returns the new buffers.
 source $::env(TXE_FLOW)/plan.tcl
 
 proc txe_split_slow_clock_leaves {} {
@@ -62,47 +63,69 @@ proc txe_split_slow_clock_leaves {} {
     lassign $leaf net driver sinks worst
     set source_inst [$driver getInst]
     set input [[$source_inst findITerm A] getNet]
-    set points {}
+    # A macro's clock pin (25 fF on the frame buffers, forty times a
+    # flip-flop's) gets a buffer of its own at the pin. Otherwise the sinks
+    # are cut at the median along the wider side of their box, and the half
+    # away from the driver moves to the new buffer, at that half's centre.
+    set groups {}
+    set flops {}
     foreach sink $sinks {
-      lassign [[$sink getInst] getLocation] x y
-      lappend points [list $x $y $sink]
+      if {[[[$sink getInst] getMaster] isBlock]} {
+        lappend groups [list $sink]
+      } else {
+        lappend flops $sink
+      }
     }
-    set xs [lmap p $points {lindex $p 0}]
-    set ys [lmap p $points {lindex $p 1}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    lassign [$source_inst getLocation] driver_x driver_y
-    set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
-    # sinks ordered from the driver's side outward: nearest first
-    set sorted [lsort -real -index 0 [lmap p $points {list [expr {abs([lindex $p $axis] - $driver_at)}] [lindex $p 2] [lindex $p 0] [lindex $p 1]}]]
-    set half [expr {[llength $sorted] / 2}]
-    set far [lrange $sorted $half end]
-    set sum_x 0
-    set sum_y 0
-    foreach entry $far {
-      incr sum_x [lindex $entry 2]
-      incr sum_y [lindex $entry 3]
+    if {[llength $groups] == 0} {
+      set points {}
+      foreach sink $flops {
+        set box [$sink getBBox]
+        lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $sink]
+      }
+      set xs [lmap p $points {lindex $p 0}]
+      set ys [lmap p $points {lindex $p 1}]
+      set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+      set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      set axis [expr {$width >= $height ? 0 : 1}]
+      lassign [$source_inst getLocation] driver_x driver_y
+      set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
+      # sinks ordered from the driver's side outward: nearest first
+      set sorted [lsort -real -index 0 [lmap p $points {list [expr {abs([lindex $p $axis] - $driver_at)}] [lindex $p 2]}]]
+      set half [expr {[llength $sorted] / 2}]
+      lappend groups [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
     }
-    set center_x [expr {$sum_x / [llength $far]}]
-    set center_y [expr {$sum_y / [llength $far]}]
-    set name "[$source_inst getName]_split"
-    set buffer [odb::dbInst_create $block [$source_inst getMaster] $name]
-    $buffer setLocation $center_x $center_y
-    $buffer setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block "[$net getName]_split"]
-    $new_net setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $new_net
-    foreach entry $far {
-      set sink [lindex $entry 1]
-      $sink disconnect
-      $sink connect $new_net
+    foreach group $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach sink $group {
+        set box [$sink getBBox]
+        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      set center_x [expr {$sum_x / [llength $group]}]
+      set center_y [expr {$sum_y / [llength $group]}]
+      set index 0
+      while {[$block findInst "clkbuf_split_$index"] ne "NULL"} {
+        incr index
+      }
+      set name "clkbuf_split_$index"
+      set buffer [odb::dbInst_create $block [$source_inst getMaster] $name]
+      $buffer setLocation $center_x $center_y
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block "clknet_split_$index"]
+      $new_net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $new_net
+      foreach sink $group {
+        $sink disconnect
+        $sink connect $new_net
+      }
+      utl::report [format "clock split: %s (worst clock pin %.1f ps at the slow corner, %d sinks): %d sinks moved to %s (%s)" \
+        [$net getName] $worst [llength $sinks] [llength $group] $name \
+        [join [lmap sink $group {expr {"[[$sink getInst] getName]/[[$sink getMTerm] getName]"}}] ", "]]
+      lappend added $buffer
     }
-    utl::report [format "clock split: %s (worst clock pin %.1f ps at the slow corner, %d sinks): %d sinks moved to %s" \
-      [$net getName] $worst [llength $sinks] [llength $far] $name]
-    lappend added $buffer
   }
-  utl::report "clock split: [llength $added] clock leaves split (limit $limit ps at the slow corner)"
+  utl::report "clock split: [llength $leaves] clock leaves over $limit ps at the slow corner, [llength $added] buffers added"
   return $added
 }
