@@ -67,8 +67,8 @@ set repair 1
 if {[info exists ::env(TXE_ECO_REPAIR)] && $::env(TXE_ECO_REPAIR) eq "0"} {
   set repair 0
 }
-if {!$repair || ($setup_wns >= 0 && $hold_wns >= 0)} {
-  utl::report "eco $tag: [expr {$repair ? {nothing to repair} : {repair not asked for}}]; the database is written unchanged"
+if {!$repair} {
+  utl::report "eco $tag: repair not asked for; the database is written unchanged"
   exit
 }
 
@@ -82,21 +82,27 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
-# Structure first: a buffer on each output port driven by no buffer, and a
-# second buffer on each clock leaf over the slew limit (both find nothing
-# on a database that has them)
+# Structure first: a buffer on each output port driven by no buffer, more
+# buffers on each clock leaf over the slew limit, and repeaters on long
+# routed nets (each finds nothing on a database that has them)
 source $::env(TXE_FLOW)/port_buffers.tcl
 source $::env(TXE_FLOW)/clock_split.tcl
-txe_buffer_output_ports
-txe_split_slow_clock_leaves
+source $::env(TXE_FLOW)/slew_repeaters.tcl
+set port_buffers [txe_buffer_output_ports]
+set clock_buffers [txe_split_slow_clock_leaves]
+# Repeaters on the routed nets whose far loads are near or over the slew
+# limit; repair_design alone left them (81 pins over at SS after eco7)
+set structure [llength [concat $port_buffers $clock_buffers [txe_add_slew_repeaters]]]
+if {$structure == 0 && $setup_wns >= 0 && $hold_wns >= 0} {
+  utl::report "eco $tag: nothing to repair; the database is written unchanged"
+  exit
+}
 # Slew and capacitance on the routed wires next (sign-off found 248 pins
 # over the slew limit on route6), then setup and hold. Setup repair keeps
 # the buffers it finds: under one mode's constraints it would take out hold
 # buffers that the other mode's round put in.
 repair_design -verbose
-if {$setup_wns < 0} {
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-}
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $margin -verbose
 
 # Cells left as they were stay where they are; new and resized ones are
