@@ -3,16 +3,18 @@
 # flip-flops of u_tx/g_slice[0] and both clock pins of frame buffer 0 (25 fF
 # each, forty times a flip-flop's, so most of its load), read 79.3 ps there
 # and 98.2 ps at the slow corner on the same extracted wires, a ratio of
-# 1.24. A leaf whose worst clock pin exceeds
-# TXE_CLOCK_SLEW_PS at the slow corner (70 ps by default, about 56 ps at the
-# typical one) gets more buffers of the same cell on the same input net:
+# 1.24; but a leaf of 10 flip-flops spread over 74 um read 63.6 ps at TT
+# and 69.4 at SS after eco7, a ratio of 0.92, since wire counts for more
+# there. A leaf whose worst clock pin exceeds TXE_CLOCK_SLEW_PS at the slow
+# corner (60 ps by default, so at most 60 ps at the typical one whatever
+# the ratio) gets more buffers of the same cell on the same input net:
 # one for each macro clock pin on it, or, with none, one for the half of
 # its sinks away from the driver. Needs the timer with the routed
 # parasitics; returns the new buffers.
 source $::env(TXE_FLOW)/plan.tcl
 
 proc txe_split_slow_clock_leaves {} {
-  set limit 70.0
+  set limit 60.0
   if {[info exists ::env(TXE_CLOCK_SLEW_PS)]} {
     set limit $::env(TXE_CLOCK_SLEW_PS)
   }
@@ -31,6 +33,10 @@ proc txe_split_slow_clock_leaves {} {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
       } elseif {[$iterm isInputSignal]} {
+        if {[string match "clkload*" [[$iterm getInst] getName]]} {
+          # the tree's dummy load stays with the driver
+          continue
+        }
         if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK"} {
           set leaf 0
         }
