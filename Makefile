@@ -52,7 +52,9 @@ route: grt
 	$(ORFS) route
 
 # ECO stage on the routed database: a round under the shift constraints,
-# then one under the functional constraints (flow/eco.tcl); the result is
+# then one under the functional constraints (flow/eco.tcl), then the last
+# hold paths mended by threshold-voltage swaps, without routing
+# (flow/hold_swap.tcl); the result is
 # the routed database of the flow variant 'eco', which the final stage
 # fills, reports and streams to GDS. A round with nothing to repair writes
 # its input unchanged.
@@ -64,7 +66,7 @@ ECO_REPAIR ?= 1
 eco: route
 	$(MAKE) $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/flow.sdc constraints/flow_shift.sdc
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/hold_swap.tcl constraints/flow.sdc constraints/flow_shift.sdc
 	TXE_ECO_IN=$(RESULTS)/5_route.odb TXE_ECO_OUT=$(RESULTS)/5_4_eco_shift.odb \
 	  TXE_ECO_SDC=$(CURDIR)/constraints/flow_shift.sdc TXE_ECO_TAG=eco_shift TXE_ECO_REPAIR=$(ECO_REPAIR) \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift
@@ -73,9 +75,13 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl constraints/flow
 	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=eco_func TXE_ECO_REPAIR=$(ECO_REPAIR) \
 	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_func
 	test -f $(RESULTS)/5_5_eco_func.odb
+	TXE_SWAP_IN=$(RESULTS)/5_5_eco_func.odb TXE_SWAP_SPEF=$(RESULTS)/eco_eco_func_after.spef \
+	  TXE_SWAP_OUT=$(RESULTS)/5_7_hold_swap.odb \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=5_7_hold_swap
+	test -f $(RESULTS)/5_7_hold_swap.odb
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	cp $(RESULTS)/5_5_eco_func.odb $@
+	cp $(RESULTS)/5_7_hold_swap.odb $@
 
 # Fill, final report and GDS of the ECO result
 FINAL_RESULTS := $(ECO_RESULTS)

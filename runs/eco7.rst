@@ -63,3 +63,31 @@ database.
        fast  hold  clk_core     6.9  u_tx/u_framer.block[14] -> u_tx/u_framer.block[11]/SI
        fast  hold  clk_dac     10.7;  clk_reg 10.9
      round: 66 min
+
+The final stage (``do-finish`` and ``do-gds`` of the flow variant ``eco``, 4 min 33 s) then
+filled, extracted and streamed the result, and the whole sign-off run signoff-eco7
+(``signoff run signoff/txe.toml -j 8 --record`` at c603ce7, 21 min 27 s) judged it:
+
+.. code-block:: text
+
+   SIGNOFF FAIL txe (not signed off): 26 passed; failed: slack, electrical; open: clocks
+   slack:       every setup, hold and output-hold item passes; it fails only because six pending
+                rows name items that pass (setup func/txoff SS, hold func/txoff FF, hold and
+                output hold in shift)
+                setup SS +8.5 ps (func, txoff), TT +181.2, FF +271.4; shift SS +4,894.7
+                hold  SS +24.7, TT +16.9, FF +7.7 (func, txoff); shift FF +1.1
+   electrical:  port buffers pass (a pending row names them); slew over 0.32 ns on 81 pins at SS
+                (43 at TT, 35 at FF), worst 0.887 ns at u_aon/_15519_/A, the far end of an INVx8's
+                net (u_aon/_11999_) that runs 80 um to four loads, 64 fF of wire
+   clocks:      clock pin slew at TT 63.6 ps (at most 60) at 5 of 4,242 pins, worst
+                u_tx/u_mapper.group_first_codes[4]/CLK, on a leaf of ten flip-flops spread over
+                74 um (69.4 ps at SS in the flow's own extraction, under the split's 70 ps)
+   ir:          VDD 1.23 %, VDD_TX 2.06 %, VSS 1.90 %, all under 2.4 % (route6: VSS 6.34 %)
+   drc, lvs, routing, grid, gatesim, equiv, crossings, mutants, faults: pass
+   cells 51,324 logic (61,041 placed with taps), standard-cell area 7,289.0 um2, power 63.43 mW
+
+So the ECO stage closed timing in every mode and corner, the port buffers and the VSS drop;
+what stayed open was slew on long routed nets, which repair_design on the routed database did
+not mend (it found 60 of them in the functional round and added 11 buffers, timing the new
+nets without parasitics), and one clock leaf that the split's limit let through. Both led to a
+further round (eco8).

@@ -1,0 +1,32 @@
+eco8: a third ECO round on eco7's database (slew repeaters, clock leaves)
+=========================================================================
+
+One more functional round of the ECO stage (flow/eco.tcl at 682672a, tag ``eco_func2``) on
+eco7's routed database (runs/eco7.rst), eight threads, with a CI rehearsal at low priority
+during its routing. It adds what eco7's sign-off run asked for: repeaters on the routed nets
+whose far loads are over 85% of the slew limit (flow/slew_repeaters.tcl), and the clock split
+at 60 ps at SS with the tree's dummy loads kept with their driver (flow/clock_split.tcl).
+
+.. code-block:: text
+
+   eco_func2 (682672a), input eco7's 5_route.odb
+     before (flow.sdc, OpenRCX, both corners): setup +8.5 ps at SS, hold +6.9 ps at FF
+     clock split: 3 leaves over 60 ps at SS, 5 buffers: clknet_leaf_25_clk_tx (69.4 ps, nine
+       flip-flops over 74 um: five to a new buffer), frame buffer 1's rclk and wclk (84.4 ps),
+       banks 0 and 1's clock pins (75.9 ps), each macro pin on a buffer of its own
+     slew repeaters: 456 pins over 85% of the limit, 140 repeaters
+     repair_design: 2 slew violations;  setup: none;  hold: 30 endpoints, 29 buffers
+     174 new or resized cells; wires of 63,315 nets removed and routed again
+     detailed route: 16,311 -> 0 violations in ten iterations, 67 min 32 s, peak 29.8 GB
+     after (flow.sdc, OpenRCX, both corners):
+       slow  setup clk_core    21.9  u_aon/u_csr.coef[130] -> u_tx/g_pair[1].u_precoder.lookahead[0][78]/D
+       slow  setup clk_dac    154.8;  clk_reg 4681.0
+       fast  hold  clk_core    -6.0  u_tx/g_pair[3].u_precoder.lookahead[0][21] -> lookahead[0][20]/SI
+       hold wns -6.0 tns -14.0
+     round: 75 min
+
+The hold miss lies on the clock leaf that this round split: the hold repair ran with the new
+clock nets timed without parasitics (the resizer has none for a net made on the routed
+database), so the two halves of the leaf arrived closer together than they do on the routed
+wires. A split clock leaf therefore wants its own round, routed and extracted, before hold is
+repaired on it.

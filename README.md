@@ -107,19 +107,21 @@ platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA, Verilator, I
 KLayout and Python 3.
 
 The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, coverage and
-mutants through `signoff`, the flow through placement, early sign-off on the placed database and
-the own checks that hold a placed database. It prints one line a step and
-`ci: N passed, M failed`; on a clean clone of bdbd9de with an empty HOME it gave
-`ci: 5 passed, 0 failed` in 21 min 34 s.
+mutants through `signoff`, the proof behind the shift mode's multicycle path (and the same proof
+failing on its planted fault), the flow through placement, early sign-off on the placed
+database and the own checks that hold a placed database. It prints one line a step and
+`ci: N passed, M failed`; on a clean clone of 682672a with an empty HOME it gave
+`ci: 6 passed, 0 failed` in 20 min 2 s.
 
 | command | what it does |
 |---|---|
 | `make synth` | synthesis at the slow corner and the scan flip-flop swap |
 | `make floorplan`, `make place` | floorplan and grid, placement with scan stitching |
 | `make cts`, `make grt`, `make route` | clock tree and repair, repair on global-route parasitics, detailed routing |
-| `make eco` | ECO stage on the routed database (`ECO_REPAIR=0` reports the routed timing only) |
+| `make eco` | ECO stage on the routed database, a round in shift and one in func: port buffers, clock leaves split, slew repeaters, repair, all signal nets routed again (`ECO_REPAIR=0` reports the routed timing only) |
 | `make final` | fill, final report and GDS of the ECO result |
 | `make checks`, `make checks-placed` | own checks on the latest database, or those that hold a placed one |
+| `make check-shift-write` | the proof that scan enable holds every bank's write enable low (`check-shift-write-fault`: the same on the planted fault, which must fail) |
 | `make sims` | power-state, reset and scan flush simulations on the latest netlist |
 | `make views` | hand-off views: GDS, LEF, netlist, SPEF, Liberty per mode and corner, SDC per mode |
 | `make picture-routed` | the routed picture above |
