@@ -27,7 +27,7 @@ those of runs/ and of the bench.
      - Paths from ``pmc_iso`` and ``pmc_tx_rst_n`` are bounded by one clk_reg period (10 ns
        from the port, 5.5 ns inside) with the written reason. Budget and hold checks kept.
      - Sign-off timing in func and txoff, exceptions check.
-     - Shown for the bound: in the whole sign-off run on the routed design (signoff-route6) constrained and exceptions pass in func and txoff, and no setup path from ``pmc_iso`` or ``pmc_tx_rst_n`` misses. Hold from the input ``pmc_tx_rst_n`` to its synchroniser misses by 21.2 ps at FF on the routed wires, a layout item in signoff/pending. Open for that hold.
+     - Shown: in the whole sign-off run on the final database (signoff-eco8) constrained and exceptions pass in func and txoff, and no setup or hold path from ``pmc_iso`` or ``pmc_tx_rst_n`` misses at any corner. (On route6, before the ECO stage, hold from ``pmc_tx_rst_n`` to its synchroniser missed by 21.2 ps at FF; the ECO stage's functional round repaired it.)
    * - DR-2
      - The FIFO storage on clk_core, read into the clk_dac output registers, was not a listed
        crossing. Timed as synchronous it misses by about 0.4 ns on all 80 output registers and
@@ -44,7 +44,7 @@ those of runs/ and of the bench.
      - Scan ports in the RTL, one clamp per VDD_TX chain tail, and stitching ends each VDD_TX
        chain at its clamp's input.
      - Power-state simulation watching ``scan_out``, scan flush.
-     - Shown: the power-state simulation, which watches every output including ``scan_out``, and the scan flush pass on the final netlist (sims-route6). Sign-off's electrical check asks for a buffer between each of these clamps and its ``scan_out`` port, which the flow does not place yet (signoff/pending).
+     - Shown: the power-state simulation, which watches every output including ``scan_out``, and the scan flush pass on the final netlist (sims-eco8). A port buffer now follows each of these clamps (placed by the stitching script, and by the ECO stage on route6's database), and sign-off's port-buffer item passes (signoff-eco8).
    * - DR-4
      - shift at FF with the clocks in phase. About 50 crossing endpoints into clk_core miss hold
        by 100 to 250 ps. Functional repair never sees them, since they are false for hold in
@@ -52,7 +52,7 @@ those of runs/ and of the bench.
      - serious
      - Hold is also repaired under the shift constraints, with ``scan_en`` free in that pass.
      - Sign-off hold in shift at SS and FF.
-     - Open. The flow's shift hold repair meets on placement parasitics (+5.1 ps, cts6), but on the routed wires sign-off finds hold in shift missing by 54.0 ps at FF on 152 endpoints, most of them the staging register into the banks' write data, and output hold in shift missing on the DAC and echo outputs (signoff-route6). The ECO stage's repair, which takes the shift constraints first, has not completed a run.
+     - Shown: hold and output hold in shift pass at SS, TT and FF in the whole sign-off run on the final database (signoff-eco8). The ECO stage repairs hold under the shift constraints on the routed wires first (657 hold buffers in eco7's shift round), and the shift constraints now carry the functional mode's multicycle path into the banks' write data, proved by ``make check-shift-write``, so no hold buffer lies on the staging register's output (on route6 sign-off found 152 endpoints there 54.0 ps short at FF).
    * - DR-5
      - TX_ENABLE cleared after 20 blocks with the PCS stopped. The encoder stops near read 185,
        the buffers never swap and ``pmc_tx_idle`` never rises.
@@ -85,7 +85,7 @@ those of runs/ and of the bench.
      - lesser
      - Own domain check on the placed and final databases.
      - Domain check, seen to fail on a buffer moved into the region.
-     - Shown: the domain check passes on the placed, tree, routed and final databases of route6 (runs/checks.rst), and failed on cts1's dummy loads (131 faults), fixed in cts2.
+     - Shown: the domain check passes on the placed, tree, routed and final databases of route6 and on eco8's final database (runs/checks.rst), and failed on cts1's dummy loads (131 faults), fixed in cts2.
    * - DR-9
      - At one bit per cycle the parity chain takes 325 cycles, but the mapper needs parity at
        cycle 214 after the swap.

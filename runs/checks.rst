@@ -182,3 +182,26 @@ Not checked
 The clock figures before 6_final rest on placement estimates. CI stops at
 placement, where the clock check can't run, so it runs
 ``make checks-placed``, the five checks that hold a placed database.
+
+Own checks on eco8's final database
+-----------------------------------
+
+``make checks`` at 07e252a on eco/6_final.odb (eco8 after the hold swap) with its SPEF, two
+threads:
+
+.. code-block:: text
+
+   check_utilisation: 2_1_floorplan.odb: core 61545 um2, cells 6634 um2, macros 25699 um2: 52.5% (52% within 1): PASS
+   check_domains: 6_final.odb: 202513 cells, 40679 of them logic in the TX region, 0 fill supply pins not yet connected: PASS
+   check_slvt: 6_final.odb: 250 of 61215 cells SLVT, 0.4% (at most 25%): PASS
+   check_floorplan: 6_final.odb: core 499.88 x 123.12 um, placed utilisation 54.0%, 4242 flip-flops in 12 chains: PASS
+   check_bumps: VDD 12 bumps (59 points), VDD_TX 4 bumps (24 points), VSS 14 bumps (79 points): PASS
+   check_clocks: slow: clk_core: insertion 296.9 to 488.4 ps, mean 335.4 (at most 300), skew 191.6 ps (at most 50);
+                 gated TX branch skew 38.8; always-on branch skew 191.6: FAIL
+   check_clocks: slow: clk_dac: insertion 102.8 to 112.9 ps, skew 10.1 ps: PASS;  clk_reg: skew 1.7 ps: PASS
+   check_clocks: fast: clk_core: insertion 190.0 to 347.2 ps, skew 157.3 ps: FAIL;  clk_dac 8.7 ps, clk_reg 1.7 ps: PASS
+
+The bump check reads the power sources that signoff/txe.toml now gives (the extra VSS straps
+under the VSS pads bring VSS from 37 to 79 feed points; the bumps are the same 30). The clock
+check fails on the plan's clk_core targets as on route6 (the always-on branch over the bank
+row, runs/cts7.rst); sign-off's own clock checks pass on this database.

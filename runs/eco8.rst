@@ -30,3 +30,26 @@ clock nets timed without parasitics (the resizer has none for a net made on the 
 database), so the two halves of the leaf arrived closer together than they do on the routed
 wires. A split clock leaf therefore wants its own round, routed and extracted, before hold is
 repaired on it.
+
+The whole sign-off run on the routed database before the swap (signoff-eco8-preswap, with
+route6's pending list still in place, so its verdict was SIGNOFF FAIL) confirmed the flow's
+figures: hold -7.2 ps at FF in func, txoff and shift on three endpoints
+(``u_tx/g_pair[3].u_precoder.lookahead[0][21]`` to ``lookahead[0][20]/SI`` the worst), one pin
+over the slew limit at SS (0.386 ns at ``slew_repeater_7/A``, on the net of the input port
+scan_in[4]), clock pin slew 46.2 ps at TT (route6: 79.3), and every other item met.
+
+The hold swap (flow/hold_swap.tcl, at 07e252a, on this round's database with the final stage's
+SPEF, four threads, under a minute) then moved the launching flip-flops of the hold paths under
+3 ps at FF from LVT to RVT, where setup from them kept 40 ps:
+
+.. code-block:: text
+
+   hold swap: u_tx/g_pair[3].u_precoder.lookahead[0][21] SDFHx1 L -> R (hold -7.2 ps, setup from it 505.8 ps)
+   hold swap: u_tx/g_pair[3].u_precoder.lookahead[0][0]  SDFHx1 L -> R (hold -6.3 ps, setup from it 447.1 ps)
+   hold swap: u_aon/g_bank[1].u_bank.sram_address[5]      SDFHx1 L -> R (hold -0.2 ps, setup from it 865.2 ps)
+   after: setup +21.9 ps at SS, hold +0.5 ps at FF (flow's report)
+
+A first run of the script crashed after its first swap (it read path objects that the swap had
+made stale); it now collects the paths before it swaps. The swapped database went through the
+final stage again (``do-finish``, ``do-gds``, 4 min 30 s) and the whole sign-off run
+signoff-eco8 (runs/signoff.rst): SIGNOFF OPEN, 28 checks passed, with the one slew pin open.

@@ -26,6 +26,8 @@ grt5     (3)      global route  -74.0     -109.5      -54.5     0         --    
 cts6     1a2e339  clock tree    +7.5      0           +5.1      --        --     --
 grt6     (4)      global route  +0.9      0           +10.0     0         --     --
 route6   (5)      routed        -21.9     -64.9       -54.0     0         pass   7,230
+eco7     (6)      ECO, routed   +8.5      0           +1.1      0         pass   7,289
+eco8     (7)      ECO, routed   +21.9     0           +0.5      0         pass   7,307
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -39,5 +41,9 @@ sign-off run (runs/signoff.rst) on extracted parasitics: setup and hold are sign
 over func, txoff and shift at SS, TT and FF, the DRC column is sign-off's drc and routing
 checks, and the area is its standard-cell area without fill, decap or tap. cts7 (runs/cts7.rst)
 was a trial of the tree stage that was not kept.
+(6) route6's routed database after the ECO stage's shift round (b0aa06b) and functional round
+(c603ce7), runs/eco7.rst; figures as in (5), from the whole sign-off run signoff-eco7.
+(7) eco7's database after a further functional round (682672a) and the hold swap (07e252a),
+runs/eco8.rst; figures as in (5), from the whole sign-off run signoff-eco8.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.

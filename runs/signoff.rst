@@ -1,5 +1,72 @@
-signoff-route6: the whole sign-off run on the routed design
-===========================================================
+signoff-eco8: the whole sign-off run on the final database
+==========================================================
+
+``signoff run signoff/txe.toml -j 8 --record`` (signoff 1.6d) on the final database and GDS of
+eco8 (runs/eco8.rst: route6's routed database after the ECO stage's three rounds and the hold
+swap; RTL of 1f209fd), with the flow and constraints of 07e252a and the pending list committed
+next to this record; every group in func, txoff and shift; 21 min 37 s. It wrote
+runs/signoff.csv. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN txe (not signed off): 28 passed; open: electrical;
+     not applicable: frozen, antenna, rebuilt, levels, record
+
+=========  =====================================================================================
+group      checks
+=========  =====================================================================================
+function   design, bench (15 items), coverage (99.8% of lines, 98.9% of branches), mutants
+           (96.7%; survivors 15 and 90, runs/mutants.rst), gatesim (synthesised and final
+           netlist, 20 items) pass
+logic      size, equiv, rtl, structure, crossings (11 items) pass; frozen N/A
+timing     corners, parasitics, sdc, constrained, exceptions, slack (54 items), clocks (27
+           items) pass; electrical open (one pin, pending)
+layout     placement, macros, grid, routing, power, ir pass; antenna N/A (no rules in the kit)
+decks      drc (133 of 663 windows; 83,965 markers in 17 rules that stock blocks break too, not
+           judged) and lvs pass
+project    lock, goals, faults pass; rebuilt, levels, record N/A
+=========  =====================================================================================
+
+The one open item, in signoff/pending with its reason:
+
+.. code-block:: text
+
+   electrical:
+     slew/{func,txoff,shift}/SS  1 pin over 0.32 ns: 0.386 ns at slew_repeater_7/A, the ECO
+                                 stage's repeater on the net of the input port scan_in[4]
+                                 (TT and FF pass; capacitance and port buffers pass)
+
+Worst setup and hold slack per mode and corner (registers and output ports, ps):
+
+.. code-block:: text
+
+   func     SS  setup      21.9 ps   hold   31.1 ps
+   func     TT  setup     192.6 ps   hold   13.5 ps
+   func     FF  setup     272.4 ps   hold    0.5 ps
+   txoff    SS  setup      21.9 ps   hold   31.1 ps
+   txoff    TT  setup     192.6 ps   hold   13.5 ps
+   txoff    FF  setup     272.4 ps   hold    0.5 ps
+   shift    SS  setup    4894.2 ps   hold   31.1 ps
+   shift    TT  setup    5128.2 ps   hold   13.5 ps
+   shift    FF  setup    5246.5 ps   hold    0.5 ps
+
+   output hold, worst per mode: func +94.0 (FF), txoff +96.6 (FF), shift +1.6 (FF)
+
+Other figures of the run: IR drop VDD 1.25 % (8.74 mV), VDD_TX 2.06 % (14.4 mV, at frame
+buffer 1), VSS 1.90 % (13.3 mV, at frame buffer 0); clock pin slew 46.2 ps at TT at most; port
+skew of clk_core 21.5 ps of 55.6 at SS; power 63.46 mW at TT on the workload (macros 46.97 mW as
+Liberty and power.macro_mw state, clock 4.80 mW, leakage 1.45 mW); 51,324 logic cells, 61,215
+placed with taps; standard-cell area 7,306.5 um2 (no fill, decap or tap); core 61,545 um2,
+die 64,255 um2; wire length 645,690 um.
+
+signoff-eco7 (runs/eco7.rst), the run on the database before the last round, gave SIGNOFF FAIL
+with every timing item met and 81 slew pins and 5 clock pins open. A whole run on eco8 before the
+hold swap (signoff-eco8-preswap, 07e252a's flow with route6's pending list still in place)
+found hold 7.2 ps short at FF on three scan links, the same one slew pin, and every other
+item met; the swap closed the hold.
+
+Earlier: signoff-route6, the whole sign-off run on route6 before the ECO stage
+-----------------------------------------------------------------------------
 
 ``signoff run signoff/txe.toml -j 8 --record`` (signoff 1.6d) at b75774c, on the final
 database and GDS of route6 (runs/route6.rst: the RTL of 1f209fd, routed without ECO repair),
@@ -77,8 +144,8 @@ extraction, which drops the router's patches: routing then failed with over 6,00
 drc with 323 M2 corner-spacing markers and lvs with one missing M2 shape. The ECO stage now
 writes before it extracts (b75774c), and this run found all three clean.
 
-signoff-route6-open: the same run with signoff/pending
-------------------------------------------------------
+Earlier: signoff-route6-open, the same run with route6's pending list
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run signoff/txe.toml -j 8 --out build/signoff/open`` at 49e9af1, on the same
 database and GDS, with every failing item of the first run listed in signoff/pending:
