@@ -31,7 +31,7 @@ database), so the two halves of the leaf arrived closer together than they do on
 wires. A split clock leaf therefore wants its own round, routed and extracted, before hold is
 repaired on it.
 
-The whole sign-off run on the routed database before the swap (signoff-eco8-preswap, with
+The whole sign-off run on the routed database before the swap (signoff-eco8-preswap, at 682672a with
 route6's pending list still in place, so its verdict was SIGNOFF FAIL) confirmed the flow's
 figures: hold -7.2 ps at FF in func, txoff and shift on three endpoints
 (``u_tx/g_pair[3].u_precoder.lookahead[0][21]`` to ``lookahead[0][20]/SI`` the worst), one pin

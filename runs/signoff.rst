@@ -61,7 +61,7 @@ die 64,255 um2; wire length 645,690 um.
 
 signoff-eco7 (runs/eco7.rst), the run on the database before the last round, gave SIGNOFF FAIL
 with every timing item met and 81 slew pins and 5 clock pins open. A whole run on eco8 before the
-hold swap (signoff-eco8-preswap, 07e252a's flow with route6's pending list still in place)
+hold swap (signoff-eco8-preswap, at 682672a with route6's pending list still in place)
 found hold 7.2 ps short at FF on three scan links, the same one slew pin, and every other
 item met; the swap closed the hold.
 
