@@ -1169,4 +1169,6 @@ there is of the layout (hold after routing, slew on long nets, the clock tree ov
 row, the VSS drop at a frame buffer, the port buffers of the scan outputs). The bank BIST
 compare, the one setup miss (21.9 ps at SS), is clocked from a bank whose clock arrives over
 100 ps after the compare register's, and is left to the tree. From here an RTL change needs a reason
-from a report, a review or a failing test, named in its commit.
+from a report, a review or a failing test, named in its commit. The ECO stage then closed every
+timing item of the whole sign-off run on the layout alone (runs/eco7.rst, runs/eco8.rst,
+signoff-eco8); no RTL change was asked for.

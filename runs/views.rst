@@ -180,3 +180,26 @@ What is open
 - The first final database of the run (the final stage at 8182591, whose ECO stage dropped
   the router's patches) passed the same checks with the same figures; its views were replaced
   by those above.
+
+The whole target on eco8's final database
+-----------------------------------------
+
+``make views`` at 277b0e5 on copies of eco8's final database and GDS (the database that the
+whole sign-off run signoff-eco8 judged), two threads a job:
+
+.. code-block:: text
+
+   make views VIEWS=<cache>/views8/out VIEWS_DB=<cache>/views8/input/6_final.odb VIEWS_GDS=<cache>/views8/input/6_final.gds
+   6_final.odb  md5 d643c8bcca4a9c67a638c98494174936
+   6_final.gds  md5 ef25540c23fd34893e6182d438772c0d
+   real 16m23.2s
+
+   check_netlist: 262 ports (3 supplies), 61226 cells, 141287 without signal pins left out
+   check_netlist: supply pins by rail: VDD 20547 VSS 61226 VDD_TX 40679
+   check_lef: 262 pins (3 supplies), size 504.198 x 127.440 um
+   spef: 63489 nets, written for slow, fast
+   check_spef: slow: 0 unannotated drivers of signal nets with loads; 290 drivers without a load
+   check_netlist, check_lef, check_gds, check_spef (slow, fast), check_sdc (func, txoff,
+   shift), check_lib (six mode and corner views, and the three comparisons): PASS
+
+Every check passed on eco8's views. The planted faults were not run again on these views.

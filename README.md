@@ -30,7 +30,7 @@ Each figure names its run (records in runs/) and the commit it was made from. Th
 figures are of eco8: route6's database (built from 1a2e339 with the flow of b301f81) after the
 ECO stage's rounds at b0aa06b (shift), c603ce7 (func) and 682672a (func), the hold swap at
 07e252a and the final stage at 07e252a, judged by the whole sign-off run signoff-eco8 at
-07e252a with the pending list of the next commit.
+07e252a with the pending list committed in b0123ff.
 
 | target | specification | result | run, commit |
 |---|---|---|---|
@@ -75,6 +75,10 @@ Closed:
   pin slew and port skew, IR drop on all three rails, function, logic (equivalence, RTL match,
   structure, crossings), placement, macros, grid, routing, power, DRC and LVS, sdc,
   constrained, exceptions, corners and parasitics.
+- Hand-off views (`make views`, doc/handoff.rst): GDS, LEF, netlist with supply pins, SPEF,
+  Liberty timing models per mode and corner (one corner a session) and SDC per mode, each
+  checked as it is written; every check passed on eco8's final database and had failed once on
+  a planted fault on route6's (runs/views.rst).
 - Own checks, each seen to fail once on a bad input (runs/checks.rst): domains, SLVT share,
   utilisation, floorplan, bumps, clock skew and insertion, the shift write proof; the netlist
   simulations on the final netlist, where the scan flush failed once on a chain with one
@@ -95,9 +99,9 @@ Open (signoff/pending lists each failing item of sign-off):
   runs one shift and one functional round with every pass, has not been run end to end and may
   give a different database. A split clock leaf is timed without parasitics in the round that
   splits it, which cost 7.2 ps of hold in eco8 before the swap.
-- The hand-off views (`make views`, doc/handoff.rst, runs/views.rst) were written and checked
-  on route6's final database, not on eco8's. No parent level has read them; upf/txe.upf is
-  written by hand and read by no tool here (OpenROAD's read_upf lacks the supply commands).
+- No parent level has read the hand-off views (written and checked on eco8's final database,
+  runs/views.rst); upf/txe.upf is written by hand and read by no tool here (OpenROAD's read_upf
+  lacks the supply commands).
 - Mutant survivors (the LDPC parity-word counter's bit 2 and the frame-buffer BIST's idle term)
   are explained in runs/mutants.rst.
 
@@ -111,8 +115,8 @@ The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, c
 mutants through `signoff`, the proof behind the shift mode's multicycle path (and the same proof
 failing on its planted fault), the flow through placement, early sign-off on the placed
 database and the own checks that hold a placed database. It prints one line a step and
-`ci: N passed, M failed`; on a clean clone of 682672a with an empty HOME it gave
-`ci: 6 passed, 0 failed` in 20 min 2 s.
+`ci: N passed, M failed`; on a clean clone of 277b0e5 with an empty HOME it gave
+`ci: 6 passed, 0 failed` in 15 min 41 s.
 
 | command | what it does |
 |---|---|
