@@ -114,6 +114,7 @@ picture:
 
 # Own checks
 include checks.mk
+include upf.mk
 
 # Continuous integration
 include ci.mk

@@ -20,7 +20,7 @@ CHECK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 .PHONY: check-shift-write check-shift-write-fault checks checks-placed check-utilisation check-domains check-slvt check-floorplan check-clocks check-bumps
 
-checks: check-utilisation check-domains check-slvt check-floorplan check-bumps check-clocks
+checks: check-utilisation check-domains check-slvt check-floorplan check-bumps check-clocks check-upf
 
 # Those that hold a placed database, before the clock tree
 checks-placed: check-utilisation check-domains check-slvt check-floorplan check-bumps
