@@ -23,7 +23,7 @@ CHECK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 checks: check-utilisation check-domains check-slvt check-floorplan check-bumps check-clocks check-upf
 
 # Those that hold a placed database, before the clock tree
-checks-placed: check-utilisation check-domains check-slvt check-floorplan check-bumps
+checks-placed: check-utilisation check-domains check-slvt check-floorplan check-bumps check-upf
 
 check-utilisation:
 	TXE_ODB=$(CHECK_FLOORPLAN_DB) $(OPENROAD_CHECK) -threads $(CHECK_THREADS) scripts/check_utilisation.tcl

@@ -79,6 +79,33 @@ proc txe_driven_from_tx {inst} {
   return 0
 }
 
+# 1 when the buffer is fed, through buffers, from an input port that does
+# not lie on the TX region's edges (the east edge's test and control
+# ports). Such a buffer stays always-on, beside its port or on the way from
+# it, so that the region's cells are not driven from 130 um away.
+proc txe_fed_from_outer_port {inst region_box} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    foreach bterm [$net getBTerms] {
+      set pin [[lindex [$bterm getBPins] 0] getBBox]
+      set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {$x > [$region_box xMax] || $y > [$region_box yMax]} {
+        return 1
+      }
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [txe_is_buffer [$driver getInst]]} {
+        return [txe_fed_from_outer_port [$driver getInst] $region_box]
+      }
+    }
+  }
+  return 0
+}
+
 proc txe_set_domain {inst wanted} {
   set group [txe_tx_group]
   set current [expr {[$inst getGroup] eq $group}]
@@ -91,6 +118,7 @@ proc txe_set_domain {inst wanted} {
 
 proc txe_assign_domains {} {
   set block [txe_block]
+  set region_box [lindex [[$block findRegion TX] getBoundaries] 0]
   set members 0
   set added 0
   set unloaded {}
@@ -108,6 +136,9 @@ proc txe_assign_domains {} {
         continue
       }
       set wanted [expr {$feeds_tx && $loads > 0}]
+      if {$wanted && [txe_is_buffer $inst] && [txe_fed_from_outer_port $inst $region_box]} {
+        set wanted 0
+      }
       incr added [expr {$wanted && ![txe_is_tx $inst]}]
     } else {
       set wanted [txe_is_tx $inst]

@@ -49,3 +49,40 @@ proc txe_buffer_output_ports {} {
   utl::report "port buffers: [llength $added] output ports buffered"
   return $added
 }
+
+# Port buffers beside their ports. The flow buffers the ports ahead of
+# global placement, which then pulls each buffer toward its loads (up to
+# 110 um from the register port's pins on route6), so the port's own net,
+# driven from outside, was the long one. After global placement every
+# buffer that a port alone drives, or that alone drives a port, is put at
+# its port; the repair that follows buffers the long net behind it, which
+# its own driver now drives.
+proc txe_place_port_buffers {} {
+  set block [txe_block]
+  set core [$block getCoreArea]
+  set moved 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] != 1} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![regexp {^BUF\w*_ASAP7} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set bounds [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$bounds getDX] / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 - [$bounds getDY] / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$bounds getDX])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$bounds getDY])}]
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  utl::report "port buffers: $moved buffers put beside their ports"
+}

@@ -2,7 +2,7 @@
 # one supply domain: 0-5 VDD_TX/clk_core, 6-9 VDD/clk_core, 10 VDD/clk_dac,
 # 11 VDD/clk_reg. The flip-flops of a domain are cut into horizontal stripes,
 # one a chain, and each chain runs west along the lower half of its stripe
-# and back east along the upper half, so that it starts and ends near the
+# and back east along the upper half, opened at the flip-flop nearest its
 # scan pins on the east edge. SDFH has only QN, so every link inverts.
 source $::env(TXE_FLOW)/plan.tcl
 
@@ -77,6 +77,23 @@ proc txe_chain_order {insts} {
     lappend order [lindex $point 0]
   }
   return $order
+}
+
+# The stripe's order is a loop whose two ends meet at its east end. It is
+# opened at the flip-flop nearest the chain's scan pins, so the chain starts
+# and ends beside them, and the ports' nets stay short.
+proc txe_open_loop_at {order x y} {
+  set nearest 0
+  set best -1
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    lassign [txe_center [lindex $order $i]] flop_x flop_y
+    set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set nearest $i
+    }
+  }
+  return [concat [lrange $order $nearest end] [lrange $order 0 [expr {$nearest - 1}]]]
 }
 
 # A synchroniser's first stage may be inside a chain, never its last link
@@ -181,7 +198,8 @@ foreach domain $domains {
     set index [expr {$first + $chain}]
     set from [expr {$total * $chain / $count}]
     set to [expr {$total * ($chain + 1) / $count - 1}]
-    set order [txe_keep_tail_clear [txe_chain_order [lmap pair [lrange $insts $from $to] {lindex $pair 0}]]]
+    set order [txe_chain_order [lmap pair [lrange $insts $from $to] {lindex $pair 0}]]
+    set order [txe_keep_tail_clear [txe_open_loop_at $order {*}[txe_port_corner "scan_in\[$index\]"]]]
 
     set tail [txe_tail_pin $index]
     set tie_net [$tail getNet]
@@ -218,3 +236,4 @@ close $report
 # global placement, when these ports were still constant
 source $::env(TXE_FLOW)/port_buffers.tcl
 txe_buffer_output_ports
+txe_place_port_buffers

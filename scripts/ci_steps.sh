@@ -25,7 +25,7 @@ step proof make check-shift-write check-shift-write-fault
 step place make place
 if [ -f build/flow/results/asap7/txe/base/3_place.odb ]; then
   step early make ci-early
-  step checks make checks-placed
+  step checks make checks-placed check-upf-fault
 else
   echo "ci step early: FAIL (no placed database)"
   echo "ci step checks: FAIL (no placed database)"
