@@ -13,8 +13,28 @@ ci-early:
 ci:
 	bash scripts/ci_steps.sh
 
-# Whole sign-off from a clean checkout: the flow to GDS, the command, the own simulations
-.PHONY: signoff
+# Whole sign-off from a clean checkout: the flow to GDS with its ECO stage,
+# the command (recording runs/signoff.csv), the own simulations and checks on
+# the final database, and the time of every stage. Each part runs even when
+# one before it fails; the target fails if any did.
+STAGE_TIMES := $(CURDIR)/build/stage_times.txt
+
+.PHONY: signoff stage-times
 signoff: final
-	signoff run signoff/txe.toml -j $(NUM_CORES)
-	$(MAKE) sims
+	@status=0; \
+	start=$$(date +%s); \
+	signoff run signoff/txe.toml -j $(NUM_CORES) --record || status=1; \
+	echo "signoff_run $$(( $$(date +%s) - start ))" > $(CURDIR)/build/signoff_time.txt; \
+	start=$$(date +%s); \
+	$(MAKE) sims || status=1; \
+	echo "sims $$(( $$(date +%s) - start ))" >> $(CURDIR)/build/signoff_time.txt; \
+	start=$$(date +%s); \
+	$(MAKE) checks || status=1; \
+	echo "checks $$(( $$(date +%s) - start ))" >> $(CURDIR)/build/signoff_time.txt; \
+	$(MAKE) stage-times || status=1; \
+	exit $$status
+
+stage-times:
+	python3 $(FLOW_HOME)/util/genElapsedTime.py --logDir $(WORK_HOME)/logs/asap7/txe/base $(WORK_HOME)/logs/asap7/txe/eco > $(STAGE_TIMES)
+	cat $(CURDIR)/build/signoff_time.txt >> $(STAGE_TIMES)
+	cat $(STAGE_TIMES)

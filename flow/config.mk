@@ -85,6 +85,12 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export HOLD_SLACK_MARGIN = 10
 
+# Slew and load repaired to 80% of their limits at every repair_design,
+# so that the routed wires, longer than the estimates, stay under them
+# (route6, repaired to the limits, had 248 pins over the slew limit at SS)
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # Routing: signals M2 to M7, clocks M4 to M7; M8 and M9 carry power only.
 # The global router's own repair is off: its legalisation does not assign
 # new cells to their supply domains. Repair runs after the tree, on a first

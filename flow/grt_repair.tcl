@@ -11,6 +11,7 @@ source $::env(TXE_FLOW)/report_timing.tcl
 txe_report_timing grt_before
 
 global_route -start_incremental
+repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 source $::env(TXE_FLOW)/place_domains.tcl
