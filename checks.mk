@@ -50,13 +50,24 @@ check-clocks:
 	done; \
 	exit $$status
 
-# Proof behind the shift mode's multicycle path to the banks' write data,
-# and the same proof on RTL with the planted fault, which must fail
+# Proofs behind the multicycle paths to the banks' write data, and the same
+# proofs on RTL with each planted fault, where the proof of that name must fail
+SHIFT_WRITE_FAULTS = shift_write staging_before
+
 check-shift-write:
 	bash scripts/prove_shift_write.sh
 
 check-shift-write-fault:
-	rm -rf $(CHECK_HOME)/shift_write && mkdir -p $(CHECK_HOME)/shift_write
-	cp -r rtl $(CHECK_HOME)/shift_write/rtl
-	cd $(CHECK_HOME)/shift_write && patch -p1 < $(CURDIR)/tests/faults/shift_write.patch
-	! RTL_DIR=$(CHECK_HOME)/shift_write/rtl bash scripts/prove_shift_write.sh
+	@status=0; \
+	for fault in $(SHIFT_WRITE_FAULTS); do \
+	  copy=$(CHECK_HOME)/shift_write/$$fault; \
+	  rm -rf $$copy && mkdir -p $$copy && cp -r rtl $$copy/rtl; \
+	  (cd $$copy && patch -s -p1 < $(CURDIR)/tests/faults/$$fault.patch) || exit 1; \
+	  RTL_DIR=$$copy/rtl bash scripts/prove_shift_write.sh > $$copy/proof.txt; \
+	  if grep -q "^$$fault: FAIL" $$copy/proof.txt; then \
+	    echo "$$fault: its proof fails on the planted fault, as it must"; \
+	  else \
+	    cat $$copy/proof.txt; echo "$$fault: its proof does not fail on the planted fault"; status=1; \
+	  fi; \
+	done; \
+	exit $$status

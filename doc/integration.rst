@@ -3,49 +3,15 @@ Rathenow-TXE integration notes
 ==============================
 
 Rathenow-TXE is the 10GBASE-T transmit encoder, one instance per port of the quad-port BASE-T
-PHY. It is a flat ASAP7 block of about 494 x 124 um (a first estimate, fixed at the first
-synthesis) that sits between the receive DSP to the north and the transmit front end to the
-south. Most of it runs on VDD_TX, which the chip switches off when the port is down or linked at
-1 Gb/s or below. The generator banks, the register port, the output stage and the clamps run on
-the always-on VDD. The ports and registers are specified in the interface specification.
+PHY. It is a flat ASAP7 block of 504.198 x 127.44 um (the abstract of eco8's final database)
+that sits between the receive DSP to the north and the transmit front end to the south. Most of
+it runs on VDD_TX, which the chip switches off when the port is down or linked at 1 Gb/s or
+below. The generator banks, the register port, the output stage and the clamps run on the
+always-on VDD. The ports and registers are specified in the interface specification, and these
+notes cover what the chip needs around the block.
 
-Pins and edges
-==============
-
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 44 20
-
-   * - edge
-     - interface
-     - pins
-     - neighbour
-   * - west
-     - PCS
-     - ``pcs_valid``, ``pcs_data[64:0]``, ``pcs_ready``, in the south 40 um of the edge
-     - PCS
-   * - south
-     - DAC
-     - ``dac_sym[39:0]`` and ``clk_dac``, under the east block
-     - transmit front end
-   * - north
-     - echo copy
-     - ``echo_sym[39:0]`` above the east block, ``clk_core`` at the centre of the bank row
-     - receive DSP
-   * - east
-     - register port, power controller, test
-     - ``reg_*``, ``pmc_*``, ``clk_reg``, ``rst_n``, ``scan_en``, ``scan_mode``,
-       ``scan_in[11:0]``, ``scan_out[11:0]``
-     - chip control
-
-Pins are on M4 on the east and west edges and on M5 on the north and south edges. The pin order
-is handed off with the abstract. Each port's budget outside the block is given from the mean
-clock arrival at the block's registers: 0.45 ns for the PCS both ways, 0.69 ns for the DAC
-outputs, 0.50 ns for the echo copy and 4.5 ns for the register port and power controller. Every
-port is assumed to be driven by an x2 buffer and loaded by 5 fF.
-
-Clocks
-======
+Clocks and reset
+================
 
 .. list-table::
    :header-rows: 1
@@ -71,119 +37,319 @@ capture on that same clock. If the chip divides a clock for one of these interfa
 must receive that divided clock, or a copy in phase with it, at the clock pin.
 
 ``rst_n`` is asynchronous and must stay low for at least 30 ns (three clk_reg cycles) with all
-three clocks running. In function ``scan_en`` and ``scan_mode`` are tied to 0.
+three clocks running. In function ``scan_en`` and ``scan_mode`` must be tied to 0.
+
+Port budgets
+============
+
+Every budget is the delay outside the block, counted from the mean arrival of the port's clock
+at the block's own registers, at each corner, and not from the clock pin. The chip's clock tree
+must therefore reach the partner's registers at the same time as the block's own. The minimum
+delay outside is 0 everywhere. Inputs are taken as driven by a ``BUFx2_ASAP7_75t_R`` and outputs as loaded by
+5 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 14 16 16
+
+   * - interface
+     - ports
+     - clock
+     - func, txoff
+     - shift
+   * - PCS
+     - ``pcs_valid``, ``pcs_data``, ``pcs_ready``
+     - clk_core
+     - 0.45 ns
+     - 4.0 ns
+   * - DAC
+     - ``dac_sym``
+     - clk_dac
+     - 0.69 ns
+     - 4.0 ns
+   * - echo copy
+     - ``echo_sym``
+     - clk_dac
+     - 0.50 ns
+     - 4.0 ns
+   * - register port
+     - ``reg_*``
+     - clk_reg
+     - 4.5 ns
+     - 4.0 ns
+   * - power controller
+     - ``pmc_iso``, ``pmc_tx_rst_n``, ``pmc_tx_idle``
+     - clk_reg
+     - 4.5 ns
+     - 4.0 ns (output), inputs held
+   * - scan, chains 0 to 9
+     - ``scan_in``, ``scan_out``
+     - clk_core
+     - 0.445 ns
+     - 4.0 ns
+   * - scan, chain 10
+     - ``scan_in[10]``, ``scan_out[10]``
+     - clk_dac
+     - 0.50 ns
+     - 4.0 ns
+   * - scan, chain 11
+     - ``scan_in[11]``, ``scan_out[11]``
+     - clk_reg
+     - 4.0 ns
+     - 4.0 ns
+   * - scan enable
+     - ``scan_en``
+     - shift clock
+     - held at 0
+     - 4.0 ns
+
+In shift every port is timed against the one 100 MHz shift clock at 40% of its period, which is
+the tester's share. The scan ports keep 40% of their chain clock's period in func and txoff as
+well, since ``scan_out`` follows the last flip-flop of its chain in every mode.
+
+``pmc_iso`` and ``pmc_tx_rst_n`` keep their 4.5 ns budget, and their paths inside the block are
+bounded by one clk_reg period (10 ns from the port), because the power controller changes them
+only while the transmitter is idle or in reset. The controller must keep to that. Their hold
+checks stay. ``rst_n`` reaches only the reset synchronisers and is bounded by 1.111 ns with no
+hold check.
+
+No port path passes an SRAM, so the budgets do not rest on the SRAMs' views. Those views are
+typical only, so internal paths through SRAM pins at SS and FF are estimates, timed with a 10%
+derate on the macros.
+
+Pins
+====
+
+Pins are on M4 on the east and west edges and on M5 on the north and south edges. Each
+interface's pins are placed as one group, in the order in which ``flow/pins.tcl`` lists them,
+and the clock pins on their own. The order below is that of eco8's abstract, given along each
+edge away from the lower-left corner, with positions in um from that corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - edge
+     - direction
+     - order
+   * - west
+     - south to north
+     - ``pcs_valid``, ``pcs_data[0]`` to ``pcs_data[64]`` (y 28.1 to 34.4), then ``pcs_ready``
+       alone at y 39.1, in the always-on band above the TX region
+   * - south
+     - west to east
+     - ``dac_sym[0]`` to ``dac_sym[19]`` (pairs A and B, x 377.8 to 379.6), ``clk_dac`` at
+       x 437.9, ``dac_sym[20]`` to ``dac_sym[39]`` (pairs C and D, x 440.0 to 441.8)
+   * - north
+     - west to east
+     - ``clk_core`` at x 203.6, over the middle channel of the bank row, then ``echo_sym[0]``
+       to ``echo_sym[39]`` (x 379.0 to 382.8)
+   * - east
+     - south to north
+     - ``pmc_iso``, ``pmc_tx_rst_n``, ``pmc_tx_idle``, ``rst_n``, ``scan_en``, ``scan_mode``,
+       ``scan_in[0]`` to ``scan_in[11]``, ``scan_out[0]`` to ``scan_out[11]`` (y 57.0 to
+       59.8), ``clk_reg`` at y 63.7, then ``reg_rdata[0]`` to ``reg_rdata[31]``, ``reg_ack``,
+       ``reg_req``, ``reg_we``, ``reg_addr[0]`` to ``reg_addr[11]``, ``reg_wdata[0]`` to
+       ``reg_wdata[31]`` (y 65.8 to 73.3)
+
+The block has 259 signal pins. The pin order is handed off with the abstract, and a
+neighbour's pins should follow the same order to avoid crossing its bus.
 
 Power sequence
 ==============
 
 VDD and VDD_TX are both 0.7 V with a common VSS. The power controller drives ``pmc_iso`` and
-``pmc_tx_rst_n`` on clk_reg and reads ``pmc_tx_idle``. It follows this sequence.
+``pmc_tx_rst_n`` on clk_reg and reads ``pmc_tx_idle``.
 
-1. Power-down. Software clears TX_ENABLE. The controller waits for ``pmc_tx_idle``, which rises
-   within 900 clk_core cycles plus 4 clk_reg cycles with clk_dac running. It then sets
-   ``pmc_iso``, pulls ``pmc_tx_rst_n`` low with clk_core and clk_dac running, and switches
-   VDD_TX off.
-2. Off. ``pmc_iso`` stays 1 and ``pmc_tx_rst_n`` stays 0. The DAC port sends the idle symbol and
-   the register port works.
-3. Restore. The controller switches VDD_TX on, holds ``pmc_tx_rst_n`` low for at least 16
-   clk_core cycles with clk_core and clk_dac running, raises it, and clears ``pmc_iso`` at least
-   one clk_reg cycle later. Software then sets TX_ENABLE.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
 
-``pmc_iso`` must be 1 whenever VDD_TX is off or ramping. The block's constraints bound the
-paths from ``pmc_iso`` and ``pmc_tx_rst_n`` by one clk_reg period, on the grounds that the
-controller changes them only while the transmitter is idle or in reset, so the controller must
-keep to that. The banks keep the generator through power-down.
+   * - phase
+     - sequence
+   * - power-down
+     - Software clears TX_ENABLE. The framer closes the open frame with idle blocks, and the
+       pipeline and the FIFO drain. ``pmc_tx_idle`` rises within 900 clk_core cycles plus 4
+       clk_reg cycles, with clk_dac running and TX_CLK_EN at 1. The controller then sets
+       ``pmc_iso``, pulls ``pmc_tx_rst_n`` low with clk_core and clk_dac running, and
+       switches VDD_TX off.
+   * - off
+     - ``pmc_iso`` stays 1 and ``pmc_tx_rst_n`` stays 0. The register port works, the DAC port
+       sends the idle symbol and the banks keep the generator.
+   * - restore
+     - The controller switches VDD_TX on with ``pmc_iso`` at 1 and ``pmc_tx_rst_n`` at 0. It
+       holds ``pmc_tx_rst_n`` low for at least 16 clk_core cycles with clk_core and clk_dac
+       running, raises it, and clears ``pmc_iso`` at least one clk_reg cycle later. Software
+       then sets TX_ENABLE.
+
+``pmc_iso`` must be 1 whenever VDD_TX is off or ramping. The banks keep their contents through
+power-down, so no generator reload is needed after a restore.
+
+Clamps
+------
+
+Every signal that leaves the VDD_TX domain passes one clamp on the always-on side, a kit AND
+gate (``AND2x2_ASAP7_75t_R``) with the inverse of ``pmc_iso``. There are 63 clamps, and each
+holds its signal at 0, the idle value of every ``u_tx`` output. While ``pmc_iso`` is 1 the
+block shows the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 10 54
+
+   * - clamped signal
+     - value
+     - seen as
+   * - ``pcs_ready``
+     - 0
+     - The PCS port takes no block.
+   * - scan chain outputs 0 to 5
+     - 0
+     - ``scan_out[5:0]`` are 0.
+   * - FIFO push and word (41 bits)
+     - 0
+     - No word enters the FIFO. Once it is empty, ``dac_sym`` and ``echo_sym`` carry the idle
+       symbol, 0 on every pair.
+   * - bank read enable and address (9 bits)
+     - 0
+     - The encoder reads no bank.
+   * - transmitter busy, frame done
+     - 0
+     - TX_BUSY reads 0 and the frame counter stops.
+   * - frame-buffer BIST busy, done and fail (4 bits)
+     - 0
+     - Those status fields read 0.
+
+With TX_ENABLE at 0, ``pmc_tx_idle`` is 1 through the off phase once the FIFO flush at the TX-domain reset is complete. ``scan_out[11:6]`` and the register port are
+always-on and work as in func. The UPF (``upf/txe.upf``) names these clamps as the isolation
+cells of the ``u_tx`` domain, with clamp value 0 on ``pmc_iso`` active high, so no tool inserts
+others.
 
 Scan
 ====
 
-The block has twelve scan chains, each inside one clock and one supply domain, of at most 500
-flip-flops.
+After synthesis every flip-flop is swapped to a scan flip-flop (SDFH) and placement stitches
+twelve chains, each inside one clock and one supply domain, so no chain needs a lockup latch.
+Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. SDFH has only an inverted output, so every
+link of a chain inverts. The lengths below are those stitched by the flow run of route6, whose
+database eco8 continues.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 16 18 16 20 30
 
    * - chains
-     - domain
+     - supply
+     - clock pin
+     - flip-flops per chain
      - note
    * - 0 to 5
-     - VDD_TX, clk_core
-     - ``scan_out`` through clamps, 0 while ``pmc_iso`` is 1
-   * - 6 to 9
-     - VDD, clk_core
+     - VDD_TX
+     - ``clk_core``
+     - 395
+     - ``scan_out`` through a clamp, 0 while ``pmc_iso`` is 1
+   * - 6, 8
+     - VDD
+     - ``clk_core``
+     - 418
+     -
+   * - 7, 9
+     - VDD
+     - ``clk_core``
+     - 419
      -
    * - 10
-     - VDD, clk_dac
+     - VDD
+     - ``clk_dac``
+     - 114
      -
    * - 11
-     - VDD, clk_reg
+     - VDD
+     - ``clk_reg``
+     - 84
      -
 
-In shift, the tester drives clk_core, clk_dac and clk_reg from one 100 MHz source in phase, with
-``scan_en`` and ``scan_mode`` at 1, ``pmc_iso`` at 0 and VDD_TX on. The shift constraints time
-the three clocks as one synchronous clock, and the block's hold is repaired for that. The scan
-ports assume 2.0 ns of delay outside the block.
+A full load takes 419 shift cycles, 4.19 us at 100 MHz.
 
-In capture, only one of the three clocks is pulsed in each capture cycle. Pattern generation
-must keep to this rule, because the three clock pins have separate trees and are not aligned to
-the 8 ps that a capture across domains would need. Capture runs at tester speed. There is no
-on-chip clock controller, and at-speed test is outside this block. The SRAMs are not scanned
-and are tested by the block's own BISTs through the register port, and no bank is written
-during shift.
+During test ``scan_mode`` is 1, which holds the reset synchronisers' outputs inactive, with
+``pmc_iso`` at 0, ``rst_n`` and ``pmc_tx_rst_n`` high and VDD_TX on. For shift, ``scan_en`` is
+1 and the tester drives clk_core, clk_dac and clk_reg from one 100 MHz source in phase. The TX
+clock gate takes ``scan_en`` on its test enable, so the TX branch shifts too.
 
-Hand-off views
-==============
+For capture, ``scan_en`` is 0 and the tester pulses exactly one of the three clock pins in each
+capture cycle. Paths between clock domains are therefore never captured. Pattern generation
+must keep to this rule, because the three clock trees are not aligned to the 8 ps that a
+capture across domains would need. Capture runs at tester speed. There is no on-chip clock
+controller, and at-speed test is outside this block.
+
+The shift constraints leave ``scan_en`` free, so both shift and capture cycles are timed in
+them at the shift clock. ``scan_en`` has the budget of every other shift input, at most 4.0 ns
+and at least 0 outside, so the tester must settle it within that window both when it falls
+before a capture pulse and when it rises after one. It reaches the scan enable of every scan
+flip-flop and the TX clock gate's test enable. Capture paths between domains are timed as if
+all three clocks were pulsed together, which is conservative under the one-clock rule.
+
+The SRAMs are not scanned. The two BISTs test them through the register port, so patterns must
+take their read data as unknown. No bank is written while ``scan_mode`` is 1, in shift or
+capture cycles (``make check-shift-write`` proves it), so a scan test leaves the generator
+contents as they were.
+
+IR drop and power
+=================
+
+The requirements limit static drop to 3% per rail at 1.25 times peak load. The block is flat,
+and nothing lies between its bumps and its grid, so its rails take the whole 3%. Since static
+drop is linear in load, the limit in ``signoff/txe.limits.toml`` is 3% / 1.25 = 2.4% (16.8 mV
+at 0.7 V) at the peak load of the full-rate workload, with every bank read in each encode cycle.
+Each bank is taken as 4.0 mW and each frame buffer as 1.5 mW at that workload, and the frame
+buffers' Liberty views already give more than that.
+
+The whole sign-off run signoff-eco8 found the following at TT. The macros' part of both the
+drop and the power rests on the SRAMs' typical-only views and the stated macro power, so these
+figures are estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 30 30 40
 
-   * - view
-     - content
-   * - GDS
-     - The routed layout of the block.
-   * - LEF
-     - The abstract: outline, pins with their layers, routing obstructions and the supply pins
-       of VDD, VDD_TX and VSS.
-   * - Liberty
-     - A timing model of the block at the SS and FF corners, made from the routed design with
-       extracted parasitics.
-   * - netlist
-     - The final gate-level Verilog netlist, with the scan chains stitched.
-   * - SPEF
-     - The extracted parasitics of the routed block at the sign-off corners.
-   * - SDC
-     - The constraints by mode (func, txoff, shift), with each exception's reason.
-   * - UPF
-     - The power intent described below.
-   * - pin order
-     - The pins of each edge in order, as placed.
+   * - figure
+     - limit
+     - signoff-eco8 (estimate)
+   * - static drop, VDD
+     - 2.4%
+     - 1.25% (8.74 mV)
+   * - static drop, VDD_TX
+     - 2.4%
+     - 2.06% (14.4 mV, at frame buffer 1)
+   * - static drop, VSS
+     - 2.4%
+     - 1.90% (13.3 mV, at frame buffer 0)
+   * - power on the workload
+     -
+     - 63.46 mW, of which the macros take 46.97 mW
+
+VDD bumps sit over the bank row and the east block, VDD_TX bumps over the TX region and VSS
+bumps throughout, at a 50 um pitch. If the chip feeds the block through a parent's grid instead,
+the parent's drop to the block's supply pins adds to the block's own, and the 3% must be shared
+between the two levels. A parent that takes 1% at 1.25 times peak, for example, leaves the
+block 2%, which is 1.6% at the workload's peak, and the block's limit must then be set to that
+figure.
 
 Power intent
 ============
 
-The UPF declares the supply nets VDD, VDD_TX and VSS and two power domains. The top domain
-runs on VDD and VSS. The domain of ``u_tx`` runs on VDD_TX and VSS, and VDD_TX is switched off
-the chip, so the block has no power switch. The power states are both rails on (func) and VDD
-on with VDD_TX off (txoff). Every output of ``u_tx`` is isolated to 0 on the parent side by
-``pmc_iso``, active high. The isolation cells are the clamps already in the RTL (``txe_clamp``,
-one AND gate per signal), so no tool inserts others. There is no retention, and no level
-shifter is needed since both rails are 0.7 V. The TX clock gate and the reset synchronisers are
-in the top domain.
+The UPF declares the supply nets VDD, VDD_TX and VSS and two power domains. The top domain runs
+on VDD and VSS, and the domain of ``u_tx`` on VDD_TX and VSS. VDD_TX is switched off the chip,
+so the block has no power switch. The power states are both rails on (func) and VDD on with
+VDD_TX off (txoff). There is no retention, and no level shifter is needed since both rails are
+0.7 V. The TX clock gate and the reset synchronisers are in the top domain.
 
-IR drop
-=======
+Hand-off views
+==============
 
-Static drop is limited to 3% per rail at 1.25 times peak load. Since static drop is linear in
-load, this is 3% / 1.25 = 2.4% (16.8 mV at 0.7 V) at the peak load of the full-rate workload,
-with every bank read in each encode cycle. Sign-off takes each bank as 4.0 mW and each frame
-buffer as 1.5 mW at that workload.
-
-The block takes its supply from bumps at a 50 um pitch over its own regions, VDD over the bank
-row and the east block, VDD_TX over the TX region and VSS throughout. No on-chip level lies
-between those bumps and the block's grid, so as built the block's share is the whole limit.
-When the block is fed through a parent's grid instead, the parent's drop to the block's supply
-pins adds to the block's own, and the 3% must be divided between the two levels. As an example,
-a parent that takes 1% at 1.25 times peak leaves the block 2%, which is 1.6% at the workload's
-peak, and the block's limit must then be set to that figure.
+The views are listed in the hand-off notes: GDS (the SRAMs as empty cells, to be merged from the
+chip's memory compiler under the names ``fakeram7_256x256`` and ``fakeregfile_128x64``), the
+LEF abstract, the final netlist with the chains stitched, SPEF, Liberty models by mode at SS
+and FF, and the SDC by mode (func, txoff, shift). The UPF and the pin order are handed off
+beside them. The Liberty models time arcs through the SRAMs from their typical-only views, so
+those arcs are estimates.

@@ -113,12 +113,13 @@ Ports
      - in
      - 1
      - shift
-     - Scan enable. 0 in func and txoff.
+     - Scan enable: 1 shifts the chains, 0 captures. 0 in func and txoff.
    * - ``scan_mode``
      - in
      - 1
      - static
-     - Test mode. Holds the reset synchronisers' outputs inactive. 0 in func and txoff.
+     - Test mode. Holds the reset synchronisers' outputs inactive and every bank's write enable
+       low. 0 in func and txoff.
    * - ``scan_in``
      - in
      - 12

@@ -607,16 +607,17 @@ The block has three modes.
      - VDD_TX off and the clamps set. It is func with ``pmc_iso`` held at 1. The banks, the
        register port, the FIFO and the output stage work, and the DAC port sends the idle symbol.
    * - shift
-     - Scan shift. ``scan_en`` and ``scan_mode`` 1, ``pmc_iso`` 0, resets inactive. clk_core,
-       clk_dac and clk_reg are driven in phase from one 100 MHz tester source.
+     - Scan test, shift and capture. ``scan_mode`` 1, ``pmc_iso`` 0, resets inactive,
+       ``scan_en`` free. clk_core, clk_dac and clk_reg are driven in phase from one 100 MHz
+       tester source, and a capture cycle pulses one of them.
 
 After synthesis every flip-flop is swapped to a scan flip-flop (SDFH) and placement stitches
 the chains. Each chain stays inside one clock and one supply domain and holds at most 500
 flip-flops. No chain ends on a synchroniser's first stage. Each VDD_TX chain ends at its clamp's
 input, so its ``scan_out`` bit is 0 while ``pmc_iso`` is 1. The clock gate takes ``scan_en`` on
 its test enable, so clk_tx runs during shift. The SRAMs are not scanned, since the two BISTs
-cover them. Every bank's ``we_in`` is held at 0 while ``scan_en`` is 1, so shifting never
-writes a bank.
+cover them. Every bank's ``we_in`` is held at 0 while ``scan_mode`` is 1, so neither shift nor
+capture writes a bank.
 
 .. list-table::
    :header-rows: 1
@@ -1041,9 +1042,11 @@ and ``dac_sym`` and ``echo_sym`` from clk_dac.
      - func with ``pmc_iso`` at 1 by case analysis.
    * - shift
      - Its own SDC. The three clocks are one 10 ns clock source in phase, timed as synchronous,
-       with no asynchronous grouping, so every path between chains is timed. ``scan_en`` and
-       ``scan_mode`` at 1, ``pmc_iso`` at 0, by case analysis. ``scan_in`` and ``scan_out`` have
-       2.0 ns of outside delay, a tester budget assumed here.
+       with no asynchronous grouping, so every path between chains is timed. ``scan_mode`` at
+       1, ``pmc_iso`` at 0, resets inactive, by case analysis. ``scan_en`` is free, so shift and
+       capture cycles are both timed, and it has the budget of every other shift input: 4.0 ns
+       outside, from the mean clock arrival at the registers. A capture cycle pulses one clock
+       only, so timing the paths between domains as one clock is conservative.
 
 In shift the functional crossings are ordinary paths. Their hold is never seen by the
 functional repair (the scan flip-flop's D arc is unconditional and those paths carry
@@ -1065,11 +1068,16 @@ would leave the check at L). The rule holds because a bank write waits at least 
 after its command, the command is acknowledged only after the write, staging writes wait while
 a bank write is pending, and the BIST waits two cycles after each inversion of the staging
 register. An assertion in ``txe_gen_bank`` checks the rule in every bench run. ``wd_in`` matters
-to a bank only on a write. In shift no bank writes (``we_in`` is held at 0 by ``scan_en``), so
-the same pair of exceptions stands in the shift SDC with that reason. ``make check-shift-write``
-proves it: a SAT proof over ``txe_gen_bank``, its registers taken as free, that ``scan_en`` at 1
-gives the macro's write enable 0 (it fails on tests/faults/shift_write.patch, which drops the
-gating; ``make check-shift-write-fault`` runs that case, and CI runs both).
+to a bank only on a write. In the shift mode no bank writes, in shift or capture cycles
+(``we_in`` is held at 0 by ``scan_mode``), so the shift SDC moves the hold check to the edge
+before the launch with that reason and keeps setup at one cycle. ``make check-shift-write``
+proves it: a SAT proof over ``txe_gen_bank``, its registers taken as free, that ``scan_mode`` at
+1 gives the macro's write enable 0. A second proof over ``txe_aon`` shows the setup half of the
+rule for every state: a staging load never meets a bank write issued for the next edge. The
+hold half holds only in states reached from reset (a shifted-in state can hold a registered
+bank write beside a staging write), which is why the shift mode needs the first proof. Each
+proof fails on its planted fault in tests/faults (``make check-shift-write-fault``), and CI
+runs both.
 
 A second pair starts at the staging register: to its read-back register and to the bank BIST
 comparators, setup 2 and hold 1, asserted in ``txe_csr`` and ``txe_gen_bist`` (see the
@@ -1171,4 +1179,7 @@ compare, the one setup miss (21.9 ps at SS), is clocked from a bank whose clock 
 100 ps after the compare register's, and is left to the tree. From here an RTL change needs a reason
 from a report, a review or a failing test, named in its commit. The ECO stage then closed every
 timing item of the whole sign-off run on the layout alone (runs/eco7.rst, runs/eco8.rst,
-signoff-eco8); no RTL change was asked for.
+signoff-eco8); no RTL change was asked for. One change came after: with ``scan_en`` free in the
+shift mode, so that its paths are timed, a capture cycle could write a bank from a shifted-in
+state, where the staging rule is not proved. The banks' write enable is now gated by
+``scan_mode`` instead of ``scan_en`` (``txe_gen_bank``), which the shift write proof covers.

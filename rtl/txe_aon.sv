@@ -261,7 +261,7 @@ module txe_aon #(
     ) u_bank (
       .clk           (clk_core),
       .rst_n         (rst_core_n),
-      .scan_en       (scan_en),
+      .scan_mode     (scan_mode),
       .read_enable   (clamped_gen_rd_en),
       .read_address  (clamped_gen_rd_addr),
       .write_pending (write_pending),

@@ -8,7 +8,7 @@ module txe_gen_bank #(
 ) (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
+  input  logic         scan_mode,
 
   input  logic         read_enable,
   input  logic [7:0]   read_address,
@@ -90,9 +90,9 @@ module txe_gen_bank #(
     end
   end
 
-  // no bank writes while scan shifts, so shifting keeps the generator and the staging
-  // multicycle path holds in shift too
-  assign macro_write = sram_write & !scan_en;
+  // no bank writes in test mode, in shift or capture cycles, so scan keeps the generator and
+  // the staging multicycle path holds in the shift mode too
+  assign macro_write = sram_write & !scan_mode;
 
   txe_sram_gen u_sram (
     .clk          (clk),
