@@ -1086,9 +1086,18 @@ comments in the functional SDC).
 Clock tree targets
 ------------------
 
-The own skew check holds the plan's targets, which are first estimates. They are clk_core
-insertion at most 300 ps and skew at most 50 ps, clk_dac and clk_reg insertion at most 150 ps
-and skew at most 30 ps.
+The own skew check holds the plan's targets. clk_core's insertion is at most 300 ps and its
+skew at most 50 ps. Its insertion sets the on-chip variation on every path that crosses the
+bank row, 5% of each side's clock path, so 300 ps costs about 15 ps of a 1,111 ps cycle.
+
+clk_dac and clk_reg have skew at most 30 ps, and their mean insertion is matched to clk_core's
+within 30 ps, with the same 300 ps bound. The first estimate gave them 150 ps, the short tree
+of a few hundred flip-flops. That estimate is replaced for the shift mode, where the tester
+drives all three clock pins in phase, so the difference between the trees appears on every
+crossing as skew. With the short trees, hold repair under the shift constraints added about
+1,300 buffers; with the roots delayed to clk_core's mean, about 60 (runs/cts8.rst). In func the
+three clocks are asynchronous, and their port budgets count from each clock's mean arrival at
+its registers, so the longer roots cost nothing there.
 
 Verification
 ============

@@ -9,11 +9,13 @@
 # corner (60 ps by default, so at most 60 ps at the typical one whatever
 # the ratio) gets more buffers of the same cell on the same input net:
 # one for each macro clock pin on it, or, with none, one for the half of
-# its sinks away from the driver. Needs the timer with the routed
-# parasitics; returns the new buffers.
+# its sinks away from the driver. With macros_always, a macro clock pin
+# gets its own buffer on any leaf (the clock tree stage does this, so that
+# the balancing after it sees the macros' arrivals). Needs the timer with
+# parasitics, routed or estimated from placement; returns the new buffers.
 source $::env(TXE_FLOW)/plan.tcl
 
-proc txe_split_slow_clock_leaves {} {
+proc txe_split_slow_clock_leaves {{macros_always 0}} {
   set limit 60.0
   if {[info exists ::env(TXE_CLOCK_SLEW_PS)]} {
     set limit $::env(TXE_CLOCK_SLEW_PS)
@@ -43,7 +45,11 @@ proc txe_split_slow_clock_leaves {} {
         lappend sinks $iterm
       }
     }
-    if {$driver eq "NULL" || !$leaf || [llength $sinks] < 4} {
+    set macros 0
+    foreach sink $sinks {
+      incr macros [[[$sink getInst] getMaster] isBlock]
+    }
+    if {$driver eq "NULL" || !$leaf || ([llength $sinks] < 4 && !($macros_always && $macros > 0 && [llength $sinks] > 1))} {
       continue
     }
     if {![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
@@ -60,7 +66,7 @@ proc txe_split_slow_clock_leaves {} {
         set worst $slew
       }
     }
-    if {$worst > $limit} {
+    if {$worst > $limit || ($macros_always && $macros > 0)} {
       lappend leaves [list $net $driver $sinks $worst]
     }
   }
@@ -82,7 +88,10 @@ proc txe_split_slow_clock_leaves {} {
         lappend flops $sink
       }
     }
-    if {[llength $groups] == 0} {
+    if {[llength $flops] == 0} {
+      # a leaf of macro pins only keeps the first on its driver
+      set groups [lrange $groups 1 end]
+    } elseif {[llength $groups] == 0} {
       set points {}
       foreach sink $flops {
         set box [$sink getBBox]

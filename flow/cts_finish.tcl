@@ -1,5 +1,6 @@
-# After the tree: SRAM clock pins onto the register tree, constraints read
-# again against the built tree, then setup and hold repair at both corners
+# After the tree: SRAM clock pins onto the register tree, the clock leaves
+# finished and balanced, constraints read again against the built tree,
+# then setup and hold repair at both corners
 source $::env(TXE_FLOW)/plan.tcl
 source $::env(TXE_FLOW)/report_timing.tcl
 
@@ -64,6 +65,18 @@ foreach entry $::txe_sram_clock_pins {
   $iterm connect $nearest
   utl::report [format "Clock tree: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$nearest getName] [txe_um $best]]
 }
+
+# Each macro clock pin on a buffer of its own, leaves over the slew limit
+# split, then the taps and the other clocks' roots balanced, so that every
+# clock net exists before routing
+source $::env(TXE_FLOW)/clock_split.tcl
+source $::env(TXE_FLOW)/clock_balance.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+txe_split_slow_clock_leaves 1
+set padding [txe_balance_taps]
+set delays [txe_match_clock_roots clk_core {clk_dac clk_reg}]
+utl::report "Clock tree: $padding buffers to balance the taps, $delays to delay clk_dac and clk_reg"
 
 # Port budgets count from the mean arrival at the registers, which exists
 # only now: the constraints are read again with the tree marked as built.

@@ -5,12 +5,15 @@
 # from placement). Exits 1 above a limit, and when it can't run.
 source $::env(SCRIPTS_DIR)/util.tcl
 
-# Clock tree targets of the design plan (Clocking): insertion, then skew, in ps
+# Clock tree targets of the design plan (Clock tree targets): insertion, skew,
+# and the clock whose mean insertion this one's must match, in ps
 set limits {
-  clk_core {300 50}
-  clk_dac {150 30}
-  clk_reg {150 30}
+  clk_core {300 50 {}}
+  clk_dac {300 30 clk_core}
+  clk_reg {300 30 clk_core}
 }
+set match_limit 30
+set means [dict create]
 
 proc fail_run {message} {
   puts "check_clocks: cannot run: $message"
@@ -132,7 +135,7 @@ proc span {values} {
 set faults {}
 set reached {}
 dict for {clock limit} $limits {
-  lassign $limit insertion_limit skew_limit
+  lassign $limit insertion_limit skew_limit matched_to
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     fail_run "no clock port $clock"
@@ -194,6 +197,15 @@ dict for {clock limit} $limits {
     append line [format "; SRAM clock pins %d, %.1f to %.1f ps" [llength $macro_pins] $low $high]
   }
   set verdict PASS
+  dict set means $clock $mean
+  if {$matched_to ne ""} {
+    set offset [expr {$mean - [dict get $means $matched_to]}]
+    append line [format "; mean %+.1f ps from %s's (at most %d)" $offset $matched_to $match_limit]
+    if {abs($offset) > $match_limit} {
+      set verdict FAIL
+      lappend faults [format "%s: mean insertion %.1f ps, %+.1f ps from %s's, beyond %d ps" $clock $mean $offset $matched_to $match_limit]
+    }
+  }
   if {$last > $insertion_limit} {
     set verdict FAIL
     lassign [lindex [lsort -real -index 0 -decreasing $latest] 0] time name
