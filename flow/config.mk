@@ -99,6 +99,7 @@ export CAP_MARGIN = 20
 # domains first).
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+export FASTROUTE_TCL = $(TXE_FLOW)/fastroute.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TXE_FLOW)/grt_repair.tcl
 
