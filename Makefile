@@ -51,13 +51,14 @@ grt: cts
 route: grt
 	$(ORFS) route
 
-# ECO stage on the routed database: a round under the shift constraints,
-# then one under the functional constraints (flow/eco.tcl), then the last
-# hold paths mended by threshold-voltage swaps, without routing
-# (flow/hold_swap.tcl); the result is
-# the routed database of the flow variant 'eco', which the final stage
-# fills, reports and streams to GDS. A round with nothing to repair writes
-# its input unchanged.
+# ECO stage on the routed database (flow/eco.tcl): the parasitics of the
+# routed database, a round under the shift constraints, then one under the
+# functional constraints, each routing only the nets that it touched, then
+# the last hold paths mended by threshold-voltage swaps, without routing
+# (flow/hold_swap.tcl). The result is the routed database of the flow
+# variant 'eco', which the final stage fills, reports and streams to GDS.
+# A round with nothing to repair writes its input unchanged; each writes
+# its counts and step times to reports/.../eco_TAG.txt.
 ECO_RESULTS := $(WORK_HOME)/results/asap7/txe/eco
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl
 # ECO_REPAIR=0 reports the routed timing of both rounds and repairs nothing
@@ -66,16 +67,28 @@ ECO_REPAIR ?= 1
 eco: route
 	$(MAKE) $(ECO_RESULTS)/5_route.odb
 
-$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/hold_swap.tcl constraints/flow.sdc constraints/flow_shift.sdc
-	TXE_ECO_IN=$(RESULTS)/5_route.odb TXE_ECO_OUT=$(RESULTS)/5_4_eco_shift.odb \
-	  TXE_ECO_SDC=$(CURDIR)/constraints/flow_shift.sdc TXE_ECO_TAG=eco_shift TXE_ECO_REPAIR=$(ECO_REPAIR) \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_shift
-	test -f $(RESULTS)/5_4_eco_shift.odb
-	TXE_ECO_IN=$(RESULTS)/5_4_eco_shift.odb TXE_ECO_OUT=$(RESULTS)/5_5_eco_func.odb \
-	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=eco_func TXE_ECO_REPAIR=$(ECO_REPAIR) \
-	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_5_eco_func
-	test -f $(RESULTS)/5_5_eco_func.odb
-	TXE_SWAP_IN=$(RESULTS)/5_5_eco_func.odb TXE_SWAP_SPEF=$(RESULTS)/eco_eco_func_after.spef \
+# A round whose detailed routing stops on a pin without an access point
+# (DRT-1231) lists the nets there and is run again in a fresh session, which
+# frees them too; at most three attempts a round.
+ECO_ROUND = rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2)_free.txt; \
+	for attempt in 1 2 3; do \
+	  TXE_ECO_IN=$(RESULTS)/$(1).odb TXE_ECO_SPEF=$(RESULTS)/$(1).spef \
+	    TXE_ECO_OUT=$(RESULTS)/$(2).odb TXE_ECO_OUT_SPEF=$(RESULTS)/$(2).spef \
+	    TXE_ECO_FREE=$(RESULTS)/$(2)_free.txt \
+	    TXE_ECO_SDC=$(CURDIR)/constraints/$(3) TXE_ECO_TAG=$(4) TXE_ECO_REPAIR=$(ECO_REPAIR) \
+	    $(ECO_RUN) RUN_LOG_NAME_STEM=$(2)_$$attempt && break; \
+	done; \
+	test -f $(RESULTS)/$(2).odb
+
+$(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/slew_repeaters.tcl flow/hold_swap.tcl \
+  constraints/flow.sdc constraints/flow_shift.sdc constraints/shift.sdc
+	TXE_ECO_IN=$(RESULTS)/5_route.odb TXE_ECO_OUT_SPEF=$(RESULTS)/5_route.spef \
+	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=route \
+	  $(ECO_RUN) RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -f $(RESULTS)/5_route.spef
+	$(call ECO_ROUND,5_route,5_5_eco_shift,flow_shift.sdc,eco_shift)
+	$(call ECO_ROUND,5_5_eco_shift,5_6_eco_func,flow.sdc,eco_func)
+	TXE_SWAP_IN=$(RESULTS)/5_6_eco_func.odb TXE_SWAP_SPEF=$(RESULTS)/5_6_eco_func.spef \
 	  TXE_SWAP_OUT=$(RESULTS)/5_7_hold_swap.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=5_7_hold_swap
 	test -f $(RESULTS)/5_7_hold_swap.odb

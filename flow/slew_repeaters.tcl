@@ -9,8 +9,9 @@
 # BUFx4, placed halfway between the driver and their centre, which the
 # original net then drives. A pin that is the net's driver counts its
 # loads farther than the median; an input port drives from its pin. Clock
-# nets are left to the clock split, and nets that reach an output port to
-# its port buffer. Returns the new buffers.
+# nets are left to the clock tree, and nets that reach an output port to
+# its port buffer. txe_slew_repeater_loads finds the loads and changes
+# nothing; txe_add_slew_repeaters adds the buffers and returns them.
 source $::env(TXE_FLOW)/plan.tcl
 
 # odb instance terminal of a pin name as the timer prints it
@@ -47,13 +48,12 @@ proc txe_driver_point {net} {
   return {}
 }
 
-proc txe_add_slew_repeaters {} {
+# Net name to the loads that move behind a repeater
+proc txe_slew_repeater_loads {} {
   set percent 85
   if {[info exists ::env(TXE_SLEW_REPEAT_PCT)]} {
     set percent $::env(TXE_SLEW_REPEAT_PCT)
   }
-  set block [txe_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 
   # the pins over the share of their limit: the limit is lowered for the
   # report and put back; the Liberty limit of 320 ps binds every pin here
@@ -67,7 +67,7 @@ proc txe_add_slew_repeaters {} {
   close $file
   file delete $report
 
-  array set far {}
+  set far [dict create]
   set pins 0
   foreach line $lines {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
@@ -97,18 +97,24 @@ proc txe_add_slew_repeaters {} {
       }
       set loads [lsort -real -index 0 $loads]
       foreach entry [lrange $loads [expr {[llength $loads] / 2}] end] {
-        lappend far([$net getName]) [lindex $entry 1]
+        dict lappend far [$net getName] [lindex $entry 1]
       }
     } else {
-      lappend far([$net getName]) $iterm
+      dict lappend far [$net getName] $iterm
     }
   }
+  utl::report "slew repeaters: $pins pins over $percent% of the slew limit, on [dict size $far] nets to repeat"
+  return $far
+}
 
+proc txe_add_slew_repeaters {far} {
+  set block [txe_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
   set added {}
-  foreach net_name [lsort [array names far]] {
+  foreach net_name [lsort [dict keys $far]] {
     set net [$block findNet $net_name]
     lassign [txe_driver_point $net] dx dy
-    set loads [lsort -unique $far($net_name)]
+    set loads [lsort -unique [dict get $far $net_name]]
     set sum_x 0
     set sum_y 0
     foreach load $loads {
@@ -136,6 +142,6 @@ proc txe_add_slew_repeaters {} {
       [$buffer getName] $net_name [llength $loads] [txe_um $x] [txe_um $y]]
     lappend added $buffer
   }
-  utl::report "slew repeaters: $pins pins over $percent% of the slew limit, [llength $added] repeaters added"
+  utl::report "slew repeaters: [llength $added] repeaters added"
   return $added
 }
