@@ -919,7 +919,16 @@ above the TX region. Its enable is CTRL.TX_CLK_EN OR the TX-domain reset, and it
 ``scan_en``. The enable never depends on ``pmc_iso``, so the domain reset is synchronous in every
 mode. TX_CLK_EN can only be cleared while STATUS.TX_IDLE is 1 (see the interface specification),
 so the gate never stops a transfer, a push or a clear halfway. The branch's clock buffers are
-inside the TX region, and the tree balances the gated and ungated branches as one tree.
+inside the TX region.
+
+The top of the clk_core tree is built by script before the tree builder runs
+(flow/cts_prepare.tcl, flow/clock_trunk.tcl). A buffer at the pin drives one wire down channel 2
+to the clock gate, sized up to ICGx4, and to the first buffer of the always-on branch beside
+it. Each branch's sinks are cut in halves across the wider side of their box until each part
+is at most 50 um square with at most 250 sinks, each part gets a tap buffer, and trunk buffers
+join the taps, so the tree builder only builds the local trees below the taps. After it, taps
+that come early are padded to the latest, and clk_dac and clk_reg get buffer chains at their
+pins that bring their mean arrival to clk_core's (flow/clock_balance.tcl).
 
 SRAM clock pins on the register tree
 ------------------------------------
@@ -927,8 +936,10 @@ SRAM clock pins on the register tree
 The nine bank ``clk`` pins are sinks of the clk_core tree like the controller flip-flops that
 drive them, and the frame buffers' ``wclk`` and ``rclk`` are sinks of the clk_tx branch beside
 the framer, encoder and mapper registers. No macro gets its own tree, so the address and control
-paths into the SRAMs and the read path into the slices see only the skew of one tree. Clock
-wires are routed on M5.
+paths into the SRAMs and the read path into the slices see only the skew of one tree. Each SRAM
+clock pin is hung on its nearest leaf after the tree is built, with a buffer of its own, and
+leaves over 60 ps of slew at SS are split, so that every clock net exists before routing
+(flow/clock_split.tcl). Clock wires are routed on M4 to M7.
 
 Crossings
 ---------
