@@ -28,6 +28,11 @@ grt6     (4)      global route  +0.9      0           +10.0     0         --    
 route6   (5)      routed        -21.9     -64.9       -54.0     0         pass   7,230
 eco7     (6)      ECO, routed   +8.5      0           +1.1      0         pass   7,289
 eco8     (7)      ECO, routed   +21.9     0           +0.5      0         pass   7,307
+place9   0300ef8  place         --        --          --        --        --     --
+grt9     (8)      global route  -79.2     -950.0      +6.5      0         --     --
+cts8     (9)      clock tree    -2.0      --          --        --        --     --
+grt10    7e30187  global route  --        --          --        9         --     --
+eco10    (10)     ECO, routed   (+2,159)  0           (-10.3)   0         0      --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -45,5 +50,16 @@ was a trial of the tree stage that was not kept.
 (c603ce7), runs/eco7.rst; figures as in (5), from the whole sign-off run signoff-eco7.
 (7) eco7's database after a further functional round (682672a) and the hold swap (07e252a),
 runs/eco8.rst; figures as in (5), from the whole sign-off run signoff-eco8.
+(8) place9's database through the clock tree, the first global-route repair and the global
+route with the flow of b0aa454 (the stock clock tree, repair to 80% of the slew and load
+limits): 412 nets repaired for slew at the first global route, against 242 on route6. Not
+routed in detail. place9 itself is the placement of 0300ef8 (port buffers beside their ports,
+scan chains opened at their pins), with the RTL of 1f209fd.
+(9) The kept tree of runs/cts8.rst, on route6's placed database (placement estimates).
+grt10 is the same tree on a clone of 7e30187 built with make grt: the first global route of the
+repair step ended with 9 overflows (GRT-0116) and the build stopped there.
+(10) route6's routed database after the ECO stage's shift round of 9ab48e4 (runs/eco10.rst):
+slack under the shift constraints in parentheses, from the round's own report on extracted
+parasitics; the DRC column is the router's violation count.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.

@@ -20,9 +20,16 @@ The nine generator banks lie along the north edge, with the 256-bit staging bus 
 and the bank channels between them; the VDD_TX region, with the two frame buffers at its west
 end, lies under the banks; the always-on logic fills the east end.
 
-**The design is not signed off.** The whole `signoff run` on the final database
-(runs/signoff.rst, run signoff-eco8) passes 28 checks and leaves one open: electrical, where one pin exceeds the slew limit at SS (0.386 ns against 0.32 ns, at the repeater on the input port scan_in[4]'s net). That item is listed in signoff/pending with its reason, so the verdict is SIGNOFF OPEN, not PASS. The RTL is frozen at
-the sources of 1f209fd (doc/plan.rst, RTL freeze); the ECO stage changed the layout only.
+**The design is not signed off.** The last whole `signoff run` (runs/signoff.rst, run
+signoff-eco8) judged eco8's final database: 28 checks pass and one is open (electrical, one pin
+at 0.386 ns against the 0.32 ns slew limit at SS, on the input port scan_in[4]'s net), so its
+verdict was SIGNOFF OPEN. That database was built with the RTL of 1f209fd and the flow of
+07e252a through three ECO rounds whose scripts changed between them. Since then the flow has
+been restructured so that one `make signoff` from a clean clone rebuilds and judges the whole
+design, and the RTL has had one change (0076249: the banks' write enable is gated by
+`scan_mode`, so that `scan_en` can be timed in the shift mode). That clean run has not been
+made yet, so the figures below are eco8's and describe the RTL and flow before these changes;
+what was measured of the new flow is listed after the table.
 
 ## Targets and results
 
@@ -48,60 +55,61 @@ ECO stage's rounds at b0aa06b (shift), c603ce7 (func) and 682672a (func), the ho
 | equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv, rtl, crossings, structure pass | signoff-eco8 |
 | cells | about 50,000 (ceiling 100,000) | 51,324 logic cells, 61,215 placed cells with taps (55,138 synthesised; 84,063 at the first synthesis, TAPS 8) | signoff-eco8; place1, ab3897d |
 | area | | standard cells 5,937 um2 at synthesis (before the scan swap), 7,306.5 um2 routed (no fill, tap or decap); macros 25,699 um2 | route6 synth_stat; signoff-eco8 |
-| outline | about 4:1 at 52% starting utilisation | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um, 52.5% at floorplan | runs/checks.rst |
+| outline | about 4:1 at 52% starting utilisation; die at most 64,500 um2 (locked goal) | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um (64,255 um2), 52.5% at floorplan | runs/checks.rst |
 | SLVT share | at most 25% of cells | 0.4% (250 of 61,215 cells) on the final database | runs/checks.rst |
-| clock tree | plan: clk_core insertion <= 300 ps, skew <= 50 ps; others 150 ps, 30 ps | clk_core skew 191.6 ps at SS (always-on branch; gated TX branch 38.8 ps), insertion 296.9 to 488.4 ps; clk_dac and clk_reg meet | runs/checks.rst (final database with its SPEF) |
+| clock tree | plan: clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg skew <= 30 ps, mean insertion within 30 ps of clk_core's (until 7e30187: insertion <= 150 ps) | eco8, stock tree: clk_core skew 191.6 ps at SS (always-on branch; gated TX branch 38.8 ps), insertion 296.9 to 488.4 ps; clk_dac and clk_reg met the old targets | runs/checks.rst (final database with its SPEF) |
 | layers | signals to M7; M8, M9 power | met (sign-off routing, top layer M7) | signoff-eco8 |
 | bumps | 50 um pitch, each rail over its own region | the plan's map (12 VDD, 4 VDD_TX, 14 VSS bumps, 50 um apart); the bump check passes | runs/checks.rst |
 | netlist simulations | power-state, reset and scan flush on the final netlist | all pass; 12 chains flush | sims-eco8 |
 
+## The flow at this commit, measured so far
+
+Each stage was run on its own, not yet as one clean run; every figure names its record.
+
+| stage | change | measured | run |
+|---|---|---|---|
+| grid | the VSS straps and joins over the TX region are made by the grid stage (POST_PDN_TCL) and no longer by the ECO stage | the grid stage log shows the joins and straps | snapB (7e30187) |
+| placement | every port buffer put beside its port after global placement; buffers fed from the east edge's ports kept always-on; each scan chain starts and ends at the flip-flop nearest its scan pins | no port net reaches a cell over 25 um from its pin (82 ports on route6's placement; on eco8 scan_in[4]'s net ran 157 um) | runs.rst, place9 |
+| clock tree | clk_core built as a trunk to 32 taps from its pin; SRAM clock pins on buffers of their own, slow leaves split and taps balanced in this stage; clk_dac and clk_reg roots matched to clk_core | clk_core skew 33.0 ps at SS (163.5 stock), insertion 333.6 to 366.6 ps (291.1 to 454.5), hold buffers 995 in func and 60 in shift (1,810 and 1,284), placement estimates | runs/cts8.rst |
+| repair before routing | slew and load repaired to 80% of their limits | 412 nets repaired at the first global route (242 on route6) | runs.rst, grt9 |
+| global route | 15% capacity reduction on M4 to M7, 25% on M2 and M3 | cts8's tree left 9 overflows with the stock 25% everywhere | runs/cts8.rst |
+| ECO | each round routes only the nets whose pins changed, with a fresh-session retry after DRT-1231 | route6's shift round: 1,882 nets routed again, 0 violations, 61 min with the retry | runs/eco10.rst |
+| scan enable | `scan_en` free in the shift mode with the shift inputs' budget; capture timed there too, one clock per capture; the banks' write enable gated by `scan_mode` (RTL, 0076249) | on eco8's database `scan_en` paths met setup +2,178.0 ps and hold +37.3 ps at FF | doc/integration.rst |
+
 ## What is closed and what is open
 
 Closed:
-- The RTL of every unit at full size (TAPS 6), frozen at 1f209fd; its self-checking bench (ten
-  runs), the Python reference model, coverage and mutants within their bars.
-- Constraints by mode with a reason for every exception; the shift mode's multicycle path into
-  the banks' write data has a proof (`make check-shift-write`, in CI, seen to fail on a planted
-  fault); every crossing listed with its scheme, and the crossings check passes.
-- The flow from RTL to GDS: synthesis, scan swap and stitching by placement (12 chains, each in
-  one clock and supply domain, with port buffers after the scan-out clamps), floorplan from the
-  data flow, a two-rail grid to M9 with the VSS grids of both domains joined and extra VSS
-  straps over the TX region, placement with domain assignment, the clock tree with SRAM clock
-  pins on the register tree, repair at SS and FF and hold repair in shift, repair on
-  global-route parasitics, detailed routing without violations, the ECO stage on the routed
-  database (port buffers, clock leaves split, slew repeaters, repair in shift and func, every
-  signal net routed again, threshold-voltage swaps for the last hold paths), fill and GDS.
-- In the whole sign-off run: timing in every mode and corner (setup, hold, output hold), clock
-  pin slew and port skew, IR drop on all three rails, function, logic (equivalence, RTL match,
-  structure, crossings), placement, macros, grid, routing, power, DRC and LVS, sdc,
-  constrained, exceptions, corners and parasitics.
-- Hand-off views (`make views`, doc/handoff.rst): GDS, LEF, netlist with supply pins, SPEF,
-  Liberty timing models per mode and corner (one corner a session) and SDC per mode, each
-  checked as it is written; every check passed on eco8's final database and had failed once on
-  a planted fault on route6's (runs/views.rst).
-- Own checks, each seen to fail once on a bad input (runs/checks.rst): domains, SLVT share,
-  utilisation, floorplan, bumps, clock skew and insertion, the shift write proof; the netlist
-  simulations on the final netlist, where the scan flush failed once on a chain with one
-  flip-flop left out.
+- The RTL of every unit at full size (TAPS 6); its self-checking bench (ten runs), the Python
+  reference model, coverage and mutants within their bars. After the change of 0076249, lock,
+  design, bench, coverage, mutants and rtl pass through `signoff` (a partial run of 0076249's
+  RTL).
+- Constraints by mode with a reason for every exception. The multicycle paths into the banks'
+  write data rest on two SAT proofs (`make check-shift-write`: `scan_mode` holds every bank's
+  write enable low; a staging load never meets a bank write issued for the next edge), each seen
+  to fail on its planted fault and run in CI.
+- The flow from RTL to GDS with its stages as listed above; the own checks, each seen to fail
+  once on a bad input (runs/checks.rst), and the UPF check (`make check-upf`: domains, supplies
+  and every isolation clamp with its value, enable and supply, held to the database), which
+  passes on eco8's final database and fails on each of seven planted bad UPFs
+  (`make check-upf-fault`, in CI).
+- Hand-off views (`make views`, doc/handoff.rst), each checked as it is written, on eco8's
+  final database (runs/views.rst).
 
-Open (signoff/pending lists each failing item of sign-off):
-- Slew at one pin at SS: the ECO stage's repeater on the net of the input port scan_in[4],
-  whose one load lies about 134 um from the port, halves the wire, but the half from the port,
-  driven by the constraints' tester driving cell, still gives 0.386 ns. A port buffer kept
-  beside its port is the fix, not made yet.
-- The clk_core tree: the always-on branch is about 200 ps wide at SS against the plan's 50 ps,
-  with the banks' clocks late by a fourth-level net over banks 1 to 3 that carries two
-  repeaters (runs/cts7.rst), and insertion reaches about 500 ps against 300. Sign-off's clock
-  checks pass (they judge pin slew and the port registers), and timing is met with it; the own
-  clock check fails on the plan's targets.
-- The ECO stage's history: the signed database comes from route6 and three ECO rounds whose
-  scripts changed between them (runs/eco7.rst, runs/eco8.rst), so `make eco` at this commit, which
-  runs one shift and one functional round with every pass, has not been run end to end and may
-  give a different database. A split clock leaf is timed without parasitics in the round that
-  splits it, which cost 7.2 ps of hold in eco8 before the swap.
-- No parent level has read the hand-off views (written and checked on eco8's final database,
-  runs/views.rst); upf/txe.upf is written by hand and read by no tool here (OpenROAD's read_upf
-  lacks the supply commands).
+Open:
+- One clean `make signoff` at one commit, from synthesis to the sign-off verdict, the own
+  simulations and checks. It has not been run with the flow and RTL of this commit: eco8's
+  figures above predate both.
+- The clk_core insertion target: 333.6 to 366.6 ps at SS against 300 ps after three trunk
+  structures (runs/cts8.rst), listed in signoff/pending under an own key; the own clock check
+  fails on it. clk_dac and clk_reg, matched to clk_core, exceed the same bound.
+- The ECO stage's functional round and hold swap have run only as described in
+  runs/eco10.rst; the first detailed route of an ECO round can stop on a pin of an untouched net
+  (DRT-1231) and is then run again, which costs one more routing pass.
+- The bank read data under banks 6 and 7 leaves little vertical room in the always-on rows above
+  the TX region; the global router's capacity there was raised rather than the crossing widened.
+- No parent level has read the hand-off views. upf/txe.upf assigns supplies by hierarchy, while
+  the flow assigns repair and clock buffers by place (1,267 buffers that serve u_tx alone sit on
+  VDD_TX in eco8); the UPF check accepts them under the flow's rule and counts them.
 - Mutant survivors (the LDPC parity-word counter's bit 2 and the frame-buffer BIST's idle term)
   are explained in runs/mutants.rst.
 
@@ -123,14 +131,15 @@ database and the own checks that hold a placed database. It prints one line a st
 | `make synth` | synthesis at the slow corner and the scan flip-flop swap |
 | `make floorplan`, `make place` | floorplan and grid, placement with scan stitching |
 | `make cts`, `make grt`, `make route` | clock tree and repair, repair on global-route parasitics, detailed routing |
-| `make eco` | ECO stage on the routed database, a round in shift and one in func: port buffers, clock leaves split, slew repeaters, repair, all signal nets routed again (`ECO_REPAIR=0` reports the routed timing only) |
+| `make eco` | ECO stage on the routed database: its parasitics, a round in shift and one in func (slew repeaters, repair, only the touched nets routed again, a fresh attempt after DRT-1231), then threshold-voltage swaps for the last hold paths (`ECO_REPAIR=0` reports the routed timing only) |
 | `make final` | fill, final report and GDS of the ECO result |
-| `make checks`, `make checks-placed` | own checks on the latest database, or those that hold a placed one |
-| `make check-shift-write` | the proof that scan enable holds every bank's write enable low (`check-shift-write-fault`: the same on the planted fault, which must fail) |
+| `make checks`, `make checks-placed` | own checks on the latest database (domains, SLVT share, utilisation, floorplan, bumps, clocks, UPF), or those that hold a placed one |
+| `make check-upf-fault` | the UPF check on each planted bad UPF in tests/faults, each of which must fail |
+| `make check-shift-write` | the proofs behind the multicycle paths into the banks' write data (`check-shift-write-fault`: each on its planted fault, which must fail) |
 | `make sims` | power-state, reset and scan flush simulations on the latest netlist |
 | `make views` | hand-off views: GDS, LEF, netlist, SPEF, Liberty per mode and corner, SDC per mode |
 | `make picture-routed` | the routed picture above |
-| `make signoff` | the flow to GDS, `signoff run signoff/txe.toml` and `make sims` |
+| `make signoff` | the whole flow to GDS, `signoff run signoff/txe.toml --record`, `make sims` and `make checks`, with the time of every stage in build/stage_times.txt |
 | `make ci` | the CI run |
 
 Work goes to build/ (a link to a cache folder on the development machine, a plain folder in a
