@@ -68,11 +68,32 @@ The hold miss left after the round (-10.3 ps at FF, ``sram_write`` to bank 1's `
 a path that the new constraints do not time: route6's netlist predates the gating of the
 banks' write enable by ``scan_mode``, which holds ``we_in`` at 0 in the shift mode.
 
+Functional round and hold swap on route6
+----------------------------------------
+
+The functional round read the shift round's database and parasitics. The shift round's hold
+buffers had cost setup: -119.4 ps at SS before the round (the frame-buffer BIST compare into
+the CSR), with 68 pins over the slew limit. It added 47 cells (20 repeaters), resized 6 (3 in
+place) and routed 102 nets again; its first attempt stopped after 13 minutes with DRT-1231 on
+the same scan-enable pin as the shift round's, and the second routed clean:
+
+.. code-block:: text
+
+   setup wns before (ps)   -119.4     hold wns before (ps)   -20.5
+   nets routed again        102       route violations        0
+   detailed_route        2207.1 s     peak 31.3 GB
+   setup wns after (ps)      -3.6     hold wns after (ps)    +10.0
+   total                   42.8 min   (17.0 min more for the first attempt)
+
+The hold swap then found no launching flip-flop to swap (hold is at the margin everywhere)
+and wrote the database unchanged in about a minute. The whole stage took about 2 h 5 min on
+this database, of which the two stopped attempts took 34 minutes: detailed routing costs 37
+to 38 minutes a round whether it routes 1,882 nets or 102. One round that repairs under both
+modes before routing would halve that; it has not been tried.
+
 What was not checked
 --------------------
 
-- The functional round and the hold swap on this copy: see the runs table for their row
-  once run.
 - Sign-off: route6 lacks the VSS straps, clock split and port buffers that are now the work
   of earlier stages, and its netlist predates the RTL of 0076249, so a sign-off run on this
   copy would judge neither the current flow nor the current design.

@@ -32,7 +32,7 @@ place9   0300ef8  place         --        --          --        --        --    
 grt9     (8)      global route  -79.2     -950.0      +6.5      0         --     --
 cts8     (9)      clock tree    -2.0      --          --        --        --     --
 grt10    7e30187  global route  --        --          --        9         --     --
-eco10    (10)     ECO, routed   (+2,159)  0           (-10.3)   0         0      --
+eco10    (10)     ECO, routed   -3.6      -3.6        +10.0     0         0      --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -58,8 +58,8 @@ scan chains opened at their pins), with the RTL of 1f209fd.
 (9) The kept tree of runs/cts8.rst, on route6's placed database (placement estimates).
 grt10 is the same tree on a clone of 7e30187 built with make grt: the first global route of the
 repair step ended with 9 overflows (GRT-0116) and the build stopped there.
-(10) route6's routed database after the ECO stage's shift round of 9ab48e4 (runs/eco10.rst):
-slack under the shift constraints in parentheses, from the round's own report on extracted
-parasitics; the DRC column is the router's violation count.
+(10) route6's routed database after the ECO stage of 9ab48e4 (runs/eco10.rst: the shift
+round, the functional round and the hold swap): slack and TNS from the functional round's own
+report on extracted parasitics; the DRC column is the router's violation count.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.

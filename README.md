@@ -73,7 +73,7 @@ Each stage was run on its own, not yet as one clean run; every figure names its 
 | clock tree | clk_core built as a trunk to 32 taps from its pin; SRAM clock pins on buffers of their own, slow leaves split and taps balanced in this stage; clk_dac and clk_reg roots matched to clk_core | clk_core skew 33.0 ps at SS (163.5 stock), insertion 333.6 to 366.6 ps (291.1 to 454.5), hold buffers 995 in func and 60 in shift (1,810 and 1,284), placement estimates | runs/cts8.rst |
 | repair before routing | slew and load repaired to 80% of their limits | 412 nets repaired at the first global route (242 on route6) | runs.rst, grt9 |
 | global route | 15% capacity reduction on M4 to M7, 25% on M2 and M3 | cts8's tree left 9 overflows with the stock 25% everywhere | runs/cts8.rst |
-| ECO | each round routes only the nets whose pins changed, with a fresh-session retry after DRT-1231 | route6's shift round: 1,882 nets routed again, 0 violations, 61 min with the retry | runs/eco10.rst |
+| ECO | each round routes only the nets whose pins changed, with a fresh-session retry after DRT-1231 | on route6: the shift round routed 1,882 nets again and the functional round 102, each with 0 violations; functional setup -119.4 -> -3.6 ps at SS, hold +10.0 ps (the flow's timing); about 2 h 5 min, 34 of them in two attempts stopped by DRT-1231 | runs/eco10.rst |
 | scan enable | `scan_en` free in the shift mode with the shift inputs' budget; capture timed there too, one clock per capture; the banks' write enable gated by `scan_mode` (RTL, 0076249) | on eco8's database `scan_en` paths met setup +2,178.0 ps and hold +37.3 ps at FF | doc/integration.rst |
 
 ## What is closed and what is open
@@ -102,9 +102,10 @@ Open:
 - The clk_core insertion target: 333.6 to 366.6 ps at SS against 300 ps after three trunk
   structures (runs/cts8.rst), listed in signoff/pending under an own key; the own clock check
   fails on it. clk_dac and clk_reg, matched to clk_core, exceed the same bound.
-- The ECO stage's functional round and hold swap have run only as described in
-  runs/eco10.rst; the first detailed route of an ECO round can stop on a pin of an untouched net
-  (DRT-1231) and is then run again, which costs one more routing pass.
+- The ECO stage has run only on route6's database (runs/eco10.rst), where it left setup at
+  -3.6 ps at SS. Its detailed routing costs 37 to 38 minutes a round however few nets it routes,
+  and the first attempt of each round stopped on a pin of an untouched net (DRT-1231), which
+  cost one more routing pass each.
 - The bank read data under banks 6 and 7 leaves little vertical room in the always-on rows above
   the TX region; the global router's capacity there was raised rather than the crossing widened.
 - No parent level has read the hand-off views. upf/txe.upf assigns supplies by hierarchy, while
