@@ -121,11 +121,12 @@ platform in `$FLOW_HOME`, Yosys with read_slang, OpenROAD, OpenSTA, Verilator, I
 KLayout and Python 3.
 
 The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, coverage and
-mutants through `signoff`, the proof behind the shift mode's multicycle path (and the same proof
-failing on its planted fault), the flow through placement, early sign-off on the placed
-database and the own checks that hold a placed database. It prints one line a step and
-`ci: N passed, M failed`; on a clean clone of 277b0e5 with an empty HOME it gave
-`ci: 6 passed, 0 failed` in 15 min 41 s.
+mutants through `signoff`, the proofs behind the multicycle paths into the banks' write data
+(and each failing on its planted fault), the flow through placement, early sign-off on the
+placed database, and the own checks that hold a placed database with the UPF check and its
+planted faults. It prints one line a step and `ci: N passed, M failed`; on a clean clone of
+572e176 with an empty HOME it gave `ci: 6 passed, 0 failed` in 24 min 3 s, beside other jobs
+on the machine.
 
 | command | what it does |
 |---|---|
