@@ -78,7 +78,7 @@ those of runs/ and of the bench.
      - Setup 2 and hold 2 from the staging register to ``wd_in``. The rule is asserted inside
        ``txe_gen_bank``.
      - Every bench run carries the assertion. genwrite run, and a planted fault that fails it.
-     - Shown: the assertion runs in every bench run, genwrite passes, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail (the faults check of signoff-route6). In func and txoff no hold path into ``wd_in`` misses at any corner (signoff-route6).
+     - Shown: the assertion runs in every bench run, genwrite passes, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail (the faults check of signoff-route6). In func and txoff no hold path into ``wd_in`` misses at any corner (signoff-route6). Since 0076249 the setup half of the rule is also proved for every state by SAT (``make check-shift-write``, staging_before), and in the shift mode, where ``scan_en`` is now free, the banks' write enable is held low by ``scan_mode`` (proved, shift_write); both proofs fail on their planted faults. No whole sign-off run of that RTL exists yet.
    * - DR-8
      - A repair buffer on an always-on net placed inside the TX region cannot be seen by a
        netlist simulation.
