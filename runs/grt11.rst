@@ -64,5 +64,9 @@ placement 435, resizing 49, detailed placement 149, clock tree 417, global route
 repair 601; the shift hold repair and the first global-route repair, which report no time of
 their own, took about 15 minutes together.
 
-Not run here: detailed routing, the ECO stage, the final stage and sign-off (detailed routing
-of this database was started afterwards).
+Detailed routing of this database (``make route`` target of the flow, eight threads) then ran
+in 62.8 minutes at 28.2 GB and ended with 0 violations after five rounds (10,298, 1,953, 1,369,
+125 and 49 violations after the first four; route6: 11,144 after the first and 23 left to its
+later rounds), with 598,236 um of wire (route6: 657,553 um) and no antenna violation.
+
+Not run here: timing on the routed database, the ECO stage, the final stage and sign-off.

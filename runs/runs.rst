@@ -34,6 +34,7 @@ cts8     (9)      clock tree    -2.0      --          --        --        --    
 grt10    7e30187  global route  --        --          --        9         --     --
 eco10    (10)     ECO, routed   -3.6      -3.6        +10.0     0         0      --
 grt11    f3fa84b  global route  +3.7      0           +9.5      0         --     --
+route11  f3fa84b  routed        --        --          --        0         0      --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.

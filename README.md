@@ -72,7 +72,7 @@ Each stage was run on its own, not yet as one clean run; every figure names its 
 | placement | every port buffer put beside its port after global placement; buffers fed from the east edge's ports kept always-on; each scan chain starts and ends at the flip-flop nearest its scan pins | no port net reaches a cell over 25 um from its pin (82 ports on route6's placement; on eco8 scan_in[4]'s net ran 157 um) | runs.rst, place9 |
 | clock tree | clk_core built as a trunk to 32 taps from its pin; SRAM clock pins on buffers of their own, slow leaves split and taps balanced in this stage; clk_dac and clk_reg roots matched to clk_core | clk_core skew 33.0 ps at SS (163.5 stock), insertion 333.6 to 366.6 ps (291.1 to 454.5), hold buffers 995 in func and 60 in shift (1,810 and 1,284), placement estimates | runs/cts8.rst |
 | repair before routing | slew and load repaired to 80% of their limits | 412 nets repaired at the first global route (242 on route6) | runs.rst, grt9 |
-| global route | 15% capacity reduction on M4 to M7, 25% on M2 and M3 | cts8's tree left 9 overflows with the stock 25% everywhere; with this change the flow from RTL reaches global route with 0 overflow, setup +3.7 ps at SS and hold +9.5 ps (grt9, stock tree: -79.2 ps), in 45.5 minutes | runs/grt11.rst |
+| global route | 15% capacity reduction on M4 to M7, 25% on M2 and M3 | cts8's tree left 9 overflows with the stock 25% everywhere; with this change the flow from RTL reaches global route with 0 overflow, setup +3.7 ps at SS and hold +9.5 ps (grt9, stock tree: -79.2 ps), in 45.5 minutes; its detailed routing ended with 0 violations in 62.8 minutes | runs/grt11.rst |
 | ECO | each round routes only the nets whose pins changed, with a fresh-session retry after DRT-1231 | on route6: the shift round routed 1,882 nets again and the functional round 102, each with 0 violations; functional setup -119.4 -> -3.6 ps at SS, hold +10.0 ps (the flow's timing); about 2 h 5 min, 34 of them in two attempts stopped by DRT-1231 | runs/eco10.rst |
 | scan enable | `scan_en` free in the shift mode with the shift inputs' budget; capture timed there too, one clock per capture; the banks' write enable gated by `scan_mode` (RTL, 0076249) | on eco8's database `scan_en` paths met setup +2,178.0 ps and hold +37.3 ps at FF | doc/integration.rst |
 
