@@ -112,7 +112,13 @@ clean-flow:
 PICTURE_DB ?= 3_place.odb
 PICTURE_PNG ?= runs/place.png
 
-.PHONY: picture picture-routed
+.PHONY: picture picture-routed picture-final
+
+# The final database's picture, cells coloured by the rail on their power pin
+FINAL_PNG ?= runs/final.png
+picture-final:
+	$(MAKE) picture RESULTS=$(FINAL_RESULTS) PICTURE_DB=6_final.odb PICTURE_PNG=$(FINAL_PNG)
+	test -s $(FINAL_PNG)
 
 # Routed picture of the final GDS
 ROUTED_PNG ?= runs/route.png

@@ -16,7 +16,8 @@ ci:
 # Whole sign-off from a clean checkout: the flow to GDS with its ECO stage,
 # the command (recording runs/signoff.csv), the own simulations and checks on
 # the final database, and the time of every stage. Each part runs even when
-# one before it fails; the target fails if any did.
+# one before it fails, and every own check runs even when one fails (make
+# -k); the target fails if any did.
 STAGE_TIMES := $(CURDIR)/build/stage_times.txt
 
 .PHONY: signoff stage-times
@@ -29,7 +30,7 @@ signoff: final
 	$(MAKE) sims || status=1; \
 	echo "sims $$(( $$(date +%s) - start ))" >> $(CURDIR)/build/signoff_time.txt; \
 	start=$$(date +%s); \
-	$(MAKE) checks || status=1; \
+	$(MAKE) -k checks || status=1; \
 	echo "checks $$(( $$(date +%s) - start ))" >> $(CURDIR)/build/signoff_time.txt; \
 	$(MAKE) stage-times || status=1; \
 	exit $$status

@@ -1,6 +1,8 @@
 # Layout picture, step one (openroad; TXE_ODB names the database, TXE_BOXES
 # the output): the die, the TX region, macros, pins and every placed cell,
-# classed by supply, as boxes in database units for flow/picture.py
+# classed by the net on its power pin (VDD_TX: tx, VDD: aon), as boxes in
+# database units for flow/picture.py. A cell whose power pin is on neither
+# rail stops the script.
 if {![info exists ::env(TXE_ODB)] || ![file readable $::env(TXE_ODB)]} {
   puts stderr "picture: cannot run: set TXE_ODB to a readable database"
   exit 1
@@ -22,10 +24,21 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set class macro
-  } elseif {[string match "u_tx/*" [$inst getName]] || [$inst getGroup] ne "NULL"} {
-    set class tx
   } else {
-    set class aon
+    set rails {}
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] eq "POWER" && [$iterm getNet] ne "NULL"} {
+        lappend rails [[$iterm getNet] getName]
+      }
+    }
+    if {$rails eq "VDD_TX"} {
+      set class tx
+    } elseif {$rails eq "VDD"} {
+      set class aon
+    } else {
+      puts stderr "picture: [$inst getName] has power pins on {$rails}, not on one rail"
+      exit 1
+    }
   }
   puts $out [box_line $class [$inst getBBox]]
 }
