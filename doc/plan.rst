@@ -81,6 +81,11 @@ The wrappers are ``txe_sram_gen`` (``fakeram7_256x256``), ``txe_sram_fb``
 flip-flops or more, no reset) and ``txe_rstsync``. The generator banks are on VDD, so the
 generator survives a power-down of the transmitter and needs no reload at link-up.
 
+Both SRAMs come with a typical view only. Every figure that rests on it is an estimate wherever
+this plan, the README or the hand-off notes give it: timing through SRAM pins at SS and FF
+(timed with a 10% derate on the macros), the macros' power, and the macros' part of the static
+drop.
+
 The number of precoder taps is the parameter ``TAPS`` (planned 8, accepted 6 to 10). It sets
 most of the cell count.
 
