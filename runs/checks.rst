@@ -22,6 +22,34 @@ the requirements state (Targets, Supply). The utilisation check holds the
 starting utilisation of the requirements (Targets, Outline), so it reads
 the run's floorplan database whatever stage is named.
 
+The clean run clean12 (final database)
+-------------------------------------
+
+``make -k checks`` in the clean run clean12 (``make signoff`` in a fresh clone of 199c611,
+runs/clean12.rst), on its final database with its SPEF, with the scripts of that commit, in
+2 min 18 s:
+
+.. code-block:: text
+
+   check_utilisation: 2_1_floorplan.odb: core 61545 um2, cells 6626 um2, macros 25699 um2:
+     52.5% (52% within 1): PASS
+   check_domains: 6_final.odb: 199334 cells, 39849 of them logic in the TX region,
+     0 fill supply pins not yet connected: PASS
+   check_slvt: 6_final.odb: 16 of 57752 cells SLVT, 0.0% (at most 25%): PASS
+   check_floorplan: 6_final.odb: core 499.88 x 123.12 um, placed utilisation 53.6%,
+     4242 flip-flops in 12 chains: PASS
+   check_bumps: VDD 12 bumps (59 points), VDD_TX 4 bumps (24 points), VSS 14 bumps
+     (79 points); nearest bumps of two rails 50.0 um: PASS
+   check_clocks: slow: clk_core insertion 309.6 to 381.7 ps (at most 300), skew 72.1 ps
+     (at most 50); clk_dac mean -14.0 ps from clk_core's, clk_reg +5.6: FAIL
+   check_clocks: fast: clk_core insertion 186.4 to 246.8 ps, skew 60.4 ps (at most 50): FAIL
+   upf check: txe.upf (20 commands) on 6_final.odb: PD_AON 18654 cells (740 of them buffers
+     and inverters that sit in PD_TX and serve it alone), PD_TX 39109 cells, 63 clamps with
+     value 0 and enable pmc_iso: PASS
+
+The clock check's figures by branch are in runs/clean12.rst; the row clock_tree_targets of
+signoff/pending carries them. The sections below are of earlier runs.
+
 Results
 -------
 

@@ -35,6 +35,7 @@ grt10    7e30187  global route  --        --          --        9         --    
 eco10    (10)     ECO, routed   -3.6      -3.6        +10.0     0         0      --
 grt11    f3fa84b  global route  +3.7      0           +9.5      0         --     --
 route11  f3fa84b  routed        --        --          --        0         0      --
+clean12  (11)     signed off    +9.8      0           +9.9      0         pass   7,067
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -63,5 +64,9 @@ repair step ended with 9 overflows (GRT-0116) and the build stopped there.
 (10) route6's routed database after the ECO stage of 9ab48e4 (runs/eco10.rst: the shift
 round, the functional round and the hold swap): slack and TNS from the functional round's own
 report on extracted parasitics; the DRC column is the router's violation count.
+(11) One ``make signoff`` from a fresh clone (runs/clean12.rst): slack from the whole sign-off
+run signoff-clean12 (setup at SS in func, hold at FF in shift), which ended in SIGNOFF PASS;
+area is sign-off's standard-cell area without taps. Its stages up to detailed routing repeat
+grt11 and route11 exactly.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.
