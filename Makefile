@@ -131,6 +131,18 @@ picture:
 	TXE_ODB=$(RESULTS)/$(PICTURE_DB) TXE_BOXES=$(WORK_HOME)/picture_boxes.txt $(OPENROAD_CHECK) flow/picture.tcl
 	TXE_BOXES=$(WORK_HOME)/picture_boxes.txt TXE_PNG=$(PICTURE_PNG) klayout -b -r flow/picture.py
 
+# Report of the clk_core tree by tap (no check): CLOCK_TAPS_SPEF= empty for
+# placement estimates
+CLOCK_TAPS_DB ?= $(FINAL_RESULTS)/6_final.odb
+CLOCK_TAPS_SPEF ?= $(FINAL_RESULTS)/6_final.spef
+CLOCK_TAPS_CORNER ?= slow
+.PHONY: clock-taps
+clock-taps:
+	TXE_ODB=$(abspath $(CLOCK_TAPS_DB)) TXE_SPEF=$(if $(CLOCK_TAPS_SPEF),$(abspath $(CLOCK_TAPS_SPEF))) TXE_CORNER=$(CLOCK_TAPS_CORNER) \
+	  $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(abspath build/clock_taps) NUM_CORES=2 LOG_DIR=$(abspath build/clock_taps/logs) \
+	  run RUN_SCRIPT=$(CURDIR)/scripts/clock_taps.tcl RUN_LOG_NAME_STEM=clock_taps_$(CLOCK_TAPS_CORNER)
+
 # Own checks
 include checks.mk
 include upf.mk

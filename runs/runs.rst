@@ -36,6 +36,7 @@ eco10    (10)     ECO, routed   -3.6      -3.6        +10.0     0         0     
 grt11    f3fa84b  global route  +3.7      0           +9.5      0         --     --
 route11  f3fa84b  routed        --        --          --        0         0      --
 clean12  (11)     signed off    +9.8      0           +9.9      0         pass   7,067
+clocks12 16343af  clock report  --        --          --        --        --     --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -67,6 +68,7 @@ report on extracted parasitics; the DRC column is the router's violation count.
 (11) One ``make signoff`` from a fresh clone (runs/clean12.rst): slack from the whole sign-off
 run signoff-clean12 (setup at SS in func, hold at FF in shift), which ended in SIGNOFF PASS;
 area is sign-off's standard-cell area without taps. Its stages up to detailed routing repeat
-grt11 and route11 exactly.
+grt11 and route11 exactly. clocks12 is a report of clk_core by tap on clean12's final database
+(runs/clocks12.rst), with no flow run.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.
