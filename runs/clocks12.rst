@@ -5,7 +5,7 @@ The own clock check fails on clean12's final database with clk_core skew 72.1 ps
 (runs/clean12.rst), where the tree's stage had balanced it to 35.6 ps on placement estimates.
 To find where the skew comes from, ``make clock-taps`` (scripts/clock_taps.tcl, a report and
 not a check: for each of the trunk's 33 taps the arrival at the tap's input and the earliest
-and latest clock pin below it) was run at 16343af on clean12's final database at the slow
+and latest clock pin below it) was run with the script of 96e06c9 on clean12's final database at the slow
 corner, once with its SPEF and once with placement estimates and the flow's clock wire setting
 (``set_wire_rc -clock -layer M5``), which is what the tree stage balanced on. Each run took
 about a minute and a half. The script stops with an error where it finds no tap, as it did on

@@ -36,7 +36,7 @@ eco10    (10)     ECO, routed   -3.6      -3.6        +10.0     0         0     
 grt11    f3fa84b  global route  +3.7      0           +9.5      0         --     --
 route11  f3fa84b  routed        --        --          --        0         0      --
 clean12  (11)     signed off    +9.8      0           +9.9      0         pass   7,067
-clocks12 16343af  clock report  --        --          --        --        --     --
+clocks12 96e06c9  clock report  --        --          --        --        --     --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
