@@ -7,6 +7,72 @@ models and constraints views into build/views and checks each one as it is writt
 database. Every check was also run once on a copy of its view with a fault planted, and
 failed.
 
+The signed database: clean12
+----------------------------
+
+``make -j3 views`` at 199c611, in the clean run's clone (runs/clean12.rst), on the final
+database and GDS that the sign-off run signoff-clean12 passed, started as soon as that run had
+ended, beside the release run, the netlist simulations and the own checks; 6 min 33 s (two
+threads a job, three jobs at a time; each timing model in a session of its own with one
+corner loaded):
+
+.. code-block:: text
+
+   eco/6_final.odb  130,578,848 bytes  md5 275b535e2c636ea745fd68dfdf73ceab
+   eco/6_final.gds   89,810,204 bytes  md5 a68f6ffee1ced3ffa47ae79255b52cbc
+
+Every check passed. Lines from the logs:
+
+.. code-block:: text
+
+   check_netlist: 262 ports (3 supplies), 57763 cells, 141571 without signal pins left out
+   check_netlist: supply pins by rail: VDD 17914 VSS 57763 VDD_TX 39849
+   check_lef: 262 pins (3 supplies), size 504.198 x 127.440 um, obstructions on LVTN LVTP
+              M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   check_gds: top ['txe'], extent (0,0;504.198,127.44), outline 504.198 x 127.44 um,
+              155 cells, 113 masters of the netlist, empty: fakeram7_256x256, fakeregfile_128x64
+   spef: 60314 nets, written for slow, fast
+   check_spef: slow and fast: 60316 signal nets in the netlist, 0 unannotated and 0 partially
+              unannotated drivers of signal nets with loads, 2 drivers without a load
+   check_sdc: txe_func.sdc 31144 lines as written by the timer, 506 port delays, 15 exceptions
+              and case settings; txe_txoff.sdc 31145, 506, 16; txe_shift.sdc 3103, 504, 5
+   check_lib: txe_func_slow.lib: 259 signal pins, supplies VSS, VDD, VDD_TX; arcs
+              {min clock tree path} 3 {max clock tree path} 3 combinational 7
+              {Reg Clk to Q} 127 hold 124 setup 127
+   check_lib: txe_shift_slow.lib: {Reg Clk to Q} 381 hold 369 setup 369
+   check_lib: clock-to-output tables against the design: differences up to 0.9 ps (fast) and
+              1.9 ps (slow), 11% and 13% of the allowed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - view
+     - bytes
+   * - txe.gds
+     - 89,810,204
+   * - txe.lef
+     - 46,963
+   * - txe.v
+     - 10,359,327
+   * - txe_slow.spef, txe_fast.spef
+     - 93,458,937 each
+   * - txe_func.sdc, txe_txoff.sdc, txe_shift.sdc
+     - 7,514; 7,677; 2,798
+   * - txe_func_slow.lib, txe_func_fast.lib
+     - 223,618; 223,089
+   * - txe_txoff_slow.lib, txe_txoff_fast.lib
+     - 208,670; 208,174
+   * - txe_shift_slow.lib, txe_shift_fast.lib
+     - 590,821; 589,304
+
+The views are build results and are not committed; ``make signoff`` followed by ``make views``
+rebuilds them. The UPF (upf/txe.upf, held to this database by the UPF check of
+runs/checks.rst) and the pin order (doc/integration.rst) are handed off beside them.
+
+Earlier: views of route6's final database
+-----------------------------------------
+
 The databases came from the run of grt6 and route6 (runs/grt6.rst, runs/route6.rst): its
 placed, tree and routed stages, and the final database of the flow variant ``eco`` that the
 final stage with the flow scripts of b75774c wrote.
