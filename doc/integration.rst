@@ -3,7 +3,7 @@ Rathenow-TXE integration notes
 ==============================
 
 Rathenow-TXE is the 10GBASE-T transmit encoder, one instance per port of the quad-port BASE-T
-PHY. It is a flat ASAP7 block of 504.198 x 127.44 um (the abstract of eco8's final database)
+PHY. It is a flat ASAP7 block of 504.198 x 127.44 um (the abstract of the signed final database, clean12)
 that sits between the receive DSP to the north and the transmit front end to the south. Most of
 it runs on VDD_TX, which the chip switches off when the port is down or linked at 1 Gb/s or
 below. The generator banks, the register port, the output stage and the clamps run on the
@@ -122,8 +122,8 @@ Pins
 
 Pins are on M4 on the east and west edges and on M5 on the north and south edges. Each
 interface's pins are placed as one group, in the order in which ``flow/pins.tcl`` lists them,
-and the clock pins on their own. The order below is that of eco8's abstract, given along each
-edge away from the lower-left corner, with positions in um from that corner.
+and the clock pins on their own. The order below is that of the signed abstract (clean12), given
+along each edge away from the lower-left corner, with positions in um from that corner.
 
 .. list-table::
    :header-rows: 1
@@ -231,8 +231,8 @@ Scan
 After synthesis every flip-flop is swapped to a scan flip-flop (SDFH) and placement stitches
 twelve chains, each inside one clock and one supply domain, so no chain needs a lockup latch.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. SDFH has only an inverted output, so every
-link of a chain inverts. The lengths below are those stitched by the flow run of route6, whose
-database eco8 continues.
+link of a chain inverts. The lengths below are those stitched by the clean run clean12, whose
+final netlist the scan flush passed (sims-clean12).
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +304,7 @@ at 0.7 V) at the peak load of the full-rate workload, with every bank read in ea
 Each bank is taken as 4.0 mW and each frame buffer as 1.5 mW at that workload, and the frame
 buffers' Liberty views already give more than that.
 
-The whole sign-off run signoff-eco8 found the following at TT. The macros' part of both the
+The whole sign-off run of the signed database, signoff-clean12, found the following at TT. The macros' part of both the
 drop and the power rests on the SRAMs' typical-only views and the stated macro power, so these
 figures are estimates.
 
@@ -314,19 +314,19 @@ figures are estimates.
 
    * - figure
      - limit
-     - signoff-eco8 (estimate)
+     - signoff-clean12 (estimate)
    * - static drop, VDD
      - 2.4%
-     - 1.25% (8.74 mV)
+     - 1.03% (7.23 mV)
    * - static drop, VDD_TX
      - 2.4%
-     - 2.06% (14.4 mV, at frame buffer 1)
+     - 2.09% (14.6 mV, at frame buffer 1)
    * - static drop, VSS
      - 2.4%
-     - 1.90% (13.3 mV, at frame buffer 0)
+     - 2.11% (14.8 mV)
    * - power on the workload
      -
-     - 63.46 mW, of which the macros take 46.97 mW
+     - 63.65 mW, of which the macros take 46.91 mW
 
 VDD bumps sit over the bank row and the east block, VDD_TX bumps over the TX region and VSS
 bumps throughout, at a 50 um pitch. If the chip feeds the block through a parent's grid instead,

@@ -1207,4 +1207,6 @@ timing item of the whole sign-off run on the layout alone (runs/eco7.rst, runs/e
 signoff-eco8); no RTL change was asked for. One change came after: with ``scan_en`` free in the
 shift mode, so that its paths are timed, a capture cycle could write a bank from a shifted-in
 state, where the staging rule is not proved. The banks' write enable is now gated by
-``scan_mode`` instead of ``scan_en`` (``txe_gen_bank``), which the shift write proof covers.
+``scan_mode`` instead of ``scan_en`` (``txe_gen_bank``), which the shift write proof covers. The
+RTL with that change is the one that the clean run clean12 built and signed off (SIGNOFF PASS,
+runs/clean12.rst).
