@@ -1,5 +1,86 @@
-signoff-eco8: the whole sign-off run on the final database
-==========================================================
+signoff-clean12: the whole sign-off run of the clean run
+========================================================
+
+``signoff run signoff/txe.toml -j 8 --record`` (signoff 1.6d), run by ``make signoff
+NUM_CORES=8`` in a fresh clone of 199c611 with an empty build folder (runs/clean12.rst), on the
+final database and GDS that the same make built from the RTL; every group in func, txoff and
+shift; 17 min 23 s. It wrote runs/signoff.csv. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS txe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+=========  =====================================================================================
+group      checks
+=========  =====================================================================================
+function   design (14 items), bench (15), coverage (99.8% of lines, 98.9% of branches),
+           mutants (96.7%; survivors 15 and 90, runs/mutants.rst), gatesim (synthesised and final
+           netlist, 20 items) pass
+logic      size, equiv, rtl, structure, crossings (13 items) pass; frozen N/A
+timing     corners (14 items), parasitics, sdc (31), constrained (26), exceptions, slack (54),
+           clocks (27), electrical (19) pass
+layout     placement, macros, grid, routing, power, ir pass; antenna N/A (no rules in the kit)
+decks      drc (133 of 663 windows; 83,352 markers in 16 rules that stock blocks break too, not
+           judged) and lvs pass
+project    lock, goals (2 items), faults pass; rebuilt, levels N/A; record N/A (written)
+=========  =====================================================================================
+
+signoff/pending holds no row of the command's checks. Its one row is the project's own (the
+clk_core insertion target of the plan, which the own clock check judges).
+
+Worst setup and hold slack per mode and corner (registers and output ports, ps):
+
+.. code-block:: text
+
+   func     SS  setup      9.8 ps   hold   26.8 ps
+   func     TT  setup    181.4 ps   hold   16.9 ps
+   func     FF  setup    261.3 ps   hold   10.0 ps
+   txoff    SS  setup      9.8 ps   hold   26.8 ps
+   txoff    TT  setup    197.6 ps   hold   16.9 ps
+   txoff    FF  setup    281.3 ps   hold   10.0 ps
+   shift    SS  setup   2196.3 ps   hold   28.0 ps
+   shift    TT  setup   3116.4 ps   hold   16.9 ps
+   shift    FF  setup   3569.6 ps   hold    9.9 ps
+
+   output hold, worst per mode: func +43.2 (FF), txoff +43.2 (FF), shift +32.4 (FF)
+
+Setup at SS is worst on u_aon/u_csr.coef[109] to a precoder lookahead register (the flow's own
+report reads the same 9.8 ps); paths that touch the SRAMs are estimates, since their timing
+views are typical only. Shift setup is now smaller than on eco8 (2.2 ns against 4.9 ns at SS)
+because ``scan_en`` is timed in the shift mode: its paths to the scan-enable pins are the worst.
+
+Other figures of the run: IR drop VDD 1.03 % (7.23 mV), VDD_TX 2.09 % (14.6 mV, at frame
+buffer 1), VSS 2.11 % (14.8 mV), each at most 2.4 %; clock pin slew 21.4 ps at TT at most
+(limit 60); port skew of clk_core 23.7 ps of 55.6 at SS, of the shift clock 48.7 ps of 500;
+worst data slew 0.267 ns of 0.32 at SS, no port without a buffer; power 63.65 mW at TT on the
+workload (macros 46.91 mW as Liberty and power.macro_mw state, clock 5.24 mW, leakage 1.45 mW);
+the macros' part of power and of the drop are estimates (typical-only views). 55,043 cells
+synthesised, 51,285 logic cells, 57,752 placed with taps; 4,242 registers; standard-cell area
+7,067.2 um2 (no fill, decap or tap), macros 25,698.8 um2; core 499.878 x 123.12 um
+(61,545 um2), die 504.198 x 127.44 um (64,255 um2), 53.6% utilisation; 597,096 um of wire and
+601,931 vias; 0 router violations.
+
+release-clean12: the release run
+--------------------------------
+
+``signoff run signoff/txe.toml -j 6 --release --out build/signoff/release`` (signoff 1.6d) in
+the same clone of 199c611, on the same final database and GDS, started as soon as
+signoff-clean12 had ended and run beside the netlist simulations, the own checks and the views;
+25 min 29 s. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS txe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every check gave the figures of signoff-clean12, and the record check, which compares the
+main figures with the runs/signoff.csv that signoff-clean12 had written, passed its 20 items.
+Items that no check of the release run shows: the plan's clock-tree targets (the own clock
+check, which fails; signoff/pending, clock_tree_targets), the SRAM-based figures beyond their
+typical views (estimates), the drc deck outside its 133 sampled windows and in the 16 rules
+that stock blocks break too, and antenna rules (none in the kit).
+
+Earlier: signoff-eco8, the whole sign-off run on eco8
+-----------------------------------------------------
 
 ``signoff run signoff/txe.toml -j 8 --record`` (signoff 1.6d) on the final database and GDS of
 eco8 (runs/eco8.rst: route6's routed database after the ECO stage's three rounds and the hold
