@@ -1,14 +1,14 @@
 clean12: one make signoff from a fresh clone, SIGNOFF PASS
 =========================================================
 
-A fresh clone of 199c611 with an empty build folder, ../shared beside it, built and judged by
-one command, ``make signoff NUM_CORES=8``: synthesis, scan swap, floorplan and grid, placement
+A fresh clone of 199c611 with an empty build folder, built and judged by one command, ``make signoff NUM_CORES=8``: synthesis, scan swap, floorplan and grid, placement
 with port buffers and scan stitching, the clk_core trunk and clock tree, shift hold repair,
 repair on a first global route, global route, detailed routing, the ECO stage (extraction, a
 shift round, a functional round, the hold swap), the final stage (fill, report, GDS), then
 ``signoff run signoff/txe.toml -j 8 --record``, ``make sims`` and ``make -k checks`` on the
-final database. Eight threads throughout; nothing else ran on the machine during the flow but
-a CI rehearsal during placement and a light extraction on a copy of an older database.
+final database. Eight threads throughout. Beside it ran a CI rehearsal (during placement and
+the clock tree); the release run and the views started when its sign-off run had ended, and
+the picture was drawn during its netlist simulations.
 
 The verdict of the sign-off run is ``SIGNOFF PASS txe: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, record`` (runs/signoff.rst, signoff-clean12). The netlist simulations
