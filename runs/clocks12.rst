@@ -68,7 +68,29 @@ What the table shows:
 
 So the skew is the tree stage's balance missing on routed wires, in two parts: the gated
 branch's wires are faster than the M5 estimate, and the trunk wires into channel 3 slower.
-Not tried: rebalancing the taps on extracted parasitics in the ECO stage (delaying the gated
-branch at the clock gate's input by about 20 ps and speeding the trunk into trunk_2_1 and
-trunk_2_2), which by these figures would bring clk_core's skew to about 45 ps; the insertion
-would stay above 300 ps.
+The trunk's tap balancing (flow/clock_balance.tcl) had delayed trunk_2_1 and trunk_2_2 with
+five and four pad buffers (clk_core_trunk_2_1_tap_pad_0 to 4, _2_2_tap_pad_0 to 3), since on
+the estimates they were early; on the routed wires they are late.
+
+What-if on the routed database
+------------------------------
+
+scripts/clock_whatif.tcl (a report; it writes nothing) reads the same final database with its
+SPEF at SS and makes edits in the timer's session only, reporting clk_core's pin spread after
+each. The new and edited nets have no parasitics (ideal wires), so these are estimates of a
+rebalancing, not a routed result, and no setup or hold path was timed:
+
+.. code-block:: text
+
+   edit                               gated TX        always-on       all             skew
+   as routed                          309.6-351.4     327.0-381.7     309.6-381.7     72.1
+   trunk_2_1: one pad fewer           309.6-351.4     327.0-370.5     309.6-370.5     60.9
+   + trunk_2_2: one pad fewer         309.6-351.4     325.4-370.5     309.6-370.5     60.9
+   + one BUFx4 at the gate's input    318.8-360.5     321.8-366.9     318.8-366.9     48.1
+   + a second BUFx4 there             342.9-384.7     321.8-366.9     321.8-384.7     62.9
+
+So taking the last pad off trunk_2_1 and trunk_2_2 and delaying the gated branch by one
+buffer would, by these figures, bring clk_core's skew under 50 ps at SS; insertion would stay
+above 300 ps (366.9 ps). Not tried: doing this as a step on the routed database (the nets
+routed again, then hold and setup repaired under both modes), or balancing the taps in the
+clock-tree stage on parasitics closer to the routed ones.
