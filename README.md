@@ -94,8 +94,9 @@ Open:
   insertion 309.6 to 381.7 ps against 300, skew 72.1 ps at SS and 60.4 ps at FF against 50).
   The tree is balanced on placement estimates (35.6 ps on them); on the routed wires every
   gated TX tap comes 20 to 31 ps earlier than estimated and the two always-on taps in bank
-  channel 3 10 to 12 ps later (runs/clocks12.rst). Rebalancing the taps on extracted
-  parasitics in the ECO stage is not tried yet. Three trunk structures missed the insertion
+  channel 3 10 to 12 ps later (runs/clocks12.rst). In a what-if in the timer (ideal new
+  wires), one pad buffer fewer on those two taps and one buffer at the TX clock gate's input
+  give 48.1 ps; that has not been done on the layout. Three trunk structures missed the insertion
   target (runs/cts8.rst). Listed in signoff/pending as clock_tree_targets.
 - The SRAMs have typical-only views: timing through their pins at SS and FF, their power and
   their part of the static drop are estimates.
