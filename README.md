@@ -117,7 +117,9 @@ The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, c
 mutants through `signoff`, the proofs behind the multicycle paths into the banks' write data
 (and each failing on its planted fault), the flow through placement, early sign-off on the
 placed database, and the own checks that hold a placed database with the UPF check and its
-planted faults. It prints one line a step and `ci: N passed, M failed`; on a clean clone of 199c611 with an empty HOME it gave `ci: 6 passed, 0 failed` in 16 min 54 s, beside the clean run on the machine.
+planted faults. It prints one line a step and `ci: N passed, M failed`; on a clean clone of ee1fefe
+with an empty HOME it gave `ci: 6 passed, 0 failed` in 15 min 28 s (the commits after it change
+records, the README and a report script that CI does not run).
 
 `make signoff NUM_CORES=8` rebuilds every result from the committed files: the flow from RTL to
 GDS with its ECO stage, `signoff run signoff/txe.toml --record`, the netlist simulations and
