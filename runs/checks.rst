@@ -22,6 +22,32 @@ the requirements state (Targets, Supply). The utilisation check holds the
 starting utilisation of the requirements (Targets, Outline), so it reads
 the run's floorplan database whatever stage is named.
 
+The clean run clean15 (final database, release 1.1)
+---------------------------------------------------
+
+``make -k checks`` in the clean run clean15 (``make signoff NUM_CORES=14`` in a fresh clone of
+80d14e1, runs/clean15.rst), on its final database with its SPEF, with the scripts of that
+commit, in 3 min 18 s (the release run of the same database ran beside it). Every check passes:
+
+.. code-block:: text
+
+   check_utilisation: 2_1_floorplan.odb: core 61545 um2, cells 6626 um2, macros 25699 um2:
+     52.5% (52% within 1): PASS
+   check_domains: 6_final.odb: 199325 cells, 39938 of them logic in the TX region,
+     0 fill supply pins not yet connected: PASS
+   check_slvt: 6_final.odb: 641 of 57809 cells SLVT, 1.1% (at most 25%): PASS
+   check_floorplan: 6_final.odb: core 499.88 x 123.12 um, placed utilisation 53.6%,
+     4242 flip-flops in 12 chains: PASS
+   check_bumps: VDD 12 bumps (59 points), VDD_TX 4 bumps (24 points), VSS 14 bumps
+     (79 points); nearest bumps of two rails 50.0 um: PASS
+   check_clocks: slow: clk_core insertion 244.1 to 282.0 ps (at most 300), skew 37.9 ps
+     (at most 50); clk_dac mean +11.2 ps from clk_core's, clk_reg -0.1: PASS
+   check_clocks: fast: clk_core insertion 163.9 to 204.4 ps, skew 40.5 ps; clk_dac -3.3,
+     clk_reg -12.5: PASS
+   upf check: txe.upf (20 commands) on 6_final.odb: PD_AON 18582 cells (700 of them buffers
+     and inverters that sit in PD_TX and serve it alone), PD_TX 39238 cells; 63 nets leave
+     PD_TX, 63 clamps (AND2x2_ASAP7_75t_R), clamp value 0, enable pmc_iso active high: PASS
+
 The clean run clean13 (final database)
 -------------------------------------
 

@@ -39,6 +39,7 @@ clean12  (11)     signed off    +9.8      0           +9.9      0         pass  
 clocks12 96e06c9  clock report  --        --          --        --        --     --
 clean13  (12)     signed off    +33.3     0           +5.0      0         pass   7,072
 clean14  6754382  routed        --        --          --        0         0      --
+clean15  (13)     signed off    +30.3     0           +4.9      0         pass   7,072
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -80,5 +81,9 @@ clean14 is one ``make signoff`` from a fresh clone of 6754382, stopped after det
 because its machine routed at half clean13's pace (runs/clean14.rst); the DRC column is the
 router's violation count. Its record holds the thread test: the same databases at 7 and 8
 threads through global routing.
+(13) One ``make signoff NUM_CORES=14`` from a fresh clone of 80d14e1 (runs/clean15.rst), the
+ECO stage's clamps held during its setup repair: slack from the whole sign-off run
+signoff-clean15 (setup at SS in func, hold at FF in shift), SIGNOFF PASS; every own check
+passes, the clock and UPF checks included. Release 1.1.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.

@@ -3,17 +3,17 @@ txe,bench_encoder_frame_cycles,258
 txe,bench_frame_cycles,288
 txe,bench_steady_from_ns,5002
 txe,bench_steady_to_ns,9801
-txe,cell_area_um2,7067.22
+txe,cell_area_um2,7071.88
 txe,core_area_um2,61545
 txe,die_area_um2,64255
 txe,excepted_endpoints,13325
 txe,exceptions,23
-txe,hold_slack_ns,0.009934
+txe,hold_slack_ns,0.004916
 txe,max_delays_ns,11.111
 txe,multicycles,5
 txe,period_ns,1.111
-txe,power_mw,63.6494
-txe,setup_slack_ns,0.009847
+txe,power_mw,64.9077
+txe,setup_slack_ns,0.03025
 txe,synth_cells,55043
 txe,timed_endpoints,37717
-txe,wire_length_um,597096
+txe,wire_length_um,598505

@@ -1,3 +1,68 @@
+signoff-clean15: the whole sign-off run of the clean run clean15 (release 1.1)
+==============================================================================
+
+``signoff run signoff/txe.toml -j 14 --record`` (signoff 1.6d), run by ``make signoff
+NUM_CORES=14`` in a fresh clone of 80d14e1 with an empty build folder (runs/clean15.rst), on the
+final database and GDS that the same make built from the RTL; every group in func, txoff and
+shift; 22 min 33 s. It wrote runs/signoff.csv, which is committed as the record of release 1.1.
+The verdict:
+
+.. code-block:: text
+
+   SIGNOFF PASS txe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+=========  =====================================================================================
+group      checks
+=========  =====================================================================================
+function   design (14 items), bench (15), coverage (99.8% of lines, 98.9% of branches),
+           mutants (96.7%), gatesim (synthesised and final netlist, 20 items) pass
+logic      size, equiv, rtl, structure, crossings (13 items) pass; frozen N/A
+timing     corners (14 items), parasitics, sdc (31), constrained (26), exceptions, slack (54),
+           clocks (27), electrical (19) pass
+layout     placement, macros, grid, routing, power, ir pass; antenna N/A (no rules in the kit)
+decks      drc (133 of 663 windows; 83,495 markers in 16 rules that stock blocks break too, not
+           judged) and lvs pass
+project    lock, goals (2 items), faults pass; rebuilt, levels N/A; record N/A (written)
+=========  =====================================================================================
+
+signoff/pending held one row during the run, the project's own row for the clamp fault of
+clean13 (not a row of the command's checks); the own UPF check passed on this database, and the
+row is removed in the commit that records this run.
+
+Worst setup and hold slack per mode and corner (registers and output ports, ps):
+
+.. code-block:: text
+
+   func     SS  setup     30.3 ps   hold   28.2 ps
+   func     TT  setup    217.9 ps   hold   16.6 ps
+   func     FF  setup    296.3 ps   hold    9.5 ps
+   txoff    SS  setup     33.2 ps   hold   28.2 ps
+   txoff    TT  setup    217.9 ps   hold   16.6 ps
+   txoff    FF  setup    296.3 ps   hold    9.5 ps
+   shift    SS  setup   2263.7 ps   hold    8.6 ps
+   shift    TT  setup   3192.1 ps   hold    7.6 ps
+   shift    FF  setup   3631.1 ps   hold    4.9 ps
+
+   output hold, worst per mode: func +43.5 (FF), txoff +43.5 (FF), shift +42.5 (FF)
+
+Setup at SS in func is worst on u_tx/u_ldpc_ctrl.gen_rd_en to bank 0's address register
+(u_aon/g_bank[0].u_bank.sram_address[2]), the path whose -45.5 ps the ECO stage's functional
+round repaired with the clamps held; in txoff on u_aon/u_csr.coef[116] to a precoder lookahead
+register. Hold in func at FF is worst on scan_in[9] into a register-port flip-flop's scan input;
+hold in shift, at every corner, on u_aon/u_outfifo.drain into its synchroniser's first stage.
+Paths that touch the SRAMs are estimates (typical-only views).
+
+Other figures of the run: IR drop VDD 1.11 % (7.77 mV, at a clock trunk buffer), VDD_TX 2.12 %
+(14.9 mV, at frame buffer 1), VSS 2.22 % (15.5 mV, at a leaf split buffer), each at most 2.4 %;
+clock pin slew 20.2 ps at TT at most (limit 60); port skew of clk_core 13.4 ps of 55.6 at worst
+(FF), of clk_dac 3.2 ps of 62.5, of the shift clock 23.0 ps of 500; worst data slew 0.256 ns of
+0.32 at SS, no port without a buffer; power 64.91 mW at TT on the workload (macros 46.91 mW as
+stated, clock 6.50 mW, leakage 1.47 mW), the macros' part of power and of the drop estimates;
+55,043 cells synthesised, 51,285 logic cells, 57,809 placed with taps; 4,242 registers;
+standard-cell area 7,071.9 um2, macros 25,698.8 um2; die 504.198 x 127.44 um (64,255 um2),
+53.6% utilisation; 598,505 um of wire and 604,346 vias; 0 router violations; 3,660 crossings,
+2,720 of them the output FIFO's words.
+
 signoff-clean13: the whole sign-off run of the clean run clean13
 ================================================================
 
