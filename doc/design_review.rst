@@ -27,7 +27,7 @@ those of runs/ and of the bench.
      - Paths from ``pmc_iso`` and ``pmc_tx_rst_n`` are bounded by one clk_reg period (10 ns
        from the port, 5.5 ns inside) with the written reason. Budget and hold checks kept.
      - Sign-off timing in func and txoff, exceptions check.
-     - Shown: in the whole sign-off run of the clean run at 199c611 (signoff-clean12, SIGNOFF PASS) constrained and exceptions pass in func and txoff, and no setup or hold path misses at any corner in any mode, those from ``pmc_iso`` and ``pmc_tx_rst_n`` included (both bounded by ``set_max_delay`` alone, as sign-off notes). (On route6, before the ECO stage, hold from ``pmc_tx_rst_n`` to its synchroniser missed by 21.2 ps at FF.)
+     - Shown: in the whole sign-off run of the clean run at 80d14e1 (signoff-clean15, SIGNOFF PASS) constrained and exceptions pass in func and txoff, and no setup or hold path misses at any corner in any mode, those from ``pmc_iso`` and ``pmc_tx_rst_n`` included (both bounded by ``set_max_delay`` alone, as sign-off notes). (On route6, before the ECO stage, hold from ``pmc_tx_rst_n`` to its synchroniser missed by 21.2 ps at FF.)
    * - DR-2
      - The FIFO storage on clk_core, read into the clk_dac output registers, was not a listed
        crossing. Timed as synchronous it misses by about 0.4 ns on all 80 output registers and
@@ -36,7 +36,7 @@ those of runs/ and of the bench.
      - Qualified crossing by the synchronised write pointer, with ``set_max_delay`` and
        ``set_false_path -hold``. The same for every control bit read in clk_dac.
      - Sign-off crossings and timing at SS and FF.
-     - Shown: the crossings check passes with the FIFO words listed as qualified by the synchronised write pointer (2,720 crossings), and no setup or hold path into the clk_dac output registers misses in func or txoff at any corner (signoff-clean12).
+     - Shown: the crossings check passes with the FIFO words listed as qualified by the synchronised write pointer (2,720 crossings), and no setup or hold path into the clk_dac output registers misses in func or txoff at any corner (signoff-clean15).
    * - DR-3
      - With VDD_TX off the last flip-flop of each VDD_TX chain drove its ``scan_out`` pin,
        which floats in silicon and is unknown in the power-state simulation.
@@ -44,7 +44,7 @@ those of runs/ and of the bench.
      - Scan ports in the RTL, one clamp per VDD_TX chain tail, and stitching ends each VDD_TX
        chain at its clamp's input.
      - Power-state simulation watching ``scan_out``, scan flush.
-     - Shown: the power-state simulation, which watches every output including ``scan_out``, and the scan flush of all 12 chains pass on the clean run's final netlist (sims-clean12). A port buffer follows each of these clamps, placed by the placement stage, and sign-off's port-buffer item passes (signoff-clean12).
+     - Shown: the power-state simulation, which watches every output including ``scan_out``, and the scan flush of all 12 chains pass on the clean run's final netlist (sims-clean15). A port buffer follows each of these clamps, placed by the placement stage, and sign-off's port-buffer item passes (signoff-clean15).
    * - DR-4
      - shift at FF with the clocks in phase. About 50 crossing endpoints into clk_core miss hold
        by 100 to 250 ps. Functional repair never sees them, since they are false for hold in
@@ -52,7 +52,7 @@ those of runs/ and of the bench.
      - serious
      - Hold is also repaired under the shift constraints, with ``scan_en`` free in that pass.
      - Sign-off hold in shift at SS and FF.
-     - Shown: hold and output hold in shift pass at SS, TT and FF in the clean run's whole sign-off run (signoff-clean12: hold +28.0, +16.9 and +9.9 ps, output hold +32.4 ps at worst). The flow repairs shift hold after the clock tree (27 buffers in clean12) and the ECO stage's shift round on the routed wires (60), and the shift constraints carry the functional mode's multicycle path into the banks' write data, proved by ``make check-shift-write``, so no hold buffer lies on the staging register's output (on route6 sign-off found 152 endpoints there 54.0 ps short at FF).
+     - Shown: hold and output hold in shift pass at SS, TT and FF in the clean run's whole sign-off run (signoff-clean15: hold +8.6, +7.6 and +4.9 ps, output hold +42.5 ps at worst). The flow repairs shift hold after the clock tree (23 buffers in clean15) and the ECO stage's shift round on the routed wires (140), and the shift constraints carry the functional mode's multicycle path into the banks' write data, proved by ``make check-shift-write``, so no hold buffer lies on the staging register's output (on route6 sign-off found 152 endpoints there 54.0 ps short at FF).
    * - DR-5
      - TX_ENABLE cleared after 20 blocks with the PCS stopped. The encoder stops near read 185,
        the buffers never swap and ``pmc_tx_idle`` never rises.
@@ -60,7 +60,7 @@ those of runs/ and of the bench.
      - With TX_ENABLE low the framer takes no block and completes the open frame with idle
        blocks. ``pmc_tx_idle`` rises within 900 clk_core plus 4 clk_reg cycles.
      - drain run.
-     - Shown: drain run passes (bench of signoff-clean12).
+     - Shown: drain run passes (bench of signoff-clean15).
    * - DR-6
      - A reset falls just after a clk_core edge with ``pcs_valid`` and ``pcs_ready`` high.
        ``pcs_ready`` stays high to the next edge while the framer resets, and the PCS loses
@@ -69,7 +69,7 @@ those of runs/ and of the bench.
      - Each domain reset asserts and releases on its own clock's edge. ``pcs_ready`` and
        ``reg_ack`` are 0 while it is asserted.
      - resets run.
-     - Shown: resets run passes (bench of signoff-clean12).
+     - Shown: resets run passes (bench of signoff-clean15).
    * - DR-7
      - The staging rule was to be checked by the bench, which cannot see inside the design.
        Setup 2 with hold 1 leaves hold at the launch edge, 30 to 45 ps against 58 ps at FF on
@@ -78,21 +78,21 @@ those of runs/ and of the bench.
      - Setup 2 and hold 2 from the staging register to ``wd_in``. The rule is asserted inside
        ``txe_gen_bank``.
      - Every bench run carries the assertion. genwrite run, and a planted fault that fails it.
-     - Shown: the assertion runs in every bench run, genwrite passes, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail (the bench and faults checks of signoff-clean12). No hold path into ``wd_in`` misses in any mode at any corner (signoff-clean12). Since 0076249 the setup half of the rule is also proved for every state by SAT (``make check-shift-write``, staging_before), and in the shift mode, where ``scan_en`` is free, the banks' write enable is held low by ``scan_mode`` (proved, shift_write); both proofs pass and fail on their planted faults in a CI rehearsal on a clean clone of 199c611.
+     - Shown: the assertion runs in every bench run, genwrite passes, and a planted fault (tests/faults/staging_rule.patch) makes the bench fail (the bench and faults checks of signoff-clean15). No hold path into ``wd_in`` misses in any mode at any corner (signoff-clean15). Since 0076249 the setup half of the rule is also proved for every state by SAT (``make check-shift-write``, staging_before), and in the shift mode, where ``scan_en`` is free, the banks' write enable is held low by ``scan_mode`` (proved, shift_write); both proofs pass and fail on their planted faults in a CI rehearsal on a clean clone of 6754382, whose RTL, constraints and proofs are those of 80d14e1.
    * - DR-8
      - A repair buffer on an always-on net placed inside the TX region cannot be seen by a
        netlist simulation.
      - lesser
      - Own domain check on the placed and final databases.
      - Domain check, seen to fail on a buffer moved into the region.
-     - Shown: the domain check passes on the clean run's final database (clean12, runs/checks.rst) and on every stage of route6, and failed on cts1's dummy loads (131 faults), fixed in cts2.
+     - Shown: the domain check passes on the clean run's final database (clean15, runs/checks.rst) and on every stage of route6, and failed on cts1's dummy loads (131 faults), fixed in cts2.
    * - DR-9
      - At one bit per cycle the parity chain takes 325 cycles, but the mapper needs parity at
        cycle 214 after the swap.
      - lesser
      - Four lanes, 82 cycles.
      - workload run.
-     - Shown: workload run passes (parity chain of four lanes).
+     - Shown: workload run passes (parity chain of four lanes; bench of signoff-clean15).
    * - DR-10
      - Once started, the FIFO read side counts an underflow in every clk_dac cycle of TX-off
        and restarts without waiting to be half full.
@@ -100,7 +100,7 @@ those of runs/ and of the bench.
      - Underflows counted only while TX_ENABLE is 1. The read side returns to WAIT after an
        underflow, TX-off or reset.
      - txoff run, reading UNDERFLOWS and the first symbols after restore.
-     - Shown: txoff run passes.
+     - Shown: txoff run passes (bench of signoff-clean15).
    * - DR2-1
      - After the line carried idle symbols, the precoders continue from their old history, so
        the first levels after the gap are wrong at the receiver.
@@ -108,7 +108,7 @@ those of runs/ and of the bench.
      - Epoch restart. The read side toggles its epoch on leaving STREAM, the write side clears
        the precoders and tags later words, and older words are discarded.
      - txoff and stalls runs.
-     - Shown: the line check decodes every run after an idle gap in drain, txoff, stalls and resets (bench of signoff-clean12).
+     - Shown: the line check decodes every run after an idle gap in drain, txoff, stalls and resets (bench of signoff-clean15).
    * - DR2-2
      - A BANK_CMD waiting for a cycle without encoder reads was acknowledged at once, so the
        next row's STAGE writes could change the staging data before the bank write.
@@ -116,14 +116,14 @@ those of runs/ and of the bench.
      - BANK_CMD is acknowledged after the write, and staging writes are held while a bank
        write is pending.
      - genwrite run with back-to-back row writes during encoding.
-     - Shown: genwrite run passes (bench of signoff-clean12).
+     - Shown: genwrite run passes (bench of signoff-clean15).
    * - DR2-3
      - A TX-domain reset with words in the FIFO leaves them there. The FIFO never empties,
        ``pmc_tx_idle`` stays low, and old words would be sent after the restart.
      - serious
      - Flush handshake on the TX-domain reset. ``pcs_ready`` is held low until it completes.
      - resets run.
-     - Shown: resets run passes with 0 to 7 words held (bench of signoff-clean12).
+     - Shown: resets run passes with 0 to 7 words held (bench of signoff-clean15).
    * - DR2-4
      - The buffer assignment put a buffer before a clamp on VDD, because a clamp is always-on.
        That buffer then reads a VDD_TX net without a clamp, which floats when VDD_TX is off.
@@ -131,7 +131,7 @@ those of runs/ and of the bench.
      - In the flow, buffers before a clamp stay in the TX region, and the domain check lets a
        VDD_TX net reach no always-on pin other than a clamp's data pin.
      - Own domain check.
-     - Shown: the domain check passes on the clean run's final database (clean12, runs/checks.rst), and the UPF check counts 740 buffers and inverters in PD_TX that serve it alone.
+     - Shown: the domain check passes on the clean run's final database (clean15, runs/checks.rst), and the UPF check counts 700 buffers and inverters in PD_TX that serve it alone.
    * - DR2-5
      - Scan capture relied on clk_core, clk_dac and clk_reg, three separate ports with their
        own trees, being aligned to 8 ps at every capture edge.
@@ -139,4 +139,4 @@ those of runs/ and of the bench.
      - Integration rule. One clock is pulsed per capture cycle, and shifting uses the common
        source.
      - Integration notes, Scan.
-     - Rule stated in the integration notes; shift and capture are timed at the shift clock with the three clocks in phase, and hold in shift passes at every corner (signoff-clean12).
+     - Rule stated in the integration notes; shift and capture are timed at the shift clock with the three clocks in phase, and hold in shift passes at every corner (signoff-clean15).

@@ -231,8 +231,8 @@ Scan
 After synthesis every flip-flop is swapped to a scan flip-flop (SDFH) and placement stitches
 twelve chains, each inside one clock and one supply domain, so no chain needs a lockup latch.
 Chain N runs from ``scan_in[N]`` to ``scan_out[N]``. SDFH has only an inverted output, so every
-link of a chain inverts. The lengths below are those stitched by the clean run clean12, whose
-final netlist the scan flush passed (sims-clean12).
+link of a chain inverts. The lengths below are those stitched by the clean run clean15 (release 1.1; clean12's
+were the same), whose final netlist the scan flush passed (sims-clean15).
 
 .. list-table::
    :header-rows: 1
@@ -304,9 +304,9 @@ at 0.7 V) at the peak load of the full-rate workload, with every bank read in ea
 Each bank is taken as 4.0 mW and each frame buffer as 1.5 mW at that workload, and the frame
 buffers' Liberty views already give more than that.
 
-The whole sign-off run of the signed database, signoff-clean12, found the following at TT. The macros' part of both the
-drop and the power rests on the SRAMs' typical-only views and the stated macro power, so these
-figures are estimates.
+The whole sign-off run of the signed database (release 1.1), signoff-clean15, found the
+following at TT. The macros' part of both the drop and the power rests on the SRAMs'
+typical-only views and the stated macro power, so these figures are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -314,19 +314,19 @@ figures are estimates.
 
    * - figure
      - limit
-     - signoff-clean12 (estimate)
+     - signoff-clean15 (estimate)
    * - static drop, VDD
      - 2.4%
-     - 1.03% (7.23 mV)
+     - 1.11% (7.77 mV)
    * - static drop, VDD_TX
      - 2.4%
-     - 2.09% (14.6 mV, at frame buffer 1)
+     - 2.12% (14.9 mV, at frame buffer 1)
    * - static drop, VSS
      - 2.4%
-     - 2.11% (14.8 mV)
+     - 2.22% (15.5 mV)
    * - power on the workload
      -
-     - 63.65 mW, of which the macros take 46.91 mW
+     - 64.91 mW, of which the macros take 46.91 mW
 
 VDD bumps sit over the bank row and the east block, VDD_TX bumps over the TX region and VSS
 bumps throughout, at a 50 um pitch. If the chip feeds the block through a parent's grid instead,
