@@ -7,8 +7,8 @@ writes them into ``build/views/`` from the flow's final database and GDS and fro
 constraints in ``constraints/``. Each view is checked by a small step of its own right after it
 is written, and a view that fails its check is deleted, so that every file in the folder has
 passed. The UPF (``upf/txe.upf``) and the pin order are handed off beside these views and are
-not built here. The release's views were built from the clean run's signed final database
-(clean12 at 199c611), and every check passed on them (runs/views.rst).
+not built here. The views of release 1.1 were built from the clean run's signed final database
+(clean15 at 80d14e1), and every check passed on them (runs/views.rst).
 
 .. list-table::
    :header-rows: 1

@@ -3,8 +3,8 @@ Rathenow-TXE integration notes
 ==============================
 
 Rathenow-TXE is the 10GBASE-T transmit encoder, one instance per port of the quad-port BASE-T
-PHY. It is a flat ASAP7 block of 504.198 x 127.44 um (the abstract of the signed final database, clean12)
-that sits between the receive DSP to the north and the transmit front end to the south. Most of
+PHY. It is a flat ASAP7 block of 504.198 x 127.44 um (the abstract of the signed final
+database, clean15) that sits between the receive DSP to the north and the transmit front end to the south. Most of
 it runs on VDD_TX, which the chip switches off when the port is down or linked at 1 Gb/s or
 below. The generator banks, the register port, the output stage and the clamps run on the
 always-on VDD. The ports and registers are specified in the interface specification, and these
@@ -122,8 +122,9 @@ Pins
 
 Pins are on M4 on the east and west edges and on M5 on the north and south edges. Each
 interface's pins are placed as one group, in the order in which ``flow/pins.tcl`` lists them,
-and the clock pins on their own. The order below is that of the signed abstract (clean12), given
-along each edge away from the lower-left corner, with positions in um from that corner.
+and the clock pins on their own. The order below is that of the signed abstract of release 1.1
+(clean15), given along each edge away from the lower-left corner, with positions in um from
+that corner.
 
 .. list-table::
    :header-rows: 1

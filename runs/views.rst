@@ -7,6 +7,65 @@ models and constraints views into build/views and checks each one as it is writt
 database. Every check was also run once on a copy of its view with a fault planted, and
 failed.
 
+The signed database of release 1.1: clean15
+-------------------------------------------
+
+``make -j3 views`` at 80d14e1, in the clean run's clone (runs/clean15.rst), on the final
+database and GDS that the sign-off run signoff-clean15 passed, started after the run's own
+checks, beside the release run; 10 min 6 s (two threads a job, three jobs at a time; each
+timing model in a session of its own with one corner loaded). These are the hand-off views of
+release 1.1:
+
+.. code-block:: text
+
+   eco/6_final.odb  130,789,533 bytes  md5 2c354b2926594a6c1f3beff796957bac
+   eco/6_final.gds   90,078,256 bytes  md5 10121ec33d4efc110a0dff6d53e33862
+
+Every check passed. Lines from the logs:
+
+.. code-block:: text
+
+   check_netlist: 262 ports (3 supplies), 57820 cells, 141505 without signal pins left out
+   check_netlist: supply pins by rail: VDD 17882 VSS 57820 VDD_TX 39938
+   check_lef: 262 pins (3 supplies), size 504.198 x 127.440 um, obstructions on LVTN LVTP
+              M1 M2 M3 M4 M5 M6 M7 M8 M9 RVTN RVTP SLVTN SLVTP
+   check_gds: top ['txe'], extent (0,0;504.198,127.44), outline 504.198 x 127.44 um,
+              155 cells, 113 masters of the netlist, empty: fakeram7_256x256, fakeregfile_128x64
+   spef: 60371 nets, written for slow, fast
+   check_spef: slow and fast: 60373 signal nets in the netlist, 0 unannotated and 0 partially
+              unannotated drivers of signal nets with loads, 2 drivers without a load
+   check_sdc: txe_func.sdc 31144 lines as written by the timer, 506 port delays, 15 exceptions
+              and case settings; txe_txoff.sdc 31145, 506, 16; txe_shift.sdc 3103, 504, 5
+   check_lib: txe_func_slow.lib: 259 signal pins, supplies VSS, VDD, VDD_TX; arcs
+              {min clock tree path} 3 {max clock tree path} 3 combinational 7
+              {Reg Clk to Q} 127 hold 124 setup 127
+   check_lib: txe_shift_slow.lib: {Reg Clk to Q} 381 hold 369 setup 369
+   check_lib: clock-to-output tables against the design: differences up to 0.9 ps (fast) and
+              1.9 ps (slow), 12% and 15% of the allowed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20
+
+   * - view
+     - bytes
+   * - txe.gds
+     - 90,078,256
+   * - txe.lef
+     - 46,963
+   * - txe.v
+     - 10,365,461
+   * - txe_slow.spef, txe_fast.spef
+     - 94,024,337 each
+   * - txe_func.sdc, txe_txoff.sdc, txe_shift.sdc
+     - 7,527; 7,690; 2,805
+   * - txe_func_slow.lib, txe_func_fast.lib
+     - 223,399; 222,880
+   * - txe_txoff_slow.lib, txe_txoff_fast.lib
+     - 208,452; 207,964
+   * - txe_shift_slow.lib, txe_shift_fast.lib
+     - 590,173; 588,683
+
 The clean run clean13 (not a release)
 -------------------------------------
 
@@ -22,11 +81,10 @@ netlist simulations, the own checks and a release run; 4 min 5 s:
 Every view's check passed (netlist 57,820 cells, supply pins VDD 17,882, VSS 57,820, VDD_TX
 39,938; LEF, GDS, SPEF at slow and fast with no unannotated driver, SDC per mode, Liberty per
 mode and corner). These views are not handed off: the own UPF check fails on this database,
-since upf/txe.upf does not name the SLVT clamp that the ECO repair put in. The hand-off views
-remain those of clean12 below.
+since upf/txe.upf does not name the SLVT clamp that the ECO repair put in.
 
-The signed database: clean12
-----------------------------
+The signed database of release 1.0: clean12
+-------------------------------------------
 
 ``make -j3 views`` at 199c611, in the clean run's clone (runs/clean12.rst), on the final
 database and GDS that the sign-off run signoff-clean12 passed, started as soon as that run had
