@@ -124,7 +124,7 @@ Global placement took longer at fourteen threads (12.7 min) than at eight in cle
 while detailed routing took 84.9 min at fourteen against 124.7 at eight; both wrote the same
 databases. The ECO rounds' detailed routing is most of the ECO stage: the router starts afresh
 over the whole die in each round, whatever the number of nets (the shift round's first pass over
-421 nets took 18.2 min).
+421 nets took 18.2 min, the full routing's first pass 22.0 min).
 
 ECO stage
 ---------

@@ -63,6 +63,17 @@ standard-cell area 7,071.9 um2, macros 25,698.8 um2; die 504.198 x 127.44 um (64
 53.6% utilisation; 598,505 um of wire and 604,346 vias; 0 router violations; 3,660 crossings,
 2,720 of them the output FIFO's words.
 
+The release run on the same database, ``signoff run signoff/txe.toml -j 6 --release --out
+build/signoff/release``, started in the same clone as soon as the sign-off run had ended (beside
+the netlist simulations, the own checks and the views), took 41 min 51 s and gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS txe: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+with the record check passing on all 20 items against the runs/signoff.csv that the sign-off run
+had just written.
+
 signoff-clean13: the whole sign-off run of the clean run clean13
 ================================================================
 

@@ -12,79 +12,65 @@ doc/handoff.rst and the review of the plan in doc/design_review.rst.
 
 ![Final layout by supply](runs/final.png)
 
-The final database of the clean run clean12, drawn by `make picture-final` at 199c611: the die
+The final database of the clean run clean15, drawn by `make picture-final` at 80d14e1: the die
 outline, the SRAMs (grey), the TX region (yellow outline) and every placed cell coloured by the
 rail on its power pin, VDD_TX orange and VDD blue; pins red. The nine generator banks lie along
 the north edge with their channels between them; the TX region, with its two frame buffers at
 the west end, lies under them; the always-on east block (register port, CSR, FIFO, output
 stage) lies east of both, its logic gathered at its west side.
 
-**Release 1.0 is the design of commit 199c611**, the one that a single `make signoff
-NUM_CORES=8` built from a fresh clone of 199c611 (run clean12, runs/clean12.rst): RTL to GDS,
-the ECO stage included, in 2 h 41 min, and the whole run with sign-off, netlist simulations and
-own checks in 3 h 5 min. The sign-off command judged its final database **SIGNOFF PASS** (29
-checks passed, none open; runs/signoff.rst), and the release run on the same database, `signoff
-run signoff/txe.toml --release`, gave **SIGNOFF PASS** with the release bars
-(30 passed, nothing open, the record check within its bars of runs/signoff.csv). The commits
-after 199c611 add the records of these runs, the documents, a report of the clock tree by tap
-(`make clock-taps`) and the restated own row of signoff/pending; they change no RTL,
-constraint, flow script or check.
+**Release 1.1 is the design of commit 80d14e1**, the one that a single `make signoff
+NUM_CORES=14` built from a fresh clone of 80d14e1 (run clean15, runs/clean15.rst): RTL to GDS,
+the ECO stage included, in 4 h 24 min, and the whole run with sign-off, netlist simulations and
+own checks in 4 h 55 min. The sign-off command judged its final database **SIGNOFF PASS** (29
+checks passed, none open; runs/signoff.rst), the netlist simulations pass on its final netlist,
+and every own check passes on its final database, the clock check and the UPF check included.
+The release run on the same database, `signoff run signoff/txe.toml --release`, gave **SIGNOFF
+PASS** with the release bars (30 passed, nothing open, the record check within its bars of
+runs/signoff.csv; runs/signoff.rst). The commits after 80d14e1 add the records of this run, its
+views and the documents' run names, and empty signoff/pending of its one own row; they change
+no RTL, constraint, flow script or check.
 
-One own check fails on that database: the clock check holds the plan's clock-tree targets
-(clk_core insertion at most 300 ps and skew at most 50 ps), and clean12's routed tree gives
-309.6 to 381.7 ps and 72.1 ps of skew at SS.
-
-**After the release: clean13 at 292b775** (runs/clean13.rst). The clock cells are now SLVT, and
-the ECO stage tunes every tap's pad chain on the routed parasitics. One `make signoff
-NUM_CORES=8` from a fresh clone of 292b775 took 3 h 40 min, and sign-off judged its final
-database **SIGNOFF PASS** (29 passed; signoff-clean13). The own clock check now passes at both
-corners: clk_core 244.2 to 282.5 ps with 38.3 ps of skew at SS, and 40.9 ps of skew at FF. Setup
-at SS rose to +33.3 ps; shift hold at FF fell to +5.0 ps. But the own UPF check fails on that
-database. The ECO stage's setup repair swapped one isolation clamp to its SLVT twin, and
-upf/txe.upf names only the RVT cell. So clean13 is not a release. The fix (f418fba) holds the
-clamps dont touch while the ECO stage repairs setup, and stops a round that changes one. No
-clean run has shown it yet. The table below keeps the release's figures and gives clean13's
-beside them where they differ.
-
-**clean14 at 6754382** (runs/clean14.rst), the next clean run, was stopped after detailed
-routing and has no verdict. Its machine routed the same database in 124.7 minutes, where
-clean13 took 64.5, and at that pace the whole run would have taken about 7 hours at eight
-threads. Its record holds a thread test: placement, the clock tree with its repairs and global
-routing write the same databases at 7 and 8 threads, checksum for checksum, and detailed routing
-writes the same database at 14 threads as at 8, in 89.1 minutes instead of 124.7. A whole run
-at 14 threads on that machine would still take about 5 hours (an estimate from these stage
-times and clean13's); no clean run at a commit with the clamp fix has ended yet.
+Release 1.1 closes what release 1.0 (199c611, clean run clean12) left open. clean12's routed
+clock tree missed the plan's targets (clk_core 309.6 to 381.7 ps, 72.1 ps of skew at SS). The
+clock cells are now SLVT and the ECO stage tunes every tap's pad chain on the routed parasitics:
+clean15 gives clk_core 244.1 to 282.0 ps with 37.9 ps of skew at SS and 40.5 ps at FF. The
+first clean run with that tree, clean13 at 292b775, failed the UPF check: the ECO stage's setup
+repair swapped an isolation clamp to its SLVT twin, which upf/txe.upf does not name. Since
+f418fba the ECO stage holds the clamps dont touch during setup repair and stops a round that
+changes one; in clean15 the functional round met the same setup miss as clean13 without
+touching a clamp, and the UPF check passes. clean14 at 6754382 was stopped after detailed
+routing on a slower machine (runs/clean14.rst).
 
 ## Targets and results
 
-Every figure in the result column is from the clean run clean12 at 199c611 (release 1.0): the
-whole sign-off run signoff-clean12, its netlist simulations sims-clean12 and its own checks
-(runs/clean12.rst, runs/signoff.rst, runs/checks.rst). Where clean13 at 292b775 differs, its
-figure follows after "clean13:" (signoff-clean13, sims-clean13 and its own checks). Figures that
-rest on the SRAMs' typical-only views are marked as estimates.
+Every figure in the result column is from the clean run clean15 at 80d14e1 (release 1.1): the
+whole sign-off run signoff-clean15, its netlist simulations sims-clean15 and its own checks
+(runs/clean15.rst, runs/signoff.rst, runs/checks.rst). Figures that rest on the SRAMs'
+typical-only views are marked as estimates.
 
 | target | specification | result | run |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame (the goal's bound) | signoff-clean12 |
-| function | self-checking bench from the specification | bench (15 items), coverage (99.8% of lines, 98.9% of branches), mutants (96.7%) and gatesim (synthesised and final netlists) pass | signoff-clean12 |
-| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +9.8 ps, TT +181.4 ps, FF +261.3 ps in func (txoff the same at SS); paths through SRAM pins are estimates; clean13: SS +33.3, TT +218.0, FF +296.7 ps | signoff-clean12; signoff-clean13 |
-| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +26.8 ps, TT +16.9 ps, FF +10.0 ps; output hold +43.2 ps at worst; clean13: SS +28.2, TT +16.6, FF +9.9 ps, output hold +43.5 ps | signoff-clean12; signoff-clean13 |
-| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,196.3 ps at SS (`scan_en` to the scan enables); hold SS +28.0, TT +16.9, FF +9.9 ps; output hold +32.4 ps; clean13: setup +2,267.6 ps, hold SS +8.7, TT +7.7, FF +5.0 ps, output hold +42.6 ps | signoff-clean12; signoff-clean13 |
-| slew, capacitance | Liberty and SDC limits | met at every corner: worst slew 0.267 ns of 0.32 at SS; a port buffer on every switching port | signoff-clean12 |
-| clock pins | 60 ps slew at TT; port skew bars | 21.4 ps; clk_core port skew 23.7 ps of 55.6 at SS, shift clock 48.7 ps of 500; clean13: 20.2 ps, clk_core port skew 13.4 ps at worst (FF), shift clock 23.3 ps | signoff-clean12; signoff-clean13 |
-| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | **missed** in clean12: clk_core 309.6 to 381.7 ps, skew 72.1 ps at SS (60.4 at FF); clk_dac -14.0 ps and clk_reg +5.6 ps from clk_core's mean; **met** in clean13: clk_core 244.2 to 282.5 ps, skew 38.3 ps at SS (40.9 at FF); clk_dac +11.0 ps, clk_reg -0.2 ps | own clock check, clean12; clean13 |
-| static IR drop | at most 3% per rail at 1.25 x peak (2.4% at the workload) | VDD 1.03%, VDD_TX 2.09%, VSS 2.11% (estimates: the macros' part rests on typical-only views); clean13: VDD 1.11%, VDD_TX 2.12%, VSS 2.22% | signoff-clean12; signoff-clean13 |
-| power | at the workload | 63.65 mW at TT (estimate: macros 46.91 mW as stated, clock 5.24 mW, leakage 1.45 mW); clean13: 64.91 mW (clock 6.50 mW, leakage 1.47 mW) | signoff-clean12; signoff-clean13 |
-| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; drc (133 of 663 windows; 83,352 markers in 16 rules that stock blocks break too, not judged) and lvs pass | signoff-clean12 |
-| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv, rtl, crossings, structure pass | signoff-clean12 |
-| cells | about 50,000 (ceiling 100,000) | 51,285 logic cells, 57,752 placed with taps, 55,043 synthesised, 4,242 flip-flops, 973 hold buffers; clean13: 57,809 placed, 1,061 hold buffers | signoff-clean12; clean12; clean13 |
-| area | | standard cells 7,067.2 um2 (no fill, tap or decap); macros 25,698.8 um2; clean13: 7,071.9 um2 | signoff-clean12; signoff-clean13 |
-| outline | about 4:1 at 52% starting utilisation; die at most 64,500 um2 (locked goal) | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um (64,255 um2); 52.5% at floorplan, 53.6% placed | signoff-clean12; own checks |
-| SLVT share | at most 25% of cells | 16 of 57,752 cells (0.03%); clean13: 642 of 57,809 (1.1%), the clock cells | own checks, clean12; clean13 |
-| layers | signals to M7; M8, M9 power | met | signoff-clean12 |
-| bumps | 50 um pitch, each rail over its own region | 12 VDD, 4 VDD_TX, 14 VSS bumps, 50 um apart; the bump check passes | own checks, clean12 |
-| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; 12 chains flush | sims-clean12 |
-| UPF | every domain element, supply and clamp of upf/txe.upf in the final database | passes (63 clamps, value 0, enable pmc_iso); fails on each of seven planted bad UPFs; **fails** in clean13 (one clamp swapped to SLVT by the ECO repair) | own checks, clean12; clean13 |
+| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame (the goal's bound) | signoff-clean15 |
+| function | self-checking bench from the specification | bench (15 items), coverage (99.8% of lines, 98.9% of branches), mutants (96.7%) and gatesim (synthesised and final netlists) pass | signoff-clean15 |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.3 ps, TT +217.9 ps, FF +296.3 ps in func (txoff +33.2 ps at SS, the same at TT and FF); paths through SRAM pins are estimates | signoff-clean15 |
+| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +28.2 ps, TT +16.6 ps, FF +9.5 ps; output hold +43.5 ps at worst | signoff-clean15 |
+| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,263.7 ps at SS (`scan_en` to the scan enables); hold SS +8.6, TT +7.6, FF +4.9 ps; output hold +42.5 ps | signoff-clean15 |
+| slew, capacitance | Liberty and SDC limits | met at every corner: worst slew 0.256 ns of 0.32 at SS; a port buffer on every switching port | signoff-clean15 |
+| clock pins | 60 ps slew at TT; port skew bars | 20.2 ps; clk_core port skew 13.4 ps of 55.6 at worst (FF), shift clock 23.0 ps of 500 | signoff-clean15 |
+| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | met: clk_core 244.1 to 282.0 ps, skew 37.9 ps at SS (40.5 at FF); clk_dac +11.2 ps and clk_reg -0.1 ps from clk_core's mean | own clock check |
+| static IR drop | at most 3% per rail at 1.25 x peak (2.4% at the workload) | VDD 1.11%, VDD_TX 2.12%, VSS 2.22% (estimates: the macros' part rests on typical-only views) | signoff-clean15 |
+| power | at the workload | 64.91 mW at TT (estimate: macros 46.91 mW as stated, clock 6.50 mW, leakage 1.47 mW) | signoff-clean15 |
+| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; drc (133 of 663 windows; 83,495 markers in 16 rules that stock blocks break too, not judged) and lvs pass | signoff-clean15 |
+| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv, rtl, crossings, structure pass | signoff-clean15 |
+| cells | about 50,000 (ceiling 100,000) | 51,285 logic cells, 57,809 placed with taps, 55,043 synthesised, 4,242 flip-flops, 1,061 hold buffers | signoff-clean15; clean15 |
+| area | | standard cells 7,071.9 um2 (no fill, tap or decap); macros 25,698.8 um2 | signoff-clean15 |
+| outline | about 4:1 at 52% starting utilisation; die at most 64,500 um2 (locked goal) | core 499.878 x 123.12 um (4.06:1), die 504.198 x 127.44 um (64,255 um2); 52.5% at floorplan, 53.6% placed | signoff-clean15; own checks |
+| SLVT share | at most 25% of cells | 641 of 57,809 cells (1.1%), the clock cells | own checks |
+| layers | signals to M7; M8, M9 power | met | signoff-clean15 |
+| bumps | 50 um pitch, each rail over its own region | 12 VDD, 4 VDD_TX, 14 VSS bumps, 50 um apart; the bump check passes | own checks |
+| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; 12 chains flush | sims-clean15 |
+| UPF | every domain element, supply and clamp of upf/txe.upf in the final database | passes (63 clamps, value 0, enable pmc_iso); fails on each of seven planted bad UPFs | own checks |
 
 Hand-off views of the same database (GDS, abstract, netlist, SPEF per corner, Liberty per mode
 and corner, SDC per mode): `make views` on the signed database, every view's check passes
@@ -102,42 +88,40 @@ Closed:
 - The flow from RTL to GDS in one command, each stage's structural work in its own stage: the
   VSS straps in the grid stage, port buffers and scan chain ends in placement, the clk_core
   trunk with its taps, SRAM clock buffers and leaf splits in the clock-tree stage, repair with
-  20% slew and load margin, and an ECO stage that routes only what it touched (232 and 38
-  nets in clean12; 421 and 20 in clean13, whose first round also tuned the clock taps).
-- Sign-off: SIGNOFF PASS on the clean run's final database (signoff-clean12) and SIGNOFF PASS in
+  20% slew and load margin, and an ECO stage that routes only what it touched (421 and
+  18 nets in clean15, whose first round also tuned the clock taps).
+- Sign-off: SIGNOFF PASS on the clean run's final database (signoff-clean15) and SIGNOFF PASS in
   the release run (`--release`, nothing open).
-- The plan's clock-tree targets on a routed database: clean13's own clock check passes at SS
+- The plan's clock-tree targets on the routed database: clean15's own clock check passes at SS
   and FF, with SLVT clock cells and the ECO stage's tap tuning on the routed parasitics
-  (flow/clock_tune.tcl; before and after in runs/clean13.rst).
+  (flow/clock_tune.tcl; before and after in runs/clean13.rst and runs/clean15.rst).
 - Own checks (each seen to fail once on a bad input, runs/checks.rst): utilisation, domains,
-  SLVT share, floorplan, bumps and UPF pass on the final database; the netlist simulations pass
-  on the final netlist.
+  SLVT share, floorplan, bumps, clocks and UPF pass on clean15's final database; the netlist
+  simulations pass on its final netlist.
 
 Open:
-- No clean run yet passes every own check. clean13 (292b775) met the plan's clock-tree targets
-  with SIGNOFF PASS, but its UPF check fails: the ECO stage's setup repair swapped clamp
-  `u_aon/u_clamp.g_bit[1].u_and` from AND2x2_ASAP7_75t_R to AND2x2_ASAP7_75t_SL, which
-  upf/txe.upf does not name. So the net into it counts as leaving PD_TX unclamped, and the buffer
-  in front of it as a PD_AON cell on VDD_TX. Since f418fba the ECO stage holds the clamps dont
-  touch during its setup repair. On clean13's shift-round database, that repair met the same
-  -45.6 ps miss at +29.7 ps without touching a clamp. Marking the clamps dont touch for the whole
-  flow stopped placement (RSZ-3006: no buffer may go in front of a dont touch pin), so the
-  earlier stages' repairs can still resize a clamp. None did in clean12 or clean13, and the UPF
-  check would show it. Listed in signoff/pending as upf_clamp_cell. clean14, the clean run of
-  6754382 that holds the fix, was stopped after detailed routing (above).
-- Release 1.0 (clean12) misses the plan's clock-tree targets: clk_core insertion 309.6 to
-  381.7 ps against 300, skew 72.1 ps at SS and 60.4 ps at FF against 50 (runs/clocks12.rst).
-  clean13's tree meets them, but clean13 is not a release.
-- Shift hold in clean13 is +5.0 ps at FF (+9.9 in clean12): the ECO shift round timed the
-  tuned clock nets without their wires, and the shift check round found nothing below zero to
-  repair.
+- The clean run takes 4 h 55 min on the machine that ran it, against the 4.5 hours aimed at. The
+  ECO stage's router starts afresh over the whole die in each round, whatever the number of
+  nets: the shift round's first pass over 421 nets took 18.2 min, the full routing's first
+  pass 22.0 min. Routing both rounds' changes once would save most of one round; not
+  made or tried.
+- The ECO stage's routing is not shown to repeat exactly: on the same routed database, with the
+  same 204 cells and 421 nets, the shift round's router reported 2,108 violations after its
+  first pass in clean15 and 2,088 in an earlier trial of the step at 14 threads (both ended with
+  0; runs/clean15.rst). The final database was not compared with another run's.
+- Shift hold at FF is +4.9 ps, close to its bound: the ECO shift round times the tuned clock
+  nets without their wires, and the shift check round found nothing below zero to repair.
+- Marking the clamps dont touch for the whole flow stops placement (RSZ-3006: no buffer may go
+  in front of a dont touch pin), so only the ECO stage's setup repair holds them; the earlier
+  stages' repairs could still resize a clamp. None did in clean12, clean13 or clean15, and the
+  UPF check would show it.
 - The SRAMs have typical-only views: timing through their pins at SS and FF, their power and
   their part of the static drop are estimates.
-- upf/txe.upf assigns supplies by hierarchy, the flow by place: 740 buffers and inverters that
-  serve u_tx alone sit on VDD_TX in PD_AON's hierarchy; the UPF check accepts them under the
+- upf/txe.upf assigns supplies by hierarchy, the flow by place: 700 buffers and inverters
+  that serve u_tx alone sit on VDD_TX in PD_AON's hierarchy; the UPF check accepts them under the
   flow's rule and counts them.
-- The drc check samples 133 of the die's 663 windows, and 83,352 markers in 16 rules that stock
-  blocks also break are not judged.
+- The drc check samples 133 of the die's 663 windows, and 83,495 markers in 16 rules that
+  stock blocks also break are not judged.
 - No parent level has read the hand-off views.
 
 ## Build and test
@@ -150,14 +134,17 @@ The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, c
 mutants through `signoff`, the proofs behind the multicycle paths into the banks' write data
 (and each failing on its planted fault), the flow through placement, early sign-off on the
 placed database, and the own checks that hold a placed database with the UPF check and its
-planted faults. It prints one line a step and `ci: N passed, M failed`; on a clean clone of 6754382
-with an empty HOME it gave `ci: 6 passed, 0 failed` in 24 min 27 s, beside the first stages of
-the clean run clean14 (the commits after it change records and the README only).
+planted faults. It prints one line a step and `ci: N passed, M failed`; on a clean clone of
+6754382 with an empty HOME it gave `ci: 6 passed, 0 failed` in 24 min 27 s, beside the first
+stages of the clean run clean14, and the CI of 80d14e1 (release 1.1) passed in 32 min 35 s. The
+commits after 6754382 change records, documents, the README and signoff/pending only.
 
-`make signoff NUM_CORES=8` rebuilds every result from the committed files: the flow from RTL to
-GDS with its ECO stage, `signoff run signoff/txe.toml --record`, the netlist simulations and
+`make signoff NUM_CORES=14` rebuilds every result from the committed files: the flow from RTL
+to GDS with its ECO stage, `signoff run signoff/txe.toml --record`, the netlist simulations and
 the own checks, with the time of every stage in build/stage_times.txt; `make views` then
-writes the hand-off views of its final database.
+writes the hand-off views of its final database. Release 1.1 was built at 14 threads. Up to
+detailed routing the flow wrote the same databases at 7, 8 and 14 threads (runs/clean14.rst,
+runs/clean15.rst); the ECO stage was not compared across thread counts.
 
 | command | what it does |
 |---|---|
