@@ -57,6 +57,9 @@ stage-times:
 # runs even when one before it fails; the target fails if any did.
 RELEASE_TIMES := $(CURDIR)/build/release_1.2_time.txt
 
+# ECO 1, read before the rule below, whose prerequisite it names
+include eco/eco1.mk
+
 release-1.2: $(ECO1_START)
 	@status=0; \
 	: > $(RELEASE_TIMES); \
@@ -81,5 +84,3 @@ stage-times-1.2:
 	cat $(RELEASE_TIMES) >> $(STAGE_TIMES)
 	cat $(STAGE_TIMES)
 
-# ECO 1 and the flat power intent
-include eco/eco1.mk
