@@ -31,11 +31,27 @@ $(ECO1_SYNTH): $(ECO1_SRC)/.patched flow/config.mk eco/config.mk flow/synth.tcl 
 
 # The ECO stage. Its start is release 1.1's final database, built first if
 # it is absent; the stage writes the flow variant 'eco1'.
+# ECO1_VARIANT names another variant for a repeat of the stage.
 ECO1_START := $(FINAL_RESULTS)/6_final.odb
-ECO1_RESULTS := $(WORK_HOME)/results/asap7/txe/eco1
-ECO1_REPORTS := $(WORK_HOME)/reports/asap7/txe/eco1
+ECO1_VARIANT ?= eco1
+ECO1_RESULTS := $(WORK_HOME)/results/asap7/txe/$(ECO1_VARIANT)
+ECO1_REPORTS := $(WORK_HOME)/reports/asap7/txe/$(ECO1_VARIANT)
 ECO1_PATCH_HOME := $(ECO1_HOME)/patch
-ECO1_ORFS = $(ORFS) FLOW_VARIANT=eco1
+ECO1_ORFS = $(ORFS) FLOW_VARIANT=$(ECO1_VARIANT) TXE_FLOW=$(ECO1_FLOW)
+
+# The flow scripts as the ECO reads them: release 1.1's, linked, except the
+# slew repeaters, which eco/slew_repeaters.tcl wraps so that a repeater's
+# loads are connected in name order and the stage repeats
+ECO1_FLOW := $(ECO1_HOME)/flow
+
+$(ECO1_FLOW)/.linked: $(wildcard flow/*.tcl) eco/slew_repeaters.tcl
+	rm -rf $(ECO1_FLOW)
+	mkdir -p $(ECO1_FLOW)
+	for script in flow/*.tcl; do \
+	  ln -s $(CURDIR)/$$script $(ECO1_FLOW)/; \
+	done
+	ln -sf $(CURDIR)/eco/slew_repeaters.tcl $(ECO1_FLOW)/slew_repeaters.tcl
+	touch $@
 
 .PHONY: eco1 eco1-patch eco1-final
 
@@ -45,7 +61,8 @@ $(ECO1_START):
 # Patch: both netlists dumped, the changed registers' cones found
 eco1-patch: $(ECO1_PATCH_HOME)/patch.tcl
 
-$(ECO1_PATCH_HOME)/patch.tcl: $(ECO1_START) $(ECO1_SYNTH) eco/dump_netlist.tcl eco/cone_patch.py eco/changed_registers.txt
+$(ECO1_PATCH_HOME)/patch.tcl: $(ECO1_START) $(ECO1_SYNTH) eco/dump_netlist.tcl eco/cone_patch.py eco/changed_registers.txt \
+  $(ECO1_FLOW)/.linked
 	mkdir -p $(ECO1_PATCH_HOME)
 	TXE_DUMP_ODB=$(ECO1_START) TXE_DUMP_OUT=$(ECO1_PATCH_HOME)/database.dump \
 	  $(ECO1_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/dump_netlist.tcl RUN_LOG_NAME_STEM=5_0_dump_database
@@ -72,7 +89,7 @@ ECO1_ROUND = rm -f $(ECO1_RESULTS)/$(2).odb $(ECO1_RESULTS)/$(2)_free.txt; \
 eco1: $(ECO1_RESULTS)/5_route.odb
 
 $(ECO1_RESULTS)/5_route.odb: $(ECO1_PATCH_HOME)/patch.tcl eco/eco1_edit.tcl eco/flow.sdc eco/dac_test.sdc \
-  flow/eco.tcl flow/hold_swap.tcl constraints/flow.sdc constraints/flow_shift.sdc
+  $(ECO1_FLOW)/.linked flow/eco.tcl flow/hold_swap.tcl constraints/flow.sdc constraints/flow_shift.sdc
 	mkdir -p $(ECO1_RESULTS) $(ECO1_REPORTS)
 	TXE_ECO1_IN=$(ECO1_START) TXE_ECO1_SDC=$(CURDIR)/eco/flow.sdc TXE_ECO1_PATCH=$(ECO1_PATCH_HOME)/patch.tcl \
 	  TXE_ECO1_CHAINS_IN=$(WORK_HOME)/reports/asap7/txe/base/scan_chains.txt \
@@ -98,6 +115,33 @@ $(ECO1_RESULTS)/6_final.gds: $(ECO1_RESULTS)/5_route.odb
 	$(ECO1_ORFS) do-gds
 	test -f $(ECO1_RESULTS)/6_final.odb
 	test -f $@
+
+# Repeat of the whole ECO stage in the variant eco1_repeat from the same
+# start: every database it writes must have the same md5 as the first run's
+ECO1_REPEAT_REPORT := $(ECO1_HOME)/repeat.txt
+ECO1_STAGE_DBS := 5_1_eco1_edit 5_2_eco1_shift 5_3_eco1_func 5_4_eco1_shift_check 5_5_eco1_hold_swap 6_final
+
+.PHONY: eco1-repeat eco1-compare-fault
+
+eco1-repeat: $(ECO1_RESULTS)/6_final.gds
+	$(MAKE) eco1-final ECO1_VARIANT=eco1_repeat
+	bash eco/compare_runs.sh $(ECO1_RESULTS) $(WORK_HOME)/results/asap7/txe/eco1_repeat \
+	  "$(ECO1_STAGE_DBS)" > $(ECO1_REPEAT_REPORT); \
+	  status=$$?; cat $(ECO1_REPEAT_REPORT); exit $$status
+
+# The comparison fails on a database that differs and on one that is missing
+ECO1_COMPARE_FAULT := $(ECO1_HOME)/compare_fault
+
+eco1-compare-fault:
+	rm -rf $(ECO1_COMPARE_FAULT)
+	mkdir -p $(ECO1_COMPARE_FAULT)/first $(ECO1_COMPARE_FAULT)/second
+	echo same > $(ECO1_COMPARE_FAULT)/first/same.odb
+	echo same > $(ECO1_COMPARE_FAULT)/second/same.odb
+	echo first > $(ECO1_COMPARE_FAULT)/first/differs.odb
+	echo second > $(ECO1_COMPARE_FAULT)/second/differs.odb
+	bash eco/compare_runs.sh $(ECO1_COMPARE_FAULT)/first $(ECO1_COMPARE_FAULT)/second same
+	! bash eco/compare_runs.sh $(ECO1_COMPARE_FAULT)/first $(ECO1_COMPARE_FAULT)/second "same differs"
+	! bash eco/compare_runs.sh $(ECO1_COMPARE_FAULT)/first $(ECO1_COMPARE_FAULT)/second "same missing"
 
 # Netlist simulations of the ECO's final netlist: reset and scan flush as in
 # release 1.1 (the chains that the edit wrote), and the patched power-state
