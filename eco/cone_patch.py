@@ -443,6 +443,7 @@ def main():
         "nets_reused": len(reused),
         "nets_reused_inverted": len(inverted),
         "cells_to_remove": len(dead),
+        "cells_to_remove_names": sorted(dead),
     }
     masters = {}
     for line in lines:
