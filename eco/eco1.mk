@@ -167,7 +167,20 @@ eco1-sim-power-patched:
 eco1-checks:
 	$(MAKE) -k checks CHECK_DB=$(ECO1_SIM_DB) CHECK_FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb
 
-# Hand-off views of the ECO's final database, with its constraints in func and txoff
+# Hand-off views of the ECO's final database, with its constraints in func
+# and txoff; release 1.1's views of the start database are built too if they
+# are absent, and the two abstracts must be the same file (outline, pins,
+# pin order and obstructions). The comparison must also fail on a copy of
+# release 1.1's abstract with one pin moved.
+ECO1_VIEWS := build/views-eco1
+ECO1_VIEWS_START := build/views
+
 eco1-views:
 	TXE_VIEW_EXTRA_SDC=eco/dac_test.sdc TXE_VIEW_EXTRA_MODES="func txoff" \
-	  $(MAKE) views VIEWS=build/views-eco1 VIEWS_DB=$(ECO1_SIM_DB) VIEWS_GDS=$(ECO1_RESULTS)/6_final.gds
+	  $(MAKE) views VIEWS=$(ECO1_VIEWS) VIEWS_DB=$(ECO1_SIM_DB) VIEWS_GDS=$(ECO1_RESULTS)/6_final.gds
+	$(MAKE) views VIEWS=$(ECO1_VIEWS_START) VIEWS_DB=$(ECO1_START) VIEWS_GDS=$(FINAL_RESULTS)/6_final.gds
+	cmp $(ECO1_VIEWS_START)/txe.lef $(ECO1_VIEWS)/txe.lef
+	@echo "eco1-views: the abstracts of release 1.1 and release 1.2 are the same file"
+	sed '0,/^\( *RECT \)\([0-9.]*\)/s//\1999.000/' $(ECO1_VIEWS_START)/txe.lef > $(ECO1_VIEWS)/check/txe_moved_pin.lef
+	! cmp -s $(ECO1_VIEWS_START)/txe.lef $(ECO1_VIEWS)/check/txe_moved_pin.lef
+	@echo "eco1-views: the comparison fails on the abstract with one pin moved, as it must"
