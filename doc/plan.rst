@@ -1335,7 +1335,16 @@ No tool computes a functional patch here, so the ECO copies cones (``make eco1``
    extracted parasitics: a round under the shift constraints, one under the functional
    constraints with the DAC_TEST crossing (eco/flow.sdc), a shift check round, and the hold
    swap. Each routes only what it touched, and a round with nothing to repair copies its input.
+   The rounds read release 1.1's flow scripts through build/eco1/flow, where every script is
+   linked except slew_repeaters.tcl. Release 1.1's version connects a repeater's loads in the
+   order of their object handles, which are memory addresses, so the order of the net's pins,
+   and with it everything that follows, changes from run to run. eco/slew_repeaters.tcl reads
+   release 1.1's procedures and reconnects each new repeater's loads in name order.
 #. ``make eco1-final`` fills, reports and streams the result as the flow variant ``eco1``.
+
+``make eco1-repeat`` runs the whole stage again from the same start in the variant
+``eco1_repeat`` and compares every database that the two runs wrote by md5
+(eco/compare_runs.sh).
 
 eco/eco1_edit.tcl reads these variables: ``TXE_ECO1_IN`` (start database), ``TXE_ECO1_SDC``
 (constraints for its timing report), ``TXE_ECO1_PATCH`` (edit commands), ``TXE_ECO1_CHAINS_IN``
@@ -1347,7 +1356,11 @@ Goals
 -----
 
 The ECO's own goals in signoff/txe-eco1.toml come from the patch, computed by
-eco/cone_patch.py on release 1.1's clock-tree database before the ECO was first run:
+eco/cone_patch.py on release 1.1's clock-tree database (4_1_cts.odb of the rebuild at f6357c5)
+before the ECO with the fixed patcher was run. A first run with a patcher that reused nets on
+random-simulation equality alone copied 606 cells and failed equivalence (runs/eco1-first.rst).
+Since then a net is reused only if it also depends on the same leaves, so more of each cone is
+copied:
 
 .. list-table::
    :header-rows: 1
@@ -1358,31 +1371,33 @@ eco/cone_patch.py on release 1.1's clock-tree database before the ECO was first 
      - patch
      - goal
    * - cells_added
-     - 48 flip-flops, 423 copied gates, 135 inverters for reused complements, and room for
-       about 90 hold and slew buffers in the repair rounds (release 1.1's functional and shift
-       rounds added 147 over the whole design)
-     - 606
-     - at most 700
+     - 48 flip-flops, 505 copied gates and 158 inverters for reused complements, and room for
+       about 150 hold and slew buffers in the repair rounds (the first run's rounds added 96)
+     - 711
+     - at most 860
    * - cells_removed
-     - gates of the 112 old cones left without loads; the inner halves of the FIFO's read
-       multiplexer are reused, so only the last levels go
-     - 163
-     - at most 200
+     - gates of the old next-value cones of the 160 changed endpoints left without loads (172
+       synthesised gates and 42 placement buffers), and room for a few hold pads that a repair
+       round takes out
+     - 214
+     - at most 230
    * - cells_moved
      - every cell of the start is locked while the new ones are placed, and a repair round
        moves only cells that it resizes, which keep their places when the pins match
      - 0
      - at most 10
    * - nets_rerouted
-     - 917 nets with new or changed pins (the new cells' nets, the reused nets with new loads,
-       the clock leaves and scan enables of the new flip-flops, the scan links that they join),
-       and room for the repair rounds
-     - 917
-     - at most 1,300
+     - about 1,250 nets with new or changed pins (759 new nets, 305 reused nets with new loads,
+       the clock leaves, scan enables and scan links of the new flip-flops, and the nets that
+       lose the loads of removed gates), and room for the repair rounds (the first run's
+       rerouted 380 nets)
+     - about 1,250
+     - at most 1,700
 
 The [frozen] table keeps ports, pins, pin order, outline, placement and clock tree of the start
-database. Its exceptions are the cells that the sweep removes (placement) and the 48 new
-flip-flops (clock tree, whose sinks they join).
+database. Its exceptions are the 214 cells that the sweep removes (placement), written into
+the table by eco/frozen_except.py from the patch's summary, and the 48 new flip-flops (clock
+tree, whose sinks they join).
 
 RTL freeze
 ==========
