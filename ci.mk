@@ -12,7 +12,7 @@ ci-early:
 
 # Release 1.2's function checks on the patched copy of the RTL and testbench
 ci-eco1:
-	$(MAKE) eco1-src
+	$(MAKE) eco1-src eco1-compare-fault
 	signoff run signoff/txe-eco1.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci-eco1
 
 ci:
@@ -57,8 +57,10 @@ stage-times:
 # runs even when one before it fails; the target fails if any did.
 RELEASE_TIMES := $(CURDIR)/build/release_1.2_time.txt
 
-# ECO 1, read before the rule below, whose prerequisite it names
+# ECO 1, read before the rule below, whose prerequisite it names, and the
+# flat power intent of both releases
 include eco/eco1.mk
+include upf_flat.mk
 
 release-1.2: $(ECO1_START)
 	@status=0; \

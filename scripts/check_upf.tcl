@@ -20,6 +20,9 @@
 #   buffers and inverters only, with the polarity that sets the clamp while
 #   the signal is at its active level;
 # - domains without level shifters share their ON voltage.
+# A flat UPF (TXE_UPF_FLAT=1, or one whose isolation names its clamps by
+# -instance) lists cells by their names in the netlist view, as
+# write_verilog spells them, and names every clamp input that it isolates.
 # Exits 1 on any fault, and when it can't run.
 
 set step "upf check"
@@ -280,7 +283,7 @@ proc cmd_add_power_state {args} {
 
 proc cmd_set_isolation {args} {
   set options [upf_options set_isolation $args 1 {-domain value -applies_to value -isolation_supply value
-    -clamp_value value -isolation_signal value -isolation_sense value -location value}]
+    -clamp_value value -isolation_signal value -isolation_sense value -location value -instance value}]
   set name [lindex [dict get $options names] 0]
   upf_new isolations $name
   set domain [upf_required set_isolation $options -domain]
@@ -297,8 +300,20 @@ proc cmd_set_isolation {args} {
   set sense [upf_required set_isolation $options -isolation_sense]
   upf_one_of set_isolation -isolation_sense $sense {high low}
   upf_one_of set_isolation -location [upf_required set_isolation $options -location] {parent}
+  set instances {}
+  if {[dict exists $options -instance]} {
+    set instances [dict get $options -instance]
+    if {[llength $instances] == 0} {
+      error "set_isolation: -instance names no cell"
+    }
+    foreach pair $instances {
+      if {[llength $pair] != 2} {
+        error "set_isolation: -instance {$pair} is not {instance port}"
+      }
+    }
+  }
   dict set ::upf(isolations) $name [dict create domain $domain supply $supply clamp $clamp \
-    signal $signal sense $sense cells {}]
+    signal $signal sense $sense cells {} instances $instances]
 }
 
 proc cmd_use_interface_cell {args} {
@@ -353,6 +368,7 @@ close $channel
 set text ""
 set first 0
 set commands 0
+set depth 0
 for {set number 1} {$number <= [llength $lines]} {incr number} {
   set line [lindex $lines [expr {$number - 1}]]
   if {$text eq ""} {
@@ -360,9 +376,18 @@ for {set number 1} {$number <= [llength $lines]} {incr number} {
       continue
     }
     set first $number
+    set depth 0
   }
   append text $line "\n"
-  if {[regexp {(^|[^\\])(\\\\)*\\$} $line] || ![info complete $text]} {
+  if {[regexp {(^|[^\\])(\\\\)*\\$} $line]} {
+    continue
+  }
+  # A flat UPF's element list runs to tens of thousands of lines, and
+  # testing the whole text after each would take minutes; a long command is
+  # tested only once its braces balance
+  set bare [regsub -all {\\.} $line {}]
+  incr depth [expr {[llength [split $bare "\{"]] - [llength [split $bare "\}"]]}]
+  if {($depth > 0 && [string length $text] > 4096) || ![info complete $text]} {
     continue
   }
   set ::upf_line $first
@@ -390,6 +415,19 @@ dict for {name domain} $upf(domains) {
 }
 if {$scope_domain eq ""} {
   fail_run "[file tail $upf_file]: no domain includes the scope, so cells outside every element have none"
+}
+
+set flat 0
+if {[info exists ::env(TXE_UPF_FLAT)] && $::env(TXE_UPF_FLAT) ne ""} {
+  if {$::env(TXE_UPF_FLAT) ni {0 1}} {
+    fail_run "TXE_UPF_FLAT is '$::env(TXE_UPF_FLAT)', not 0 or 1"
+  }
+  set flat $::env(TXE_UPF_FLAT)
+}
+dict for {name strategy} $upf(isolations) {
+  if {[llength [dict get $strategy instances]] > 0} {
+    set flat 1
+  }
 }
 
 # UPF alone: an isolation supply is always on; domains without level
@@ -451,6 +489,85 @@ if {$region eq "NULL"} {
   fail_run "the database has no region TX"
 }
 set box [lindex [$region getBoundaries] 0]
+
+# Flat UPF: the names of the netlist view, which write_verilog writes here
+# as the view does, without the cells that have no signal pin (taps, fill,
+# decaps). The database keeps the flat names unescaped, with a backslash
+# before each bracket.
+set netlist_cells {}
+set netlist_spelling {}
+set by_text {}
+if {$flat} {
+  set no_signal {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach pin [$master getMTerms] {
+        if {[$pin getSigType] ni {POWER GROUND}} {
+          incr signals
+        }
+      }
+      if {$signals == 0} {
+        lappend no_signal [$master getName]
+      }
+    }
+  }
+  close [file tempfile netlist_file upf_netlist.v]
+  write_verilog -include_pwr_gnd -remove_cells $no_signal $netlist_file
+  set channel [open $netlist_file]
+  set netlist_text [read $channel]
+  close $channel
+  file delete $netlist_file
+
+  foreach inst [$block getInsts] {
+    dict set by_text [string map {\\ {}} [$inst getName]] [$inst getName]
+  }
+  foreach statement [split [regsub -all {//[^\n]*} $netlist_text {}] ";"] {
+    set statement [string trim $statement]
+    if {$statement eq "" || [regexp {^(module|input|output|inout|wire|assign|endmodule)\M} $statement]} {
+      continue
+    }
+    if {![regexp {^\S+\s+(\\\S+|[^\s(]+)\s*\(} $statement -> token]} {
+      fail_run "netlist view: statement not understood: [string range $statement 0 120]"
+    }
+    set text $token
+    if {[string index $token 0] eq "\\"} {
+      set text [string range $token 1 end]
+      # The escaped name ends at the space that follows it
+      append token " "
+    }
+    if {![dict exists $by_text $text]} {
+      fail_run "netlist view: instance $token is not a cell of the database"
+    }
+    dict set netlist_cells $token [dict get $by_text $text]
+    dict set netlist_spelling [dict get $by_text $text] $token
+  }
+  if {[dict size $netlist_cells] == 0} {
+    fail_run "netlist view: write_verilog wrote no instance"
+  }
+  unset netlist_text
+}
+
+# A flat UPF's name as a database cell, or "" with the reason in ::miss
+proc flat_cell {element} {
+  if {[dict exists $::netlist_cells $element]} {
+    return [dict get $::netlist_cells $element]
+  }
+  set text [string trim $element]
+  if {[string index $text 0] eq "\\"} {
+    set text [string range $text 1 end]
+  }
+  set ::miss "{$element} is not a name of the flat netlist"
+  if {[dict exists $::by_text $text]} {
+    set name [dict get $::by_text $text]
+    if {[dict exists $::netlist_spelling $name]} {
+      append ::miss ", which spells it {[dict get $::netlist_spelling $name]}"
+    } else {
+      set ::miss "{$element} is a [[[$::block findInst $name] getMaster] getName] without a signal pin, and the netlist view leaves out taps and fill"
+    }
+  }
+  return ""
+}
 
 # Supplies
 dict for {name line} $upf(nets) {
@@ -554,6 +671,12 @@ proc element_match {element name} {
 }
 
 proc upf_domain {name} {
+  if {$::flat} {
+    if {[dict exists $::flat_domain $name]} {
+      return [dict get $::flat_domain $name]
+    }
+    return $::scope_domain
+  }
   set found {}
   dict for {domain data} $::upf(domains) {
     foreach element [dict get $data elements] {
@@ -621,8 +744,34 @@ proc serves {inst domain seen_name} {
 
 set element_cells {}
 set physical 0
+
+# Elements of a flat UPF by cell, each named once
+set flat_domain {}
+if {$flat} {
+  dict for {name data} $upf(domains) {
+    foreach element [dict get $data elements] {
+      dict set element_cells "$name $element" 0
+      set cell [flat_cell $element]
+      if {$cell eq ""} {
+        fault "domain $name: element $::miss"
+        continue
+      }
+      dict incr element_cells "$name $element"
+      if {[dict exists $flat_domain $cell]} {
+        if {[dict get $flat_domain $cell] eq $name} {
+          fault "domain $name: $cell is listed twice"
+        } else {
+          fault "$cell is an element of [dict get $flat_domain $cell] and $name"
+        }
+        continue
+      }
+      dict set flat_domain $cell $name
+    }
+  }
+}
 set members {}
 set accepted {}
+set unlisted {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[physical_only $inst]} {
@@ -643,7 +792,11 @@ foreach inst [$block getInsts] {
       set home($name) $other
     }
   }
-  if {$domain eq $scope_domain && $home($name) ne "" && [buffer_like $inst]} {
+  if {$home($name) ne ""} {
+    dict incr unlisted $home($name)
+  }
+  # A flat UPF names every cell's domain, so no buffer is taken as serving one
+  if {!$flat && $domain eq $scope_domain && $home($name) ne "" && [buffer_like $inst]} {
     array unset seen
     if {[serves $inst $home($name) seen]} {
       dict incr accepted "$domain $home($name)"
@@ -714,7 +867,42 @@ dict for {name strategy} $upf(isolations) {
 
   set chains {}
   set chain_cells {}
-  set parent [upf_domain [join [lrange [split [lindex [dict get $upf(domains) $domain elements] 0] /] 0 end-1] /]]
+  if {$flat} {
+    set parent $scope_domain
+  } else {
+    set parent [upf_domain [join [lrange [split [lindex [dict get $upf(domains) $domain elements] 0] /] 0 end-1] /]]
+  }
+
+  # A flat UPF names each clamp input by -instance, and names nothing else
+  if {$flat} {
+    set named {}
+    foreach pair [dict get $strategy instances] {
+      lassign $pair element pin
+      set cell [flat_cell $element]
+      if {$cell eq ""} {
+        fault "isolation $name: -instance $::miss"
+        continue
+      }
+      if {[dict exists $named "$cell $pin"]} {
+        fault "isolation $name: -instance names $cell/$pin twice"
+      }
+      dict set named "$cell $pin" 1
+      if {![dict exists $clamps $cell] || $pin ni [dict get $clamps $cell]} {
+        fault "isolation $name: -instance names $cell/$pin, which reads no net that leaves $domain"
+      }
+    }
+    if {[dict size $named] == 0} {
+      fault "isolation $name: a flat UPF names its clamps by -instance, and this strategy names none"
+    }
+    dict for {clamp_name data_pins} $clamps {
+      foreach pin $data_pins {
+        if {![dict exists $named "$clamp_name $pin"]} {
+          set net [[[$block findInst $clamp_name] findITerm $pin] getNet]
+          fault "isolation $name: [$net getName] leaves $domain into $clamp_name/$pin, but -instance does not name it"
+        }
+      }
+    }
+  }
   dict for {clamp_name data_pins} $clamps {
     set clamp [$block findInst $clamp_name]
     set master [[$clamp getMaster] getName]
@@ -846,6 +1034,9 @@ puts "  supplies: [dict size $upf(ports)] ports, [dict size $upf(nets)] nets, [d
 dict for {name data} $upf(domains) {
   set count [expr {[dict exists $members $name] ? [dict get $members $name] : 0}]
   set elements [expr {[dict get $data scope] ? "the scope" : [join [dict get $data elements] ,]}]
+  if {$flat && ![dict get $data scope]} {
+    set elements "[llength [dict get $data elements]] cells by name"
+  }
   puts "  domain $name ($elements, $domain_place($name)): $count cells"
   dict for {key moved} $accepted {
     lassign $key domain other
@@ -855,6 +1046,12 @@ dict for {name data} $upf(domains) {
   }
 }
 puts "  $physical taps and fill not counted"
+if {$flat} {
+  puts "  flat netlist: [dict size $netlist_cells] instances as write_verilog writes them; every element and -instance name is looked up there"
+  dict for {name count} $unlisted {
+    puts "  $count cells that sit in $name are given another domain by the UPF"
+  }
+}
 foreach line $isolation_summary {
   puts "  $line"
 }
