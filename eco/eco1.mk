@@ -171,7 +171,8 @@ eco1-checks:
 # and txoff; release 1.1's views of the start database are built too if they
 # are absent, and the two abstracts must be the same file (outline, pins,
 # pin order and obstructions). The comparison must also fail on a copy of
-# release 1.1's abstract with one pin moved.
+# release 1.1's abstract with one pin moved. Each folder gets its release's
+# flat power intent, as make check-upf-flat-both wrote and checked it.
 ECO1_VIEWS := build/views-eco1
 ECO1_VIEWS_START := build/views
 
@@ -184,3 +185,5 @@ eco1-views:
 	sed '0,/^\( *RECT \)\([0-9.]*\)/s//\1999.000/' $(ECO1_VIEWS_START)/txe.lef > $(ECO1_VIEWS)/check/txe_moved_pin.lef
 	! cmp -s $(ECO1_VIEWS_START)/txe.lef $(ECO1_VIEWS)/check/txe_moved_pin.lef
 	@echo "eco1-views: the comparison fails on the abstract with one pin moved, as it must"
+	cp build/upf_flat/release-1.2/txe_flat.upf $(ECO1_VIEWS)/txe_flat.upf
+	cp build/upf_flat/release-1.1/txe_flat.upf $(ECO1_VIEWS_START)/txe_flat.upf
