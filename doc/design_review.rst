@@ -147,7 +147,10 @@ Release 1.2: DAC test level
 The change for release 1.2 (DAC_TEST, interface specification, DAC test level) was read in the
 same way before its RTL was written, by a reader who had no part in it and got only the
 requirements, the plan and the change's specification. The reading looked for faults at mode
-changes, resets and the new crossing. ECO-R1 to ECO-R7 are its findings.
+changes, resets and the new crossing. ECO-R1 to ECO-R7 are its findings. Each covering check
+named below passed in the release run release-1.2 (runs/release-1.2.rst): the bench with its
+dactest and dacreset runs, crossings, timing in every mode and corner, the netlist simulations
+and the own checks on the ECO's final database.
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +172,7 @@ changes, resets and the new crossing. ECO-R1 to ECO-R7 are its findings.
        pending, the taken toggle returns to clk_reg through ``txe_sync``, and no access waits.
        A bound after a clk_dac restart is stated (50 ns).
      - dactest run (clk_dac stopped across two writes), crossings check on the return.
-     - Open
+     - Closed in release-1.2
    * - ECO-R2
      - The window "edge 4 or 5" ignored the clock-tree difference between clk_reg and clk_dac,
        which ``-ignore_clock_latency`` leaves out. At 0.06 ns of difference and the 1.25 ns
@@ -178,14 +181,14 @@ changes, resets and the new crossing. ECO-R1 to ECO-R7 are its findings.
      - Window stated as edges 3 to 6 (old setting up to edge 2, new from edge 6, 7.5 ns),
        with the derivation. The synchroniser is fixed at two stages.
      - dactest run checks the window at every write.
-     - Open
+     - Closed in release-1.2
    * - ECO-R3
      - No reset was given for the toggle or the taken toggle, so a four-state simulation
        would carry X from the toggle into every field of both ports.
      - lesser
      - The toggle, the transfer copy and the taken toggle have synchronous resets.
      - Reset and power-state simulations on the ECO netlist, the latter with a pair forced.
-     - Open
+     - Closed in release-1.2
    * - ECO-R4
      - Placement and scan of the new cells were not specified. A force multiplexer legalised
        into a VDD_TX row would be unknown in txoff, and a chain could end on the new
@@ -195,7 +198,7 @@ changes, resets and the new crossing. ECO-R1 to ECO-R7 are its findings.
        flip-flops SDFH and puts them between two links of chain 10 (clk_dac) or 11 (clk_reg),
        never after the last. The scan table gives the new counts.
      - Domain check and UPF check on the ECO database, scan flush on its netlist.
-     - Open
+     - Closed in release-1.2
    * - ECO-R5
      - The crossing's constraints were given for func only. In txoff the new paths would be
        timed as synchronous, and in shift their hold is never seen by the functional repair.
@@ -203,7 +206,7 @@ changes, resets and the new crossing. ECO-R1 to ECO-R7 are its findings.
      - func and txoff read the ECO's crossing file, and the ECO's repair ends with rounds under
        the shift constraints.
      - Sign-off timing in func, txoff and shift at SS and FF, crossings check.
-     - Open
+     - Closed in release-1.2
    * - ECO-R6
      - Unchanged text contradicted the force rule (idle symbol in txoff and after a TX-domain
        reset on every pair, output registers loaded from the FIFO word only).
@@ -219,4 +222,4 @@ changes, resets and the new crossing. ECO-R1 to ECO-R7 are its findings.
      - Bench runs for DAC_TEST, in which each cycle of the window must show a whole setting on
        every pair at once, switching once.
      - dactest and dacreset runs.
-     - Open
+     - Closed in release-1.2

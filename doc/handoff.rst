@@ -6,9 +6,11 @@ The block is handed to chip integration as a set of views of its final layout. `
 writes them into ``build/views/`` from the flow's final database and GDS and from the
 constraints in ``constraints/``. Each view is checked by a small step of its own right after it
 is written, and a view that fails its check is deleted, so that every file in the folder has
-passed. The UPF (``upf/txe.upf``) and the pin order are handed off beside these views and are
-not built here. The views of release 1.1 were built from the clean run's signed final database
-(clean15 at 80d14e1), and every check passed on them (runs/views.rst).
+passed. The power intent of the flat netlist (``txe_flat.upf``, Power intent below) is written
+from the same database, and the pin order is handed off beside the views. The views of release
+1.1 were built from the clean run's signed final database (clean15 at 80d14e1), and every check
+passed on them (runs/views.rst). Release 1.2's views come from the ECO's final database
+(Release 1.2 below).
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +206,73 @@ a flat analysis the parent reads ``txe.v``, links the top, reads the block's SPE
 
 Each check was seen to fail on a changed copy of its view. The record of the runs, with the
 database that each used and the figures, is runs/views.rst.
+
+Power intent
+============
+
+``upf/txe.upf`` gives the domains by hierarchy (``u_tx`` on VDD_TX), which suits the RTL. The
+delivered netlist is flat, has no ``u_tx`` instance, and places about 700 buffers and
+inverters on VDD_TX outside ``u_tx``'s names, because the flow gives a cell the supply of the
+region it sits in. A parent's tools could not apply the hierarchical file to it. We therefore
+write a second file from the final database, ``txe_flat.upf`` (scripts/write_upf.tcl, ``make
+upf-flat``). It has the same supplies, power states, isolation and level shifter rule, and it
+lists every cell on VDD_TX by its name in the netlist view in PD_TX, with every other cell in
+PD_AON through ``-include_scope``. The isolation strategy names each clamp's data input by
+``-instance``. Taps, fill and decaps have no signal pin, are not in the netlist view, and are
+not listed.
+
+``make check-upf-flat-both`` writes the file for the final database of each release and holds
+it to that database with scripts/check_upf.tcl. Every listed name must be a cell of the netlist
+as ``write_verilog`` spells it (escaped names included), every cell must sit in the domain the
+file gives it by its supply pins and its place, with no allowance for buffers, and the clamp
+list must be exactly the inputs that read a net leaving PD_TX. Six planted faults of the
+writer (taps listed, a name left unescaped, a cell moved to the wrong domain, a clamp dropped,
+a clamp listed in PD_TX, a clamp named by its enable pin) must each fail the check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - final database
+     - cells in PD_TX
+     - clamps
+     - check
+   * - release 1.1 (rebuild in release-1.2)
+     - 39,938
+     - 63
+     - passes, six faults caught
+   * - release 1.2 (ECO 1)
+     - 39,939
+     - 63
+     - passes, six faults caught
+
+The check writes its own netlist with the rule of the netlist view rather than reading
+``txe.v``, so a change to one rule alone would go unnoticed. No third-party UPF tool has read
+the file, and the reading of ``-instance`` as the clamp cell with its data pin is the one that
+the check and the writer share.
+
+Release 1.2
+===========
+
+``make eco1-views`` writes release 1.2's views into ``build/views-eco1/`` from the ECO's final
+database and GDS, with the same scripts and checks. The func and txoff constraints also read
+eco/dac_test.sdc, the DAC_TEST crossing. The same target builds release 1.1's views of the
+ECO's start database into ``build/views/`` if they are absent, and requires the two abstracts
+to be the same file, so the outline, pins, pin order and obstructions are unchanged. The
+Liberty models, netlist, SPEF and GDS are new. Each folder also gets its release's checked
+``txe_flat.upf``.
+
+Rebuilding release 1.1
+======================
+
+A rebuild of release 1.1 from its commit is signed (SIGNOFF PASS) but is not the handed-off
+GDS. Every rebuild so far wrote clean15's databases checksum for checksum through detailed
+routing (5_route.odb) and then differed in the ECO stage's routing. On the same routed
+database the shift round's router reported 2,108 violations after its first pass in clean15
+and 2,199 or 2,209 in three rebuilds, and the final databases came out 130,789,533 bytes
+(clean15, md5 2c354b29) against 130,787,412 and 130,789,450 bytes (runs/release-1.2.rst).
+Their timing differs by a few picoseconds. The cause is release 1.1's slew repeater script,
+which connects a new repeater's loads in the order of their object handles, which are memory
+addresses. Release 1.1's scripts stay as they were signed, so the handed-off GDS is the
+reference for release 1.1, and ECO 1 starts from the release 1.1 database that the same run
+built and signed. ECO 1's own rounds connect the loads in name order.

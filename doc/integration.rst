@@ -354,3 +354,37 @@ LEF abstract, the final netlist with the chains stitched, SPEF, Liberty models b
 and FF, and the SDC by mode (func, txoff, shift). The UPF and the pin order are handed off
 beside them. The Liberty models time arcs through the SRAMs from their typical-only views, so
 those arcs are estimates.
+
+Release 1.2
+===========
+
+Release 1.2 adds the DAC_TEST register (interface specification, DAC test level) by ECO 1 on
+release 1.1's final database. For a parent that has already integrated release 1.1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - release 1.2 against release 1.1
+   * - abstract, pins
+     - unchanged: the outline, every pin's layer, shape and place, the pin order and the
+       obstructions are those of release 1.1, and ``make eco1-views`` requires the two
+       ``txe.lef`` files to be the same file
+   * - Liberty models
+     - changed: the same pins and arcs, with new figures, since the ECO placed new cells beside
+       the output registers and the register file and its repair rounds resized and buffered
+       paths around them
+   * - netlist, SPEF, GDS
+     - new, from the ECO's final database
+   * - constraints
+     - func and txoff gain the DAC_TEST crossing between clk_reg and clk_dac, which is inside
+       the block; no port budget changes
+   * - scan
+     - chain 10 (clk_dac) grows by 17 flip-flops to 131 and chain 11 (clk_reg) by 31 to 115; the
+       longest chain, and so a full load, stays at 419 shift cycles
+   * - power intent
+     - the flat power intent is written for each release's final database (Power intent)
+
+Software sees one new register. Every other register, every port and the power sequence behave
+as in release 1.1 while DAC_TEST is 0, which it is after ``rst_n``.

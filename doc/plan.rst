@@ -1371,9 +1371,9 @@ copied:
      - patch
      - goal
    * - cells_added
-     - 48 flip-flops, 505 copied gates and 158 inverters for reused complements, and room for
-       about 150 hold and slew buffers in the repair rounds (the first run's rounds added 96)
-     - 711
+     - 48 flip-flops, 553 copied gates and 158 inverters for reused complements, and room for
+       about 100 hold and slew buffers in the repair rounds (the first run's rounds added 96)
+     - 759
      - at most 860
    * - cells_removed
      - gates of the old next-value cones of the 160 changed endpoints left without loads (172

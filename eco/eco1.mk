@@ -187,3 +187,10 @@ eco1-views:
 	@echo "eco1-views: the comparison fails on the abstract with one pin moved, as it must"
 	cp build/upf_flat/release-1.2/txe_flat.upf $(ECO1_VIEWS)/txe_flat.upf
 	cp build/upf_flat/release-1.1/txe_flat.upf $(ECO1_VIEWS_START)/txe_flat.upf
+
+# Picture of the ECO's final database, cells coloured by the rail on their power pin
+.PHONY: eco1-picture
+
+eco1-picture:
+	$(MAKE) picture RESULTS=$(ECO1_RESULTS) PICTURE_DB=6_final.odb PICTURE_PNG=runs/eco1-final.png
+	test -s runs/eco1-final.png

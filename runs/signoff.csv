@@ -17,3 +17,21 @@ txe,setup_slack_ns,0.03025
 txe,synth_cells,55043
 txe,timed_endpoints,37717
 txe,wire_length_um,598505
+txe-eco1,bench_encoder_frame_cycles,258
+txe-eco1,bench_frame_cycles,288
+txe-eco1,bench_steady_from_ns,5002
+txe-eco1,bench_steady_to_ns,9801
+txe-eco1,cell_area_um2,7132.94
+txe-eco1,core_area_um2,61545
+txe-eco1,die_area_um2,64255
+txe-eco1,excepted_endpoints,13389
+txe-eco1,exceptions,27
+txe-eco1,hold_slack_ns,0.009928
+txe-eco1,max_delays_ns,12.361
+txe-eco1,multicycles,5
+txe-eco1,period_ns,1.111
+txe-eco1,power_mw,64.984
+txe-eco1,setup_slack_ns,0.03025
+txe-eco1,synth_cells,55456
+txe-eco1,timed_endpoints,38053
+txe-eco1,wire_length_um,605416
