@@ -120,6 +120,14 @@ synthesis ran beforehand with ``make eco1-synth`` (65 s).
    * - own checks
      - 1.7
      - utilisation, domains, SLVT, floorplan, bumps, clocks and UPF pass
+   * - flat power intent of both releases
+     - 7.3
+     - ``make check-upf-flat-both``: both files pass (39,938 and 39,939 cells in PD_TX, 63
+       clamps each), and each of the six planted writer faults fails on both databases
+   * - views
+     - 14.8
+     - every view's check passes; release 1.1's abstract and release 1.2's are the same file,
+       and the comparison fails on release 1.1's abstract with one pin moved
 
 The [frozen] table against its goals (plan, ECO 1, Goals):
 
@@ -195,6 +203,12 @@ standard cell area 7,071.9 and 7,132.9 um2, power 64.91 and 64.98 mW (estimates)
 41.2 ps of skew at SS and 44.7 ps at FF (37.8 and 40.4 before): the always-on branch's latest
 sink is 3.4 ps later, although no clk_core net was edited or routed again. Its cause was not
 looked into. clk_dac (131 sinks) and clk_reg (115 sinks) stay within their bars.
+
+The whole run took 3 h 47 min (15:47 to 19:34 on the development machine). Release 1.1's views
+of the rebuilt database had been built beside the run with ``make views`` (12.5 min, every check
+passes), so the views part built release 1.2's and compared the abstracts. The Liberty models
+of the two releases have the same pins and the same arcs (652 in func, 621 in txoff, 1,875 in
+shift, at both corners), with new figures.
 
 The power-state simulation that failed on the first ECO run read DAC_TEST back twice and got
 0x00800000, the equivalence fault of that run's patcher. With the fixed patcher it passes.
