@@ -275,4 +275,5 @@ Their timing differs by a few picoseconds. The cause is release 1.1's slew repea
 which connects a new repeater's loads in the order of their object handles, which are memory
 addresses. Release 1.1's scripts stay as they were signed, so the handed-off GDS is the
 reference for release 1.1, and ECO 1 starts from the release 1.1 database that the same run
-built and signed. ECO 1's own rounds connect the loads in name order.
+built and signed. ECO 1's own rounds connect the loads in name order, and two runs of ECO 1
+from the same start wrote the same databases, md5 for md5 (runs/release-1.2.rst).

@@ -213,6 +213,30 @@ shift, at both corners), with new figures.
 The power-state simulation that failed on the first ECO run read DAC_TEST back twice and got
 0x00800000, the equivalence fault of that run's patcher. With the fixed patcher it passes.
 
+Repeat of ECO 1
+---------------
+
+``make eco1-repeat NUM_CORES=14`` at 70f9b2a ran the whole ECO stage again from the same start
+database in the variant eco1_repeat (69.8 min, beside the sign-off run, simulations, checks and
+views of the first). Every database that the stage writes has the same md5 in both runs
+(build/eco1/repeat.txt):
+
+.. code-block:: text
+
+   5_1_eco1_edit: same md5 7f4c68ed81353ea35c82ddc3618ffc3b (131731343 bytes)
+   5_2_eco1_shift: same md5 e21b060808b543f248f14a57e780ca2b (131815903 bytes)
+   5_3_eco1_func: same md5 14dcb2603d13163f65695d76be73d3b9 (131843257 bytes)
+   5_4_eco1_shift_check: same md5 14dcb2603d13163f65695d76be73d3b9 (131843257 bytes)
+   5_5_eco1_hold_swap: same md5 14dcb2603d13163f65695d76be73d3b9 (131843257 bytes)
+   6_final: same md5 14dcb2603d13163f65695d76be73d3b9 (131843257 bytes)
+
+The shift round added the same 21 slew repeaters on the same nets, and its router reported 345
+violations after the first pass in both runs. The two GDS files differ in 924 bytes, from the
+first record on, which are the stream's dates. KLayout's LayoutDiff, run outside make on the
+two files, found the layouts the same (155 cells each). The SPEF files differ only in their
+``*DATE`` line. So with eco/slew_repeaters.tcl the ECO stage repeats exactly, where release
+1.1's ECO stage, which reads flow/slew_repeaters.tcl, does not.
+
 Layout
 ------
 

@@ -47,7 +47,8 @@ databases through detailed routing and then differed in the ECO stage's routing 
 violations after the shift round's first pass in clean15, 2,199 and 2,209 in rebuilds; final
 database 130,789,533 bytes against 130,787,412 and 130,789,450), because flow/slew_repeaters.tcl
 connects a new repeater's loads in the order of their object handles (doc/handoff.rst,
-Rebuilding release 1.1). ECO 1's own rounds connect them in name order.
+Rebuilding release 1.1). ECO 1's own rounds connect them in name order, and a second ECO 1 run wrote every database
+with the same md5.
 
 ## Targets and results
 
@@ -96,11 +97,11 @@ Closed:
 - Flat power intent by instance for both releases' final netlists, written by
   scripts/write_upf.tcl and held by the UPF check.
 - The cause of the ECO stage's run-to-run difference (object-handle order in the slew
-  repeaters) found; ECO 1's rounds avoid it.
+  repeaters) found; ECO 1's rounds avoid it, and `make eco1-repeat` wrote every ECO 1 database
+  with the same md5 in a second run (runs/release-1.2.rst; the GDS files differ only in their
+  dates).
 
 Open:
-- ECO 1 repeating bit for bit: `make eco1-repeat` was started on the release run's databases;
-  its result is in runs/release-1.2.rst.
 - Release 1.1's ECO stage still does not repeat bit for bit, since its scripts stay as signed.
 - The own clock check shows clk_core's latest always-on sink 3.4 ps later after ECO 1 (skew
   41.2 ps at SS, 44.7 ps at FF, bar 50), though no clk_core net was edited; not looked into.
