@@ -213,6 +213,50 @@ shift, at both corners), with new figures.
 The power-state simulation that failed on the first ECO run read DAC_TEST back twice and got
 0x00800000, the equivalence fault of that run's patcher. With the fixed patcher it passes.
 
+Release check of ECO 1
+----------------------
+
+``signoff run signoff/txe-eco1.toml --release`` on the same final database at efd2d7f, with
+signoff/pending empty and the release run's rows in runs/signoff.csv (11.1 min):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         1 of 1 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 41 s
+   PASS  size         2 of 2 items passed, 50 s
+   PASS  structure    7 of 7 items passed, 55 s
+   PASS  parasitics   3 of 3 items passed, 99 s
+   PASS  grid         9 of 9 items passed, 102 s
+   PASS  electrical   19 of 19 items passed, 104 s
+   PASS  slack        54 of 54 items passed, 106 s
+   PASS  equiv        6 of 6 items passed, 108 s
+   PASS  corners      14 of 14 items passed, 113 s
+   PASS  bench        17 of 17 items passed, 119 s
+   PASS  crossings    15 of 15 items passed, 134 s
+   PASS  design       14 of 14 items passed, 136 s
+   PASS  macros       11 of 11 items passed, 140 s
+   PASS  coverage     3 of 3 items passed, 152 s
+   PASS  frozen       7 of 7 items passed, 154 s
+   PASS  gatesim      24 of 24 items passed, 210 s
+   PASS  constrained  26 of 26 items passed, 217 s
+   PASS  clocks       27 of 27 items passed, 217 s
+   PASS  exceptions   3 of 3 items passed, 217 s
+   PASS  sdc          31 of 31 items passed, 217 s
+   PASS  lvs          7 of 7 items passed, 247 s
+   PASS  power        5 of 5 items passed, 289 s
+   PASS  routing      5 of 5 items passed, 413 s
+   PASS  mutants      2 of 2 items passed, 440 s
+   PASS  ir           3 of 3 items passed, 484 s
+   PASS  rtl          6 of 6 items passed, 502 s
+   PASS  drc          3 of 3 items passed, 543 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 115 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS txe-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
 Repeat of ECO 1
 ---------------
 

@@ -29,7 +29,8 @@ by one `make signoff NUM_CORES=14` from an empty build folder (run release-1.2,
 runs/release-1.2.rst): release 1.1 rebuilt to GDS in 1 h 50 min and signed (`signoff run
 signoff/txe.toml`: **SIGNOFF PASS**, 30 passed), then the ECO in 62.5 min, `signoff run
 signoff/txe-eco1.toml --record`: **SIGNOFF PASS** (30 passed, the [frozen] table and the
-ECO's goals included), the netlist simulations, the own checks, the flat power intent of
+ECO's goals included; `--release` then gave **SIGNOFF PASS**, 31 passed, nothing open), the
+netlist simulations, the own checks, the flat power intent of
 both releases and release 1.2's views, 3 h 47 min in all. The ECO added 812 cells (48 flip-flops) and
 removed 214, moved none and rerouted 1,522 nets, against goals of 860, 230, 10 and 1,700. The
 RTL patch is 129 lines added and 26 removed in three modules. The release 1.2 figures below are
