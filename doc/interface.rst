@@ -228,6 +228,49 @@ and keeps the last one, and once clk_dac runs again the ports carry that setting
 clk_dac cycles (50 ns) of its restart. A setting written earlier may show first for a few
 cycles, whole.
 
+CRC error
+---------
+
+To test a link partner's CRC error counter at bring-up, software can make exactly one frame go
+out with a bad CRC-8. A CTRL write with bit 3 at 1 arms the error. The next frame whose CRC the
+framer inserts after the write carries that CRC with its least significant bit (frame bit
+3,258, see the design plan, Frame format) inverted before scrambling. Every other bit of that
+frame and of every other frame is as without the error. Since the scrambler is
+self-synchronising, the line differs from the error-free line from bit 3,258 on, and a receiver
+that descrambles sees only that one bit changed. Exactly one frame is hit for each arming, and
+CRC_ERR reads 1 from the write until that frame's CRC has been inserted, then 0. A write with
+bit 3 at 0 changes nothing, so the other CTRL fields can be written while an error is armed. A
+second arming before the hit does not add a second bad frame.
+
+The armed error is kept on VDD. It waits while TX_ENABLE is 0, through the TX-domain reset and
+through a power-down and restore, and hits the first frame whose CRC is inserted after them.
+``rst_n`` clears it. A frame that TX_ENABLE at 0 completes with idle blocks has its CRC inserted
+like any other and can be the one that is hit.
+
+Which frame is hit is decided in clk_core. Call E the clk_core edge at which the framer takes a
+frame's last block (block 49, from the PCS or as an idle block), Ec the next edge, which starts
+the cycle in which the frame's CRC is inserted, and Ew the clk_core edge at which a CTRL write
+is performed. The frame is hit when Ew is at or before Ec, and otherwise the next frame is. At
+the ports, Ew comes four or five clk_core edges after the clk_reg edge that takes the request
+(the first edge that samples ``reg_req`` at 1 with ``reg_ack`` at 0), and more than two clk_reg
+cycles (20 ns) before the clk_reg edge at which ``reg_ack`` rises. So for a frame filled from the
+PCS, whose block 49 is transferred at edge E:
+
+- If ``reg_ack`` rises no later than 20 ns after E, that frame is hit.
+- If the clk_reg edge that takes the request comes after E, the next frame is hit.
+- Otherwise exactly one of the two is hit, the one that Ew gives.
+
+A second arming whose Ew is at or before Ec of the frame that the first one hits adds nothing.
+One whose Ew comes later arms the following frame, so two frames in a row are hit. A CTRL read
+that the block performs after the write returns CRC_ERR at 1 until the hit. The read samples the
+bit in its second clk_core cycle, so a read whose first cycle starts at Ec or later returns 0,
+unless another arming came after.
+
+The error is made when the CRC is inserted, so a frame that is then lost (to a TX-domain reset,
+to ``pmc_iso`` set outside the power sequence, or to vectors discarded after an underflow) uses
+up the arming without reaching the line whole. While ``pmc_iso`` is 1 no CRC insertion is seen
+on VDD and an armed error stays armed.
+
 Register port
 =============
 
@@ -365,6 +408,14 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and ign
      - RW
      - 0
      - Value of the auxiliary bit of each frame.
+   * -
+     -
+     - 3
+     - CRC_ERR
+     - RW
+     - 0
+     - A write of 1 arms a one-shot CRC error (see CRC error). Reads 1 while an error is armed.
+       A write of 0 changes nothing.
    * - 0x008
      - STATUS
      - 0
@@ -622,6 +673,16 @@ Control and coefficients
      - Nothing moves until TX_CLK_EN is 1. Transmission then starts.
    * - TX_CLK_EN cleared while the transmitter is not idle
      - The bit stays 1 and the other CTRL fields take their new values.
+   * - CRC_ERR written 1 near the end of a frame
+     - The frame is hit if the write is performed at or before the clk_core edge after the one
+       that takes its block 49, otherwise the next frame is (see CRC error for the bounds at
+       the ports).
+   * - CRC_ERR written 1 while an error is armed
+     - If the first error has not hit yet, nothing changes and one frame is hit. A write
+       performed later than the edge after the one that takes block 49 of the frame being hit
+       arms the next frame as well.
+   * - CTRL written with bit 3 at 0 while an error is armed
+     - The error stays armed. TX_ENABLE, TX_CLK_EN and AUX take their new values.
    * - UNDERFLOWS write in the cycle of an underflow
      - The clear wins and that underflow is not counted.
    * - Access to a clamped field while VDD_TX is off
@@ -772,6 +833,7 @@ frames in flight are lost, and the TX-domain reset is needed before ``pmc_iso`` 
 
 A power-down and restore (``pmc_iso`` set, VDD_TX off and on again, ``pmc_tx_rst_n`` pulsed,
 ``pmc_iso`` cleared) leaves DAC_TEST and its clk_dac copy as they were, since both are on VDD.
+An armed CRC error also stays armed and hits the first frame after the restore.
 A forced pair carries LEVEL through the whole sequence and is never unknown, while the other
 pairs send the idle symbol. DAC_TEST can be read and written while VDD_TX is off, and an access
 in the first cycle after ``pmc_iso`` falls is served normally.

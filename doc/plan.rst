@@ -1688,6 +1688,174 @@ the integrator):
   cells whose inputs it changes, and scripts/check_spares.tcl must be given the spares in use,
   which it then holds as logic.
 
+ECO 2: one-shot CRC error
+=========================
+
+Release 1.4 adds CRC_ERR (see the interface, CRC error) as a metal-only change on release
+1.3's final database. No cell is added, removed, moved, resized or re-oriented, so the base
+layers stay as they are and the function is built from release 1.3's spares. The files that
+build releases 1.1 to 1.3 stay as they are. The change lives in eco/: the RTL patch
+(eco/crc_error_rtl.patch, applied after ECO 1's), the testbench patch (eco/crc_error_tb.patch),
+the stage (eco/eco2_nets.py, eco/eco2_edit.tcl, eco/eco2_route.py, eco/eco2.mk) and its own
+sign-off configuration, signoff/txe-eco2.toml.
+
+The patch
+---------
+
+``txe_csr`` gains the armed bit ``crc_error`` on clk_core. A CTRL write with bit 3 at 1 sets it,
+the clamped ``crc_inserted`` from the framer clears it, the set wins, and ``rst_n`` clears it.
+CTRL reads it in bit 3. ``txe_framer`` sends the CRC's least significant bit XORed with
+``crc_error`` (``crc_sent``) and reports ``crc_inserted`` (block_valid and block_tail, the cycle
+in which the tail enters the scrambler). ``txe_aon`` clamps ``crc_inserted`` as bit 63 of
+``u_clamp`` and ``txe`` wires the two signals between ``u_aon`` and ``u_tx``. ``make eco2-synth``
+synthesises the patched copy with release 1.1's settings, and its netlist is the ECO's
+``files.synth``. The armed bit is one flip-flop, always-on, so it survives TX_ENABLE at 0, the
+TX-domain reset and a power-down. The framer's side is combinational, so nothing new on VDD_TX
+needs a clock or a reset.
+
+The logic in spares
+-------------------
+
+The netlist of release 1.3 already carries every input that the new logic needs, and
+eco/eco2_nets.py finds them on the start database by function. It simulates the netlist as
+eco/cone_patch.py does, with every combination of the address, valid, write and data registers
+of the register interface, and random values elsewhere, and names the nets below. The CSR sits
+in channel 4 (about x = 330 um, y = 60 um) and the framer at the west end of the TX region (about
+x = 17 um, y = 28 um), so the two new signals cross the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 10 44
+
+   * - function
+     - spare
+     - group
+     - inputs
+   * - armed bit, stored inverted (QN is ``crc_error`` inverted)
+     - SDFHx1 ``spare_aon9_dff_0``
+     - aon9
+     - D from the next-state gate, CLK from the nearest clk_core leaf, SE and SI from the chain
+   * - next state: reset and (write or held)
+     - AO22 ``spare_aon9_ao22_0``
+     - aon9
+     - the core reset (true polarity) on A1 and B1, write term on A2, held term on B2
+   * - write term: CTRL write with bit 3
+     - NOR2 ``spare_aon9_nor2_0``
+     - aon9
+     - the inverted CTRL write strobe (write_access and select_ctrl) and the inverted write data
+       bit 3
+   * - held term: armed and not inserted
+     - NOR2 ``spare_aon9_nor2_1``
+     - aon9
+     - the armed bit inverted, the clamped insertion report
+   * - address 0x004 decode
+     - NAND2 ``spare_aon9_nand2_0``
+     - aon9
+     - the existing partial decodes of access_address[9:4] = 0 and access_address[3:0] = 1
+   * - CTRL bit 3 read term
+     - NOR2 ``spare_aon9_nor2_2``
+     - aon9
+     - the decode inverted, the armed bit inverted
+   * - status_read[3] next value
+     - AO22 ``spare_aon9_ao22_1``
+     - aon9
+     - the core reset and the read term on A1 and A2, the old next value and the group's TIEHI
+       on B1 and B2
+   * - clamp of ``crc_inserted``
+     - AND2 ``spare_aon1_and2_0``
+     - aon1
+     - the framer's existing block_valid and block_tail net (A), the nearest clamp enable net
+       of ``txe_clamp`` (B, the one of ``pcs_ready``'s clamp)
+   * - CRC bit 3,258
+     - XNOR2 ``spare_tx1_xnor2_0``
+     - tx1
+     - the framer's existing CRC and AUX term (crc[7] XOR aux_bit) and the armed bit inverted.
+       Its output takes over pin A1 of the AO21 that selects frame bit 3,258 at the tail, the
+       only load of that term that carries bit 8
+   * - armed bit to the framer
+     - BUFx2 ``spare_aon7_buf_0``, ``spare_aon5_buf_0``, ``spare_aon3_buf_0``,
+       ``spare_aon1_buf_0``
+     - foot groups
+     - one every 80 um along the always-on band under the banks
+   * - insertion report to the CSR
+     - BUFx2 ``spare_aon3_buf_1``, ``spare_aon5_buf_1``, ``spare_aon7_buf_1``
+     - foot groups
+     - the same band, eastward
+
+That is 1 flip-flop, 6 gates, 1 clamp and 7 buffers in aon9, aon7, aon5, aon3, aon1 and tx1,
+and the TIEHI of aon9. Only spare_tx1_xnor2_0 is on VDD_TX. It reads a VDD_TX net and the armed
+bit from VDD, and drives VDD_TX logic. The clamp is the only new path from VDD_TX into VDD, so
+``crc_inserted`` reads 0 on VDD while ``pmc_iso`` is 1.
+
+The AO22 of the next state holds the reset on both products because the kit has no AND3
+spare, so (reset and write) or (reset and held) stands for reset and (write or held).
+
+Clock, scan and timing
+----------------------
+
+The armed flip-flop takes its CLK from the clk_core leaf net of the nearest always-on
+flip-flop on clk_core, and its SE from that flip-flop's scan enable net. No clock buffer is
+added. It joins that leaf's chain between two links, never after the last, where the shift hold
+slack at FF is largest among the links within 30 um, and the scan flush's chain file gains it.
+A leaf takes one more SDFHx1 clock pin (about 0.5 fF), so the leaf's slew and clk_core's skew
+are read after the change against the plan's bars (skew at most 50 ps, insertion at most 300
+ps) and the kit's slew limit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - path
+     - plan
+   * - armed bit to the framer's scrambled_bits[8] and history[57]
+     - about 330 um through four buffers, then the XNOR2, the AO21 and the scrambler's XOR
+       tree. Release 1.3 times a path of the same length from ``aux_bit`` through the same
+       gates, so setup is expected to hold. Hold is not at risk on this length.
+   * - framer's block_valid and block_tail to the armed bit
+     - the NOR2 that exists, the clamp, three buffers, the NOR2 and the AO22, about 330 um.
+       Setup as above, hold not at risk.
+   * - CTRL write strobe and data to the armed bit
+     - two gates inside the CSR, launched and captured on clk_core leaves a few um apart.
+       Hold is read at FF after the change.
+   * - armed bit to status_read[3]
+     - two gates inside the CSR. Hold is read at FF after the change.
+   * - scan links into and out of the armed flip-flop
+     - chosen for the largest shift hold slack. A spare buffer of aon9 can add hold delay if
+       the change's timing shows a miss.
+
+Routing
+-------
+
+The ECO router of every earlier release rerouted clock pieces and neighbours that no edit
+touched, so this stage routes the change in a scratch database in which every other net is
+held as special wiring. eco/eco2_edit.tcl makes the edits on release 1.3's final database,
+destroys the wires of the nets whose pins changed, and writes that database and a DEF of it.
+eco/eco2_route.py then reads the DEF into a scratch database, turns every other signal net's
+wires into special wires of the same shapes (which the router treats as fixed obstructions and
+never moves), routes the changed nets globally and in detail, and copies each changed net's new
+wiring back into the edited database with the same layers and vias. The nets rerouted are the
+changed nets and no other:
+
+- the new nets between spares (the chains of buffers included), about 17;
+- the existing nets that gain or lose a pin: the CTRL write strobe, data bit 3, the core reset,
+  the two address decodes, the old status_read[3] next value, the CRC and AUX term, the
+  block_valid and block_tail net, the clamp enable net, the clk_core leaf, the scan enable net
+  and the scan link that the flip-flop splits, about 12;
+- the TIELO nets of the six groups that give spares and the TIEHI net of aon9, 7.
+
+The masks that change are the routing and via layers that these nets use, from M1 to M7 and V1
+to V6. Every base layer, and V7, M8, V8 and M9, must stay as it is, which the mask list in
+doc/handoff.rst shows by a comparison of the two releases' GDS files layer by layer.
+
+Goals
+-----
+
+signoff/txe-eco2.toml keeps ports, pins, pin order, outline, base layers and the clock tree of
+release 1.3's final database, and the layers V7, M8, V8 and M9. Its [frozen] except names the
+spares used, since their connections change, and the armed flip-flop is the one new clock sink.
+Its goals hold cells_added, cells_removed, cells_moved and cells_resized at 0, and
+nets_rerouted comes from a dry run of the stage before its first run in a release.
+
 RTL freeze
 ==========
 
