@@ -346,5 +346,5 @@ the base layers of the chip are not touched.
 - The change's sign-off configuration starts from release 1.3's final database and keeps
   ports, pins, pin order, outline, base_layers (the same cells in the same places, fill too)
   and the power grid's layers V7, M8, V8 and M9, with goals of 0 cells added, removed, moved
-  and resized. Its [frozen] except names the spares it uses and the cells whose inputs it
-  changes. The spare check must then be given the spares in use, which it holds as logic.
+  and resized. Its [frozen] except names the spares it uses. The spare check must then be
+  given the spares in use, which it holds as logic.

@@ -237,10 +237,14 @@ framer inserts after the write carries that CRC with its least significant bit (
 3,258, see the design plan, Frame format) inverted before scrambling. Every other bit of that
 frame and of every other frame is as without the error. Since the scrambler is
 self-synchronising, the line differs from the error-free line from bit 3,258 on, and a receiver
-that descrambles sees only that one bit changed. Exactly one frame is hit for each arming, and
-CRC_ERR reads 1 from the write until that frame's CRC has been inserted, then 0. A write with
-bit 3 at 0 changes nothing, so the other CTRL fields can be written while an error is armed. A
-second arming before the hit does not add a second bad frame.
+that descrambles sees only that one bit changed. An arming hits one frame, unless that frame is
+lost (see below), and CRC_ERR reads 1 from the write until that frame's CRC has been inserted,
+then 0. A write with bit 3 at 0 changes nothing, so the other CTRL fields can be written while
+an error is armed. A second arming before the hit does not add a second bad frame.
+
+Because a CTRL read returns the armed state in bit 3, software that changes another CTRL field
+by read-modify-write must write bit 3 as 0. Writing back a 1 that it read arms the error again,
+and if the first error has hit in between, a second frame is hit.
 
 The armed error is kept on VDD. It waits while TX_ENABLE is 0, through the TX-domain reset and
 through a power-down and restore, and hits the first frame whose CRC is inserted after them.
@@ -251,25 +255,32 @@ Which frame is hit is decided in clk_core. Call E the clk_core edge at which the
 frame's last block (block 49, from the PCS or as an idle block), Ec the next edge, which starts
 the cycle in which the frame's CRC is inserted, and Ew the clk_core edge at which a CTRL write
 is performed. The frame is hit when Ew is at or before Ec, and otherwise the next frame is. At
-the ports, Ew comes four or five clk_core edges after the clk_reg edge that takes the request
-(the first edge that samples ``reg_req`` at 1 with ``reg_ack`` at 0), and more than two clk_reg
-cycles (20 ns) before the clk_reg edge at which ``reg_ack`` rises. So for a frame filled from the
-PCS, whose block 49 is transferred at edge E:
+the ports, Ew comes after the clk_reg edge at which the block starts the access (its request
+taken, and the previous access finished on the clk_core side), three or more clk_core edges
+later since the request passes a two-stage synchroniser, and more than 19 ns before the clk_reg
+edge at which ``reg_ack`` rises (two clk_reg cycles of the acknowledge synchroniser, less the
+clock trees' skew). So for a frame filled from the PCS, whose block 49 is transferred at edge E:
 
-- If ``reg_ack`` rises no later than 20 ns after E, that frame is hit.
-- If the clk_reg edge that takes the request comes after E, the next frame is hit.
+- If ``reg_ack`` rises no later than 19 ns after E, that frame is hit.
+- If the clk_reg edge at which the block starts the access comes after E, the next frame is hit.
 - Otherwise exactly one of the two is hit, the one that Ew gives.
+
+A frame that TX_ENABLE at 0 completes with idle blocks has no block 49 at the PCS port. An arming
+acknowledged before the write that clears TX_ENABLE is requested hits that frame or an earlier one. One whose
+access overlaps the idle blocks hits that frame or the next, and which is free.
 
 A second arming whose Ew is at or before Ec of the frame that the first one hits adds nothing.
 One whose Ew comes later arms the following frame, so two frames in a row are hit. A CTRL read
 that the block performs after the write returns CRC_ERR at 1 until the hit. The read samples the
 bit in its second clk_core cycle, so a read whose first cycle starts at Ec or later returns 0,
-unless another arming came after.
+unless another arming came after. At the ports, a read whose ``reg_ack`` rises no later than 19 ns after E
+returns 1, and one that the block starts after E returns 0, unless another arming came after.
 
 The error is made when the CRC is inserted, so a frame that is then lost (to a TX-domain reset,
 to ``pmc_iso`` set outside the power sequence, or to vectors discarded after an underflow) uses
 up the arming without reaching the line whole. While ``pmc_iso`` is 1 no CRC insertion is seen
-on VDD and an armed error stays armed.
+on VDD and an armed error stays armed. If ``pmc_iso`` is set outside the power sequence within a
+clk_core cycle of an insertion, whether that insertion uses up the arming is free.
 
 Register port
 =============

@@ -101,7 +101,8 @@ The CRC-8 has the polynomial x^8 + x^2 + x + 1. Its register starts at 0x00 in e
 takes frame bits 0 to 3,250 (the blocks and the auxiliary bit, before scrambling) one at a
 time in frame order. For each bit d the CRC computes fb = c[7] XOR d, shifts c left by one and XORs in
 0x07 when fb is 1. There is no final XOR. The appended bits are c[7], c[6], ..., c[0]. The
-framer samples CTRL.AUX when it appends the auxiliary bit, after block 49.
+framer samples CTRL.AUX when it appends the auxiliary bit, after block 49. From release 1.4, a
+frame hit by CTRL.CRC_ERR carries c[0] inverted in frame bit 3,258, before scrambling (see ECO 2).
 
 The scrambler is the self-synchronizing scrambler 1 + x^39 + x^58. It scrambles every frame
 bit, the auxiliary bit and CRC included, as s[n] = d[n] XOR s[n-39] XOR s[n-58]. Its state is the
@@ -725,7 +726,8 @@ access rules are in the interface specification. This table shows what each regi
      - Block identification, 0x54584501.
    * - 0x004
      - CTRL
-     - TX_ENABLE, TX_CLK_EN and the auxiliary bit.
+     - TX_ENABLE, TX_CLK_EN, the auxiliary bit and the one-shot CRC error CRC_ERR (release
+       1.4).
    * - 0x008
      - STATUS
      - Idle, busy, bank write pending, BIST busy and refused.
@@ -1684,9 +1686,10 @@ the integrator):
 - Its sign-off configuration starts from release 1.3's final database and keeps ports, pins,
   pin order, outline and base_layers (the same cells in the same places, fill too), and the
   layers V7, M8, V8 and M9 of the power grid. Its goals hold cells_added, cells_removed,
-  cells_moved and cells_resized at 0. Its [frozen] except names the spares it uses and the
-  cells whose inputs it changes, and scripts/check_spares.tcl must be given the spares in use,
-  which it then holds as logic.
+  cells_moved and cells_resized at 0. Its [frozen] except names the spares it uses, a new
+  clock sink among them, since base_layers and clock_tree compare cells, places and sinks and
+  not the connections of other cells. scripts/check_spares.tcl must be given the spares in
+  use, which it then holds as logic.
 
 ECO 2: one-shot CRC error
 =========================
@@ -1719,9 +1722,11 @@ The logic in spares
 The netlist of release 1.3 already carries every input that the new logic needs, and
 eco/eco2_nets.py finds them on the start database by function. It simulates the netlist as
 eco/cone_patch.py does, with every combination of the address, valid, write and data registers
-of the register interface, and random values elsewhere, and names the nets below. The CSR sits
-in channel 4 (about x = 330 um, y = 60 um) and the framer at the west end of the TX region (about
-x = 17 um, y = 28 um), so the two new signals cross the block.
+of the register interface, and random values elsewhere, and names the nets below. In the
+database the CTRL write strobe and the first read stage sit in bank channel 4 (x = 324 to 338 um,
+about y = 60 um), beside aon9, and the framer at the west end of the TX region (about x = 17 um,
+y = 28 um). The foot groups aon1, aon3, aon5 and aon7 lie at y = 45 um in channels 0 to 3, so
+the two new signals run about 400 um each along the foot of the bank row.
 
 .. list-table::
    :header-rows: 1
@@ -1731,7 +1736,7 @@ x = 17 um, y = 28 um), so the two new signals cross the block.
      - spare
      - group
      - inputs
-   * - armed bit, stored inverted (QN is ``crc_error`` inverted)
+   * - armed bit (D takes its next value, QN gives ``crc_error`` inverted)
      - SDFHx1 ``spare_aon9_dff_0``
      - aon9
      - D from the next-state gate, CLK from the nearest clk_core leaf, SE and SI from the chain
@@ -1773,17 +1778,18 @@ x = 17 um, y = 28 um), so the two new signals cross the block.
        Its output takes over pin A1 of the AO21 that selects frame bit 3,258 at the tail, the
        only load of that term that carries bit 8
    * - armed bit to the framer
-     - BUFx2 ``spare_aon7_buf_0``, ``spare_aon5_buf_0``, ``spare_aon3_buf_0``,
-       ``spare_aon1_buf_0``
-     - foot groups
-     - one every 80 um along the always-on band under the banks
+     - BUFx2 ``spare_aon9_buf_0``, ``spare_aon7_buf_0``, ``spare_aon5_buf_0``,
+       ``spare_aon3_buf_0``, ``spare_aon1_buf_0``
+     - aon9, foot groups
+     - the first beside the flip-flop, since an x1 output should not drive the 90 um to aon7,
+       then one every 80 um along the foot of the bank row
    * - insertion report to the CSR
      - BUFx2 ``spare_aon3_buf_1``, ``spare_aon5_buf_1``, ``spare_aon7_buf_1``
      - foot groups
-     - the same band, eastward
+     - the same row of groups, eastward
 
-That is 1 flip-flop, 6 gates, 1 clamp and 7 buffers in aon9, aon7, aon5, aon3, aon1 and tx1,
-and the TIEHI of aon9. Only spare_tx1_xnor2_0 is on VDD_TX. It reads a VDD_TX net and the armed
+That is 17 spares (1 flip-flop, 6 gates, the XNOR2, the clamp and 8 buffers) in aon9, aon7,
+aon5, aon3, aon1 and tx1, and the TIEHI of aon9. Only spare_tx1_xnor2_0 is on VDD_TX. It reads a VDD_TX net and the armed
 bit from VDD, and drives VDD_TX logic. The clamp is the only new path from VDD_TX into VDD, so
 ``crc_inserted`` reads 0 on VDD while ``pmc_iso`` is 1.
 
@@ -1795,11 +1801,14 @@ Clock, scan and timing
 
 The armed flip-flop takes its CLK from the clk_core leaf net of the nearest always-on
 flip-flop on clk_core, and its SE from that flip-flop's scan enable net. No clock buffer is
-added. It joins that leaf's chain between two links, never after the last, where the shift hold
-slack at FF is largest among the links within 30 um, and the scan flush's chain file gains it.
+added. It joins that flip-flop's chain between two links, never after the last, where the
+detour is shortest, as ECO 1 chose its links, and the scan flush's chain file gains it. The
+stage times the two new links in shift at FF after routing.
 A leaf takes one more SDFHx1 clock pin (about 0.5 fF), so the leaf's slew and clk_core's skew
-are read after the change against the plan's bars (skew at most 50 ps, insertion at most 300
-ps) and the kit's slew limit.
+are read after the change against the plan's bars: skew at most 50 ps, insertion at most 300
+ps, and 60 ps of slew at the leaf's pins, the rule by which the flow splits leaves and the
+sign-off bar on clock pins. The branch wire to the new pin adds about 1.5 fF per 10 um to its
+0.5 fF.
 
 .. list-table::
    :header-rows: 1
@@ -1808,9 +1817,17 @@ ps) and the kit's slew limit.
    * - path
      - plan
    * - armed bit to the framer's scrambled_bits[8] and history[57]
-     - about 330 um through four buffers, then the XNOR2, the AO21 and the scrambler's XOR
-       tree. Release 1.3 times a path of the same length from ``aux_bit`` through the same
-       gates, so setup is expected to hold. Hold is not at risk on this length.
+     - about 400 um through five buffers, then the XNOR2, the AO21 and the scrambler's XOR
+       tree. An estimate from the Liberty tables and the platform's average wire RC gives about
+       910 ps at SS, 955 ps with derate, against about 1,000 ps after uncertainty, skew and clock
+       OCV, so this is the change's critical path. Hold is not at risk on this length.
+   * - crc[7] and ``aux_bit`` to the same flip-flops
+     - existing paths that now detour through the XNOR2 in tx1 (about 20 um each way), about
+       +75 ps at SS.
+   * - status_read[3]'s old next value
+     - passes the AO22 now, about +50 ps on the read mux path.
+   * - the framer's block_valid and block_tail net
+     - gains a branch of about 40 um to the clamp in aon1, about +45 ps on the tail select.
    * - framer's block_valid and block_tail to the armed bit
      - the NOR2 that exists, the clamp, three buffers, the NOR2 and the AO22, about 330 um.
        Setup as above, hold not at risk.
@@ -1820,8 +1837,13 @@ ps) and the kit's slew limit.
    * - armed bit to status_read[3]
      - two gates inside the CSR. Hold is read at FF after the change.
    * - scan links into and out of the armed flip-flop
-     - chosen for the largest shift hold slack. A spare buffer of aon9 can add hold delay if
-       the change's timing shows a miss.
+     - a few um each, between flip-flops on one leaf, so hold in shift rests on the cells'
+       own clock-to-output delay. A spare buffer of aon9 can add hold delay if the stage's
+       shift timing shows a miss.
+
+The stage times its result under the functional and the shift flow constraints at both
+corners after routing, lists the worst paths through the new nets, and stops if any setup or
+hold slack is negative, since a metal-only change has no repair after it.
 
 Routing
 -------
@@ -1833,7 +1855,10 @@ destroys the wires of the nets whose pins changed, and writes that database and 
 eco/eco2_route.py then reads the DEF into a scratch database, turns every other signal net's
 wires into special wires of the same shapes (which the router treats as fixed obstructions and
 never moves), routes the changed nets globally and in detail, and copies each changed net's new
-wiring back into the edited database with the same layers and vias. The nets rerouted are the
+wiring back into the edited database with the same layers and vias. Clock nets are held like
+any other, and the changed clock leaf keeps the flow's clock layers, M4 to M7. A net that only
+gains a pin is routed again whole, its old sinks included, so the stage reads the leaf's slew
+and the timing of every path through the changed nets afterwards. The nets rerouted are the
 changed nets and no other:
 
 - the new nets between spares (the chains of buffers included), about 17;
@@ -1846,6 +1871,22 @@ changed nets and no other:
 The masks that change are the routing and via layers that these nets use, from M1 to M7 and V1
 to V6. Every base layer, and V7, M8, V8 and M9, must stay as it is, which the mask list in
 doc/handoff.rst shows by a comparison of the two releases' GDS files layer by layer.
+
+Checks and tests
+----------------
+
+The own checks learn the change by name. The domain check is given the new clamp
+(``TXE_DOMAIN_CLAMPS``) and must fail without it, and the spare check is given the 17 spares in
+use (``TXE_SPARES_USED``, from the stage's report), which it holds as logic: every input on a
+functional net or its group's TIEHI, every output driving a load. scripts/write_upf.tcl finds
+clamps by structure (an always-on cell that reads a VDD_TX net), so the flat power intent names
+spare_aon1_and2_0 without a change to the writer. Equivalence pairs ``crc_error`` with
+spare_aon9_dff_0 by function, as it pairs renamed registers. The testbench patch adds the run
+crcerr (the cases of the interface's CRC error section, with a receiver that descrambles and
+checks every frame's CRC), the power-state netlist simulation arms an error before the
+power-down and compares the first frames after the restore with the model's stream with the
+error (tests/cases/sym_crcerr_t6.hex to t10.hex), and the scan flush runs on the chains that
+the stage writes.
 
 Goals
 -----

@@ -287,8 +287,10 @@ class Transmitter:
         self.aux = aux
         self.scrambler = Scrambler()
 
-    def frame(self, blocks, aux=None):
+    def frame(self, blocks, aux=None, crc_error=False):
         bits = frame_bits(blocks, self.aux if aux is None else aux)
+        if crc_error:
+            bits[FRAME_BITS - 1] ^= 1
         scrambled = self.scrambler.run(bits)
         parity = self.generator.parity(scrambled[:INFO_BITS])
         return {
@@ -305,11 +307,24 @@ def pcs_stream(seed, count):
     return [rng.getrandbits(BLOCK_BITS) for _ in range(count)]
 
 
-def frames_of(generator, aux, blocks_by_frame):
-    """Frames from one TX reset on; aux is one value or one value per frame."""
+def frames_of(generator, aux, blocks_by_frame, crc_errors=()):
+    """Frames from one TX reset on; aux is one value or one value per frame, and the frames
+    numbered in crc_errors carry the CRC error (CTRL.CRC_ERR)."""
     auxes = aux if isinstance(aux, list) else [aux] * len(blocks_by_frame)
     transmitter = Transmitter(generator, auxes[0])
-    return [transmitter.frame(blocks, a) for blocks, a in zip(blocks_by_frame, auxes)]
+    return [transmitter.frame(blocks, a, f in crc_errors)
+            for f, (blocks, a) in enumerate(zip(blocks_by_frame, auxes))]
+
+
+def descramble(scrambled, history=None):
+    """Receiver side of the scrambler; history is the last 58 line bits, all ones after reset."""
+    history = list(history) if history is not None else [1] * SCRAMBLER_LENGTH
+    out = []
+    for bit in scrambled:
+        out.append(bit ^ history[-SCRAMBLER_TAP] ^ history[-SCRAMBLER_LENGTH])
+        history.append(bit)
+        history = history[-SCRAMBLER_LENGTH:]
+    return out, history
 
 
 def plain_schedule(stream, frames):
@@ -346,6 +361,17 @@ def self_check(seed=1):
     assert crc8(frame["bits"][:AUX_POSITION + 1] + frame["bits"][AUX_POSITION + 1:]) == [0] * CRC_BITS
     levels = sorted({level for vector in frame["vectors"] for level in vector})
     assert set(levels) <= set(range(-15, 16, 2))
+
+    # a CRC error changes frame bit 3,258 alone, which a receiver sees after descrambling
+    clean = frames_of(generator, 1, [stream, stream])
+    hit = frames_of(generator, 1, [stream, stream], crc_errors=(0,))
+    history = None
+    for f in range(2):
+        received, history = descramble(hit[f]["scrambled"], history)
+        differing = [n for n in range(FRAME_BITS) if received[n] != clean[f]["bits"][n]]
+        assert differing == ([FRAME_BITS - 1] if f == 0 else []), differing
+        assert (crc8(received[:AUX_POSITION + 1]) == received[AUX_POSITION + 1:]) == (f != 0)
+    assert hit[1]["scrambled"] != clean[1]["scrambled"]
     return True
 
 

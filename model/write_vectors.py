@@ -22,6 +22,7 @@ STALLS_FRAMES = 12
 AUX_CHANGE_FRAME = 6
 WORKLOAD_FRAMES = 20
 RANGE_FRAMES = 6
+CRC_ERROR_FRAMES = 4
 CLOSE_FRAMES = 10
 CLOSED_FRAME = 3
 CLOSED_AFTER = 20
@@ -220,6 +221,11 @@ def main():
                         "range coefficients wrap one way only on pair %d, %d taps" % (pair, taps)
             write_lines("sym_%s_t%d.hex" % (name, taps), lines)
 
+    crc_error = m.frames_of(generator, 1, plain[:CRC_ERROR_FRAMES], crc_errors=(0,))
+    for taps in TAPS_RANGE:
+        lines, _ = symbol_lines(crc_error, workload_coefs(), taps, "crcerr")
+        write_lines("sym_crcerr_t%d.hex" % taps, lines)
+
     write_lines("README", [
         HEADER + " from model/txe_model.py; do not edit.",
         "",
@@ -240,6 +246,9 @@ def main():
         "sym_<set>_t<T>.hex   symbol words of the first frames of lv_plain1.hex (workload %d, range %d)"
         % (WORKLOAD_FRAMES, RANGE_FRAMES),
         "                     precoded with coef_<set>.hex and T taps from cleared history",
+        "sym_crcerr_t<T>.hex  the first %d frames of lv_plain1.hex with the CRC error in frame 0 (CTRL.CRC_ERR),"
+        % CRC_ERROR_FRAMES,
+        "                     precoded as sym_workload_t<T>.hex",
         "",
         "A level vector is 20 bits: pair p's level in bits 5p+4..5p, two's complement.",
         "A symbol word is 40 bits: pair p's symbol in bits 10p+9..10p, as on dac_sym.",

@@ -45,9 +45,27 @@ proc switched {inst} {
   return [expr {[string match "u_tx/*" $name] || ([string match "spare_*" $name] && [inside $inst])}]
 }
 
+# Clamps outside txe_clamp, such as a spare AND2 that a metal-only change
+# made a clamp, are named in TXE_DOMAIN_CLAMPS
+set extra_clamps {}
+if {[info exists ::env(TXE_DOMAIN_CLAMPS)]} {
+  foreach name $::env(TXE_DOMAIN_CLAMPS) {
+    set clamp [$block findInst $name]
+    if {$clamp eq "NULL"} {
+      fail_run "the clamp $name is not in the database"
+    }
+    if {![string match "AND2*" [[$clamp getMaster] getName]] || [inside $clamp]} {
+      fail_run "$name is not an always-on AND2"
+    }
+    lappend extra_clamps $name
+  }
+}
+
 proc clamp_input {iterm} {
+  global extra_clamps
   set inst [$iterm getInst]
-  return [expr {[string match "u_aon/u_clamp.*" [$inst getName]] && [string match "AND2*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"}]
+  set named [expr {[string match "u_aon/u_clamp.*" [$inst getName]] || [$inst getName] in $extra_clamps}]
+  return [expr {$named && [string match "AND2*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"}]
 }
 
 # Whether everything the cell drives, through buffers and inverters of any

@@ -65,6 +65,21 @@ proc group_supply {group} {
   return [expr {[string match "tx*" $group] ? "VDD_TX" : "VDD"}]
 }
 
+# Spares that a change has put to use (TXE_SPARES_USED, names apart by
+# spaces) are held as logic: every input on a functional net or its group's
+# TIEHI, every output driving a load
+set used {}
+if {[info exists ::env(TXE_SPARES_USED)]} {
+  foreach name $::env(TXE_SPARES_USED) {
+    dict set used $name 1
+  }
+}
+dict for {name -} $used {
+  if {![string match "spare_*" $name] || [$block findInst $name] eq "NULL"} {
+    fault "$name: listed as a spare in use, but no such spare in the database"
+  }
+}
+
 # Spares by name
 set spares {}
 set groups {}
@@ -153,6 +168,26 @@ foreach inst $spares {
     fault "$name: VSS pin not on VSS"
   }
 
+  if {[dict exists $used $name]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set pin "$name/[[$iterm getMTerm] getName]"
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fault "$pin: in use but unconnected"
+      } elseif {[$iterm isInputSignal] && [string match "spare_*_tielo" [$net getName]]} {
+        fault "$pin: in use but still on the tie net [$net getName]"
+      } elseif {[$iterm isInputSignal] && [string match "spare_*_tiehi" [$net getName]] \
+          && [$net getName] ne "spare_${group}_tiehi"} {
+        fault "$pin: on [$net getName], the TIEHI of another group"
+      } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2 && [llength [$net getBTerms]] == 0} {
+        fault "$pin: in use but drives nothing"
+      }
+    }
+    continue
+  }
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} {
       continue
@@ -221,7 +256,7 @@ dict for {group cells} $groups {
   set sum_y 0.0
   set placed 0
   foreach inst $cells {
-    if {[$inst isPlaced]} {
+    if {[$inst isPlaced] && ![dict exists $used [$inst getName]]} {
       lassign [centre $inst] x y
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
@@ -288,7 +323,7 @@ foreach inst [$block getInsts] {
 }
 
 # Per supply: groups, spares by type, worst distance
-puts "check_spares: [file tail $::env(TXE_ODB)]: [llength $spares] spares in [dict size $groups] groups, [expr {[dict get $cells VDD] + [dict get $cells VDD_TX]}] placed cells held to the $reach_um um reach"
+puts "check_spares: [file tail $::env(TXE_ODB)]: [llength $spares] spares in [dict size $groups] groups, [dict size $used] of them in use, [expr {[dict get $cells VDD] + [dict get $cells VDD_TX]}] placed cells held to the $reach_um um reach"
 foreach supply {VDD_TX VDD} {
   set count [expr {[dict exists $centres $supply] ? [llength [dict get $centres $supply]] : 0}]
   if {$count == 0} {
