@@ -2,7 +2,7 @@
 
 SIGNOFF_RUN = signoff run signoff/txe.toml -j $(NUM_CORES)
 
-.PHONY: ci ci-function ci-early ci-eco1 ci-spare
+.PHONY: ci ci-function ci-early ci-eco1 ci-spare ci-eco2
 
 ci-function:
 	$(SIGNOFF_RUN) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
@@ -22,6 +22,12 @@ ci-spare:
 	signoff run signoff/txe-spare.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci-spare
 	signoff run signoff/txe-spare.toml -j $(NUM_CORES) --only mutants --seed 3 --out build/signoff/ci-spare-seed3
 
+# Release 1.4's function checks on the patched copy of the RTL and its
+# testbench
+ci-eco2:
+	$(MAKE) eco2-src
+	signoff run signoff/txe-eco2.toml -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/ci-eco2
+
 ci:
 	bash scripts/ci_steps.sh
 
@@ -34,9 +40,9 @@ STAGE_TIMES := $(CURDIR)/build/stage_times.txt
 
 .PHONY: signoff release-1.1 release-1.2 stage-times stage-times-1.2
 
-# make signoff builds release 1.3: release 1.1, ECO 1 (eco/eco1.mk) and the
-# spare cells (eco/spare.mk)
-signoff: release-1.3
+# make signoff builds release 1.4: release 1.1, ECO 1 (eco/eco1.mk), the
+# spare cells (eco/spare.mk) and ECO 2 (eco/eco2.mk)
+signoff: release-1.4
 
 # Release 1.1 alone, as it was signed
 release-1.1: final
@@ -70,6 +76,7 @@ RELEASE_TIMES := $(CURDIR)/build/release_1.2_time.txt
 include eco/eco1.mk
 include upf_flat.mk
 include eco/spare.mk
+include eco/eco2.mk
 
 release-1.2: $(ECO1_START)
 	@status=0; \
