@@ -346,3 +346,122 @@ final database of that run.
        description is corrected.
      - ``make ci-spare``.
      - Answered
+
+Release 1.4: ECO 2, the one-shot CRC error
+==========================================
+
+The specification change (the interface, CRC error) and the plan's section ECO 2 were read
+before the stage's first run by a reader who had no part in them and got the requirements, the
+plan and the interface. The reading worked the boundary, power-down, scan, clamps and timing
+over the block's length through concrete cases. ECO2-R1 to ECO2-R12 are its findings. The logic
+polarity of every spare gate, setup on the report path, hold on the CSR paths, the clamp while
+VDD_TX is off, the TX-domain reset, TX_CLK_EN and the BIST cases, and the count of rerouted nets
+were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 31 8 26 16 12
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - ECO2-R1
+     - A CTRL read that samples bit 3 before the insertion would return 0 if status_read held its
+       value only on a load and the new term bypassed that load.
+     - none
+     - No change. status_read loads in every cycle, and the read data are held in the register
+       interface's core_read_data from the read's completion while ``reg_ack`` is 1, so bit 3 is
+       sampled once. The plan's read pipeline says so.
+     - crcerr read-back cases; equivalence.
+     - Answered
+   * - ECO2-R2
+     - The domain check, the spare check, the flat power intent, [frozen] and equivalence did
+       not know the new clamp, the spares in use or the renamed register.
+     - serious
+     - The domain check takes the clamp by name and must fail without it; the spare check takes
+       the spares in use from the stage's report; the flat power intent finds clamps by
+       structure; [frozen] names the 17 spares (base_layers and clock_tree do not compare other
+       cells' connections); equivalence pairs registers by function.
+     - ``make eco2-checks`` (with eco2-domains-fault and spare_used_tied); sign-off frozen and
+       equiv.
+     - Closed in release-1.4
+   * - ECO2-R3
+     - The armed bit's path to the scrambler (about 910 ps at SS by estimate) and the lengthened
+       crc[7], AUX, status_read[3] and tail-select paths were not shown, and the x1 flip-flop
+       drove the first 90 um itself.
+     - lesser
+     - A spare buffer of aon9 drives the first segment; the plan lists every lengthened path;
+       the stage times its result in func and shift at both corners and stops on a negative
+       slack.
+     - Stage timing (eco2.txt); sign-off slack.
+     - Closed in release-1.4
+   * - ECO2-R4
+     - The plan's first-estimate bank coordinates put the CSR and aon9 inside bank 8, and no band
+       ran under the banks, so the nets were longer than stated.
+     - lesser
+     - Positions are taken from the database and the spare map: channel 4 is x = 324 to 338 um,
+       the foot groups lie at y = 45 um, and the nets run about 400 um.
+     - The stage's routed lengths.
+     - Fixed in the documents
+   * - ECO2-R5
+     - "Four or five clk_core edges" from the request does not hold for a request raised just
+       after the previous acknowledge or with the trees' skew.
+     - lesser
+     - The interface counts from the edge at which the block starts the access, three or more
+       edges, and gives the acknowledge bound as 19 ns. The port rules are unchanged.
+     - crcerr boundary sweep.
+     - Fixed in the documents
+   * - ECO2-R6
+     - A read-modify-write of CTRL while armed writes bit 3 back as 1 and can hit a second frame.
+     - lesser
+     - The interface states that software writes bit 3 as 0 when it changes other fields, as
+       the requirement keeps bit 3 readable.
+     - crcerr (a write with bit 3 at 0 while armed changes nothing).
+     - Fixed in the documents
+   * - ECO2-R7
+     - For a frame completed with idle blocks E is internal, and the read-back rule was stated
+       in internal cycles only.
+     - lesser
+     - The interface gives the idle case (before the clearing write: that frame or an earlier
+       one; overlapping the idle blocks: free) and the read-back at the ports.
+     - crcerr (TX_ENABLE 0 cases and reads at both bounds).
+     - Fixed in the documents
+   * - ECO2-R8
+     - ``pmc_iso`` set outside the power sequence within the insertion cycle reaches the armed
+       bit asynchronously.
+     - lesser
+     - The interface makes the outcome free there. Inside the power sequence ``pmc_iso`` changes
+       only while the transmitter is idle, the static crossing's reason.
+     - Crossings check (static entry).
+     - Fixed in the documents
+   * - ECO2-R9
+     - The route rebuilds whole existing nets, the clk_core leaf among them, which can move its
+       sinks' arrivals.
+     - lesser
+     - Every other net, clock nets included, is held as special wiring; the leaf keeps the clock
+       layers M4 to M7; the stage reads the leaf's slew and every path through the changed nets.
+     - Stage timing; check_clocks; sign-off clocks and slack.
+     - Closed in release-1.4
+   * - ECO2-R10
+     - No test run was named for the change.
+     - lesser
+     - The crcerr run, the power-state simulation with an armed error across power-down, and the
+       scan flush on the stage's chains.
+     - Bench, eco2-sims.
+     - Closed in release-1.4
+   * - ECO2-R11
+     - The leaf's new load ignored the branch wire, and the bar was the kit's slew limit.
+     - minor
+     - The plan counts the branch wire and reads the leaf against 60 ps.
+     - Stage timing (leaf slew).
+     - Closed in release-1.4
+   * - ECO2-R12
+     - "Exactly one frame per arming", the spare count and the register map and frame format
+       sections did not match the change.
+     - minor
+     - Wording fixed; 17 spares; the register map and frame format name CRC_ERR.
+     - Reading of both documents.
+     - Fixed in the documents

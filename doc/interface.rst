@@ -265,16 +265,18 @@ clock trees' skew). So for a frame filled from the PCS, whose block 49 is transf
 - If the clk_reg edge at which the block starts the access comes after E, the next frame is hit.
 - Otherwise exactly one of the two is hit, the one that Ew gives.
 
-A frame that TX_ENABLE at 0 completes with idle blocks has no block 49 at the PCS port. An arming
-acknowledged before the write that clears TX_ENABLE is requested hits that frame or an earlier one. One whose
-access overlaps the idle blocks hits that frame or the next, and which is free.
+A frame that TX_ENABLE at 0 completes with idle blocks has no block 49 at the PCS port. An
+arming acknowledged before the write that clears TX_ENABLE is requested hits that frame or an
+earlier one. One whose access overlaps the idle blocks hits that frame or the next, and which
+is free.
 
 A second arming whose Ew is at or before Ec of the frame that the first one hits adds nothing.
 One whose Ew comes later arms the following frame, so two frames in a row are hit. A CTRL read
 that the block performs after the write returns CRC_ERR at 1 until the hit. The read samples the
 bit in its second clk_core cycle, so a read whose first cycle starts at Ec or later returns 0,
-unless another arming came after. At the ports, a read whose ``reg_ack`` rises no later than 19 ns after E
-returns 1, and one that the block starts after E returns 0, unless another arming came after.
+unless another arming came after. At the ports, a read whose ``reg_ack`` rises no later than
+19 ns after E returns 1, and one that the block starts after E returns 0, again unless another
+arming came after.
 
 The error is made when the CRC is inserted, so a frame that is then lost (to a TX-domain reset,
 to ``pmc_iso`` set outside the power sequence, or to vectors discarded after an underflow) uses

@@ -207,12 +207,14 @@ eco2-masks-fault:
 	grep -q "^MASKS FAIL" $(ECO2_MASK_FAULT)/masks.rst
 	@echo "eco2-masks-fault: the comparison fails on the GDS with one cell moved, as it must"
 
-# Release 1.4: the chain of release 1.3 (release 1.1, ECO 1 and the spares,
-# built where absent with address-space randomisation off), then ECO 2, its
-# sign-off runs, the netlist simulations, the own checks, the views, the
-# mask list and the picture, and last the sign-off run of release 1.3's
-# database. Each part runs even when one before it fails; the target fails
-# if any did.
+# Release 1.4: the chain of release 1.3 (release 1.1 and ECO 1 built where
+# absent with address-space randomisation off, then the spares), ECO 2 and
+# its synthesis, its sign-off runs, the netlist simulations, the own checks,
+# the views, the mask list and the picture, and last the lock of every
+# configuration. The chain's own sign-off runs are left out to keep the
+# release within five hours; the chain's databases are compared by md5 with
+# those of release 1.3's run instead. Each part runs even when one before it
+# fails; the target fails if any did.
 RELEASE_14_TIMES := $(CURDIR)/build/release_1.4_time.txt
 
 .PHONY: release-1.4 stage-times-1.4
@@ -231,7 +233,7 @@ release-1.4:
 	    "views_eco2:$(MAKE) eco2-views" \
 	    "masks_eco2:$(MAKE) eco2-masks eco2-masks-fault" \
 	    "picture_eco2:$(MAKE) eco2-picture" \
-	    "signoff_spare:signoff run signoff/txe-spare.toml -j $(NUM_CORES)"; do \
+	    "locks:for name in txe txe-eco1 txe-spare txe-eco2; do signoff run signoff/\$$name.toml --only lock --out build/signoff/lock-\$$name || exit 1; done"; do \
 	  name=$${part%%:*}; \
 	  start=$$(date +%s); \
 	  sh -c "$${part#*:}" || { status=1; echo "release-1.4: $$name failed"; }; \

@@ -222,7 +222,7 @@ set flop [eco2_inst spare_aon9_dff_0]
 step clock {
   set nearest ""
   set nearest_distance 0
-  set roots {}
+  array unset roots
   foreach inst [$block getInsts] {
     if {![string match "SDFH*" [[$inst getMaster] getName]] || [string match "spare_*" [$inst getName]]} {
       continue

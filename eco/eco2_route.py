@@ -84,10 +84,12 @@ for name in changed:
         fail(f"changed net {name} is still routed")
 step("hold", start)
 
-# Route the changed nets
+# Route the changed nets. A marker that a held net takes part in means the
+# new wires cannot reach a pin past it; such neighbours are released, named
+# in the report, and everything routed again, at most three times.
 vias_before = len(scratch.getVias())
-start = time.time()
-route_args = ["-output_drc", os.path.join(env["REPORTS_DIR"], "eco2_drc.rpt"), "-verbose", "1"]
+drc_report = os.path.join(env["REPORTS_DIR"], "eco2_drc.rpt")
+route_args = ["-output_drc", drc_report, "-verbose", "1"]
 for variable, flag in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),
                        ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
                        ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
@@ -95,14 +97,44 @@ for variable, flag in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),
         route_args += [flag, env[variable]]
 design.evalTclString(f"set_routing_layers -signal {env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}")
 design.evalTclString(f"source {env['FASTROUTE_TCL']}")
-design.evalTclString("global_route -congestion_report_file "
-                     + os.path.join(env["REPORTS_DIR"], "congestion_eco2.rpt"))
-step("global route", start)
-start = time.time()
-design.evalTclString("detailed_route " + " ".join(route_args))
-violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
-step("detailed route", start)
-count("route violations", violations)
+supplies = {"VDD", "VDD_TX", "VSS"}
+released = []
+for attempt in range(1, 4):
+    start = time.time()
+    design.evalTclString("global_route -congestion_report_file "
+                         + os.path.join(env["REPORTS_DIR"], f"congestion_eco2_{attempt}.rpt"))
+    step(f"global route {attempt}", start)
+    start = time.time()
+    design.evalTclString("detailed_route " + " ".join(route_args))
+    violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
+    step(f"detailed route {attempt}", start)
+    count(f"route violations {attempt}", violations)
+    if violations == 0:
+        break
+    blocking = set()
+    with open(drc_report) as file:
+        for line in file:
+            if line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    if source.startswith("net:") and source[4:] not in changed_set and source[4:] not in supplies:
+                        blocking.add(source[4:])
+    if not blocking or attempt == 3:
+        break
+    for name in sorted(blocking):
+        net = scratch.findNet(name)
+        if net is None or not net.isSpecial():
+            fail(f"marker net {name} is not a held net")
+        net.destroySWires()
+        net.clearSpecial()
+        released.append(name)
+        changed.append(name)
+        changed_set.add(name)
+    for name in changed:
+        net = scratch.findNet(name)
+        if net.getWire() is not None:
+            odb.dbWire_destroy(net.getWire())
+    count(f"neighbours released after attempt {attempt}", " ".join(sorted(blocking)))
+count("neighbours released", len(released))
 unrouted = [name for name in changed
             if scratch.findNet(name).getWire() is None and scratch.findNet(name).getITermCount()
             + len(scratch.findNet(name).getBTerms()) > 1]
@@ -240,6 +272,8 @@ for name in changed:
     target = block.findNet(name)
     if target is None:
         fail(f"net {name} is not in the edited database")
+    if target.getWire() is not None and name in released:
+        odb.dbWire_destroy(target.getWire())
     if target.getWire() is not None:
         fail(f"net {name} is routed in the edited database")
     if source.getWire() is None:
@@ -259,6 +293,8 @@ with open(env["TXE_ECO2_REPORT"], "a") as out:
     out.write("\n# ECO 2 routing, written by eco/eco2_route.py\n")
     for name, value in counts:
         out.write(f"{name:34s} {value}\n")
+    for name in released:
+        out.write(f"released {name}\n")
     out.write(f"\n{'step':34s} {'seconds':>10s}\n")
     for name, seconds in steps:
         out.write(f"{name:34s} {seconds:10.1f}\n")
