@@ -258,7 +258,7 @@ ECO2_MASK_CI_RESULTS := $(WORK_HOME)/results/asap7/txe/mask_ci
 .PHONY: eco2-masks-ci
 
 eco2-masks-ci: $(ECO1_FLOW)/.linked
-	mkdir -p $(ECO2_MASK_CI) $(ECO2_MASK_CI_RESULTS)
+	mkdir -p $(ECO2_MASK_CI) $(ECO2_MASK_CI_RESULTS) $(WORK_HOME)/logs/asap7/txe/mask_ci $(WORK_HOME)/reports/asap7/txe/mask_ci
 	rm -f $(ECO2_MASK_CI_RESULTS)/6_final.gds $(ECO2_MASK_CI_RESULTS)/6_1_merged.gds
 	TXE_ODB=$(RESULTS)/3_place.odb TXE_DEF=$(ECO2_MASK_CI_RESULTS)/6_final.def $(OPENROAD_CHECK) eco/eco2_def.tcl
 	$(ORFS) FLOW_VARIANT=mask_ci TXE_FLOW=$(ECO1_FLOW) do-gds

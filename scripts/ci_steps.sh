@@ -24,16 +24,19 @@ step function make ci-function
 step proof make check-shift-write check-shift-write-fault
 step eco1 make ci-eco1
 step spare make ci-spare
+step eco2 make ci-eco2
 step place make place
 if [ -f build/flow/results/asap7/txe/base/3_place.odb ]; then
   step early make ci-early
   step checks make checks-placed check-upf-fault
   step spare-check make spare-ci
+  step mask-check make eco2-masks-ci
 else
   echo "ci step early: FAIL (no placed database)"
   echo "ci step checks: FAIL (no placed database)"
   echo "ci step spare-check: FAIL (no placed database)"
-  failed=$((failed + 3))
+  echo "ci step mask-check: FAIL (no placed database)"
+  failed=$((failed + 4))
 fi
 
 echo "ci: $passed passed, $failed failed"
