@@ -208,38 +208,51 @@ eco2-masks-fault:
 	@echo "eco2-masks-fault: the comparison fails on the GDS with one cell moved, as it must"
 
 # Release 1.4: the chain of release 1.3 (release 1.1 and ECO 1 built where
-# absent with address-space randomisation off, then the spares), ECO 2 and
-# its synthesis, its sign-off runs, the netlist simulations, the own checks,
-# the views, the mask list and the picture, and last the lock of every
+# absent with address-space randomisation off, then the spares), ECO 2's
+# synthesis and stage, then three lanes side by side: the sign-off run that
+# records runs/signoff.csv, the release run, and the netlist simulations,
+# own checks, views, mask list and picture; last the lock of every
 # configuration. The chain's own sign-off runs are left out to keep the
 # release within five hours; the chain's databases are compared by md5 with
 # those of release 1.3's run instead. Each part runs even when one before it
-# fails; the target fails if any did.
+# fails, and its time goes to build/release_1.4_time.txt; the target fails
+# if any part did.
 RELEASE_14_TIMES := $(CURDIR)/build/release_1.4_time.txt
+RELEASE_14_JOBS ?= 6
+
+# one lane: each "name:command" in turn, timed
+define RELEASE_14_LANE
+status=0; \
+for part in $(1); do \
+  name=$${part%%:*}; \
+  start=$$(date +%s); \
+  sh -c "$${part#*:}" > $(CURDIR)/build/release_1.4_$$name.log 2>&1 || { status=1; echo "release-1.4: $$name failed"; }; \
+  echo "$$name $$(( $$(date +%s) - start ))" >> $(RELEASE_14_TIMES); \
+done; \
+exit $$status
+endef
 
 .PHONY: release-1.4 stage-times-1.4
 
 release-1.4:
-	@status=0; \
-	: > $(RELEASE_14_TIMES); \
-	for part in "chain:setarch $$(uname -m) -R $(MAKE) eco1-final" \
+	@: > $(RELEASE_14_TIMES); \
+	status=0; \
+	( $(call RELEASE_14_LANE,"chain:setarch $$(uname -m) -R $(MAKE) eco1-final" \
 	    "spare:$(MAKE) spare-final" \
 	    "synth_eco2:$(MAKE) eco2-synth" \
-	    "eco2:setarch $$(uname -m) -R $(MAKE) eco2-final" \
-	    "signoff_eco2:signoff run signoff/txe-eco2.toml -j $(NUM_CORES) --record" \
-	    "release_eco2:signoff run signoff/txe-eco2.toml -j $(NUM_CORES) --release --out build/signoff/txe-eco2-release" \
-	    "sims_eco2:$(MAKE) eco2-sims" \
+	    "eco2:setarch $$(uname -m) -R $(MAKE) eco2-final") ) || status=1; \
+	( $(call RELEASE_14_LANE,"signoff_eco2:signoff run signoff/txe-eco2.toml -j $(RELEASE_14_JOBS) --record") ) & record=$$!; \
+	( $(call RELEASE_14_LANE,"release_eco2:signoff run signoff/txe-eco2.toml -j $(RELEASE_14_JOBS) --release --out build/signoff/txe-eco2-release") ) & release=$$!; \
+	( $(call RELEASE_14_LANE,"sims_eco2:$(MAKE) eco2-sims" \
 	    "checks_eco2:$(MAKE) -k eco2-checks" \
 	    "views_eco2:$(MAKE) eco2-views" \
 	    "masks_eco2:$(MAKE) eco2-masks eco2-masks-fault" \
-	    "picture_eco2:$(MAKE) eco2-picture" \
-	    "locks:for name in txe txe-eco1 txe-spare txe-eco2; do signoff run signoff/\$$name.toml --only lock --out build/signoff/lock-\$$name || exit 1; done"; do \
-	  name=$${part%%:*}; \
-	  start=$$(date +%s); \
-	  sh -c "$${part#*:}" || { status=1; echo "release-1.4: $$name failed"; }; \
-	  echo "$$name $$(( $$(date +%s) - start ))" >> $(RELEASE_14_TIMES); \
-	done; \
+	    "picture_eco2:$(MAKE) eco2-picture") ) || status=1; \
+	wait $$record || status=1; \
+	wait $$release || status=1; \
+	( $(call RELEASE_14_LANE,"locks:for name in txe txe-eco1 txe-spare txe-eco2; do signoff run signoff/\$$name.toml --only lock --out build/signoff/lock-\$$name || exit 1; done") ) || status=1; \
 	$(MAKE) stage-times-1.4 || status=1; \
+	grep -h "SIGNOFF\|failed\|PASS\|FAIL" $(CURDIR)/build/release_1.4_*.log | tail -40; \
 	exit $$status
 
 stage-times-1.4:
