@@ -89,7 +89,9 @@ step("hold", start)
 # in the report, and everything routed again, at most three times.
 vias_before = len(scratch.getVias())
 drc_report = os.path.join(env["REPORTS_DIR"], "eco2_drc.rpt")
-route_args = ["-output_drc", drc_report, "-verbose", "1"]
+# The held wires cannot move, so a marker that the first passes leave stays;
+# each attempt has eight passes, and then its neighbours are released
+route_args = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", "8"]
 for variable, flag in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),
                        ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
                        ("VIA_IN_PIN_MAX_LAYER", "-via_in_pin_top_layer")):
