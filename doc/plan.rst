@@ -1868,6 +1868,12 @@ changed nets and no other:
   and the scan link that the flip-flop splits, about 12;
 - the TIELO nets of the six groups that give spares and the TIEHI net of aon9, 7.
 
+One neighbour must move: in the dry run the router's last marker was a short on M2 at (332.2,
+85.2) um between the new connection of spare_aon9_tiehi_0 and u_aon/net8727, a held net that
+crosses that TIEHI's pin, which was unconnected in release 1.3. eco/eco2_release.txt names it,
+and the stage routes it again with the changed nets. A marker that a later run leaves fails the
+stage with the held nets that it names.
+
 The masks that change are the routing and via layers that these nets use, from M1 to M7 and V1
 to V6. Every base layer, and V7, M8, V8 and M9, must stay as it is, which the mask list in
 doc/handoff.rst shows by a comparison of the two releases' GDS files layer by layer.
@@ -1895,7 +1901,12 @@ signoff/txe-eco2.toml keeps ports, pins, pin order, outline, base layers and the
 release 1.3's final database, and the layers V7, M8, V8 and M9. Its [frozen] except names the
 spares used, since their connections change, and the armed flip-flop is the one new clock sink.
 Its goals hold cells_added, cells_removed, cells_moved and cells_resized at 0, and
-nets_rerouted comes from a dry run of the stage before its first run in a release.
+nets_rerouted comes from a dry run of the stage on the rebuilt release 1.3 database before its
+first run in a release. The dry run's edit changed 36 nets (17 new, 12 existing nets that gain
+or lose a pin, 6 TIELO nets and the TIEHI net of aon9) and its router named the one neighbour
+above, so 37 nets are rerouted, and the goal is at most 40. The dry run stopped there: its
+second routing attempt within one session found no guides for its pins, so the stage now
+routes once, with the named neighbour released from the start.
 
 RTL freeze
 ==========

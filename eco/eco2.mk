@@ -63,12 +63,13 @@ ECO2_STAGE_ENV = TXE_ECO2_IN=$(ECO2_START) TXE_ECO2_NETS=$(ECO2_NETS) \
 	TXE_ECO2_EDITED=$(ECO2_RESULTS)/5_1_eco2_edit.odb TXE_ECO2_DEF=$(ECO2_WORK)/5_1_eco2_edit.def \
 	TXE_ECO2_ROUTED=$(ECO2_RESULTS)/5_2_eco2_route.odb TXE_ECO2_ROUTED_SPEF=$(ECO2_RESULTS)/5_2_eco2_route.spef \
 	TXE_ECO2_SDC=$(CURDIR)/eco/flow.sdc TXE_ECO2_TIMING_MET=$(ECO2_WORK)/timing_met.txt \
-	TXE_ECO2_CHANGED=$(ECO2_WORK)/changed_nets.txt TXE_ECO2_REPORT=$(ECO2_REPORTS)/eco2.txt
+	TXE_ECO2_CHANGED=$(ECO2_WORK)/changed_nets.txt TXE_ECO2_REPORT=$(ECO2_REPORTS)/eco2.txt \
+	TXE_ECO2_RELEASE=$(CURDIR)/eco/eco2_release.txt
 
 eco2: $(ECO2_RESULTS)/5_route.odb
 
 $(ECO2_RESULTS)/5_route.odb: $(ECO2_NETS) eco/eco2_edit.tcl eco/eco2_route.py eco/eco2_timing.tcl eco/flow.sdc \
-  constraints/flow_shift.sdc $(ECO2_CHAINS_IN)
+  eco/eco2_release.txt constraints/flow_shift.sdc $(ECO2_CHAINS_IN)
 	rm -f $(ECO2_RESULTS)/5_1_eco2_edit.odb $(ECO2_RESULTS)/5_2_eco2_route.odb $(ECO2_WORK)/timing_met.txt
 	$(ECO2_STAGE_ENV) $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_edit.tcl RUN_LOG_NAME_STEM=5_1_eco2_edit
 	test -f $(ECO2_RESULTS)/5_1_eco2_edit.odb

@@ -84,13 +84,25 @@ for name in changed:
         fail(f"changed net {name} is still routed")
 step("hold", start)
 
-# Route the changed nets. A marker that a held net takes part in means the
-# new wires cannot reach a pin past it; such neighbours are released, named
-# in the report, and everything routed again, at most three times.
+# Neighbours that the plan names as released are routed again with the
+# changed nets
+with open(env["TXE_ECO2_RELEASE"]) as file:
+    released = [line.split()[0] for line in file if line.strip() and not line.startswith("#")]
+for name in released:
+    net = scratch.findNet(name)
+    if net is None or not net.isSpecial() or name in changed_set:
+        fail(f"released neighbour {name} is not a held net")
+    net.destroySWires()
+    net.clearSpecial()
+    changed.append(name)
+    changed_set.add(name)
+count("neighbours released", len(released))
+
+# Route the changed nets. The held wires cannot move, so a marker that the
+# first passes leave stays: the router stops after eight passes, and a
+# marker fails the stage with the held nets that it names.
 vias_before = len(scratch.getVias())
 drc_report = os.path.join(env["REPORTS_DIR"], "eco2_drc.rpt")
-# The held wires cannot move, so a marker that the first passes leave stays;
-# each attempt has eight passes, and then its neighbours are released
 route_args = ["-output_drc", drc_report, "-verbose", "1", "-droute_end_iter", "8"]
 for variable, flag in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),
                        ("VIA_IN_PIN_MIN_LAYER", "-via_in_pin_bottom_layer"),
@@ -99,20 +111,16 @@ for variable, flag in (("OR_SEED", "-or_seed"), ("OR_K", "-or_k"),
         route_args += [flag, env[variable]]
 design.evalTclString(f"set_routing_layers -signal {env['MIN_ROUTING_LAYER']}-{env['MAX_ROUTING_LAYER']}")
 design.evalTclString(f"source {env['FASTROUTE_TCL']}")
-supplies = {"VDD", "VDD_TX", "VSS"}
-released = []
-for attempt in range(1, 4):
-    start = time.time()
-    design.evalTclString("global_route -congestion_report_file "
-                         + os.path.join(env["REPORTS_DIR"], f"congestion_eco2_{attempt}.rpt"))
-    step(f"global route {attempt}", start)
-    start = time.time()
-    design.evalTclString("detailed_route " + " ".join(route_args))
-    violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
-    step(f"detailed route {attempt}", start)
-    count(f"route violations {attempt}", violations)
-    if violations == 0:
-        break
+start = time.time()
+design.evalTclString("global_route -congestion_report_file " + os.path.join(env["REPORTS_DIR"], "congestion_eco2.rpt"))
+step("global route", start)
+start = time.time()
+design.evalTclString("detailed_route " + " ".join(route_args))
+violations = int(design.evalTclString("drt::detailed_route_num_drvs"))
+step("detailed route", start)
+count("route violations", violations)
+if violations:
+    supplies = {"VDD", "VDD_TX", "VSS"}
     blocking = set()
     with open(drc_report) as file:
         for line in file:
@@ -120,23 +128,7 @@ for attempt in range(1, 4):
                 for source in line.split()[1:]:
                     if source.startswith("net:") and source[4:] not in changed_set and source[4:] not in supplies:
                         blocking.add(source[4:])
-    if not blocking or attempt == 3:
-        break
-    for name in sorted(blocking):
-        net = scratch.findNet(name)
-        if net is None or not net.isSpecial():
-            fail(f"marker net {name} is not a held net")
-        net.destroySWires()
-        net.clearSpecial()
-        released.append(name)
-        changed.append(name)
-        changed_set.add(name)
-    for name in changed:
-        net = scratch.findNet(name)
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-    count(f"neighbours released after attempt {attempt}", " ".join(sorted(blocking)))
-count("neighbours released", len(released))
+    count("held nets in the markers", " ".join(sorted(blocking)) or "none")
 unrouted = [name for name in changed
             if scratch.findNet(name).getWire() is None and scratch.findNet(name).getITermCount()
             + len(scratch.findNet(name).getBTerms()) > 1]

@@ -370,6 +370,7 @@ max = 0
 figure = "cells_resized"
 max = 0
 
+# 36 changed nets and one released neighbour in the dry run; room for 3
 [[goal]]
 figure = "nets_rerouted"
 max = 40
