@@ -145,118 +145,111 @@ block = edited_db.getChip().getBlock()
 edited_tech = edited_db.getTech()
 
 
-def shapes_of(wire):
+def stream_of(wire):
+    """The wire's encoded opcodes and data, with object references left out."""
     out = []
-    paths = odb.dbWirePathItr()
-    paths.begin(wire)
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        while paths.getNextShape(piece):
-            s = piece.shape
-            if s.isVia():
-                via = s.getTechVia() or s.getVia()
-                out.append(("via", via.getName(), s.xMin(), s.yMin(), s.xMax(), s.yMax()))
-            else:
-                out.append(("rect", s.getTechLayer().getName(), s.xMin(), s.yMin(), s.xMax(), s.yMax()))
-    return sorted(out)
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.POINT:
+            out.append(("p", *decoder.getPoint()))
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            out.append(("e", *decoder.getPoint_ext()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            index = decoder.getJunctionId()
+            out.append(("r",) + tuple(wire.getData(index + k) for k in range(4)))
+        elif opcode in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                        odb.dbWireDecoder.VWIRE):
+            out.append(("path", opcode, decoder.getLayer().getName(), str(decoder.getWireType())))
+        elif opcode in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            via = decoder.getVia() if opcode == odb.dbWireDecoder.VIA else decoder.getTechVia()
+            out.append(("via", via.getName()))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            out.append(("iterm", iterm.getInst().getName(), iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            out.append(("bterm", decoder.getBTerm().getName()))
+        elif opcode == odb.dbWireDecoder.RULE:
+            out.append(("rule",))
+        opcode = decoder.next()
+    return out
 
-def extensions(box, start, end):
-    """Extensions of a segment's box beyond its start and end points, and the default one."""
-    (x0, y0), (x1, y1) = start, end
-    xl, yl, xh, yh = box
-    if y0 == y1 and x0 != x1:
-        half = (yh - yl) // 2
-        return (x0 - xl, xh - x1, half) if x1 > x0 else (xh - x0, x1 - xl, half)
-    if x0 == x1 and y0 != y1:
-        half = (xh - xl) // 2
-        return (y0 - yl, yh - y1, half) if y1 > y0 else (yh - y0, y1 - yl, half)
-    return None
 
 def copy_wire(source_net, target_net, block, tech, fail):
     def layer_of(layer):
         return tech.findLayer(layer.getName())
+
     def rule_of(rule):
-        if rule is None:
-            return None
         ndr = rule.getNonDefaultRule()
         target = block.findNonDefaultRule(ndr.getName()) if ndr else None
         if target is None:
             fail("no non-default rule for a layer rule of " + source_net.getName())
         return target.getLayerRule(layer_of(rule.getLayer()))
-    def iterm_of(iterm):
-        return block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName())
-    def point(x, y, extension, default):
-        if extension is None or extension == default:
-            return encoder.addPoint(x, y)
-        return encoder.addPoint(x, y, extension)
+
+    source_wire = source_net.getWire()
+    decoder = odb.dbWireDecoder()
+    decoder.begin(source_wire)
     wire = odb.dbWire_create(target_net)
     encoder = odb.dbWireEncoder()
     encoder.begin(wire)
     ids = {}
-    paths = odb.dbWirePathItr()
-    paths.begin(source_net.getWire())
-    path = odb.dbWirePath()
-    piece = odb.dbWirePathShape()
-    while paths.getNextPath(path):
-        if path.is_short:
-            fail("short path in " + source_net.getName())
-        start = (path.point.x(), path.point.y())
-        pieces = []
-        while paths.getNextShape(piece):
-            s = piece.shape
-            pieces.append({"via": s.isVia(), "tech_via": s.getTechVia() if s.isVia() else None,
-                           "block_via": s.getVia() if s.isVia() else None,
-                           "box": (s.xMin(), s.yMin(), s.xMax(), s.yMax()),
-                           "point": (piece.point.x(), piece.point.y()), "junction": piece.junction_id,
-                           "iterm": piece.iterm, "bterm": piece.bterm})
-        rule = rule_of(path.rule)
-        if path.is_branch:
-            if rule:
-                encoder.newPath(ids[path.junction_id], "ROUTED", rule)
+
+    # a non-default rule follows its path as an opcode of its own
+    def rule():
+        if decoder.peek() == odb.dbWireDecoder.RULE:
+            decoder.next()
+            return rule_of(decoder.getRule())
+        return None
+
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.PATH:
+            layer = layer_of(decoder.getLayer())
+            wire_type = decoder.getWireType()
+            layer_rule = rule()
+            if layer_rule:
+                encoder.newPath(layer, wire_type, layer_rule)
             else:
-                encoder.newPath(ids[path.junction_id], "ROUTED")
+                encoder.newPath(layer, wire_type)
+        elif opcode == odb.dbWireDecoder.JUNCTION:
+            junction = ids[decoder.getJunctionValue()]
+            wire_type = decoder.getWireType()
+            layer_rule = rule()
+            if layer_rule:
+                encoder.newPath(junction, wire_type, layer_rule)
+            else:
+                encoder.newPath(junction, wire_type)
+        elif opcode == odb.dbWireDecoder.SHORT:
+            encoder.newPathShort(ids[decoder.getJunctionValue()], layer_of(decoder.getLayer()), decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.VWIRE:
+            encoder.newPathVirtualWire(ids[decoder.getJunctionValue()], layer_of(decoder.getLayer()),
+                                       decoder.getWireType())
+        elif opcode == odb.dbWireDecoder.POINT:
+            x, y = decoder.getPoint()
+            ids[decoder.getJunctionId()] = encoder.addPoint(x, y)
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            x, y, extension = decoder.getPoint_ext()
+            ids[decoder.getJunctionId()] = encoder.addPoint(x, y, extension)
+        elif opcode == odb.dbWireDecoder.VIA:
+            via = block.findVia(decoder.getVia().getName())
+            if via is None:
+                fail("no via " + decoder.getVia().getName())
+            ids[decoder.getJunctionId()] = encoder.addVia(via)
+        elif opcode == odb.dbWireDecoder.TECH_VIA:
+            ids[decoder.getJunctionId()] = encoder.addTechVia(tech.findVia(decoder.getTechVia().getName()))
+        elif opcode == odb.dbWireDecoder.RECT:
+            # the decoder gives no deltas here, so they are read from the wire's data
+            index = decoder.getJunctionId()
+            encoder.addRect(*(source_wire.getData(index + k) for k in range(4)))
+        elif opcode == odb.dbWireDecoder.ITERM:
+            iterm = decoder.getITerm()
+            encoder.addITerm(block.findInst(iterm.getInst().getName()).findITerm(iterm.getMTerm().getName()))
+        elif opcode == odb.dbWireDecoder.BTERM:
+            encoder.addBTerm(block.findBTerm(decoder.getBTerm().getName()))
         else:
-            if rule:
-                encoder.newPath(layer_of(path.layer), "ROUTED", rule)
-            else:
-                encoder.newPath(layer_of(path.layer), "ROUTED")
-            first = pieces[0] if pieces else None
-            extension = default = None
-            if first and not first["via"] and first["point"] != start:
-                found = extensions(first["box"], start, first["point"])
-                if found:
-                    extension, _, default = found
-            ids[path.junction_id] = point(start[0], start[1], extension, default)
-        if path.iterm:
-            encoder.addITerm(iterm_of(path.iterm))
-        if path.bterm:
-            encoder.addBTerm(block.findBTerm(path.bterm.getName()))
-        current = start
-        for item in pieces:
-            if item["via"]:
-                if item["tech_via"]:
-                    ids[item["junction"]] = encoder.addTechVia(tech.findVia(item["tech_via"].getName()))
-                else:
-                    via = block.findVia(item["block_via"].getName())
-                    if via is None:
-                        fail("no via " + item["block_via"].getName())
-                    ids[item["junction"]] = encoder.addVia(via)
-            elif item["point"] == current:
-                x, y = current
-                xl, yl, xh, yh = item["box"]
-                encoder.addRect(xl - x, yl - y, xh - x, yh - y)
-            else:
-                found = extensions(item["box"], current, item["point"])
-                extension = default = None
-                if found:
-                    _, extension, default = found
-                ids[item["junction"]] = point(item["point"][0], item["point"][1], extension, default)
-            if item["iterm"]:
-                encoder.addITerm(iterm_of(item["iterm"]))
-            if item["bterm"]:
-                encoder.addBTerm(block.findBTerm(item["bterm"].getName()))
-            current = item["point"]
+            fail(f"wire opcode {opcode} of {source_net.getName()} is not copied")
+        opcode = decoder.next()
     encoder.end()
 
 
@@ -273,7 +266,7 @@ for name in changed:
     if source.getWire() is None:
         continue
     copy_wire(source, target, block, edited_tech, fail)
-    if shapes_of(target.getWire()) != shapes_of(source.getWire()):
+    if stream_of(target.getWire()) != stream_of(source.getWire()):
         fail(f"the copy of {name} differs from the routed wire")
     copied += 1
 count("nets rerouted", copied)

@@ -332,26 +332,8 @@ plusargs = [
 start = "build/flow/results/asap7/txe/spare/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = [
-  "spare_aon9_dff_0",
-  "spare_aon9_ao22_0",
-  "spare_aon9_ao22_1",
-  "spare_aon9_nor2_0",
-  "spare_aon9_nor2_1",
-  "spare_aon9_nor2_2",
-  "spare_aon9_nand2_0",
-  "spare_aon9_buf_0",
-  "spare_aon7_buf_0",
-  "spare_aon7_buf_1",
-  "spare_aon5_buf_0",
-  "spare_aon5_buf_1",
-  "spare_aon3_buf_0",
-  "spare_aon3_buf_1",
-  "spare_aon1_buf_0",
-  "spare_aon1_and2_0",
-  "spare_tx1_xnor2_0",
-]
-reason = "the spares that the change connects; spare_aon9_dff_0, the armed CRC error bit, is the one new sink of clk_core's tree"
+except = ["spare_aon9_dff_0"]
+reason = "spare_aon9_dff_0, the armed CRC error bit, is the one new sink of clk_core's tree; the other spares that the change connects keep their cells and places, which is all that base_layers compares"
 
 # The stage's own goals (the plan, ECO 2, Goals)
 [[goal]]
