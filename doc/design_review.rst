@@ -387,7 +387,7 @@ were found sound.
        cells' connections); equivalence pairs registers by function.
      - ``make eco2-checks`` (with eco2-domains-fault and spare_used_tied); sign-off frozen and
        equiv.
-     - Closed in release-1.4
+     - Shown in release-1.4
    * - ECO2-R3
      - The armed bit's path to the scrambler (about 910 ps at SS by estimate) and the lengthened
        crc[7], AUX, status_read[3] and tail-select paths were not shown, and the x1 flip-flop
@@ -397,7 +397,7 @@ were found sound.
        the stage times its result in func and shift at both corners and stops on a negative
        slack.
      - Stage timing (eco2.txt); sign-off slack.
-     - Closed in release-1.4
+     - Shown in release-1.4
    * - ECO2-R4
      - The plan's first-estimate bank coordinates put the CSR and aon9 inside bank 8, and no band
        ran under the banks, so the nets were longer than stated.
@@ -443,21 +443,22 @@ were found sound.
      - lesser
      - Every other net, clock nets included, is held as special wiring; the leaf keeps the clock
        layers M4 to M7; the stage reads the leaf's slew and every path through the changed nets.
-     - Stage timing; check_clocks; sign-off clocks and slack.
-     - Closed in release-1.4
+     - Stage timing; check_clocks; sign-off clocks and slack (passed in release-1.4); sign-off
+       routing, which finds 24 corner-spacing and end-of-line markers against held wires.
+     - Open
    * - ECO2-R10
      - No test run was named for the change.
      - lesser
      - The crcerr run, the power-state simulation with an armed error across power-down, and the
        scan flush on the stage's chains.
      - Bench, eco2-sims.
-     - Closed in release-1.4
+     - Shown in release-1.4
    * - ECO2-R11
      - The leaf's new load ignored the branch wire, and the bar was the kit's slew limit.
      - minor
      - The plan counts the branch wire and reads the leaf against 60 ps.
      - Stage timing (leaf slew).
-     - Closed in release-1.4
+     - Shown in release-1.4
    * - ECO2-R12
      - "Exactly one frame per arming", the spare count and the register map and frame format
        sections did not match the change.

@@ -348,3 +348,50 @@ the base layers of the chip are not touched.
   and the power grid's layers V7, M8, V8 and M9, with goals of 0 cells added, removed, moved
   and resized. Its [frozen] except names the spares it uses. The spare check must then be
   given the spares in use, which it holds as logic.
+
+Release 1.4: the CRC error, metal only
+======================================
+
+Release 1.4 is not signed off yet (the README). It is release 1.3 with CTRL.CRC_ERR (the interface, CRC error) made from 17 of its
+spares by a metal-only change (the plan, ECO 2). No cell was added, removed, moved, resized or
+re-oriented, so the base layers of release 1.3 stay valid and only routing masks change. ``make
+eco2-views`` writes its views into ``build/views-eco2/`` with the same scripts and checks, and
+requires its abstract to be the same file as release 1.3's, so outline, pins, pin order and
+obstructions are unchanged. The netlist, SPEF, GDS, Liberty models and flat power intent are
+new. The spare map gains a column ``use`` (``in use`` or ``free``), added by
+eco/spare_map_used.py to the map that scripts/views/spare_map.tcl writes, and the release 1.4
+copy is committed as doc/spare_map.csv. The flat power intent lists the new clamp
+spare_aon1_and2_0 among the clamps.
+
+Mask list
+---------
+
+``make eco2-masks`` compares release 1.3's and release 1.4's GDS files layer by layer
+(scripts/views/compare_masks.py, in KLayout): the flattened shapes of each layer, XORed in
+20 um tiles, and the place, orientation and cell of every placed instance. Only M1 to M7 and
+V1 to V6 may differ. ``make eco2-masks-fault`` shows that the comparison fails on a copy of
+release 1.4's GDS with one cell moved by one site (tests/faults/mask_moved_cell.py).
+
+The mask list is written on the final database of a signed release 1.4. The release run did
+not reach one (runs/release-1.4.rst), so no list is handed off yet. The comparison itself was
+run on release 1.1's GDS against itself (PASS) and against copies with one cell moved and with
+one M8 or M9 strap moved (each FAIL), and in CI on the placed database's GDS.
+
+Rebuilding the chain
+--------------------
+
+The databases of releases 1.1 to 1.4 repeat from their commits when these stay the same: the
+thread count (every release was built with ``NUM_CORES=14``), address-space randomisation off
+for release 1.1's ECO stage and ECO 1 (``setarch -R``, which ``make release-1.3`` and ``make
+release-1.4`` apply), the checkout at /work/main, and the installed tools (OpenROAD 26Q2, Yosys
+0.69, KLayout 0.30.8) with TMPDIR=/tmp. Under these, the rebuild of release-1.4 on another
+machine of the same kind wrote release 1.1's routed and final databases, release 1.2's and
+release 1.3's final databases with the md5 of release 1.3's run (d55d046a, dc7411ad, 2ad81787,
+0d555329; runs/release-1.4.rst). Another checkout path or another
+environment was not tried, and with randomisation off the addresses that decide release 1.1's
+slew repeater order can follow the size of the environment and the path. The rebuilt databases
+differ from the handed-off release 1.1 (clean15, final database md5 2c354b29) and release 1.2,
+which were built with randomisation on, from release 1.1's ECO stage on (Rebuilding release
+1.1 above). Release 1.3's handed-off database is such a rebuild, and the one that the
+release-1.4 run started from is the same file.
+

@@ -420,3 +420,40 @@ changes no function. For a parent that has already integrated release 1.2:
 
 A later fix that uses the spares changes only metal and vias (M1 to M7), so the chip's base
 layers can be fixed with release 1.3. The rules for such a change are in the hand-off notes.
+
+Release 1.4
+===========
+
+Release 1.4 adds CTRL.CRC_ERR, a one-shot CRC error for link bring-up (interface, CRC error),
+made from release 1.3's spares in metal and vias alone. It is not signed off yet, so these
+notes describe what it will change once it is. For a parent that has already integrated
+release 1.3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - view
+     - release 1.4 against release 1.3
+   * - base layers
+     - unchanged: every cell keeps its master, place and orientation, and the mask list in the
+       hand-off notes shows every layer below M1 and V7 to M9 unchanged, so wafers started with
+       release 1.3's base layers can take release 1.4's metal
+   * - abstract, pins
+     - unchanged: ``make eco2-views`` requires the two ``txe.lef`` files to be the same file
+   * - Liberty models
+     - new figures from the new extraction, with the same pins and arcs
+   * - netlist, SPEF, GDS
+     - new; 17 spares are connected (hand-off notes, Release 1.4), one of them a flip-flop on
+       clk_core's tree and on scan chain 9, whose length grows by one
+   * - registers
+     - CTRL bit 3 (CRC_ERR) is new; no other register, port or timing of a port changes
+   * - constraints, power sequence
+     - unchanged
+   * - power intent
+     - the flat power intent names the new clamp spare_aon1_and2_0
+   * - spare map
+     - the map marks the spares in use (column ``use``)
+
+Software that changes CTRL by read-modify-write must write bit 3 as 0, since a 1 arms the
+error again (interface, CRC error).

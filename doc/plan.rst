@@ -1855,7 +1855,10 @@ destroys the wires of the nets whose pins changed, and writes that database and 
 eco/eco2_route.py then reads the DEF into a scratch database, turns every other signal net's
 wires into special wires of the same shapes (which the router treats as fixed obstructions and
 never moves), routes the changed nets globally and in detail, and copies each changed net's new
-wiring back into the edited database with the same layers and vias. Clock nets are held like
+wiring back into the edited database opcode by opcode, with the same layers, vias, extensions
+and patches, and stops unless each copy's whole wire stream equals the routed one. (A first
+release run copied by paths and shapes, whose iterator leaves the router's patches out, and
+sign-off found min-area and enclosure markers on the new wires.) Clock nets are held like
 any other, and the changed clock leaf keeps the flow's clock layers, M4 to M7. A net that only
 gains a pin is routed again whole, its old sinks included, so the stage reads the leaf's slew
 and the timing of every path through the changed nets afterwards. The nets rerouted are the
@@ -1899,7 +1902,9 @@ Goals
 
 signoff/txe-eco2.toml keeps ports, pins, pin order, outline, base layers and the clock tree of
 release 1.3's final database, and the layers V7, M8, V8 and M9. Its [frozen] except names the
-spares used, since their connections change, and the armed flip-flop is the one new clock sink.
+armed flip-flop, the one new clock sink. The other spares in use keep their cells and places,
+which is all that base_layers compares, and sign-off fails an except name that matches no
+change.
 Its goals hold cells_added, cells_removed, cells_moved and cells_resized at 0, and
 nets_rerouted comes from a dry run of the stage on the rebuilt release 1.3 database before its
 first run in a release. The dry run's edit changed 36 nets (17 new, 12 existing nets that gain

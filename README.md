@@ -23,6 +23,20 @@ picture is runs/eco1-final.png and release 1.1's runs/final.png.
 
 ## Releases
 
+**Release 1.4 (ECO 2, CTRL.CRC_ERR, a one-shot CRC error for link bring-up; interface,
+CRC error) is built but not signed off.** It is a metal-only change on release 1.3's final
+database that connects 17 of its spares and adds, removes, moves and resizes no cell (the
+plan's section ECO 2; eco/eco2_nets.py, eco/eco2_edit.tcl, eco/eco2_route.py,
+eco/eco2_timing.tcl, eco/eco2.mk, signoff/txe-eco2.toml). The run release-1.4
+(runs/release-1.4.rst) rebuilt release 1.1, ECO 1 and the spare stage with every final
+database equal by md5 to release 1.3's run, and then ran the stage at c0b7d2e. `signoff run
+signoff/txe-eco2.toml --record` passed equivalence, [frozen] with the goals (0 cells added,
+removed, moved or resized; 37 nets rerouted of at most 40), slack, clocks, bench, gatesim and the
+rest that had ended when this was written, and failed routing on 24 corner-spacing and end-of-line markers between the new wires and
+held neighbours, which the stage's router does not check against wiring held as special nets.
+Until that is fixed, release 1.3 (below) is the signed release, and `make signoff` still builds
+release 1.4's chain and stage.
+
 **Release 1.3 is the design of commit 11ab61c** (spare cells for later metal-only fixes: 24
 groups of spare gates and flip-flops with their tie cells, 926 cells, so that every placed cell
 lies within 50 um of a group on its own supply; the plan's section Spare cells). It is a
@@ -158,9 +172,19 @@ Open:
 - Two mutants of the patched RTL survive at seed 3 (1 and 103, runs/mutants.rst). The
   sign-off command counts the bank BIST testbench for mutants but not for its bench check,
   and at a release only the design's own bench, where mutant 5 still survives.
-- No metal-only change has been tried on release 1.3's spares, so pin access to their
-  outputs, a clock leaf's new load and a chain insertion are planned, not shown. The spare
-  check must be given the spares that such a change uses (SPARE-R11).
+- Release 1.4 is not signed off: sign-off's routing check finds 24 markers (corner spacing on
+  M2 to M4, end of line on M3) between ECO 2's new wires and held neighbours, because the
+  stage's scratch router treats held wiring as special nets and does not hold them to those
+  rules (runs/release-1.4.rst). The next step is to release the neighbours that the markers
+  name, as eco/eco2_release.txt already does for one, or to hold the neighbours as regular
+  wiring; the drc deck's result on release 1.4 was not read before this landing.
+- ECO 2 is otherwise shown on its final database: equivalence with the patched RTL, [frozen]
+  and the goals, every slack, the clock leaf (18.1 ps of slew, clk_core skew 40.7 ps at SS and
+  44.2 ps at FF), the netlist simulations (power-state with an error armed across power-down,
+  reset, scan flush with chain 9 at 420 links), the own checks with the spare check holding
+  the 17 spares in use (SPARE-R11) and the domain check naming the new clamp. The stage's edit
+  wrote the dry run's database again md5 for md5; its routed databases were not yet compared in
+  a second run.
 - Release 1.3 was built on a rebuild of release 1.2, which differs from the handed-off release
   1.2 database because every rebuild of release 1.1 differs in its ECO stage (Rebuilding in
   doc/handoff.rst).
@@ -180,8 +204,10 @@ comparison's own fault test); release 1.3's lock, design, bench and mutants with
 testbench, once at the default draw and once at seed 3 (`make ci-spare`); the flow through
 placement, early sign-off on the placed database, the own checks that hold a placed database
 with the UPF check and its planted faults, and the spare stage without routing on the placed
-database with the spare check and its planted faults (`make spare-ci`). It prints one line a
-step and `ci: N passed, M failed`. The CI of 11ab61c passed its 9 steps in 30 min 12 s on the
+database with the spare check and its planted faults (`make spare-ci`), release 1.4's lock,
+design, bench and mutants (`make ci-eco2`) and the mask comparison on the placed database's
+GDS with its planted fault (`make eco2-masks-ci`). It prints one line a
+step and `ci: N passed, M failed`. The CI of 3b11a29 passed its 11 steps in 21 min 44 s on the
 development machine, from a fresh clone with an empty HOME, at low priority beside the
 release run.
 
@@ -225,7 +251,13 @@ threads. Up to detailed routing the flow wrote the same databases at 7, 8 and 14
 | `make spare-sims`, `make spare-checks`, `make spare-views`, `make spare-picture` | netlist simulations, own checks (the spare check and the flat UPF check among them), views with the spare map (abstract compared with release 1.2's) and picture of release 1.3 |
 | `make check-spares`, `make check-spares-fault`, `make spare-map` | the spare check on a database; each planted fault in tests/faults/spare_*.tcl, which must fail; the spare map |
 | `make spare-ci` | CI: the spare stage without routing on the placed database, the spare check and its planted faults |
-| `make signoff`, `make release-1.3` | release 1.3 from a clean checkout (release 1.1, ECO 1, the spare stage), as above |
+| `make eco2-src`, `make eco2-synth` | release 1.4: ECO 1's patches and eco/crc_error_rtl.patch, eco/crc_error_tb.patch and eco/crc_error_power_tb.patch applied to a copy of rtl/ and tb/ in build/eco2/src, and its synthesis (files.synth of txe-eco2) |
+| `make eco2-nets`, `make eco2`, `make eco2-final` | ECO 2 on release 1.3's final database: the nets that the spares join found by function (eco/eco2_nets.py), the spare edit (eco/eco2_edit.tcl), the changed nets routed among held special wiring and copied back (eco/eco2_route.py, with the neighbours of eco/eco2_release.txt), the timing gate in func and shift (eco/eco2_timing.tcl); then the final report and GDS (flow variant eco2) |
+| `make eco2-repeat` | the stage again in the variant eco2_repeat, every database compared by md5 |
+| `make eco2-sims`, `make eco2-checks`, `make eco2-views`, `make eco2-picture` | netlist simulations, own checks (with the spare check given the spares in use, the domain check given the new clamp and failing without it, the flat UPF), views with the marked spare map, and the picture of release 1.4 |
+| `make eco2-masks`, `make eco2-masks-fault`, `make eco2-masks-ci` | the mask list of release 1.3 against 1.4 (scripts/views/compare_masks.py), its failure on a GDS with one cell moved, and CI's run of both on the placed database's GDS |
+| `make signoff`, `make release-1.4` | release 1.4 from a clean checkout (release 1.1, ECO 1, the spare stage, ECO 2, its sign-off runs and checks) |
+| `make release-1.3` | release 1.3 from a clean checkout (release 1.1, ECO 1, the spare stage), as above |
 | `make release-1.2` | release 1.2 as it was built: release 1.1 and its sign-off run, ECO 1, its sign-off run, simulations, checks, flat power intent and views |
 | `make release-1.1` | release 1.1 alone, as it was signed |
 | `make ci-spare` | release 1.3's lock, design, bench and mutants (the bank BIST testbench included), and its mutants at seed 3 |
