@@ -84,9 +84,10 @@ Results on the final database (6_final.odb, md5 f5cbd5a1):
   gen_rd_data[42] at (39.95, 45.15) um, the changed clock leaf and its trunk
   clknet_0_clknet_clk_core_trunk_3_2_0_tap at (333.89, 88.16) um, and u_aon/_13600_ and the
   decode net u_aon/net8701 at (330.13, 72.82) um. The stage's router saw none of them: it holds
-  the neighbours as special nets, against which it does not apply these rules. Mutants and drc
-  had not ended when this record was written, and the release run (``--release``) was still
-  going; neither result is recorded here.
+  the neighbours as special nets, against which it does not apply these rules. Mutants passed.
+  The drc deck found the same fault class, corner-to-corner spacing on M2 (8) and M3 (6) at the
+  same places. Verdict: SIGNOFF FAIL, 28 passed, routing and drc failed. The ``--release`` run
+  gave the same checks and also failed record, since no passing row was recorded.
 - Netlist simulations (``make eco2-sims``, 2.7 min): xreset, the scan flush on the stage's
   chains (12 chains, chain 9 at 420) and the power-state testbench pass. The power-state run
   arms the error before the power-down, reads CRC_ERR at 1 while VDD_TX is off and after the
@@ -116,8 +117,7 @@ that swaps two banks' fail bits would not be seen there. CI at 3b11a29 passed it
 Open
 ----
 
-- Release 1.4 is not signed off: the routing markers above, and the drc, mutant and release
-  results of the second run not read.
+- Release 1.4 is not signed off: the routing and drc markers above.
 - The stage's second run (``make eco2-repeat``) was started beside the sign-off and had not
   ended, so only the edit's database is shown to repeat.
 - The mask list, the views and the picture of release 1.4 were not written from a signed
