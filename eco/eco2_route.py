@@ -49,6 +49,7 @@ start = time.time()
 changed_set = set(changed)
 held = 0
 held_shapes = 0
+held_patches = 0
 for net in scratch.getNets():
     if net.isSpecial() or net.getName() in changed_set:
         continue
@@ -71,11 +72,35 @@ for net in scratch.getNets():
                 odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
                                   shape.yMax(), "NONE")
             held_shapes += 1
+    # the path iterator leaves out patches (RECT, as the router adds for
+    # minimum area), so they are read from the wire's stream: each is a
+    # rectangle relative to the point before it, on the path's layer
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    point = None
+    opcode = decoder.next()
+    while opcode != odb.dbWireDecoder.END_DECODE:
+        if opcode == odb.dbWireDecoder.RECT:
+            if point is None:
+                fail(f"a patch of {net.getName()} follows no point")
+            index = decoder.getJunctionId()
+            x1, y1, x2, y2 = (wire.getData(index + k) for k in range(4))
+            odb.dbSBox_create(swire, decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2,
+                              point[1] + y2, "NONE")
+            held_patches += 1
+        elif opcode == odb.dbWireDecoder.POINT:
+            point = decoder.getPoint()
+        elif opcode == odb.dbWireDecoder.POINT_EXT:
+            point = decoder.getPoint_ext()[:2]
+        else:
+            point = None
+        opcode = decoder.next()
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
 count("nets held as special wiring", held)
 count("shapes held", held_shapes)
+count("patches held", held_patches)
 for name in changed:
     net = scratch.findNet(name)
     if net is None:
