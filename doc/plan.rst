@@ -1850,15 +1850,38 @@ Routing
 
 The ECO router of every earlier release rerouted clock pieces and neighbours that no edit
 touched, so this stage routes the change in a scratch database in which every other net is
-held as special wiring. eco/eco2_edit.tcl makes the edits on release 1.3's final database,
-destroys the wires of the nets whose pins changed, and writes that database and a DEF of it.
-eco/eco2_route.py then reads the DEF into a scratch database, turns every other signal net's
-wires into special wires of the same shapes (which the router treats as fixed obstructions and
-never moves), routes the changed nets globally and in detail, and copies each changed net's new
-wiring back into the edited database opcode by opcode, with the same layers, vias, extensions
-and patches, and stops unless each copy's whole wire stream equals the routed one. (A first
-release run copied by paths and shapes, whose iterator leaves the router's patches out, and
-sign-off found min-area and enclosure markers on the new wires.) Clock nets are held like
+held in place. eco/eco2_edit.tcl makes the edits on release 1.3's final database, destroys the
+wires of the nets whose pins changed, and writes that database and a DEF of it.
+eco/eco2_route.py then reads the DEF into a scratch database and turns every other signal
+net's wiring into obstructions of the same rectangles: each wire segment, each via's boxes on
+its three layers, and each patch that the router once added. The held net itself is marked
+special with no wiring left, so neither router touches it. The stage then routes the changed
+nets globally and in detail, and copies each changed net's new wiring back into the edited
+database opcode by opcode, with the same layers, vias, extensions and patches, and stops
+unless each copy's whole wire stream equals the routed one.
+
+Obstructions, and not held special wiring as `signoff help closing` describes, because the
+router's checker does not apply corner spacing or the end-of-line keep-out against the shapes
+of a net that has no routed shape of its own. A trial on the second release run's final
+database showed it: with the neighbours made special nets, ``drt::check_drc`` found no marker
+around two of sign-off's corner-spacing sites, and with the same shapes as obstructions it
+found both. Obstructions are checked one rectangle at a time, so a rectangle's corner that
+lies inside its net's merged shape also counts as a corner; that errs on the safe side for the
+new wires and costs them a little room.
+
+The history: a first release run copied the new wires by paths and shapes, whose iterator
+leaves the router's patches out, and sign-off found min-area and enclosure markers on them.
+The second held the neighbours as special wiring, so the router did not see corner spacing
+and end-of-line rules against them, and sign-off's routing check found 24 such markers
+between new wires and held ones (19 after the held patches were added as well).
+
+After the copy, eco/eco2_drc.py runs the router's checker on the routed database, in which
+every net is a net again, over a box around every tile of 10 um that a changed net's wiring
+touches. A marker between a changed net and another net fails the stage; markers of one
+changed net alone (the router checks those in its own session) and of held nets alone are
+listed.
+
+Clock nets are held like
 any other, and the changed clock leaf keeps the flow's clock layers, M4 to M7. A net that only
 gains a pin is routed again whole, its old sinks included, so the stage reads the leaf's slew
 and the timing of every path through the changed nets afterwards. The nets rerouted are the

@@ -84,10 +84,24 @@ $(ECO2_RESULTS)/5_route.odb: $(ECO2_NETS) eco/eco2_edit.tcl eco/eco2_route.py ec
 	cp $(ECO2_START_SDC) $(ECO2_RESULTS)/5_route.sdc
 	cp $(ECO2_RESULTS)/5_2_eco2_route.odb $@
 
-# Final report and GDS of the result
+# The router's checker on the routed database around the changed nets: a
+# marker that names a changed net fails it
+ECO2_DRC := $(ECO2_REPORTS)/eco2_drc_markers.txt
+
+.PHONY: eco2-drc
+
+eco2-drc: $(ECO2_DRC)
+
+$(ECO2_DRC): $(ECO2_RESULTS)/5_route.odb eco/eco2_drc.py eco/eco2_release.txt
+	rm -f $@ $(ECO2_REPORTS)/eco2_drc.txt
+	$(ECO2_STAGE_ENV) TXE_ECO2_REPORT=$(ECO2_REPORTS)/eco2_drc.txt TXE_ECO2_DRC=$@.tmp \
+	  $(ECO2_ORFS) run RUN_SCRIPT=$(CURDIR)/eco/eco2_drc.py RUN_LOG_NAME_STEM=5_4_eco2_drc
+	mv $@.tmp $@
+
+# Final report and GDS of the result, after the routing check
 eco2-final: $(ECO2_RESULTS)/6_final.gds
 
-$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/5_route.odb | $(ECO2_DRC)
 	$(ECO2_ORFS) do-finish
 	$(ECO2_ORFS) do-gds
 	test -f $(ECO2_RESULTS)/6_final.odb

@@ -43,20 +43,44 @@ design.readDef(env["TXE_ECO2_DEF"])
 scratch = design.getBlock()
 step("read scratch", start)
 
+# Neighbours that the plan names as released are routed again with the
+# changed nets: their wires are destroyed, not held
+with open(env["TXE_ECO2_RELEASE"]) as file:
+    released = [line.split()[0] for line in file if line.strip() and not line.startswith("#")]
+for name in released:
+    net = scratch.findNet(name)
+    if net is None or net.isSpecial() or net.getWire() is None or name in changed:
+        fail(f"released neighbour {name} is not a routed net outside the change")
+    odb.dbWire_destroy(net.getWire())
+    changed.append(name)
+count("neighbours released", len(released))
+
 # Held nets: every routed signal net that the edit did not change keeps its
-# shapes as special wiring, which the router treats as fixed
+# shapes as obstructions of the same rectangles (wire segments, each via's
+# boxes on its three layers, and the patches), and the net is marked special
+# with no wiring, so that neither router routes it. Obstructions, not special
+# wires: the router's checker applies corner spacing and end-of-line rules
+# against obstructions, but not against the shapes of a net that has no
+# routed shape of its own (a held special net), which let new wires break
+# those rules beside held ones in earlier runs.
 start = time.time()
 changed_set = set(changed)
 held = 0
-held_shapes = 0
+held_segments = 0
+held_vias = 0
 held_patches = 0
+
+
+def obstruct(layer, x1, y1, x2, y2):
+    odb.dbObstruction_create(scratch, layer, x1, y1, x2, y2)
+
+
 for net in scratch.getNets():
     if net.isSpecial() or net.getName() in changed_set:
         continue
     wire = net.getWire()
     if wire is None:
         continue
-    swire = odb.dbSWire_create(net, "ROUTED")
     paths = odb.dbWirePathItr()
     paths.begin(wire)
     path = odb.dbWirePath()
@@ -67,11 +91,12 @@ for net in scratch.getNets():
             if shape.isVia():
                 via = shape.getTechVia() or shape.getVia()
                 x, y = shape.getViaXY()
-                odb.dbSBox_create(swire, via, x, y, "NONE")
+                for box in via.getBoxes():
+                    obstruct(box.getTechLayer(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
+                held_vias += 1
             else:
-                odb.dbSBox_create(swire, shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(),
-                                  shape.yMax(), "NONE")
-            held_shapes += 1
+                obstruct(shape.getTechLayer(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                held_segments += 1
     # the path iterator leaves out patches (RECT, as the router adds for
     # minimum area), so they are read from the wire's stream: each is a
     # rectangle relative to the point before it, on the path's layer
@@ -85,8 +110,7 @@ for net in scratch.getNets():
                 fail(f"a patch of {net.getName()} follows no point")
             index = decoder.getJunctionId()
             x1, y1, x2, y2 = (wire.getData(index + k) for k in range(4))
-            odb.dbSBox_create(swire, decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2,
-                              point[1] + y2, "NONE")
+            obstruct(decoder.getLayer(), point[0] + x1, point[1] + y1, point[0] + x2, point[1] + y2)
             held_patches += 1
         elif opcode == odb.dbWireDecoder.POINT:
             point = decoder.getPoint()
@@ -98,30 +122,19 @@ for net in scratch.getNets():
     odb.dbWire_destroy(wire)
     net.setSpecial()
     held += 1
-count("nets held as special wiring", held)
-count("shapes held", held_shapes)
+count("nets held as obstructions", held)
+count("wire segments held", held_segments)
+count("vias held", held_vias)
 count("patches held", held_patches)
+count("obstructions", len(scratch.getObstructions()))
 for name in changed:
     net = scratch.findNet(name)
     if net is None:
         fail(f"changed net {name} is not in the DEF")
-    if net.getWire() is not None:
-        fail(f"changed net {name} is still routed")
+    if net.getWire() is not None or net.isSpecial():
+        fail(f"changed net {name} is still routed or held")
 step("hold", start)
 
-# Neighbours that the plan names as released are routed again with the
-# changed nets
-with open(env["TXE_ECO2_RELEASE"]) as file:
-    released = [line.split()[0] for line in file if line.strip() and not line.startswith("#")]
-for name in released:
-    net = scratch.findNet(name)
-    if net is None or not net.isSpecial() or name in changed_set:
-        fail(f"released neighbour {name} is not a held net")
-    net.destroySWires()
-    net.clearSpecial()
-    changed.append(name)
-    changed_set.add(name)
-count("neighbours released", len(released))
 
 # Route the changed nets. The held wires cannot move, so a marker that the
 # first passes leave stays: the router stops after eight passes, and a
