@@ -35,6 +35,24 @@ txe-eco1,setup_slack_ns,0.03025
 txe-eco1,synth_cells,55456
 txe-eco1,timed_endpoints,38053
 txe-eco1,wire_length_um,605416
+txe-eco2,bench_encoder_frame_cycles,258
+txe-eco2,bench_frame_cycles,288
+txe-eco2,bench_steady_from_ns,5002
+txe-eco2,bench_steady_to_ns,9801
+txe-eco2,cell_area_um2,7253.43
+txe-eco2,core_area_um2,61545
+txe-eco2,die_area_um2,64255
+txe-eco2,excepted_endpoints,13390
+txe-eco2,exceptions,27
+txe-eco2,hold_slack_ns,0.00891
+txe-eco2,max_delays_ns,12.361
+txe-eco2,multicycles,5
+txe-eco2,period_ns,1.111
+txe-eco2,power_mw,64.989
+txe-eco2,setup_slack_ns,0.030165
+txe-eco2,synth_cells,55206
+txe-eco2,timed_endpoints,38060
+txe-eco2,wire_length_um,606959
 txe-spare,bench_encoder_frame_cycles,258
 txe-spare,bench_frame_cycles,288
 txe-spare,bench_steady_from_ns,5002
