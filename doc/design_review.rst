@@ -441,11 +441,14 @@ were found sound.
      - The route rebuilds whole existing nets, the clk_core leaf among them, which can move its
        sinks' arrivals.
      - lesser
-     - Every other net, clock nets included, is held as special wiring; the leaf keeps the clock
-       layers M4 to M7; the stage reads the leaf's slew and every path through the changed nets.
-     - Stage timing; check_clocks; sign-off clocks and slack (passed in release-1.4); sign-off
-       routing, which finds 24 corner-spacing and end-of-line markers against held wires.
-     - Open
+     - Every other net, clock nets included, is held in place as obstructions of its exact
+       rectangles (held special wiring hid corner spacing and end of line from the router); the
+       leaf keeps the clock layers M4 to M7; the stage reads the leaf's slew and every path
+       through the changed nets, and eco/eco2_drc.py checks the result around them.
+     - Stage timing (leaf slew 18.1 ps); check_clocks (clk_core skew 40.7 and 44.2 ps, as in
+       release 1.3); sign-off frozen clock_tree, clocks, slack and routing, all passed in
+       release-1.4's third run.
+     - Shown
    * - ECO2-R10
      - No test run was named for the change.
      - lesser

@@ -352,7 +352,7 @@ the base layers of the chip are not touched.
 Release 1.4: the CRC error, metal only
 ======================================
 
-Release 1.4 is not signed off yet (the README). It is release 1.3 with CTRL.CRC_ERR (the interface, CRC error) made from 17 of its
+Release 1.4 is signed off (run release-1.4, the README). It is release 1.3 with CTRL.CRC_ERR (the interface, CRC error) made from 17 of its
 spares by a metal-only change (the plan, ECO 2). No cell was added, removed, moved, resized or
 re-oriented, so the base layers of release 1.3 stay valid and only routing masks change. ``make
 eco2-views`` writes its views into ``build/views-eco2/`` with the same scripts and checks, and
@@ -372,10 +372,59 @@ Mask list
 V1 to V6 may differ. ``make eco2-masks-fault`` shows that the comparison fails on a copy of
 release 1.4's GDS with one cell moved by one site (tests/faults/mask_moved_cell.py).
 
-The mask list is written on the final database of a signed release 1.4. The release run did
-not reach one (runs/release-1.4.rst), so no list is handed off yet. The comparison itself was
-run on release 1.1's GDS against itself (PASS) and against copies with one cell moved and with
-one M8 or M9 strap moved (each FAIL), and in CI on the placed database's GDS.
+The mask list below is the comparison of release 1.3's final GDS with release 1.4's signed
+final GDS (run release-1.4, runs/release-1.4.rst): MASKS PASS, no placed instance differs, and
+every base layer, V7, M8, V8 and M9 have no differing shape, so their masks are reused. The
+masks of M1 to M7 and V1 to V6 are new. The fault run on a copy of release 1.4's GDS with
+u_aon/place9350 moved by one site gave MASKS FAIL, with 15 layers outside the allowed set
+differing. Differing shapes are the merged polygons that the other file does not cover.
+
+.. csv-table:: Release 1.3 against release 1.4, by GDS layer (make eco2-masks, run release-1.4 at 0a57410)
+   :header: "layer", "name", "shapes 1.3", "shapes 1.4", "differing 1.3", "differing 1.4", "mask"
+
+   "1/0", "well drawing", "200,475", "200,475", "0", "0", "reuse"
+   "1/251", "well pin", "193,652", "193,652", "0", "0", "reuse"
+   "2/0", "fin drawing", "2,005,030", "2,005,030", "0", "0", "reuse"
+   "3/251", "P_SUB pin", "193,652", "193,652", "0", "0", "reuse"
+   "7/0", "Gate drawing", "2,328,338", "2,328,338", "0", "0", "reuse"
+   "10/0", "GCut drawing", "775,153", "775,153", "0", "0", "reuse"
+   "11/0", "Active drawing", "387,467", "387,467", "0", "0", "reuse"
+   "12/0", "Nselect drawing", "200,503", "200,503", "0", "0", "reuse"
+   "13/0", "Pselect drawing", "200,503", "200,503", "0", "0", "reuse"
+   "16/0", "LIG drawing", "859,794", "859,794", "0", "0", "reuse"
+   "17/0", "LISD drawing", "2,513,302", "2,513,302", "0", "0", "reuse"
+   "18/0", "V0 drawing", "6,130,019", "6,130,019", "0", "0", "reuse"
+   "19/0", "M1 drawing", "1,138,202", "1,138,219", "73", "83", "new"
+   "19/251", "M1 pin", "588,979", "588,979", "0", "0", "reuse"
+   "20/0", "M2 drawing", "831,938", "832,213", "283", "389", "new"
+   "20/251", "M2 pin", "13,298", "13,298", "0", "0", "reuse"
+   "21/0", "V1 drawing", "3,744,687", "3,744,704", "235", "252", "new"
+   "25/0", "V2 drawing", "391,864", "392,014", "520", "670", "new"
+   "30/0", "M3 drawing", "685,679", "686,194", "253", "411", "new"
+   "31/0", "(no name)", "1", "1", "0", "0", "reuse"
+   "35/0", "V3 drawing", "116,945", "117,133", "134", "322", "new"
+   "40/0", "M4 drawing", "208,238", "208,706", "73", "221", "new"
+   "40/2", "M4 label", "177", "177", "0", "0", "reuse"
+   "40/251", "M4 pin", "177", "177", "0", "0", "reuse"
+   "45/0", "V4 drawing", "92,767", "92,887", "23", "143", "new"
+   "50/0", "M5 drawing", "99,714", "100,000", "10", "106", "new"
+   "50/2", "M5 label", "82", "82", "0", "0", "reuse"
+   "50/251", "M5 pin", "82", "82", "0", "0", "reuse"
+   "55/0", "V5 drawing", "24,391", "24,459", "2", "70", "new"
+   "60/0", "M6 drawing", "36,390", "36,531", "1", "48", "new"
+   "65/0", "V6 drawing", "55,598", "55,624", "0", "26", "new"
+   "70/0", "M7 drawing", "9,040", "9,079", "0", "13", "new"
+   "75/0", "V7 drawing", "135,240", "135,240", "0", "0", "reuse"
+   "80/0", "M8 drawing", "2,542", "2,542", "0", "0", "reuse"
+   "85/0", "V8 drawing", "311,248", "311,248", "0", "0", "reuse"
+   "88/0", "SDT drawing", "2,529,430", "2,529,430", "0", "0", "reuse"
+   "90/0", "M9 drawing", "1,816", "1,816", "0", "0", "reuse"
+   "90/2", "M9 label", "3", "3", "0", "0", "reuse"
+   "90/251", "M9 pin", "140", "140", "0", "0", "reuse"
+   "97/0", "SLVT drawing", "2,130", "2,130", "0", "0", "reuse"
+   "98/0", "LVT drawing", "107,410", "107,410", "0", "0", "reuse"
+   "100/0", "BOUNDARY drawing", "200,475", "200,475", "0", "0", "reuse"
+   "235/0", "(no name)", "1", "1", "0", "0", "reuse"
 
 Rebuilding the chain
 --------------------

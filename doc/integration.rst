@@ -425,9 +425,8 @@ Release 1.4
 ===========
 
 Release 1.4 adds CTRL.CRC_ERR, a one-shot CRC error for link bring-up (interface, CRC error),
-made from release 1.3's spares in metal and vias alone. It is not signed off yet, so these
-notes describe what it will change once it is. For a parent that has already integrated
-release 1.3:
+made from release 1.3's spares in metal and vias alone, and signed off in run release-1.4
+(runs/release-1.4.rst). For a parent that has already integrated release 1.3:
 
 .. list-table::
    :header-rows: 1

@@ -4,7 +4,9 @@ Release 1.4: ECO 2, the one-shot CRC error (release-1.4)
 Release 1.4 adds CTRL.CRC_ERR (the interface, CRC error) to release 1.3 as a metal-only change
 on release 1.3's spares (the plan, ECO 2). The release run release-1.4 rebuilt release 1.1, ECO
 1 and the spare stage from an empty build folder on the development machine at 14 threads,
-release 1.1's part under ``setarch -R``, and then ran ECO 2 and ``make release-1.4``.
+release 1.1's part under ``setarch -R``, and then ran ECO 2 and ``make release-1.4``. Its third
+run of the stage, at 0a57410, is the signed release 1.4 (SIGNOFF PASS, The third run below);
+the first two are kept as the record of what failed and why.
 
 Before the run
 --------------
@@ -74,7 +76,7 @@ The edit wrote 5_1_eco2_edit.odb with the dry run's md5 (db5bc3d6). The clock le
 of u_aon/u_csr.stage_read[11], and the flip-flop went on chain 9 after
 u_aon/u_regif.access_address[3] (chain 9 now has 420 links).
 
-Results on the final database (6_final.odb, md5 f5cbd5a1):
+Results of the second run on its final database (6_final.odb, md5 f5cbd5a1), kept as history:
 
 - ``signoff run signoff/txe-eco2.toml --record``: frozen (11 of 11) and goals (7 of 7: 0 cells
   added, removed, moved and resized, 37 nets rerouted of at most 40), equiv, rtl, slack (54 of
@@ -102,6 +104,166 @@ Results on the final database (6_final.odb, md5 f5cbd5a1):
   and the database without spares fail it; the flat power intent names 64 clamps, the new one
   among them, and each of its six planted writer faults fails.
 
+The third run
+-------------
+
+The second run's sign-off markers had two causes in the stage's scratch database. The held
+neighbours' patches were missing (the path iterator leaves them out there too), and, with the
+patches added (f9f7ac2), the stage's route still left 19 of the same markers for sign-off: the
+router's checker does not apply corner spacing or the end-of-line keep-out against a net that
+has no routed shape of its own, which is what a held special net is. A trial on the second
+run's final database showed it. ``drt::check_drc`` around two of sign-off's sites found the
+corner-spacing markers with every net as it is, none with the neighbours made special nets, and
+both with the same rectangles as obstructions. So the stage now holds every other net as
+obstructions of its exact rectangles (wire segments, every via's boxes, patches) and marks the
+net special with no wiring, and eco/eco2_drc.py runs the router's checker on the routed
+database around the changed nets (the plan, ECO 2, Routing; 0a57410). The chain's databases
+were the ones of the second run, kept in the build folder (md5 as above), and only ECO 2 ran
+again, at 14 threads under ``setarch -R``, from 15:57 on 2026-12-23:
+
+.. code-block:: text
+
+   edit      12.9 s   17 spares used, 32 spare inputs cut from their ties, 36 nets changed (17 new);
+                      5_1_eco2_edit.odb md5 db5bc3d6, as the dry run and both earlier runs
+   route   1714 s     60,969 nets held as 2,425,751 obstructions (479,222 wire segments,
+                      614,630 vias, 102,639 patches), 1 neighbour released (u_aon/net8727);
+                      detailed route 1688 s, markers 462, 34, 25, then 0; 37 nets rerouted
+   timing   func: setup wns +30.2 ps, hold +8.9 ps; shift: setup +2,251.4 ps, hold +8.9 ps
+            worst through the new nets: armed bit to scrambled_bits[47] setup +39.7 ps (func);
+            clamped report to the armed bit +82.7 ps; status_read[3] hold +61.7 ps;
+            scan link out of the armed flip-flop hold +20.5 ps (shift)
+   leaf     clknet_4_14_0_clknet_clk_core_trunk_3_2_0_tap, 11 sinks: worst slew 18.1 ps,
+            the armed flip-flop's pin 18.0 ps
+   check    eco/eco2_drc.py, 28 boxes (4,950 um2) in 278.5 s: 0 markers between a changed net
+            and another net; 6 markers of one changed net alone (minimum width, end of line and
+            spacing of spare_aon7_tielo and spare_aon5_tielo on M3) and 63 of held nets alone,
+            listed and not judged
+   stage    31.5 min to the timing gate, then the final report and GDS in 4 min and the
+            check in 4.6 min
+
+The armed path lost 36 ps against the second run (+75.8 to +39.7 ps), as the new wires now keep
+clear of the held neighbours' corners. The check was seen to fail: on the second run's routed
+database (neighbours held as special nets with their patches) it found 20 markers between a
+changed net and a held one, against the 19 of sign-off's routing check there, and stopped.
+``signoff run signoff/txe-eco2.toml --only routing,drc`` on the new final database passed both
+checks (routing 5 of 5, drc 3 of 3) before the release run.
+
+``make release-1.4 NUM_CORES=14`` then ran at 0a57410. The chain and the stage were up to date,
+the check and the final stage took 281 s, and the lanes ran beside each other (seconds):
+
+.. code-block:: text
+
+   sims_eco2 220   checks_eco2 428   views_eco2 981   masks_eco2 221   picture_eco2 11
+   signoff_eco2 (--record) 1715   release_eco2 (--release) 1696   locks 3
+
+Results on the final database (6_final.odb, md5 8b6d25a7, the same file as 5_2_eco2_route.odb):
+
+- ``signoff run signoff/txe-eco2.toml --record``: **SIGNOFF PASS** txe-eco2, 30 passed (antenna,
+  rebuilt, levels and record not applicable): frozen 11 of 11; goals 7 of 7 (0 cells added,
+  removed, moved and resized, 37 nets rerouted of at most 40); equiv 6 of 6 against the patched
+  RTL's synthesis; routing 5 of 5; drc 3 of 3; slack 54 of 54; clocks 27 of 27; crossings,
+  electrical, power, ir, lvs, bench 17 of 17, coverage, mutants and gatesim 24 of 24. The row
+  went into runs/signoff.csv (c9ae4bd).
+- The ``--release`` run in the same release run started before that row existed and failed
+  record alone (30 passed), as in the first two runs. It ran again after the commit of the row:
+  **SIGNOFF PASS** txe-eco2, 31 passed (antenna, rebuilt and levels not applicable), nothing open.
+- Netlist simulations (``make eco2-sims``): xreset, the scan flush on the stage's chains (chain 9
+  at 420 links) and the power-state testbench with an error armed across the power-down pass.
+- Own checks (``make eco2-checks``): utilisation, domains (with the new clamp named, and failing
+  without it), SLVT, floorplan, bumps, clocks (clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS
+  and 44.2 ps at FF), the spare check with the 17 spares in use held as logic (worst cell
+  45.64 um from a VDD_TX group, 47.52 um from a VDD group) and its planted faults, and the flat
+  power intent naming the new clamp pass.
+- Views (``make eco2-views``): the abstract of release 1.4 is the same file as release 1.3's;
+  the spare map marks the 17 used spares.
+- Masks (``make eco2-masks``): MASKS PASS. Every base layer, V7, M8, V8 and M9 have no
+  differing shape; M1 to M7 and V1 to V6 differ (the mask list in doc/handoff.rst). The fault
+  run with u_aon/place9350 moved by one site gives MASKS FAIL, 15 layers outside the allowed
+  set differing.
+- ``signoff run --only lock`` passed for txe, txe-eco1, txe-spare and txe-eco2.
+- ``make eco2-repeat`` ran the stage again in the variant eco2_repeat beside the sign-off runs
+  (detailed route 1,901 s under that load): 5_1_eco2_edit, 5_2_eco2_route, 5_route and
+  6_final have the same md5 as the first run's (db5bc3d6, 8b6d25a7, 8b6d25a7, 8b6d25a7), and its
+  check gave the same counts (0, 6 and 63 markers).
+
+Figures of release 1.3 (its record) and release 1.4 (this run's sign-off), worst slack in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - mode, check
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +30.2 / +30.2
+     - +218.8 / +218.6
+     - +295.0 / +295.0
+   * - func hold
+     - +25.7 / +25.7
+     - +16.8 / +16.8
+     - +8.9 / +8.9
+   * - txoff setup
+     - +33.1 / +33.1
+     - +218.8 / +218.6
+     - +295.0 / +295.0
+   * - txoff hold
+     - +25.7 / +25.7
+     - +16.8 / +16.8
+     - +8.9 / +8.9
+   * - shift setup
+     - +2,242.7 / +2,242.6
+     - +3,162.2 / +3,162.9
+     - +3,600.2 / +3,600.0
+   * - shift hold
+     - +21.8 / +21.8
+     - +16.0 / +16.0
+     - +8.9 / +8.9
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.3
+     - release 1.4
+   * - power at TT (mW, estimate)
+     - 64.986
+     - 64.989
+   * - leakage (mW)
+     - 1.4716
+     - 1.4716
+   * - static drop by rail
+     - worst rail 2.22% (its record gives the worst rail only)
+     - VDD 1.10%, VDD_TX 2.12%, VSS 2.22%
+   * - placed cells
+     - 59,328
+     - 59,328
+   * - cell area (um2)
+     - 7,253.4
+     - 7,253.4
+   * - utilisation
+     - 53.86%
+     - 53.86%
+   * - worst clock pin slew at TT
+     - 35.9 ps
+     - 35.9 ps
+   * - clk_core skew at SS, FF (own check)
+     - 40.7, 44.2 ps
+     - 40.7, 44.2 ps
+   * - slew at the changed clock leaf's sinks (stage)
+     - not read
+     - 18.1 ps (the armed flip-flop 18.0 ps; bar 60 ps)
+   * - wire length (um)
+     - 605,899
+     - 606,959
+
+No figure moved beyond the record's tolerance (2% of the period for a slack, 22 ps at clk_core):
+the largest change of a worst slack is 0.7 ps (shift setup at TT), power rose by 0.003 mW, and
+the wire length by 1,060 um, the change's nets. The armed path's own slack (+39.7 ps) is not a
+worst slack of any mode.
+
 Function checks
 ---------------
 
@@ -114,12 +276,22 @@ bank BIST run with a fault in every bank. That run plants all nine faults at onc
 that swaps two banks' fail bits would not be seen there. CI at 3b11a29 passed its 11 steps in
 21 min 44 s from a fresh clone with an empty HOME.
 
+Picture
+-------
+
+runs/eco2-final.png (``make eco2-picture`` in this run, at 0a57410): release 1.4's final
+database with the 17 used spares (black) and the wiring of the changed nets (red) over the
+cells by supply, the armed bit's buffer chain along the foot of the bank row from aon9 to the
+framer at the west end.
+
 Open
 ----
 
-- Release 1.4 is not signed off: the routing and drc markers above.
-- The stage's second run (``make eco2-repeat``) was started beside the sign-off and had not
-  ended, so only the edit's database is shown to repeat.
-- The mask list, the views and the picture of release 1.4 were not written from a signed
-  database.
-
+- The neighbours are held as obstructions, checked by the router one rectangle at a time, so
+  a rectangle's corner inside its net's merged shape also counts as a corner; it errs on the
+  safe side and cost the armed path 36 ps against the second run.
+- eco/eco2_drc.py lists 6 markers of one changed net alone and 63 between held nets alone on
+  release 1.4, which sign-off's routing check does not report there; they were not examined
+  one by one.
+- The chain was not rebuilt in this session: its databases were kept from the earlier session
+  of the run, with the md5 above.

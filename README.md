@@ -23,19 +23,22 @@ picture is runs/eco1-final.png and release 1.1's runs/final.png.
 
 ## Releases
 
-**Release 1.4 (ECO 2, CTRL.CRC_ERR, a one-shot CRC error for link bring-up; interface,
-CRC error) is built but not signed off.** It is a metal-only change on release 1.3's final
-database that connects 17 of its spares and adds, removes, moves and resizes no cell (the
-plan's section ECO 2; eco/eco2_nets.py, eco/eco2_edit.tcl, eco/eco2_route.py,
+**Release 1.4 is the design of commit 0a57410** (ECO 2, CTRL.CRC_ERR, a one-shot CRC error for
+link bring-up; interface, CRC error). It is a metal-only change on release 1.3's final database
+that connects 17 of its spares and adds, removes, moves and resizes no cell (the plan's section
+ECO 2; eco/eco2_nets.py, eco/eco2_edit.tcl, eco/eco2_route.py, eco/eco2_drc.py,
 eco/eco2_timing.tcl, eco/eco2.mk, signoff/txe-eco2.toml). The run release-1.4
 (runs/release-1.4.rst) rebuilt release 1.1, ECO 1 and the spare stage with every final
-database equal by md5 to release 1.3's run, and then ran the stage at c0b7d2e. `signoff run
-signoff/txe-eco2.toml --record` passed equivalence, [frozen] with the goals (0 cells added,
-removed, moved or resized; 37 nets rerouted of at most 40), slack, clocks, bench, gatesim and the
-rest that had ended when this was written, and failed routing on 24 corner-spacing and end-of-line markers between the new wires and
-held neighbours, which the stage's router does not check against wiring held as special nets.
-Until that is fixed, release 1.3 (below) is the signed release, and `make signoff` still builds
-release 1.4's chain and stage.
+database equal by md5 to release 1.3's run; its third run of the stage, at 0a57410, holds every
+other net as obstructions of its exact rectangles and routed the change with 0 markers. `signoff
+run signoff/txe-eco2.toml --record` gave **SIGNOFF PASS** (30 passed: [frozen] with the goals,
+0 cells added, removed, moved or resized and 37 nets rerouted of at most 40; equivalence with
+the patched RTL; routing; drc; slack; clocks; bench; mutants; gatesim; the rest), and
+`--release` after the recorded row gave **SIGNOFF PASS** (31 passed, nothing open). The netlist simulations, the own checks, the views, the mask list
+(doc/handoff.rst: every base layer and V7 to M9 unchanged) and the lock of all four
+configurations pass. The stage took 31.5 min to its timing gate, 40 min to its check (the
+chain's databases were kept from the run's earlier session, 2 h 44 min and 22.5 min there).
+The release 1.4 figures below are from that run. `make signoff` builds release 1.4.
 
 **Release 1.3 is the design of commit 11ab61c** (spare cells for later metal-only fixes: 24
 groups of spare gates and flip-flops with their tie cells, 926 cells, so that every placed cell
@@ -88,38 +91,42 @@ Release 1.1's figures are from clean15 at 80d14e1 (signoff-clean15, sims-clean15
 checks; runs/clean15.rst, runs/signoff.rst, runs/checks.rst), release 1.2's from release-1.2
 (signoff txe-eco1, its netlist simulations and own checks; runs/release-1.2.rst), release
 1.3's from release-1.3 (signoff txe-spare, its netlist simulations and own checks;
-runs/release-1.3.rst). Figures that
+runs/release-1.3.rst), release 1.4's from release-1.4 at 0a57410 (signoff txe-eco2, the stage's
+report, its netlist simulations and own checks; runs/release-1.4.rst). Figures that
 rest on the SRAMs' typical-only views are estimates.
 
-| target | specification | release 1.1 (clean15) | release 1.2 (release-1.2) | release 1.3 (release-1.3) |
-|---|---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame | 288 cycles a frame |
-| function | self-checking bench from the specification | bench (15 items), coverage (99.8% of lines, 98.9% of branches), mutants (96.7%) and gatesim pass | bench (17 items, dactest and dacreset included), coverage (99.8%, 98.9%), mutants and gatesim pass | bench (17 items), coverage (99.8%, 98.9%), mutants (96.7%, the bank BIST testbench included) and gatesim pass |
-| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.3 ps, TT +217.9, FF +296.3 in func (txoff +33.2 at SS) | met: SS +30.2 ps, TT +219.4, FF +296.8 in func (txoff +32.9 at SS) | met: SS +30.2 ps, TT +218.8, FF +295.0 in func (txoff +33.1 at SS) |
-| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +28.2 ps, TT +16.6, FF +9.5 | met: SS +25.2 ps, TT +16.8, FF +9.9 | met: SS +25.7 ps, TT +16.8, FF +8.9 |
-| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,263.7 ps at SS; hold SS +8.6, TT +7.6, FF +4.9 ps | setup +2,230.9 ps at SS; hold SS +23.2, TT +17.0, FF +10.0 ps | setup +2,242.7 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps |
-| slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner | met at every corner |
-| clock pins | 60 ps slew at TT; port skew bars | 20.2 ps; clk_core port skew 13.4 ps of 55.6 | 31.7 ps; passes | 35.9 ps; passes |
-| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.1 to 282.0 ps, skew 37.9 ps at SS (40.5 at FF); clk_dac +11.2 ps, clk_reg -0.1 ps | clk_core 244.1 to 285.3 ps, skew 41.2 ps at SS (44.7 at FF); clk_dac +18.1 ps, clk_reg +3.7 ps | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass |
-| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.11%, VDD_TX 2.12%, VSS 2.22% (estimates) | worst rail 2.22% (estimate) | worst rail 2.22% (estimate) |
-| power | at the workload | 64.91 mW at TT (estimate) | 64.98 mW at TT (estimate) | 64.99 mW at TT, leakage 1.472 mW (estimates) |
-| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; drc (83,495 stock markers, not judged) and lvs pass | 0 router violations; drc (83,547 stock markers, not judged) and lvs pass | 0 router violations; drc (83,884 stock markers, not judged) and lvs pass |
-| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv, rtl, crossings, structure pass | equiv, rtl, crossings (DAC_TEST both ways), structure pass | equiv, rtl, crossings, structure pass |
-| ECO (release 1.2) | [frozen] start, ports, pins, pin order, outline, placement, clock tree; own goals | | frozen passes; 812 cells added (at most 860), 214 removed (230), 0 moved (10), 1,522 nets rerouted (1,700) |  |
-| spare stage (release 1.3) | [frozen] start, ports, pins, pin order, outline, placement, clock tree, netlist; own goals | | | frozen passes; 926 cells added (at most 926), 0 removed, moved and resized (0), 271 nets rerouted (400) |
-| spare cells (release 1.3) | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | | | spare check passes: worst cell 45.6 um from a VDD_TX group, 47.5 um from a VDD group; fails on each of four planted faults |
-| cells | about 50,000 (ceiling 100,000) | 51,285 logic cells, 4,242 flip-flops | 51,633 logic cells, 4,290 flip-flops | 51,633 logic cells and 926 spares and ties, 4,290 flip-flops and 124 spare |
-| outline | about 4:1 at 52%; die at most 64,500 um2 | core 499.878 x 123.12 um, die 504.198 x 127.44 um (64,255 um2); 53.6% placed | unchanged; 53.7% placed | unchanged; 53.9% placed |
-| SLVT share | at most 25% of cells | 641 of 57,809 (1.1%) | 641 of 58,408 (1.1%) | 641 of 59,328 (1.1%) |
-| layers, bumps | signals to M7; M8, M9 power; 50 um bumps | met; bump check passes | met; bump check passes | met; bump check passes |
-| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; 12 chains flush | all pass (a pair forced through power-down); chains 10 and 11 at 131 and 115 | all pass; chains unchanged, 124 spare flip-flops left out of the power-state lists |
-| UPF | upf/txe.upf held to the final database; flat power intent by instance | upf/txe.upf passes (63 clamps); fails on each of seven planted bad files | both pass on each release's final database; the flat file fails on each of six planted writer faults | flat file passes with 40,345 cells in PD_TX (406 spares and ties more); fails on each of six planted writer faults |
+| target | specification | release 1.1 (clean15) | release 1.2 (release-1.2) | release 1.3 (release-1.3) | release 1.4 (release-1.4) |
+|---|---|---|---|---| --- |
+| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame | 288 cycles a frame | 288 cycles a frame |
+| function | self-checking bench from the specification | bench (15 items), coverage (99.8% of lines, 98.9% of branches), mutants (96.7%) and gatesim pass | bench (17 items, dactest and dacreset included), coverage (99.8%, 98.9%), mutants and gatesim pass | bench (17 items), coverage (99.8%, 98.9%), mutants (96.7%, the bank BIST testbench included) and gatesim pass | bench (17 items, crcerr included), coverage (99.8%, 99.0%), mutants (96.7%, 95.0%) and gatesim pass |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.3 ps, TT +217.9, FF +296.3 in func (txoff +33.2 at SS) | met: SS +30.2 ps, TT +219.4, FF +296.8 in func (txoff +32.9 at SS) | met: SS +30.2 ps, TT +218.8, FF +295.0 in func (txoff +33.1 at SS) | met: SS +30.2 ps, TT +218.6, FF +295.0 in func (txoff +33.1 at SS); the armed path +39.7 ps in the stage |
+| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +28.2 ps, TT +16.6, FF +9.5 | met: SS +25.2 ps, TT +16.8, FF +9.9 | met: SS +25.7 ps, TT +16.8, FF +8.9 | met: SS +25.7 ps, TT +16.8, FF +8.9 |
+| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,263.7 ps at SS; hold SS +8.6, TT +7.6, FF +4.9 ps | setup +2,230.9 ps at SS; hold SS +23.2, TT +17.0, FF +10.0 ps | setup +2,242.7 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps | setup +2,242.6 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps |
+| slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner | met at every corner | met at every corner |
+| clock pins | 60 ps slew at TT; port skew bars | 20.2 ps; clk_core port skew 13.4 ps of 55.6 | 31.7 ps; passes | 35.9 ps; passes | 35.9 ps; passes; the changed leaf 18.1 ps |
+| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.1 to 282.0 ps, skew 37.9 ps at SS (40.5 at FF); clk_dac +11.2 ps, clk_reg -0.1 ps | clk_core 244.1 to 285.3 ps, skew 41.2 ps at SS (44.7 at FF); clk_dac +18.1 ps, clk_reg +3.7 ps | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass |
+| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.11%, VDD_TX 2.12%, VSS 2.22% (estimates) | worst rail 2.22% (estimate) | worst rail 2.22% (estimate) | VDD 1.10%, VDD_TX 2.12%, VSS 2.22% (estimates) |
+| power | at the workload | 64.91 mW at TT (estimate) | 64.98 mW at TT (estimate) | 64.99 mW at TT, leakage 1.472 mW (estimates) | 64.99 mW at TT, leakage 1.472 mW (estimates) |
+| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; drc (83,495 stock markers, not judged) and lvs pass | 0 router violations; drc (83,547 stock markers, not judged) and lvs pass | 0 router violations; drc (83,884 stock markers, not judged) and lvs pass | 0 router violations; routing, drc (83,909 stock markers, not judged) and lvs pass |
+| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv, rtl, crossings, structure pass | equiv, rtl, crossings (DAC_TEST both ways), structure pass | equiv, rtl, crossings, structure pass | equiv (against the patched RTL), rtl, crossings, structure pass |
+| ECO (release 1.2) | [frozen] start, ports, pins, pin order, outline, placement, clock tree; own goals | | frozen passes; 812 cells added (at most 860), 214 removed (230), 0 moved (10), 1,522 nets rerouted (1,700) |  |  |
+| spare stage (release 1.3) | [frozen] start, ports, pins, pin order, outline, placement, clock tree, netlist; own goals | | | frozen passes; 926 cells added (at most 926), 0 removed, moved and resized (0), 271 nets rerouted (400) |  |
+| spare cells (release 1.3) | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | | | spare check passes: worst cell 45.6 um from a VDD_TX group, 47.5 um from a VDD group; fails on each of four planted faults | spare check passes with the 17 spares in use held as logic |
+| ECO 2 (release 1.4) | metal only on release 1.3: [frozen] ports, pins, pin order, outline, base layers, clock tree, V7 to M9; own goals | | | | frozen passes; 0 cells added, removed, moved and resized (at most 0), 37 nets rerouted (40); masks: every base layer and V7 to M9 unchanged |
+| cells | about 50,000 (ceiling 100,000) | 51,285 logic cells, 4,242 flip-flops | 51,633 logic cells, 4,290 flip-flops | 51,633 logic cells and 926 spares and ties, 4,290 flip-flops and 124 spare | unchanged: 17 spares now in use, 0 cells added, removed, moved or resized |
+| outline | about 4:1 at 52%; die at most 64,500 um2 | core 499.878 x 123.12 um, die 504.198 x 127.44 um (64,255 um2); 53.6% placed | unchanged; 53.7% placed | unchanged; 53.9% placed | unchanged; 53.9% placed |
+| SLVT share | at most 25% of cells | 641 of 57,809 (1.1%) | 641 of 58,408 (1.1%) | 641 of 59,328 (1.1%) | 641 of 59,328 (1.1%) |
+| layers, bumps | signals to M7; M8, M9 power; 50 um bumps | met; bump check passes | met; bump check passes | met; bump check passes | met; bump check passes |
+| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; 12 chains flush | all pass (a pair forced through power-down); chains 10 and 11 at 131 and 115 | all pass; chains unchanged, 124 spare flip-flops left out of the power-state lists | all pass; chain 9 at 420 links; an error armed across power-down |
+| UPF | upf/txe.upf held to the final database; flat power intent by instance | upf/txe.upf passes (63 clamps); fails on each of seven planted bad files | both pass on each release's final database; the flat file fails on each of six planted writer faults | flat file passes with 40,345 cells in PD_TX (406 spares and ties more); fails on each of six planted writer faults | flat file names 64 clamps, the new spare_aon1_and2_0 among them |
 
 Hand-off views (GDS, abstract, netlist, SPEF per corner, Liberty per mode and corner, SDC per
 mode, flat UPF): release 1.1's from clean15 (runs/views.rst), release 1.2's by `make
-eco1-views`, whose abstract is the same file as release 1.1's, and release 1.3's by `make
-spare-views`, whose abstract is the same file as release 1.2's and which adds the spare map
-(doc/spare_map.csv; doc/handoff.rst).
+eco1-views`, whose abstract is the same file as release 1.1's, release 1.3's by `make
+spare-views`, whose abstract is the same file as release 1.2's and which adds the spare map,
+and release 1.4's by `make eco2-views`, whose abstract is the same file as release 1.3's and
+whose spare map (doc/spare_map.csv, now release 1.4's) marks the spares in use
+(doc/handoff.rst).
 
 ## Closed and open
 
@@ -151,13 +158,21 @@ Closed:
   one clk_dac leaf (20.2 to 31.7 ps).
 - Mutant 5 of seed 3 (bank 0's BIST comparator) is caught by the bank BIST testbench, which
   plants a fault in each bank in turn (runs/mutants.rst).
+- Release 1.4: CTRL.CRC_ERR specified and reviewed before its patch (ECO2-R1 to ECO2-R12 in
+  doc/design_review.rst); the RTL and bench patches in eco/ with the receiver-side CRC check;
+  the metal-only stage on release 1.3's final database with 17 spares and 37 nets rerouted,
+  every other net held in place; SIGNOFF PASS for txe-eco2 with its [frozen] table and goals;
+  the netlist simulations, own checks, spare check and flat power intent; its views with the
+  abstract unchanged; the mask list with every base layer and V7 to M9 unchanged; a second run
+  of the stage wrote every database with the same md5 (`make eco2-repeat`).
 
 Open:
 - Release 1.1's ECO stage repeats only with address-space randomisation off (`setarch -R`, runs/release-1.3.rst); the handed-off releases 1.1 and 1.2 were built with it on.
-- Every ECO router session reroutes pieces of clock nets that no edit touched, and no stage
-  holds clock wires to its start; the effect is read afterwards in the clocks checks. After
-  the spare stage the worst clock pin slew at TT is 35.9 ps (bar 60) and clk_core's skew
-  40.7 ps at SS and 44.2 ps at FF (bar 50).
+- The ECO router sessions of releases 1.1 to 1.3 rerouted pieces of clock nets that no edit
+  touched; the effect was read afterwards in the clocks checks. After the spare stage the worst
+  clock pin slew at TT is 35.9 ps (bar 60) and clk_core's skew 40.7 ps at SS and 44.2 ps at FF
+  (bar 50). ECO 2 holds every net outside the change in place, and these figures stand in
+  release 1.4.
 - The clean run of release 1.1 takes 4 h 55 min on the machine that ran clean15; the ECO
   stage's router starts afresh over the whole die in every round (about 15 min each in ECO 1).
 - Shift hold at FF was +4.9 ps in release 1.1 (+10.0 ps in release 1.2, +8.9 ps in release
@@ -172,19 +187,16 @@ Open:
 - Two mutants of the patched RTL survive at seed 3 (1 and 103, runs/mutants.rst). The
   sign-off command counts the bank BIST testbench for mutants but not for its bench check,
   and at a release only the design's own bench, where mutant 5 still survives.
-- Release 1.4 is not signed off: sign-off's routing check finds 24 markers (corner spacing on
-  M2 to M4, end of line on M3) between ECO 2's new wires and held neighbours, because the
-  stage's scratch router treats held wiring as special nets and does not hold them to those
-  rules (runs/release-1.4.rst). The next step is to release the neighbours that the markers
-  name, as eco/eco2_release.txt already does for one, or to hold the neighbours as regular
-  wiring; the drc deck's result on release 1.4 was not read before this landing.
-- ECO 2 is otherwise shown on its final database: equivalence with the patched RTL, [frozen]
-  and the goals, every slack, the clock leaf (18.1 ps of slew, clk_core skew 40.7 ps at SS and
-  44.2 ps at FF), the netlist simulations (power-state with an error armed across power-down,
-  reset, scan flush with chain 9 at 420 links), the own checks with the spare check holding
-  the 17 spares in use (SPARE-R11) and the domain check naming the new clamp. The stage's edit
-  wrote the dry run's database again md5 for md5; its routed databases were not yet compared in
-  a second run.
+- ECO 2's route holds the neighbours as obstructions, which the router checks one rectangle
+  at a time, so a rectangle's corner inside its net's merged shape also counts as a corner. That
+  errs on the safe side for the new wires; it cost the armed path 36 ps against the run that
+  held special nets (+39.7 ps left).
+- eco/eco2_drc.py judges only markers between a changed net and another net. On release 1.4 it
+  lists 6 markers of one changed net alone and 63 between held nets alone, which sign-off's
+  routing check, reading the same database, does not report; they were not examined one by
+  one.
+- Held special wiring as `signoff help closing` describes it hides corner spacing and end of
+  line from the router (runs/release-1.4.rst); the stage does not use it.
 - Release 1.3 was built on a rebuild of release 1.2, which differs from the handed-off release
   1.2 database because every rebuild of release 1.1 differs in its ECO stage (Rebuilding in
   doc/handoff.rst).
@@ -252,7 +264,8 @@ threads. Up to detailed routing the flow wrote the same databases at 7, 8 and 14
 | `make check-spares`, `make check-spares-fault`, `make spare-map` | the spare check on a database; each planted fault in tests/faults/spare_*.tcl, which must fail; the spare map |
 | `make spare-ci` | CI: the spare stage without routing on the placed database, the spare check and its planted faults |
 | `make eco2-src`, `make eco2-synth` | release 1.4: ECO 1's patches and eco/crc_error_rtl.patch, eco/crc_error_tb.patch and eco/crc_error_power_tb.patch applied to a copy of rtl/ and tb/ in build/eco2/src, and its synthesis (files.synth of txe-eco2) |
-| `make eco2-nets`, `make eco2`, `make eco2-final` | ECO 2 on release 1.3's final database: the nets that the spares join found by function (eco/eco2_nets.py), the spare edit (eco/eco2_edit.tcl), the changed nets routed among held special wiring and copied back (eco/eco2_route.py, with the neighbours of eco/eco2_release.txt), the timing gate in func and shift (eco/eco2_timing.tcl); then the final report and GDS (flow variant eco2) |
+| `make eco2-nets`, `make eco2`, `make eco2-final` | ECO 2 on release 1.3's final database: the nets that the spares join found by function (eco/eco2_nets.py), the spare edit (eco/eco2_edit.tcl), the changed nets routed among the held nets' obstructions and copied back (eco/eco2_route.py, with the neighbours of eco/eco2_release.txt), the timing gate in func and shift (eco/eco2_timing.tcl); then the final report and GDS (flow variant eco2) |
+| `make eco2-drc` | the router's checker on ECO 2's routed database around the changed nets (eco/eco2_drc.py); a marker between a changed net and another net fails it, and `make eco2-final` runs it before the final stage |
 | `make eco2-repeat` | the stage again in the variant eco2_repeat, every database compared by md5 |
 | `make eco2-sims`, `make eco2-checks`, `make eco2-views`, `make eco2-picture` | netlist simulations, own checks (with the spare check given the spares in use, the domain check given the new clamp and failing without it, the flat UPF), views with the marked spare map, and the picture of release 1.4 |
 | `make eco2-masks`, `make eco2-masks-fault`, `make eco2-masks-ci` | the mask list of release 1.3 against 1.4 (scripts/views/compare_masks.py), its failure on a GDS with one cell moved, and CI's run of both on the placed database's GDS |
