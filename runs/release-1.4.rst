@@ -295,3 +295,5 @@ Open
   one by one.
 - The chain was not rebuilt in this session: its databases were kept from the earlier session
   of the run, with the md5 above.
+- The release run ran only the lock of txe, txe-eco1 and txe-spare, not their full sign-off;
+  ``make release-1.3`` was not run again at this commit.

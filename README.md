@@ -38,7 +38,10 @@ the patched RTL; routing; drc; slack; clocks; bench; mutants; gatesim; the rest)
 (doc/handoff.rst: every base layer and V7 to M9 unchanged) and the lock of all four
 configurations pass. The stage took 31.5 min to its timing gate, 40 min to its check (the
 chain's databases were kept from the run's earlier session, 2 h 44 min and 22.5 min there).
-The release 1.4 figures below are from that run. `make signoff` builds release 1.4.
+The release 1.4 figures below are from that run. `make signoff` builds release 1.4. The release
+run leaves out the full sign-off runs of the rebuilt releases 1.1 to 1.3 and runs only their
+lock, since their databases are equal by md5 to release 1.3's signed run and each would take
+about as long as txe-eco2's (28 min); `make release-1.3` was not run again at this commit.
 
 **Release 1.3 is the design of commit 11ab61c** (spare cells for later metal-only fixes: 24
 groups of spare gates and flip-flops with their tie cells, 926 cells, so that every placed cell
