@@ -222,9 +222,9 @@ with the UPF check and its planted faults, and the spare stage without routing o
 database with the spare check and its planted faults (`make spare-ci`), release 1.4's lock,
 design, bench and mutants (`make ci-eco2`) and the mask comparison on the placed database's
 GDS with its planted fault (`make eco2-masks-ci`). It prints one line a
-step and `ci: N passed, M failed`. The CI of 3b11a29 passed its 11 steps in 21 min 44 s on the
+step and `ci: N passed, M failed`. The CI of c9ae4bd passed its 11 steps in 28 min 0 s on the
 development machine, from a fresh clone with an empty HOME, at low priority beside the
-release run.
+release run's repeat and --release sign-off; later commits change only records and documents.
 
 Release 1.3 is built by `make signoff NUM_CORES=14` (the same as `make release-1.3`): release
 1.1's final database and ECO 1's if they are absent, then the spare stage, `signoff run
