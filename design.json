@@ -48,11 +48,13 @@
       "+test=genwrite +gen_preload",
       "+test=range +gen_preload",
       "+test=bist +gen_preload",
-      "+test=bist +gen_preload +gen_fault=6:201:133:1 +fb_fault=1:40:17:0",
+      "+test=bist +gen_preload +gen_fault=6:201:133:1 +gen_fault0=0:0:1 +gen_fault1=255:255:0 +gen_fault2=17:100:1 +gen_fault3=128:31:0 +gen_fault4=64:200:1 +gen_fault5=250:7:0 +gen_fault7=99:64:1 +gen_fault8=1:254:0 +fb_fault=1:40:17:0",
       "+test=drain +gen_preload",
       "+test=resets +gen_preload +verilator+rand+reset+2",
       "+test=txoff +gen_preload",
-      "+test=stalls +gen_preload +seed=2"
+      "+test=stalls +gen_preload +seed=2",
+      "+test=dactest,dacreset +gen_preload",
+      "+test=crcerr +gen_preload"
     ]
   },
   "spec": "doc/plan.rst",

@@ -106,11 +106,22 @@ set_max_delay 1111 -ignore_clock_latency -from $core_registers -to $dac_register
 set_false_path -hold -from $core_registers -to $dac_registers
 
 # clk_dac to clk_core: the FIFO read pointer, the expected epoch, the
-# underflow event and the read side's state into their synchronisers. No
-# path joins clk_dac and clk_reg directly: the idle status reaches clk_reg
-# through clk_core.
+# underflow event and the read side's state into their synchronisers. The
+# idle status reaches clk_reg through clk_core.
 set_max_delay 1111 -ignore_clock_latency -from $dac_registers -to $core_registers
 set_false_path -hold -from $dac_registers -to $core_registers
+
+# clk_reg to clk_dac: the DAC_TEST transfer toggle into its synchroniser, and
+# the held setting, copied after the synchronised toggle changes. The held
+# bits change only at a write acknowledge, at least three clk_reg cycles
+# apart.
+set_max_delay 1250 -ignore_clock_latency -from $reg_registers -to $dac_registers
+set_false_path -hold -from $reg_registers -to $dac_registers
+
+# clk_dac to clk_reg: the DAC_TEST taken toggle into its synchroniser, the
+# only path between the two clocks in that direction
+set_max_delay 1250 -ignore_clock_latency -from $dac_registers -to $reg_registers
+set_false_path -hold -from $dac_registers -to $reg_registers
 
 # Staging register to the banks' write data. The staging register is never
 # loaded at a bank-write edge or the edge before it (asserted in every

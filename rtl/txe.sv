@@ -36,6 +36,7 @@ module txe #(
   logic                 rst_tx_n;
   logic                 tx_enable;
   logic                 aux_bit;
+  logic                 crc_error;
   logic [4*TAPS*12-1:0] coef;
   logic [9*256-1:0]     gen_rd_data;
   logic                 fifo_full;
@@ -51,6 +52,7 @@ module txe #(
   logic [39:0]          tx_fifo_data;
   logic                 tx_tx_busy;
   logic                 tx_frame_done;
+  logic                 tx_crc_inserted;
   logic                 tx_fb_bist_busy;
   logic                 tx_fb_bist_done;
   logic [1:0]           tx_fb_bist_fail;
@@ -63,6 +65,7 @@ module txe #(
     .rst_n           (rst_tx_n),
     .tx_enable       (tx_enable),
     .aux_bit         (aux_bit),
+    .crc_error       (crc_error),
     .coef            (coef),
     .pcs_valid       (pcs_valid),
     .pcs_data        (pcs_data),
@@ -77,6 +80,7 @@ module txe #(
     .precoder_clear  (precoder_clear),
     .tx_busy         (tx_tx_busy),
     .frame_done      (tx_frame_done),
+    .crc_inserted    (tx_crc_inserted),
     .fb_bist_start   (fb_bist_start),
     .fb_bist_busy    (tx_fb_bist_busy),
     .fb_bist_done    (tx_fb_bist_done),
@@ -112,6 +116,7 @@ module txe #(
     .rst_tx_n        (rst_tx_n),
     .tx_enable       (tx_enable),
     .aux_bit         (aux_bit),
+    .crc_error       (crc_error),
     .coef            (coef),
     .gen_rd_data     (gen_rd_data),
     .fifo_full       (fifo_full),
@@ -125,6 +130,7 @@ module txe #(
     .tx_fifo_data    (tx_fifo_data),
     .tx_tx_busy      (tx_tx_busy),
     .tx_frame_done   (tx_frame_done),
+    .tx_crc_inserted (tx_crc_inserted),
     .tx_fb_bist_busy (tx_fb_bist_busy),
     .tx_fb_bist_done (tx_fb_bist_done),
     .tx_fb_bist_fail (tx_fb_bist_fail),

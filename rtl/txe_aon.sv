@@ -34,6 +34,7 @@ module txe_aon #(
   output logic                 rst_tx_n,
   output logic                 tx_enable,
   output logic                 aux_bit,
+  output logic                 crc_error,
   output logic [4*TAPS*12-1:0] coef,
   output logic [9*256-1:0]     gen_rd_data,
   output logic                 fifo_full,
@@ -48,6 +49,7 @@ module txe_aon #(
   input  logic [39:0]          tx_fifo_data,
   input  logic                 tx_tx_busy,
   input  logic                 tx_frame_done,
+  input  logic                 tx_crc_inserted,
   input  logic                 tx_fb_bist_busy,
   input  logic                 tx_fb_bist_done,
   input  logic [1:0]           tx_fb_bist_fail,
@@ -55,7 +57,7 @@ module txe_aon #(
 );
 
   localparam int BANKS = 9;
-  localparam int CLAMP_WIDTH = 63;
+  localparam int CLAMP_WIDTH = 64;
 
   // resets
   logic rst_core_n;
@@ -71,6 +73,7 @@ module txe_aon #(
   logic [39:0]            clamped_fifo_data;
   logic                   clamped_tx_busy;
   logic                   clamped_frame_done;
+  logic                   clamped_crc_inserted;
   logic                   clamped_fb_bist_busy;
   logic                   clamped_fb_bist_done;
   logic [1:0]             clamped_fb_bist_fail;
@@ -116,6 +119,12 @@ module txe_aon #(
   // FIFO read side
   logic        fifo_read_valid;
   logic [39:0] fifo_read_data;
+
+  // DAC test level, clk_reg to clk_dac
+  logic [3:0]  test_transfer_force;
+  logic [9:0]  test_transfer_level;
+  logic        test_transfer_toggle;
+  logic        test_taken_toggle;
 
   // resets, each synchronised to its clock
   assign tx_reset_request_n = rst_n & pmc_tx_rst_n;
@@ -163,11 +172,11 @@ module txe_aon #(
     .WIDTH (CLAMP_WIDTH)
   ) u_clamp (
     .iso      (pmc_iso),
-    .data_in  ({tx_scan_out, tx_fb_bist_fail, tx_fb_bist_done, tx_fb_bist_busy,
+    .data_in  ({tx_crc_inserted, tx_scan_out, tx_fb_bist_fail, tx_fb_bist_done, tx_fb_bist_busy,
                 tx_frame_done, tx_tx_busy, tx_fifo_data, tx_fifo_push, tx_gen_rd_addr,
                 tx_gen_rd_en, tx_pcs_ready}),
-    .data_out ({clamped_scan_out, clamped_fb_bist_fail, clamped_fb_bist_done, clamped_fb_bist_busy,
-                clamped_frame_done, clamped_tx_busy, clamped_fifo_data, clamped_fifo_push, clamped_gen_rd_addr,
+    .data_out ({clamped_crc_inserted, clamped_scan_out, clamped_fb_bist_fail, clamped_fb_bist_done,
+                clamped_fb_bist_busy, clamped_frame_done, clamped_tx_busy, clamped_fifo_data, clamped_fifo_push, clamped_gen_rd_addr,
                 clamped_gen_rd_en, clamped_pcs_ready})
   );
 
@@ -176,22 +185,26 @@ module txe_aon #(
 
   // register port
   txe_regif u_regif (
-    .clk_reg           (clk_reg),
-    .rst_reg_n         (rst_reg_n),
-    .clk_core          (clk_core),
-    .rst_core_n        (rst_core_n),
-    .reg_req           (reg_req),
-    .reg_we            (reg_we),
-    .reg_addr          (reg_addr),
-    .reg_wdata         (reg_wdata),
-    .reg_ack           (reg_ack),
-    .reg_rdata         (reg_rdata),
-    .access_valid      (access_valid),
-    .access_write      (access_write),
-    .access_address    (access_address),
-    .access_write_data (access_write_data),
-    .access_done       (access_done),
-    .access_read_data  (access_read_data)
+    .clk_reg              (clk_reg),
+    .rst_reg_n            (rst_reg_n),
+    .clk_core             (clk_core),
+    .rst_core_n           (rst_core_n),
+    .reg_req              (reg_req),
+    .reg_we               (reg_we),
+    .reg_addr             (reg_addr),
+    .reg_wdata            (reg_wdata),
+    .reg_ack              (reg_ack),
+    .reg_rdata            (reg_rdata),
+    .access_valid         (access_valid),
+    .access_write         (access_write),
+    .access_address       (access_address),
+    .access_write_data    (access_write_data),
+    .access_done          (access_done),
+    .access_read_data     (access_read_data),
+    .test_transfer_force  (test_transfer_force),
+    .test_transfer_level  (test_transfer_level),
+    .test_transfer_toggle (test_transfer_toggle),
+    .test_taken_toggle    (test_taken_toggle)
   );
 
   txe_sync u_iso_sync (
@@ -215,11 +228,13 @@ module txe_aon #(
     .tx_enable_field   (tx_enable_field),
     .tx_clock_enable   (tx_clock_enable),
     .aux_bit           (aux_bit),
+    .crc_error         (crc_error),
     .coef              (coef),
     .tx_idle           (tx_idle),
     .iso               (iso_sync),
     .tx_busy           (clamped_tx_busy),
     .frame_done        (clamped_frame_done),
+    .crc_inserted      (clamped_crc_inserted),
     .fifo_idle         (fifo_idle),
     .underflow         (underflow),
     .fb_bist_start     (fb_bist_start),
@@ -317,12 +332,16 @@ module txe_aon #(
   );
 
   txe_outstage u_outstage (
-    .clk        (clk_dac),
-    .rst_n      (rst_dac_n),
-    .word_valid (fifo_read_valid),
-    .word       (fifo_read_data),
-    .dac_sym    (dac_sym),
-    .echo_sym   (echo_sym)
+    .clk                  (clk_dac),
+    .rst_n                (rst_dac_n),
+    .word_valid           (fifo_read_valid),
+    .word                 (fifo_read_data),
+    .test_transfer_force  (test_transfer_force),
+    .test_transfer_level  (test_transfer_level),
+    .test_transfer_toggle (test_transfer_toggle),
+    .test_taken_toggle    (test_taken_toggle),
+    .dac_sym              (dac_sym),
+    .echo_sym             (echo_sym)
   );
 
 endmodule

@@ -24,12 +24,14 @@ module txe_csr #(
   output logic                 tx_enable_field,
   output logic                 tx_clock_enable,
   output logic                 aux_bit,
+  output logic                 crc_error,
   output logic [4*TAPS*12-1:0] coef,
   output logic                 tx_idle,
 
   input  logic                 iso,
   input  logic                 tx_busy,
   input  logic                 frame_done,
+  input  logic                 crc_inserted,
   input  logic                 fifo_idle,
   input  logic                 underflow,
 
@@ -165,6 +167,18 @@ module txe_csr #(
     end
   end
 
+  // One-shot CRC error, armed by a CTRL write and cleared by the next CRC insertion. An arming
+  // in the cycle of an insertion wins over the clear, so it hits the next frame.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      crc_error <= 1'b0;
+    end else if (write_access && select_ctrl && access_write_data[3]) begin
+      crc_error <= 1'b1;
+    end else if (crc_inserted) begin
+      crc_error <= 1'b0;
+    end
+  end
+
   // coefficients, taps above TAPS not implemented
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -276,7 +290,7 @@ module txe_csr #(
   always_comb begin
     case (access_address)
       ADDRESS_ID: status_select = IDENTIFIER;
-      ADDRESS_CTRL: status_select = {29'd0, aux_bit, tx_clock_enable, tx_enable_field};
+      ADDRESS_CTRL: status_select = {28'd0, crc_error, aux_bit, tx_clock_enable, tx_enable_field};
       ADDRESS_STATUS: status_select = {26'd0, bist_refused, fb_bist_busy, gen_bist_busy, write_pending, tx_busy, tx_idle};
       ADDRESS_UNDERFLOWS: status_select = {16'd0, underflow_count};
       ADDRESS_FRAMES: status_select = frame_count;

@@ -1,5 +1,7 @@
 // Framer: takes fifty 65-bit PCS blocks per frame, appends the auxiliary bit and the CRC-8,
 // scrambles all 3,259 frame bits and writes them as 64-bit words 0 to 50 of the fill buffer.
+// While crc_error is 1 the CRC's least significant bit is sent inverted, and crc_inserted marks
+// the cycle in which a CRC enters the scrambler.
 // Three stages: the block register, CRC and scrambler (65 bits a cycle), and the 65-to-64
 // gearbox whose register drives the buffer's write port. With transmission disabled no frame
 // starts, and an open frame is completed with idle control blocks, even if transmission is
@@ -9,6 +11,7 @@ module txe_framer (
   input  logic        rst_n,
   input  logic        tx_enable,
   input  logic        aux_bit,
+  input  logic        crc_error,
   input  logic        fifo_flush_busy,
   input  logic        hold,
   input  logic        swap,
@@ -19,6 +22,7 @@ module txe_framer (
   output logic [6:0]  write_address,
   output logic [63:0] write_data,
   output logic        frame_done,
+  output logic        crc_inserted,
   output logic        busy
 );
 
@@ -62,6 +66,7 @@ module txe_framer (
   logic [7:0]   crc;
   logic [7:0]   crc_block;
   logic [7:0]   crc_aux;
+  logic [7:0]   crc_sent;
   logic [8:0]   tail_bits;
   logic [64:0]  plain;
   logic [57:0]  history;
@@ -133,10 +138,13 @@ module txe_framer (
 
   // tail: auxiliary bit, then the CRC from its top bit down
   assign crc_aux = {crc[6:0], 1'b0} ^ ({8{crc[7] ^ aux_bit}} & 8'h07);
+  assign crc_sent = crc_aux ^ {7'd0, crc_error};
 
   for (genvar i = 0; i < 8; i++) begin : g_tail
-    assign tail_bits[1 + i] = crc_aux[7 - i];
+    assign tail_bits[1 + i] = crc_sent[7 - i];
   end
+
+  assign crc_inserted = block_valid & block_tail;
 
   assign tail_bits[0] = aux_bit;
 

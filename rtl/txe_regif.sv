@@ -3,6 +3,8 @@
 // synchronises before it copies the held access and runs it against the register map.
 // The clk_core side raises its acknowledge level with the read data held beside it; clk_reg
 // synchronises it, copies the read data to reg_rdata and raises reg_ack until reg_req drops.
+// DAC_TEST lives on this clk_reg side, written at the acknowledge edge, and a transfer copy
+// of it is handed to clk_dac by a toggle whose taken value comes back through a synchroniser.
 module txe_regif (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
@@ -21,8 +23,15 @@ module txe_regif (
   output logic [9:0]  access_address,
   output logic [31:0] access_write_data,
   input  logic        access_done,
-  input  logic [31:0] access_read_data
+  input  logic [31:0] access_read_data,
+
+  output logic [3:0]  test_transfer_force,
+  output logic [9:0]  test_transfer_level,
+  output logic        test_transfer_toggle,
+  input  logic        test_taken_toggle
 );
+
+  localparam logic [9:0] ADDRESS_DAC_TEST = 10'h00C;
 
   // clk_reg side
   logic        request_level;
@@ -31,6 +40,17 @@ module txe_regif (
   logic [31:0] hold_write_data;
   logic        acknowledge;
   logic        core_acknowledge_sync;
+
+  // DAC_TEST on clk_reg
+  logic        test_select;
+  logic        test_write;
+  logic [3:0]  test_force;
+  logic [9:0]  test_level;
+  logic [3:0]  test_force_next;
+  logic [9:0]  test_level_next;
+  logic [31:0] test_read_data;
+  logic        test_taken_sync;
+  logic        test_pending;
 
   // clk_core side
   logic        request_sync;
@@ -66,7 +86,7 @@ module txe_regif (
     end else if (!acknowledge) begin
       if (core_acknowledge_sync) begin
         acknowledge <= 1'b1;
-        reg_rdata <= core_read_data;
+        reg_rdata <= test_select ? test_read_data : core_read_data;
       end
     end else if (!reg_req) begin
       request_level <= 1'b0;
@@ -76,6 +96,45 @@ module txe_regif (
 
   // no acknowledge in a reset cycle
   assign reg_ack = acknowledge & rst_reg_n;
+
+  // DAC_TEST, written at the acknowledge edge
+  assign test_select = hold_address == ADDRESS_DAC_TEST;
+  assign test_write = request_level & !acknowledge & core_acknowledge_sync & hold_write & test_select;
+  assign test_read_data = {6'd0, test_level, 12'd0, test_force};
+
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      test_force <= 4'd0;
+      test_level <= 10'd0;
+    end else if (test_write) begin
+      test_force <= hold_write_data[3:0];
+      test_level <= hold_write_data[25:16];
+    end
+  end
+
+  // Transfer copy to clk_dac. It changes only while no transfer is pending, so clk_dac
+  // never copies it mid-change, even when clk_dac stops and restarts.
+  assign test_force_next = test_write ? hold_write_data[3:0] : test_force;
+  assign test_level_next = test_write ? hold_write_data[25:16] : test_level;
+  assign test_pending = test_taken_sync != test_transfer_toggle;
+
+  txe_sync u_test_taken_sync (
+    .clk      (clk_reg),
+    .data_in  (test_taken_toggle),
+    .data_out (test_taken_sync)
+  );
+
+  always_ff @(posedge clk_reg) begin
+    if (!rst_reg_n) begin
+      test_transfer_force <= 4'd0;
+      test_transfer_level <= 10'd0;
+      test_transfer_toggle <= 1'b0;
+    end else if (!test_pending && {test_force_next, test_level_next} != {test_transfer_force, test_transfer_level}) begin
+      test_transfer_force <= test_force_next;
+      test_transfer_level <= test_level_next;
+      test_transfer_toggle <= !test_transfer_toggle;
+    end
+  end
 
   txe_sync u_request_sync (
     .clk      (clk_core),

@@ -9,6 +9,7 @@ module txe_tx #(
   input  logic                 rst_n,
   input  logic                 tx_enable,
   input  logic                 aux_bit,
+  input  logic                 crc_error,
   input  logic [4*TAPS*12-1:0] coef,
   input  logic                 pcs_valid,
   input  logic [64:0]          pcs_data,
@@ -23,6 +24,7 @@ module txe_tx #(
   input  logic                 precoder_clear,
   output logic                 tx_busy,
   output logic                 frame_done,
+  output logic                 crc_inserted,
   input  logic                 fb_bist_start,
   output logic                 fb_bist_busy,
   output logic                 fb_bist_done,
@@ -88,6 +90,7 @@ module txe_tx #(
     .rst_n           (rst_n),
     .tx_enable       (tx_enable),
     .aux_bit         (aux_bit),
+    .crc_error       (crc_error),
     .fifo_flush_busy (fifo_flush_busy),
     .hold            (fb_bist_busy),
     .swap            (swap),
@@ -98,6 +101,7 @@ module txe_tx #(
     .write_address   (frame_write_address),
     .write_data      (frame_write_data),
     .frame_done      (frame_done),
+    .crc_inserted    (crc_inserted),
     .busy            (framer_busy)
   );
 

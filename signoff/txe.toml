@@ -239,6 +239,13 @@ scheme = "synchroniser"
 from = ["u_aon.u_csr.tx_enable_field", "u_aon.u_csr.tx_idle", "u_aon.u_outfifo.drain", "u_aon.u_outfifo.flush_acknowledge", "u_aon.u_outfifo.flush_request", "u_aon.u_outfifo.read_binary[4]", "u_aon.u_outfifo.read_epoch", "u_aon.u_outfifo.read_gray", "u_aon.u_outfifo.streaming", "u_aon.u_outfifo.underflow_toggle", "u_aon.u_outfifo.write_binary[4]", "u_aon.u_outfifo.write_gray", "u_aon.u_regif.core_acknowledge", "u_aon.u_regif.request_level"]
 reason = "TX_ENABLE, transmitter idle, drain, the flush handshake, the FIFO pointers (Gray), the expected epoch, the read side state, the underflow toggle and the register request and acknowledge levels, each through a two-stage txe_sync"
 
+# DAC_TEST handshake: the transfer toggle into clk_dac and the
+# taken toggle back into clk_reg, each through a two-stage txe_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_aon.u_regif.test_transfer_toggle", "u_aon.u_outstage.test_taken_toggle"]
+reason = "DAC_TEST transfer toggle (clk_reg to clk_dac) and taken toggle (clk_dac to clk_reg), each through a two-stage txe_sync"
+
 # Both resets are asserted asynchronously and released through a reset
 # synchroniser in each clock domain
 [[crossing]]
@@ -272,6 +279,13 @@ from = ["u_aon.u_outfifo.storage"]
 to = ["u_aon.u_outfifo.read_binary", "u_aon.u_outfifo.read_gray", "u_aon.u_outfifo.streaming", "u_aon.u_outstage.dac_sym", "u_aon.u_outstage.echo_sym"]
 reason = "FIFO words, written in clk_core and read in clk_dac only below the synchronised write pointer; the word's epoch tag decides whether the read side drops it"
 
+# The DAC_TEST transfer copy changes only while no transfer is pending
+[[crossing]]
+scheme = "qualified"
+from = ["u_aon.u_regif.test_transfer_force", "u_aon.u_regif.test_transfer_level"]
+to = ["u_aon.u_outstage.test_force", "u_aon.u_outstage.test_level"]
+reason = "DAC_TEST transfer copy, held in clk_reg while a transfer is pending and taken in clk_dac after the synchronised transfer toggle changes"
+
 # pmc_iso is the power controller's isolation level
 [[crossing]]
 scheme = "static"
@@ -290,3 +304,22 @@ reason = "reg_addr is a byte address of 32-bit registers and its two low bits ar
 [[fault]]
 patch = "tests/faults/staging_rule.patch"
 fails = "bench"
+
+# Bank BIST with one faulty cell in each bank in turn, and with none, so
+# that a comparator that misses its bank's fault fails
+[[extra_bench]]
+top = "txe_gen_bist_tb"
+files = ["tb/txe_gen_bist_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=gen_bist",
+  "+test=gen_bist +gen_fault=0:0:0:1",
+  "+test=gen_bist +gen_fault=1:37:101:0",
+  "+test=gen_bist +gen_fault=2:255:255:1",
+  "+test=gen_bist +gen_fault=3:128:64:0",
+  "+test=gen_bist +gen_fault=4:1:200:1",
+  "+test=gen_bist +gen_fault=5:254:17:0",
+  "+test=gen_bist +gen_fault=6:201:133:1",
+  "+test=gen_bist +gen_fault=7:90:7:0",
+  "+test=gen_bist +gen_fault=8:63:250:1",
+]

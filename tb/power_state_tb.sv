@@ -22,15 +22,23 @@ module power_state_tb;
   localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_FRAMES = 12'h010;
   localparam logic [11:0] ADDR_BIST_STATUS = 12'h024;
+  localparam logic [11:0] ADDR_DAC_TEST = 12'h030;
   localparam logic [11:0] ADDR_COEF = 12'h200;
   localparam logic [31:0] TX_ENABLE = 32'h1;
   localparam logic [31:0] TX_CLK_EN = 32'h2;
   localparam logic [31:0] AUX = 32'h4;
+  localparam logic [31:0] CRC_ERR = 32'h8;
 
   // Power-down bound of the specification, and the restore's domain reset in clk_core cycles
   localparam real IDLE_BOUND_NS = 900 * 1.111 + 4 * 10.0;
   localparam int RESTORE_RESET_CYCLES = 20;
   localparam real OFF_NS = 400.0;
+
+  // Pair D is held through power-down and restore at a level whose neighbouring bits differ. A
+  // DAC_TEST write reaches the ports within 6 clk_dac cycles of its acknowledge.
+  localparam int FORCED_PAIR = 3;
+  localparam logic [9:0] FORCED_LEVEL = 10'h155;
+  localparam logic [31:0] FORCED_SETTING = {6'h0, FORCED_LEVEL, 12'h0, 4'(1 << FORCED_PAIR)};
 
   logic clk_core = 1'b0;
   logic clk_dac = 1'b0;
@@ -223,19 +231,32 @@ module power_state_tb;
     pcs_data <= pcs_blocks[pcs_index < STREAM_BLOCKS ? pcs_index : 0];
   end
 
-  // DAC stream against the model's symbol words, one run from cleared history at a time
+  // DAC stream against the model's symbol words, one run from cleared history at a time. While
+  // the forced pair is masked its field is left out of the stream and held to the forced level.
   logic [39:0] symbols [MODEL_FRAMES * VECTORS];
+  logic [39:0] symbols_crc_error [FRAMES * VECTORS];
   int run_words = 0;
   int run_errors = 0;
   int runs = 0;
   logic [39:0] last_word = '0;
+  logic [39:0] stream_mask = '1;
+  bit forced_held = 1'b0;
+  int forced_cycles = 0;
+  wire [39:0] stream_word = dac_sym & stream_mask;
 
   always @(posedge clk_dac) begin
     if (watching) begin
       if (echo_sym !== dac_sym) begin
         fail($sformatf("echo_sym %h differs from dac_sym %h", echo_sym, dac_sym));
       end
-      if (dac_sym !== 40'h0) begin
+      if (forced_held) begin
+        forced_cycles++;
+        if (dac_sym[10*FORCED_PAIR +: 10] !== FORCED_LEVEL) begin
+          fail($sformatf("forced pair %0d carries %h, not the level %h", FORCED_PAIR, dac_sym[10*FORCED_PAIR +: 10],
+                         FORCED_LEVEL));
+        end
+      end
+      if (stream_word !== 40'h0) begin
         if (last_word === 40'h0) begin
           runs++;
           run_words = 0;
@@ -243,13 +264,13 @@ module power_state_tb;
         end
         if (run_words >= FRAMES * VECTORS) begin
           fail($sformatf("DAC word %h beyond the %0d frames of run %0d", dac_sym, FRAMES, runs));
-        end else if (dac_sym !== symbols[run_words] && run_errors < 5) begin
+        end else if (stream_word !== (symbols[run_words] & stream_mask) && run_errors < 5) begin
           run_errors++;
           fail($sformatf("DAC word %0d of run %0d is %h, model %h", run_words, runs, dac_sym, symbols[run_words]));
         end
         run_words++;
       end
-      last_word = dac_sym;
+      last_word = stream_word;
     end
   end
 
@@ -261,7 +282,7 @@ module power_state_tb;
     pcs_limit = BLOCKS * FRAMES;
     started = $realtime;
     while (!(runs == runs_before + 1 && pcs_index == pcs_limit && run_words == FRAMES * VECTORS
-             && dac_sym === 40'h0) && $realtime - started < 4000.0) begin
+             && stream_word === 40'h0) && $realtime - started < 4000.0) begin
       @(posedge clk_dac);
     end
     if (runs != runs_before + 1 || run_words != FRAMES * VECTORS || run_errors != 0) begin
@@ -329,6 +350,7 @@ module power_state_tb;
       taps = 6;
     end
     $readmemh($sformatf("tests/cases/sym_workload_t%0d.hex", taps), symbols);
+    $readmemh($sformatf("tests/cases/sym_crcerr_t%0d.hex", taps), symbols_crc_error, 0, FRAMES * VECTORS - 1);
     $display("note: TAPS %0d, %0d VDD_TX and %0d VDD flip-flops", taps, TX_FLOPS, AON_FLOPS);
 
     // traffic before power-down
@@ -336,9 +358,16 @@ module power_state_tb;
     send_frames("before power-down");
     first_runs = runs;
 
-    // power-down
+    // power-down, with one pair forced from here to the end of the traffic after restore
     reg_write(ADDR_CTRL, TX_CLK_EN | AUX);
     wait_idle("power-down");
+    stream_mask[10*FORCED_PAIR +: 10] = 10'h0;
+    reg_write(ADDR_DAC_TEST, FORCED_SETTING);
+    forced_held = 1'b1;
+
+    // a CRC error armed before power-down waits for the first frame after restore
+    reg_write(ADDR_CTRL, TX_CLK_EN | AUX | CRC_ERR);
+    reg_expect(ADDR_CTRL, TX_CLK_EN | AUX | CRC_ERR, 32'hF, "CTRL with the CRC error armed");
     @(negedge clk_reg);
     pmc_iso = 1'b1;
     @(negedge clk_reg);
@@ -357,6 +386,8 @@ module power_state_tb;
     reg_expect(ADDR_STATUS, 32'h1, 32'h3F, "STATUS while VDD_TX is off");
     reg_expect(ADDR_FRAMES, FRAMES, 32'hFFFF_FFFF, "FRAMES while VDD_TX is off");
     reg_expect(ADDR_BIST_STATUS, 32'h0, 32'hFFFF_FFFF, "BIST_STATUS while VDD_TX is off");
+    reg_expect(ADDR_DAC_TEST, FORCED_SETTING, 32'hFFFF_FFFF, "DAC_TEST while VDD_TX is off");
+    reg_expect(ADDR_CTRL, TX_CLK_EN | AUX | CRC_ERR, 32'hF, "CTRL while VDD_TX is off");
     #(OFF_NS);
     clamped = 0;
     for (int i = 0; i < CLAMPS; i++) begin
@@ -393,14 +424,33 @@ module power_state_tb;
     pmc_tx_rst_n = 1'b1;
     repeat (2) @(negedge clk_reg);
     pmc_iso = 1'b0;
+    reg_expect(ADDR_CTRL, TX_CLK_EN | AUX | CRC_ERR, 32'hF, "CTRL after restore");
+
+    // the first frame after restore carries the error, so the model's stream with it applies
+    for (int i = 0; i < FRAMES * VECTORS; i++) begin
+      symbols[i] = symbols_crc_error[i];
+    end
     reg_write(ADDR_CTRL, TX_CLK_EN | AUX | TX_ENABLE);
     send_frames("after restore");
+    reg_expect(ADDR_CTRL, TX_CLK_EN | AUX | TX_ENABLE, 32'hF, "CTRL after the frame with the CRC error");
     if (runs != first_runs + 1) begin
       fail($sformatf("%0d runs after restore, expected 1", runs - first_runs));
     end
     reg_write(ADDR_CTRL, TX_CLK_EN | AUX);
     wait_idle("after restore");
     reg_expect(ADDR_FRAMES, 2 * FRAMES, 32'hFFFF_FFFF, "FRAMES after restore");
+
+    // the forced pair returns to the idle symbol once DAC_TEST is cleared
+    reg_expect(ADDR_DAC_TEST, FORCED_SETTING, 32'hFFFF_FFFF, "DAC_TEST after restore");
+    forced_held = 1'b0;
+    reg_write(ADDR_DAC_TEST, 32'h0);
+    stream_mask = '1;
+    @(posedge clk_dac);
+    if (dac_sym !== 40'h0) begin
+      fail($sformatf("dac_sym %h after DAC_TEST is cleared", dac_sym));
+    end
+    $display("note: pair %0d held at level %h for %0d clk_dac cycles through power-down and restore", FORCED_PAIR,
+             FORCED_LEVEL, forced_cycles);
 
     if (errors == 0) begin
       $display("POWER PASS");
