@@ -154,8 +154,9 @@ clock-taps:
 # Own checks
 include checks.mk
 include upf.mk
+include upf_flat.mk
 
-# Continuous integration
+# Continuous integration and the release run
 include ci.mk
 include sims.mk
 include views.mk

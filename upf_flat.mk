@@ -8,7 +8,7 @@ UPF_FLAT_WORK ?= build/upf_flat/faults
 UPF_FLAT_FAULTS := $(sort $(wildcard tests/faults/flat_upf_*.patch))
 UPF_FLAT_TOOL = openroad -no_init -exit -threads $(UPF_FLAT_THREADS)
 
-.PHONY: upf-flat check-upf-flat check-upf-flat-fault check-upf-flat-both
+.PHONY: upf-flat check-upf-flat check-upf-flat-fault
 
 upf-flat:
 	@test -f $(UPF_FLAT_DB) || { echo "upf-flat: no database $(UPF_FLAT_DB)"; exit 1; }
@@ -47,24 +47,4 @@ check-upf-flat-fault:
 	    tail -20 $$work/check.log; status=1; \
 	  fi; \
 	done; \
-	exit $$status
-
-# Both releases' final databases, each with its own flat UPF and its own
-# fault runs; every part runs even when one before it fails
-UPF_FLAT_RELEASES = release-1.1=$(FINAL_RESULTS)/6_final.odb release-1.2=$(ECO1_RESULTS)/6_final.odb
-
-check-upf-flat-both:
-	@status=0; \
-	for release in $(UPF_FLAT_RELEASES); do \
-	  name=$${release%%=*}; \
-	  db=$${release#*=}; \
-	  if [ ! -f $$db ]; then \
-	    echo "check-upf-flat-both: $$name: no database $$db"; status=1; continue; \
-	  fi; \
-	  $(MAKE) --no-print-directory check-upf-flat UPF_FLAT_DB=$$db UPF_FLAT_OUT=build/upf_flat/$$name/txe_flat.upf \
-	    || { echo "check-upf-flat-both: $$name: the flat UPF fails its check"; status=1; }; \
-	  $(MAKE) --no-print-directory check-upf-flat-fault UPF_FLAT_DB=$$db UPF_FLAT_WORK=build/upf_flat/$$name/faults \
-	    || { echo "check-upf-flat-both: $$name: a planted fault is not caught"; status=1; }; \
-	done; \
-	if [ $$status -ne 0 ]; then echo "check-upf-flat-both: FAIL"; else echo "check-upf-flat-both: PASS"; fi; \
 	exit $$status

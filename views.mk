@@ -102,3 +102,11 @@ else
 	TXE_VIEW_MODE=$(VIEW_MODE) TXE_VIEW_CORNER=$(VIEW_CORNER) \
 	  $(VIEWS_RUN) RUN_SCRIPT=$(CURDIR)/scripts/views/check_$(VIEW_CHECK).tcl RUN_LOG_NAME_STEM=check_$(VIEW_CHECK)
 endif
+
+# The release's views: every view above, the spare map and the flat power
+# intent that the UPF check held to the same database
+.PHONY: views-release
+
+views-release: views
+	$(MAKE) spare-map SPARE_CHECK_DB=$(VIEWS_DB) SPARE_MAP=$(VIEWS)/spare_map.csv
+	$(MAKE) check-upf-flat UPF_FLAT_DB=$(VIEWS_DB) UPF_FLAT_OUT=$(VIEWS)/txe_flat.upf

@@ -432,9 +432,9 @@ Rebuilding the chain
 The databases of releases 1.1 to 1.4 repeat from their commits when these stay the same: the
 thread count (every release was built with ``NUM_CORES=14``), address-space randomisation off
 for release 1.1's ECO stage and ECO 1 (``setarch -R``, which ``make release-1.3`` and ``make
-release-1.4`` apply), the checkout at /work/main, and the installed tools (OpenROAD 26Q2, Yosys
-0.69, KLayout 0.30.8) with TMPDIR=/tmp. Under these, the rebuild of release-1.4 on another
-machine of the same kind wrote release 1.1's routed and final databases, release 1.2's and
+release-1.4`` apply), the same absolute checkout path as the release run's, and the
+installed tools (OpenROAD 26Q2, Yosys 0.69, KLayout 0.30.8) with TMPDIR=/tmp. Under these, the
+rebuild of release-1.4 on another machine of the same kind wrote release 1.1's routed and final databases, release 1.2's and
 release 1.3's final databases with the md5 of release 1.3's run (d55d046a, dc7411ad, 2ad81787,
 0d555329; runs/release-1.4.rst). Another checkout path or another
 environment was not tried, and with randomisation off the addresses that decide release 1.1's
