@@ -45,7 +45,7 @@ $(RESULTS)/4_3_route_repair.odb: $(RESULTS)/4_2_shift_hold.odb flow/route_repair
 	test -f $@
 
 grt: cts
-	$(MAKE) $(RESULTS)/4_3_route_repair.odb
+	$(MAKE) $(RESULTS)/4_4_spares.odb
 	$(ORFS) grt
 
 route: grt
@@ -153,6 +153,7 @@ clock-taps:
 
 # Own checks
 include checks.mk
+include spares.mk
 include upf.mk
 include upf_flat.mk
 

@@ -1404,13 +1404,13 @@ tree, whose sinks they join).
 Spare cells
 ===========
 
-Release 1.3 adds spare cells to release 1.2's final database, so that a later functional fix
-can be made by changing metal and via layers only. It is a base-layer ECO under the same rules
-as ECO 1: the files that build release 1.1's and release 1.2's databases stay as they are, the
-stage is a script on release 1.2's final database (eco/spare_edit.tcl, with
-eco/spare_groups.py and eco/spare.mk), and it has its own sign-off configuration,
-signoff/txe-spare.toml. No RTL changes, so the netlist gains the spares and their ties and
-nothing else.
+The block carries spare cells, so that a later functional fix can be made by changing metal
+and via layers only. Release 1.3 added them as a base-layer ECO on release 1.2's final
+database. The flow now places them itself, after the clock tree and its route repair and
+before global routing: the spare stage (flow/spares.tcl, with flow/spare_groups.py and
+spares.mk) reads 4_3_route_repair.odb and writes 4_4_spares.odb, which it also copies to
+4_cts.odb, where the flow's global route starts. No RTL changes, so the netlist gains the
+spares and their ties and nothing else.
 
 A group
 -------
@@ -1490,16 +1490,17 @@ Every placed standard cell must lie within 50 um (Manhattan, from its centre to 
 group's cell centres) of a group on its own supply. Groups inside the TX region are on VDD_TX;
 those in the bank channels, the always-on band under the banks and the east block are on VDD.
 
-eco/spare_groups.py derives the groups from the layout. It takes the end sites of every row and a point every
+flow/spare_groups.py derives the groups from the layout. It takes the end sites of every row and a point every
 2 um along every fourth row (1.08 um apart), each on the supply of its place, and candidate
 centres every 4 um among the points. It sweeps the rows column by column, and the westmost column with points not yet
 reached takes the candidate that reaches most of that column, then most points overall. Groups
 that others make redundant are dropped. The sweep runs from the west and from the east, and
 the one with fewer groups is kept. The plan gives each group a reach of 46 um, which leaves
 4 um for the spread of a group's cells around its centre. On release 1.2's final database, with the
-spares placed and every other cell locked (``make spare-plan``, which places them on the start
-database without routing), the farthest cell lies 45.6 um from a VDD_TX group and 47.4 um from
-a VDD group.
+spares placed and every other cell locked, the farthest cell lay 45.6 um from a VDD_TX group and
+47.4 um from a VDD group. The spare stage on the flow's 4_3_route_repair.odb of the current RTL
+gives the same groups and centres, and there the farthest cell lies 46.0 um from a VDD_TX group
+and 47.5 um from a VDD group.
 
 .. list-table::
    :header-rows: 1
@@ -1567,17 +1568,17 @@ channels. Groups by type:
      - 520
      - 926
 
-runs/spare-plan.png (``make spare-plan`` at a226662 on release 1.2's handed-off final
-database) shows the spares, green, and each group's 50 um reach against the layout.
+runs/spare-plan.png (drawn at a226662 from release 1.2's handed-off final database with the
+spares placed) shows the spares, green, and each group's 50 um reach against the layout.
 
 The stage
 ---------
 
-``make spare`` runs eco/spare_edit.tcl on release 1.2's final database:
+``make grt`` builds 4_4_spares.odb first, and the spare stage runs flow/spares.tcl on
+4_3_route_repair.odb:
 
-#. The groups are planned as above, and the fill is removed.
-#. The instances and the pins of every net are recorded, and an incremental global route
-   starts.
+#. The groups are planned as above.
+#. The instances and the pins of every net are recorded.
 #. Each group's spares and ties are created at its centre and tied. VDD_TX groups join the TX
    region's group, so that the legaliser keeps them inside the region, and the others stay
    outside it.
@@ -1585,21 +1586,28 @@ The stage
    away in x and 20 um in y).
 #. The supply pins follow the place (flow/supplies.tcl). The stage then holds each spare to its
    group's rail and counts them.
-#. The spares and tie nets are set dont_touch. The stage stops if any cell of the start moved
-   or if a net other than the tie nets has new pins.
-#. The incremental global route ends, and the detailed router routes the tie nets. It may
-   reroute neighbours where the new pins need access.
-#. Antennas are checked, the fill comes back, and the database, its parasitics and a timing
-   report under the functional flow constraints at both corners are written. A negative
-   setup or hold slack stops the stage, since the neighbours that the router moves can cost
-   some of release 1.2's small margins (hold +9.9 ps at FF).
+#. The spares are fixed, and they and their tie nets are set dont_touch. The stage stops if any
+   other cell moved or if a net other than the tie nets has new pins.
+#. The database is written as 4_4_spares.odb and copied to 4_cts.odb.
 
-``make spare-final`` then fills, reports and streams the result as the flow variant ``spare``.
-``make spare-repeat`` runs the stage again from the same start and compares every database by
-md5. The stage reads ``TXE_SPARE_IN`` (start database), ``TXE_SPARE_SDC`` (constraints for its
-timing report), ``TXE_SPARE_HOME`` (its working folder) and ``TXE_SPARE_OUT`` and
-``TXE_SPARE_OUT_SPEF``. Its counts, step times and the names of the cells it added go to
-reports/asap7/txe/spare/spare.txt.
+The stage routes nothing. The flow's global route lays the tie nets with every other net, and
+detailed routing, fill and extraction follow as for any cell. Since the spares are fixed, no
+later legalisation (flow/grt_repair.tcl and the ECO rounds) moves them, and
+flow/place_domains.tcl keeps every ``spare_tx`` cell in the TX region's group and every
+``spare_aon`` cell out of it. The dont_touch keeps the repairs from resizing, removing or
+buffering them. The tree builder stops on a dont_touch flip-flop (ODB-0370), so the stage
+must stay after the clock tree. ``TXE_SPARES_IN`` names another start database. The stage's
+counts, step times and the names of the cells it added go to
+reports/asap7/txe/base/4_4_spares.txt, and the groups to spare_groups.txt beside it.
+
+On the current RTL, with four threads, the stage took 100 s, 79 s of it in legalisation. It
+placed 926 cells in 24 groups, moved no other cell and changed no other net. The flow's global
+route from its database, with flow/grt_repair.tcl, ended with no overflow, and every spare
+kept its place, master, status, group, ties and rail (``make check-spares`` passes on
+5_1_grt.odb). Setup slack at SS after that stage's repair was -8.5 ps (TNS -126.6 ps, at the
+look-ahead registers of precoder 0), against +3.5 ps from the same 4_3_route_repair.odb without
+spares, so the ECO stage's repair on routed parasitics has that much more to do. Detailed
+routing and the ECO stage have not yet been run with the spares.
 
 Power intent and checks
 -----------------------
@@ -1614,7 +1622,12 @@ clock pin is on its own group's TIELO net (any other flip-flop off a chain or a 
 fails them), and scripts/sim/netlist_probes.py leaves such flip-flops out of the power-state
 testbench's lists and counts a used ``spare_tx`` flip-flop with VDD_TX.
 scripts/check_spares.tcl holds every spare to the rules above, and a committed spare map
-(name, cell, supply, group, place) joins the hand-off views.
+(name, cell, supply, group, place) joins the hand-off views. In spares.mk, ``make
+check-spares`` runs the check on ``SPARE_CHECK_DB`` (the final database by default), ``make
+check-spares-fault`` plants each fault of tests/faults/spare_*.tcl in a copy and expects its
+check to fail, and expects the spare check to fail on 4_3_route_repair.odb, which has no
+spares. CI builds no database past placement, so ``make spare-ci`` runs the stage on
+3_place.odb in the flow variant ``spare_ci`` and runs both targets on its result.
 
 Goals
 -----

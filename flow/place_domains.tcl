@@ -4,7 +4,8 @@
 # a repair buffer after either side's hierarchy): they join the group only if
 # everything they drive, through further buffers, is u_tx logic or a clamp's
 # data input. So a buffer between u_tx and a clamp stays in the TX region,
-# one after a clamp stays outside. Global
+# one after a clamp stays outside. Spare cells go by their name: spare_tx*
+# cells join the group and spare_aon* cells stay out of it. Global
 # placement leaves some always-on cells inside the region (drivers of u_tx
 # inputs, mostly); they are moved to the always-on rows just above it, and
 # TX cells left outside are moved to its nearest edge, since the legaliser
@@ -127,7 +128,9 @@ proc txe_assign_domains {} {
     if {[$master isBlock] || ![$master isCoreAutoPlaceable]} {
       continue
     }
-    if {[txe_is_buffer $inst] || (![txe_is_tx $inst] && ![txe_is_aon $inst])} {
+    if {[regexp {^spare_(tx|aon)[0-9]+_} [$inst getName] -> prefix]} {
+      set wanted [expr {$prefix eq "tx"}]
+    } elseif {[txe_is_buffer $inst] || (![txe_is_tx $inst] && ![txe_is_aon $inst])} {
       array unset visited
       set loads 0
       set feeds_tx [txe_feeds_tx_only $inst visited loads]

@@ -96,3 +96,16 @@ Note that the command counts a second testbench for mutants and coverage only. T
 does not run it, and at a release only ``txe_tb`` counts (the command reports 93.3% of the seed 3
 draw by the design's own bench alone). ``txe_tb`` already has the twelve runs that the command
 allows. The default draw and seed 2 were not run again.
+
+Release 2.0: ECO 1 and ECO 2 folded into the RTL
+------------------------------------------------
+
+``signoff run signoff/txe.toml --only coverage,mutants`` on the folded RTL at 99981e6 (run
+fold-mutants), with the bank BIST testbench as the configuration's second bench: lines 99.8%,
+branches 99.0%, mutants 29 of 30 (96.7%) and 19 of 20 (95.0%), by the design's own bench alone
+too, as release 1.4's. The survivors are 16 (``parity_words + 1`` with bit 2 inverted, the
+same change as 15 of the first draw above, under a new number) and 90 (above).
+
+``--only mutants --seed 3`` at the same commit (run fold-seed3): 29 of 30 (96.7%) and 19 of 20
+(95.0%) by txe_tb alone, survivors 1 and 103 (above). Mutant 5 is caught by txe_tb itself,
+whose bist run now plants a fault in every bank.

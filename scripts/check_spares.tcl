@@ -1,4 +1,4 @@
-# Spare cells and their ties on a database of release 1.3 or later (openroad; TXE_ODB names it)
+# Spare cells and their ties on a database from the spare stage on (openroad; TXE_ODB names it)
 
 proc fail_run {message} {
   puts "check_spares: cannot run: $message"

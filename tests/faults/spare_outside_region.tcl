@@ -39,5 +39,10 @@ if {$target eq ""} {
 
 set y [[$target getBBox] yMin]
 puts "spare_outside_region: [$chosen getName] moved from y = [$box yMin] to [$target getName] (y = $y), VDD pin on [[[$chosen findITerm VDD] getNet] getName]"
+# The spares are fixed, and a fixed cell cannot be moved, so it is placed
+# for the move and fixed again
+set status [$chosen getPlacementStatus]
+$chosen setPlacementStatus PLACED
 $chosen setLocation [$box xMin] $y
+$chosen setPlacementStatus $status
 write_db $::env(TXE_FAULT_ODB)

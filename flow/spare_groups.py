@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Spare group centres for each supply, so that every row point lies within
-the reach of a group of its own supply.
-
-The input holds one line per sample point of the standard-cell rows,
-'point X Y SUPPLY' in um. Centres are taken from the points on a coarser
-grid, so that each group sits on rows of its own supply. The choice sweeps
-across the rows column by column, from the west and from the east, drops
-groups that others make redundant, and keeps the sweep with fewer groups.
-"""
+"""Spare group centres by supply, from sample points of the rows."""
 
 import argparse
 import heapq
@@ -31,6 +23,8 @@ def read_points(path):
     return points
 
 
+# Every point must lie within reach of a centre of its own supply. Centres
+# are chosen among the points, so that each group sits on rows of its supply.
 def choose_centres(points, reach, pitch):
     # Candidates: points on a coarser grid in x, each with the points it reaches
     candidates = sorted({p for p in points if abs(p[0] / pitch - round(p[0] / pitch)) < 1e-6})
@@ -118,7 +112,7 @@ def main():
 
     with open(args.out, "w") as handle:
         handle.write("# Spare groups: name, supply, centre x and y (um), points that only it reaches;\n")
-        handle.write(f"# written by eco/spare_groups.py with a reach of {args.reach} um\n")
+        handle.write(f"# written by flow/spare_groups.py with a reach of {args.reach} um\n")
         handle.write("\n".join(lines) + "\n")
 
 

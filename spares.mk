@@ -1,14 +1,22 @@
-# Spare cells: their own check, its planted faults, the spare map and the CI run
+# Spare cells: the flow stage before global routing, its check, the planted faults and the spare map
 
-SPARE_CHECK_DB ?= $(SPARE_RESULTS)/6_final.odb
-SPARE_NONE_DB ?= $(SPARE_START)
-SPARE_FAULT_HOME ?= $(SPARE_HOME)/faults
-SPARE_MAP ?= $(SPARE_HOME)/spare_map.csv
+# The stage writes 4_4_spares.odb and copies it to 4_cts.odb, where the
+# flow's global route starts
+$(RESULTS)/4_4_spares.odb: $(RESULTS)/4_3_route_repair.odb flow/spares.tcl flow/spare_groups.py
+	rm -f $@
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=4_4_spares
+	test -f $@
+
+SPARE_WORK := $(CURDIR)/build/spares
+SPARE_CHECK_DB ?= $(FINAL_RESULTS)/6_final.odb
+SPARE_NONE_DB ?= $(RESULTS)/4_3_route_repair.odb
+SPARE_FAULT_HOME ?= $(SPARE_WORK)/faults
+SPARE_MAP ?= $(SPARE_WORK)/spare_map.csv
 SPARE_CHECK_THREADS ?= 2
 SPARE_CHECK = $(OPENROAD_CHECK) -threads $(SPARE_CHECK_THREADS)
 
 # Each planted fault with the check that must catch it
-SPARE_FAULTS = spare_functional_input:check_spares spare_outside_region:check_spares \
+SPARE_FAULTS ?= spare_functional_input:check_spares spare_outside_region:check_spares \
 	spare_group_removed:check_spares spare_clocked_flop:check_floorplan
 
 .PHONY: check-spares check-spares-fault spare-map spare-ci
@@ -21,6 +29,7 @@ check-spares:
 # fail on a database without spares.
 check-spares-fault:
 	@test -f $(SPARE_CHECK_DB) || { echo "check-spares-fault: no database $(SPARE_CHECK_DB)"; exit 1; }
+	@test -f $(SPARE_NONE_DB) || { echo "check-spares-fault: no database $(SPARE_NONE_DB)"; exit 1; }
 	@mkdir -p $(SPARE_FAULT_HOME)
 	@status=0; \
 	for entry in $(SPARE_FAULTS); do \
@@ -58,21 +67,22 @@ check-spares-fault:
 spare-map:
 	TXE_ODB=$(SPARE_CHECK_DB) TXE_SPARE_MAP=$(abspath $(SPARE_MAP)) $(SPARE_CHECK) scripts/views/spare_map.tcl
 
-# CI has no routed database, so the stage places and ties the spares on the
-# flow's placed database and stops before routing. The check must pass on
-# the result and fail on each planted fault, and on the placed database.
+# CI runs the flow through placement only, so the stage places and ties the
+# spares on the placed database, in a flow variant of its own. The check
+# must pass on the result and fail on each planted fault and on the placed
+# database.
 SPARE_CI_START ?= $(RESULTS)/3_place.odb
-SPARE_CI_HOME = $(SPARE_HOME)/ci
-SPARE_CI_DB = $(SPARE_CI_HOME)/placed.odb
+SPARE_CI_VARIANT := spare_ci
+SPARE_CI_DB := $(WORK_HOME)/results/asap7/txe/$(SPARE_CI_VARIANT)/4_4_spares.odb
 
-spare-ci: $(ECO1_FLOW)/.linked
-	mkdir -p $(SPARE_CI_HOME)
+spare-ci:
+	@test -f $(SPARE_CI_START) || { echo "spare-ci: no placed database $(SPARE_CI_START)"; exit 1; }
 	rm -f $(SPARE_CI_DB)
-	$(SPARE_ENV) TXE_SPARE_IN=$(SPARE_CI_START) TXE_SPARE_HOME=$(SPARE_CI_HOME) TXE_SPARE_PLACE_ONLY=1 TXE_SPARE_OUT=$(SPARE_CI_DB) \
-	  $(ORFS) FLOW_VARIANT=spare_ci TXE_FLOW=$(ECO1_FLOW) run RUN_SCRIPT=$(CURDIR)/eco/spare_edit.tcl RUN_LOG_NAME_STEM=5_0_spare_ci
+	TXE_SPARES_IN=$(SPARE_CI_START) \
+	  $(ORFS) FLOW_VARIANT=$(SPARE_CI_VARIANT) run RUN_SCRIPT=$(CURDIR)/flow/spares.tcl RUN_LOG_NAME_STEM=4_4_spares
 	test -f $(SPARE_CI_DB)
 	@status=0; \
 	$(MAKE) --no-print-directory check-spares SPARE_CHECK_DB=$(SPARE_CI_DB) || status=1; \
 	$(MAKE) --no-print-directory check-spares-fault SPARE_CHECK_DB=$(SPARE_CI_DB) SPARE_NONE_DB=$(SPARE_CI_START) \
-	  SPARE_FAULT_HOME=$(SPARE_CI_HOME)/faults || status=1; \
+	  SPARE_FAULT_HOME=$(SPARE_WORK)/ci_faults || status=1; \
 	exit $$status

@@ -1,11 +1,5 @@
-# Spare cells on release 1.2's final database: groups of spare gates and
-# flip-flops with their tie cells, placed in free sites around every other
-# cell, which stays locked; only the tie nets are routed.
-# TXE_SPARE_PLACE_ONLY=1 writes the database with the spares placed and
-# tied, before any routing, so that a placed database can carry them.
-source $::env(SCRIPTS_DIR)/load.tcl
+# Spare cells placed and tied before global routing, every other cell locked
 source $::env(TXE_FLOW)/plan.tcl
-source $::env(TXE_FLOW)/report_timing.tcl
 
 set steps {}
 set counts {}
@@ -16,17 +10,17 @@ proc step {name body} {
   uplevel 1 $body
   set seconds [expr {([clock milliseconds] - $start) / 1000.0}]
   lappend ::steps [list $name $seconds]
-  utl::report [format "spare: %s %.1f s" $name $seconds]
+  utl::report [format "spares: %s %.1f s" $name $seconds]
 }
 
 proc count {name value} {
   lappend ::counts [list $name $value]
-  utl::report "spare: $name $value"
+  utl::report "spares: $name $value"
 }
 
 # One group's cells: type, master, count. The flip-flop is the registers'
-# own scan type; the gates are RVT, the flavour of most of the logic. The
-# kit has no 2:1 mux, so AO22 with one of the inverters on the select
+# own scan type, and the gates are RVT, the flavour of most of the logic.
+# The kit has no 2:1 mux, so AO22 with one of the inverters on the select
 # stands in for it. The buffers also serve as hold delay for a new
 # flip-flop, which a metal-only change cannot get otherwise.
 set mix {
@@ -46,8 +40,7 @@ set mix {
 # so its groups carry the set twice
 set tx_units 2
 
-# Always-on groups beside the TX region also carry clamps, the AND2 of the
-# isolation clamps
+# Always-on groups beside the TX region also carry the clamp cell
 set clamp_mix {
   and2  AND2x2_ASAP7_75t_R 2
 }
@@ -58,22 +51,19 @@ set tie_high TIEHIx1_ASAP7_75t_R
 
 # A group reaches every cell within 50 um (Manhattan) of its centre. The
 # plan keeps 4 um of that for the spread of the group's cells around it.
-set reach_um 50.0
 set plan_reach_um 46.0
 set sample_x_um 2.0
 set candidate_pitch_um 4.0
 set sample_rows 4
 
+set input $::env(RESULTS_DIR)/4_3_route_repair.odb
+if {[info exists ::env(TXE_SPARES_IN)]} {
+  set input $::env(TXE_SPARES_IN)
+}
+set output $::env(RESULTS_DIR)/4_4_spares.odb
+
 step read {
-  source_env_var_if_exists PLATFORM_TCL
-  source $::env(SCRIPTS_DIR)/read_liberty.tcl
-  read_db $::env(TXE_SPARE_IN)
-  source $::env(PLATFORM_DIR)/setRC.tcl
-  set_wire_rc -clock -layer M5
-  source $::env(FASTROUTE_TCL)
-  set ::clock_tree_built 1
-  source $::env(TXE_SPARE_SDC)
-  set_propagated_clock [all_clocks]
+  read_db $input
 }
 
 set block [ord::get_db_block]
@@ -85,15 +75,16 @@ proc inside_tx {x y} {
   return [expr {$x > [$region xMin] && $x < [$region xMax] && $y > [$region yMin] && $y < [$region yMax]}]
 }
 
-# Sample points on the rows, each on the supply of its place, as the
-# supplies script gives it to the cells there: the end sites of every row,
-# and every 2 um along every fourth row
+# Sample points on the rows, each on the supply that flow/supplies.tcl
+# gives to a cell there: the end sites of every row, and every 2 um along
+# every fourth row
 step groups {
   set step_dbu [txe_dbu $sample_x_um]
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set half_site [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / 2}]
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set half_site [expr {[$site getWidth] / 2}]
   set core [$block getCoreArea]
-  set points_file $::env(TXE_SPARE_HOME)/points.txt
+  set points_file $::env(OBJECTS_DIR)/spare_points.txt
   set out [open $points_file w]
   set points 0
   foreach row [lsort -command {apply {{a b} {
@@ -121,8 +112,9 @@ step groups {
     }
   }
   close $out
-  set groups_file $::env(TXE_SPARE_HOME)/groups.txt
-  exec python3 $::env(TXE_ROOT)/eco/spare_groups.py --points $points_file --out $groups_file \
+
+  set groups_file $::env(REPORTS_DIR)/spare_groups.txt
+  exec python3 $::env(TXE_FLOW)/spare_groups.py --points $points_file --out $groups_file \
     --reach $plan_reach_um --pitch $candidate_pitch_um --prefix VDD_TX=tx --prefix VDD=aon >@ stdout
   set groups {}
   set file [open $groups_file]
@@ -160,10 +152,6 @@ proc group_mix {supply x y} {
   return $mix
 }
 
-step remove_fillers {
-  remove_fillers
-}
-
 # Every instance and the terminals of every signal net before the edits
 step snapshot {
   array set before {}
@@ -179,16 +167,9 @@ step snapshot {
   }
 }
 
-set place_only [expr {[info exists ::env(TXE_SPARE_PLACE_ONLY)] && $::env(TXE_SPARE_PLACE_ONLY) eq "1"}]
-if {!$place_only} {
-  step grt_start {
-    global_route -start_incremental
-  }
-}
-
-# Spares and ties: each group's cells start on its centre, every input on
-# the group's TIELO. The TIEHI is the group's free constant 1; its net has
-# no load yet, but it keeps the cell in the netlist view.
+# Each group's spares and ties start on its centre, every input on the
+# group's TIELO. The TIEHI is the group's free constant 1. Its net has no
+# load yet, but it keeps the cell in the netlist view.
 set spares {}
 set tie_nets {}
 array set by_type {}
@@ -200,12 +181,12 @@ step create {
     foreach {type master number} [concat [group_mix $supply $x $y] [list tielo $tie_low 1 tiehi $tie_high 1]] {
       set lib_cell [$db findMaster $master]
       if {$lib_cell eq "NULL"} {
-        error "spare: no master $master"
+        error "spares: no master $master"
       }
       for {set n 0} {$n < $number} {incr n} {
         set inst [odb::dbInst_create $block $lib_cell spare_${name}_${type}_$n]
         if {$inst eq "NULL"} {
-          error "spare: cannot create spare_${name}_${type}_$n"
+          error "spares: cannot create spare_${name}_${type}_$n"
         }
         $inst setLocation [txe_dbu $x] [txe_dbu $y]
         $inst setPlacementStatus PLACED
@@ -238,7 +219,8 @@ foreach key [lsort [array names by_type]] {
   count "cells $key" $by_type($key)
 }
 
-# Legalisation of the spares with every other cell locked
+# Legalisation of the spares alone. The VDD_TX groups are in the TX
+# region's group, so the legaliser keeps them inside it.
 step legalise {
   set locked {}
   foreach inst [$block getInsts] {
@@ -254,7 +236,7 @@ step legalise {
   check_placement -verbose
 }
 
-# Supply pins by place, then each spare checked against its group's rail
+# Supply pins by place, then each spare held to its group's rail
 step supplies {
   source $::env(TXE_FLOW)/supplies.tcl
   set on_vdd 0
@@ -264,10 +246,10 @@ step supplies {
     set wanted [expr {$prefix eq "tx" ? "VDD_TX" : "VDD"}]
     set net [[$inst findITerm VDD] getNet]
     if {$net eq "NULL" || [$net getName] ne $wanted} {
-      error "spare: [$inst getName] is not on $wanted"
+      error "spares: [$inst getName] is not on $wanted"
     }
     if {[[[$inst findITerm VSS] getNet] getName] ne "VSS"} {
-      error "spare: [$inst getName] is not on VSS"
+      error "spares: [$inst getName] is not on VSS"
     }
     if {$wanted eq "VDD_TX"} {
       incr on_vdd_tx
@@ -279,9 +261,13 @@ step supplies {
 count "spares on VDD_TX" $on_vdd_tx
 count "spares on VDD" $on_vdd
 
-# Kept as they are by later repairs
+# The spares are fixed, so that no later legalisation moves them, and
+# dont_touch with their tie nets, so that no repair resizes, removes or
+# buffers them. A dont_touch flip-flop stops the tree builder (ODB-0370),
+# so the stage runs after the clock tree.
 step dont_touch {
   foreach inst $spares {
+    $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
   }
   foreach net $tie_nets {
@@ -289,7 +275,7 @@ step dont_touch {
   }
 }
 
-# Cells moved and nets whose pins changed; only the tie nets should be new
+# Cells moved and nets whose pins changed; only the tie nets may be new
 step touched_nets {
   set moved 0
   foreach inst [$block getInsts] {
@@ -317,79 +303,19 @@ step touched_nets {
 count "cells moved" $moved
 count "nets with new pins" [llength $changed]
 if {$moved != 0 || [llength $changed] != [llength $tie_nets]} {
-  error "spare: $moved cells moved and [llength $changed] nets changed, against [llength $tie_nets] tie nets"
-}
-
-if {$place_only} {
-  write_db $::env(TXE_SPARE_OUT)
-  utl::report "spare: placed only, written to $::env(TXE_SPARE_OUT)"
-  exit
-}
-
-step grt_end {
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_spare.rpt
-}
-
-set drc_file $::env(REPORTS_DIR)/spare_drc.rpt
-set route_args [list -output_drc $drc_file -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-step detailed_route {
-  detailed_route {*}$route_args
-}
-set violations [drt::detailed_route_num_drvs]
-count "route violations" $violations
-set unrouted 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getTermCount] > 1} {
-    incr unrouted
-  }
-}
-count "nets unrouted" $unrouted
-if {$violations != 0 || $unrouted != 0} {
-  write_db $::env(RESULTS_DIR)/spare_failed.odb
-  error "spare: $violations routing violations, $unrouted nets unrouted"
-}
-
-step antennas {
-  set antennas [check_antennas -report_file $::env(REPORTS_DIR)/spare_antennas.log]
-}
-count "antenna violations" $antennas
-
-step fill {
-  filler_placement $::env(FILL_CELLS)
-  check_placement -verbose
-  source $::env(TXE_FLOW)/supplies.tcl
+  error "spares: $moved cells moved and [llength $changed] nets changed, against [llength $tie_nets] tie nets"
 }
 
 step write {
-  write_db $::env(TXE_SPARE_OUT)
+  write_db $output
+  file copy -force $output $::env(RESULTS_DIR)/4_cts.odb
 }
-
-step extract {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(TXE_SPARE_OUT_SPEF)
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(TXE_SPARE_OUT_SPEF)
-  }
-}
-
-step timing {
-  txe_report_timing spare
-}
-set setup_wns [sta::worst_slack -max]
-set hold_wns [sta::worst_slack -min]
-count "setup wns (ps)" [format %.1f $setup_wns]
-count "hold wns (ps)" [format %.1f $hold_wns]
 
 # Counts, step times and the spares
-set out [open $::env(REPORTS_DIR)/spare.txt w]
-puts $out "# Spare stage, written by eco/spare_edit.tcl"
-puts $out "input  $::env(TXE_SPARE_IN)"
+set out [open $::env(REPORTS_DIR)/4_4_spares.txt w]
+puts $out "# Spare stage, written by flow/spares.tcl"
+puts $out "input  $input"
+puts $out "output $output"
 foreach entry $counts {
   puts $out [format "%-28s %s" {*}$entry]
 }
@@ -405,9 +331,3 @@ foreach inst $spares {
   puts $out "added [$inst getName] [[$inst getMaster] getName]"
 }
 close $out
-
-# Neighbours that the router moved can cost the little margin that
-# release 1.2 has, so a negative slack stops the stage
-if {$setup_wns < 0 || $hold_wns < 0} {
-  error "spare: setup wns [format %.1f $setup_wns] ps, hold wns [format %.1f $hold_wns] ps after routing"
-}

@@ -106,7 +106,9 @@ Closed at head:
 - Mutant 5 of seed 3 (bank 0's BIST comparator stuck) by release: it survives releases 1.1
   and 1.2, whose bist run plants its fault in bank 6 only; in release 1.3 only the bank BIST
   testbench catches it, and that bench counts for mutants but not at a release; from release
-  1.4 on, txe_tb's bist run plants a fault in every bank and catches it.
+  1.4 on, txe_tb's bist run plants a fault in every bank and catches it. On the folded RTL
+  (run fold-seed3 at 99981e6) the seed 3 draw gives 29 of 30 by txe_tb alone, mutant 5 caught
+  and survivors 1 and 103.
 
 Open:
 - Release 2.0: the power revision, its flow run and its sign-off.
@@ -115,7 +117,7 @@ Open:
 - The SRAMs have typical-only views: timing through their pins at SS and FF, their power and
   their part of the static drop are estimates.
 - The drc check samples 133 of the die's 663 windows, and the stock markers are not judged.
-- Two mutants survive at seed 3 of release 1.4's RTL (1 and 103, runs/mutants.rst).
+- Two mutants survive at seed 3 of the folded RTL as of release 1.4's (1 and 103, runs/mutants.rst).
 - eco/eco2_drc.py of release 1.4 listed 6 router-checker markers of one changed net alone and
   63 between held nets alone on release 1.4's final database, which sign-off's routing check
   does not report; they were not examined one by one, and stay open in release 1.4's record.
@@ -153,6 +155,8 @@ goes to build/signoff_time.txt and the flow's stage times to build/stage_times.t
 | `make check-shift-write` | the proofs behind the multicycle paths into the banks' write data (`check-shift-write-fault`: each on its planted fault, which must fail) |
 | `make sims` | power-state, reset and scan flush simulations on the latest netlist |
 | `make views`, `make views-release` | hand-off views: GDS, LEF, netlist, SPEF, Liberty per mode and corner, SDC per mode; with the spare map and the flat power intent |
+| `make check-spares`, `make check-spares-fault`, `make spare-map` | the spare check on a database (the final one by default); each planted fault in tests/faults/spare_*.tcl, which must fail, and the check on a database without spares; the spare map |
+| `make spare-ci` | CI: the spare stage on the placed database, the spare check and its planted faults |
 | `make clock-taps` | report of the clk_core tree by tap on the final database |
 | `make picture-final`, `make picture-routed` | the final database's picture; the routed metal of the final GDS |
 | `make ci` | the CI run |
