@@ -160,4 +160,5 @@ include upf_flat.mk
 # Continuous integration and the release run
 include ci.mk
 include sims.mk
+include power.mk
 include views.mk

@@ -1285,6 +1285,10 @@ The project's own checks, each seen to fail once on a bad input:
 ECO 1: DAC test level
 =====================
 
+From release 2.0 on, DAC_TEST is part of the RTL, the constraints (constraints/func.sdc) and the
+testbench. This section records how release 1.2 built it as an ECO; its files stay in commit
+ce40a0b and later release commits.
+
 Release 1.2 adds DAC_TEST (see Output FIFO and output stage, DAC test level) as a functional ECO
 on release 1.1's signed final database. Release 1.1's RTL, constraints, flow scripts, Makefile
 rules and sign-off configuration stay as they are, so that make still rebuilds its database.
@@ -1632,7 +1636,9 @@ spares. CI builds no database past placement, so ``make spare-ci`` runs the stag
 Goals
 -----
 
-The goals in signoff/txe-spare.toml come from a routed dry run of the stage (``make
+Release 2.0 places the spares in its own flow, so its sign-off has no [frozen] table for them,
+and the spare check holds every rule above on the final database. Release 1.3's goals follow.
+The goals in signoff/txe-spare.toml (commit 11ab61c) come from a routed dry run of the stage (``make
 spare-final`` at 149e31c) on release 1.2's handed-off final database, before the stage's first
 run in a release. The dry run's router ended with no violation, the stage's timing on its
 extracted result was +30.2 ps of setup and +9.0 ps of hold at worst, and ``signoff run --only
@@ -1696,7 +1702,7 @@ the integrator):
   ``txe_clamp`` (the inverted ``pmc_iso``). The flat UPF then names it among the clamps, and
   the domain check, which knows clamps by their place in ``u_aon/u_clamp``, must be taught the
   new clamp's name.
-- Its sign-off configuration starts from release 1.3's final database and keeps ports, pins,
+- Its sign-off configuration starts from the released final database that it changes and keeps ports, pins,
   pin order, outline and base_layers (the same cells in the same places, fill too), and the
   layers V7, M8, V8 and M9 of the power grid. Its goals hold cells_added, cells_removed,
   cells_moved and cells_resized at 0. Its [frozen] except names the spares it uses, a new
@@ -1706,6 +1712,9 @@ the integrator):
 
 ECO 2: one-shot CRC error
 =========================
+
+From release 2.0 on, CTRL.CRC_ERR is part of the RTL and the testbench. This section records
+how release 1.4 built it as a metal-only change; its files stay in commit 0a57410.
 
 Release 1.4 adds CRC_ERR (see the interface, CRC error) as a metal-only change on release
 1.3's final database. No cell is added, removed, moved, resized or re-oriented, so the base

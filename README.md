@@ -157,6 +157,10 @@ goes to build/signoff_time.txt and the flow's stage times to build/stage_times.t
 | `make views`, `make views-release` | hand-off views: GDS, LEF, netlist, SPEF, Liberty per mode and corner, SDC per mode; with the spare map and the flat power intent |
 | `make check-spares`, `make check-spares-fault`, `make spare-map` | the spare check on a database (the final one by default); each planted fault in tests/faults/spare_*.tcl, which must fail, and the check on a database without spares; the spare map |
 | `make spare-ci` | CI: the spare stage on the placed database, the spare check and its planted faults |
+| `make power-estimate POWER_DB=<odb> POWER_OUT=<folder>` | own power estimate with OpenSTA at TT (not the sign-off figure): the stage's netlist simulated on the workload in Verilator, each pin's activity set from the steady-state window, placement parasitics unless `POWER_SPEF` names a SPEF; tables by group and by unit |
+| `make power-units POWER_TSV=<instances.tsv> POWER_DB=<odb>` | the sign-off power check's per-instance report summed by unit |
+| `make register-activity` | the RTL workload's share of cycles in which each register group changes, and the read buses' toggles |
+| `make power-faults` | each of the power scripts on a bad input, where it must fail |
 | `make clock-taps` | report of the clk_core tree by tap on the final database |
 | `make picture-final`, `make picture-routed` | the final database's picture; the routed metal of the final GDS |
 | `make ci` | the CI run |
