@@ -1191,6 +1191,419 @@ crossing as skew. With the short trees, hold repair under the shift constraints 
 three clocks are asynchronous, and their port budgets count from each clock's mean arrival at
 its registers, so the longer roots cost nothing there.
 
+Power
+=====
+
+Release 2.0 keeps the function, the clocks, the outline and the pins of release 1.4 and lowers
+its power. The figures below come from the sign-off command's power check on the folded RTL's
+first routed database (run base-fold, at 99981e6: the flow through detailed routing, 5_route.odb, without the ECO stage and without spare cells), whose RTL
+and flow are release 1.4's with ECO 1 and ECO 2 in the RTL. Release 1.4's own database was not
+kept, so the power report of a txe-eco2 run could not be read again. The check simulates the
+workload run of the testbench on the netlist and reads its activity at TT. Like every SRAM
+figure, the macro part is an estimate, since the SRAMs have typical-only views.
+
+.. list-table:: Power by group at TT on the workload (mW, run base-fold, sign-off's power check)
+   :header-rows: 1
+   :widths: 22 12 12 12 14 12
+
+   * - group
+     - internal
+     - switching
+     - leakage
+     - macro add
+     - total
+   * - clock network (637 cells)
+     - 4.331
+     - 2.022
+     - 0.021
+     -
+     - 6.374
+   * - sequential (4,291 flip-flops)
+     - 4.958
+     - 0.290
+     - 0.011
+     -
+     - 5.260
+   * - combinational
+     - 2.687
+     - 3.587
+     - 0.022
+     -
+     - 6.295
+   * - macros (11 SRAMs)
+     - 31.480
+     - 1.164
+     - 1.418
+     - 12.870
+     - 46.932
+   * - total
+     - 43.456
+     - 7.063
+     - 1.472
+     - 12.870
+     - 64.861
+
+Release 1.4 measured 64.989 mW (txe-eco2's recorded row); the run here has no spare cells and
+no ECO stage, and its leakage (1.472 mW) and macro power equal release 1.4's. The standard
+cells take 17.93 mW.
+
+.. list-table:: Power by unit (mW, the same run, ``make power-units``)
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - unit
+     - cells
+     - total
+   * - generator banks (with 1.43 mW a bank added)
+     - 2,055
+     - 37.184
+   * - frame buffers and their sequencer (the two SRAMs 4.977 and 4.976)
+     - 906
+     - 10.021
+   * - clock trunk and branches
+     - 643
+     - 6.374
+   * - precoders
+     - 26,660
+     - 5.010
+   * - LDPC slices
+     - 6,722
+     - 1.951
+   * - register port and CSR
+     - 4,848
+     - 0.941
+   * - FIFO
+     - 2,538
+     - 0.857
+   * - bank BIST
+     - 5,998
+     - 0.597
+   * - mapper and the hop to the precoders
+     - 1,896
+     - 0.571
+   * - framer
+     - 2,677
+     - 0.501
+   * - output stage
+     - 1,292
+     - 0.422
+   * - LDPC control
+     - 1,161
+     - 0.338
+   * - clamps, resets and synchronisers
+     - 192
+     - 0.086
+   * - scan, fill and other
+     - 142,003
+     - 0.009
+
+A cell without a unit in its name (a repair buffer, say) takes the unit of the loads it drives.
+
+Where the power goes
+--------------------
+
+Macros are most of the power. A ``fakeram7_256x256`` takes 1.345 pJ on each clock edge,
+whatever its enables, and the view gives two edges a cycle. At 900 MHz that is 2.42 mW a bank,
+and sign-off adds 1.43 mW a bank (power.macro_mw) so that each bank counts the 4.0 mW that the
+specification states. A ``fakeregfile_128x64`` has two clock pins, ``rclk`` and ``wclk``, and
+both run in every clk_tx cycle, so each frame buffer takes about 4.97 mW. The specification
+takes 1.5 mW a buffer, which assumes that a port is clocked only when it is used.
+
+Among the standard cells, the clock pins of the 4,290 flip-flops and the tree that drives them
+take most of the power, because only the TX branch has a clock gate. A flip-flop is clocked in
+every cycle whether its value changes or not. The table below gives, for each register group,
+the share of workload cycles (steady state, clk_core cycles unless noted) in which its value
+changes, from an RTL simulation of the workload run (``make register-activity``).
+
+.. list-table:: Register groups (RTL workload, 4,320 clk_core cycles of steady state, ``make register-activity``)
+   :header-rows: 1
+   :widths: 46 14 20
+
+   * - group
+     - flip-flops
+     - cycles in which it changes
+   * - precoders (look-ahead, loop and output registers)
+     - 784
+     - 77.8%
+   * - FIFO storage, 16 entries of 41 bits
+     - 656
+     - 88.9% for the whole, 5.6% an entry
+   * - slices' accumulators (sums, spill, information delay)
+     - 346
+     - 84.3%
+   * - slices' parity chain
+     - 328
+     - 16.2% (6 to 29% by slice)
+   * - framer data path (block, CRC, history, scrambled bits, residue, write word)
+     - 322
+     - 17.6%
+   * - CSR coefficients
+     - 288
+     - 0%
+   * - CSR staging register
+     - 256
+     - 0%
+   * - mapper word registers (coded and uncoded, current and next)
+     - 256
+     - 18.1% (8 to 45%)
+   * - register port (held request, access copies, read data)
+     - 183
+     - 0%
+   * - CSR read registers
+     - 130
+     - 0%
+   * - LDPC control, current and collected words
+     - 128
+     - 9.4% and 34.0%
+   * - bank controllers
+     - 117
+     - 52.8%
+   * - output stage (clk_dac)
+     - 95
+     - 84.2%
+   * - mapper control and the hop
+     - 111
+     - 33.7%
+   * - CSR counters and control
+     - 68
+     - 0.2%
+   * - LDPC control, other
+     - 52
+     - 52.9%
+   * - bank and frame-buffer BIST engines
+     - 45
+     - 0%
+
+The generator read bus toggles in 86.1% of the cycles and the banks are read in 85.8%. The
+frame buffers' read data toggle in 14.4% and 15.1% of the cycles, exactly the read cycles.
+
+Changes
+-------
+
+Every new clock gate is a ``txe_clkgate`` (an ICG of the kit), with its test enable on
+``scan_en`` as the TX branch's gate has, so that every chain shifts through every flip-flop in
+scan shift. An enable includes the domain's reset wherever the registers behind the gate have
+a synchronous reset, so that a reset acts in its first cycle as before. The registers keep
+their next-value logic, and the gate only removes the clock edges at which that logic would
+load the same value. This is the rule that the gate assertions check (see Proof).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 8 6 27 9 9 24
+
+   * - group
+     - flip-flops
+     - gates
+     - gate on when
+     - changes in
+     - saving (mW)
+     - covering test
+   * - frame buffer ports (``txe_sram_fb``), u_tx
+     - 2 SRAMs
+     - 4
+     - the port's read or write enable is 1 (one gate on ``rclk``, one on ``wclk``)
+     - reads 14.4 and 15.1%, writes about 10%
+     - 6.96
+     - every bench run, the frame-buffer BIST run with its planted cell fault
+   * - FIFO storage, one gate an entry, u_aon
+     - 656
+     - 16
+     - a push writes that entry, or reset
+     - about 5.6% an entry
+     - 1.47
+     - workload, stalls, drain, txoff and resets runs
+   * - CSR coefficients, one gate a pair
+     - 288
+     - 4
+     - a register write to the pair's coefficient block, or reset
+     - 0%
+     - 0.70
+     - registers and range runs
+   * - CSR staging register
+     - 256
+     - 1
+     - a staging write or the bank BIST's inversion (``staging_load``), or reset
+     - 0%
+     - 0.63
+     - genwrite and bist runs, the bank BIST testbench
+   * - CSR read registers
+     - 124
+     - 1
+     - a register read steps its pipeline, or reset
+     - 0%
+     - 0.30
+     - registers run
+   * - register port, clk_core side
+     - 75
+     - 1
+     - the synchronised request is taken, the access completes, or reset
+     - 0%
+     - 0.18
+     - registers run, resets run
+   * - framer data path (block, CRC, scrambler history, scrambled bits, residue, word index,
+       write address and data)
+     - 317
+     - 1
+     - a block is accepted or an idle block inserted, a block or scrambled word is valid, or
+       reset
+     - 17 to 18%
+     - 0.62
+     - every run that carries frames, drain run (idle blocks)
+   * - parity chain (each slice's chain, LDPC control's collected word)
+     - 399
+     - 10
+     - the swap loads the chain, the chain is shifting out (parity_busy), or reset
+     - 6 to 34%
+     - 0.66
+     - workload, stalls
+   * - LDPC control's current word
+     - 64
+     - 1
+     - the next word is consumed
+     - 9.4%
+     - 0.14
+     - workload
+   * - mapper word registers (coded and uncoded, current and next)
+     - 256
+     - 2
+     - the register's own load condition
+     - 8 to 45%
+     - 0.5
+     - workload, stalls, range
+   * - bank BIST and frame-buffer BIST engines
+     - 54
+     - 2
+     - the BIST is started or running, or reset
+     - 0%
+     - 0.13
+     - bist runs, the bank BIST testbench
+   * - bank BIST comparators' read data, u_aon
+     - none
+     - none
+     - isolation: each bank's read data passes an AND with the BIST's active flag before the
+       comparator, so the comparators hold while the encoder reads
+     - comparators switch in 86% of the cycles, used 0%
+     - about 0.45
+     - bist runs, the bank BIST testbench with a fault in each bank
+   * - generator banks (``txe_sram_gen``), u_aon
+     - 9 SRAMs
+     - 9
+     - the transmitter is not idle (STATUS.TX_IDLE is 0), a bank write is pending, the bank BIST
+       runs or starts, or reset
+     - always on in the workload
+     - 0 at the workload; up to 21.8 with the transmitter idle
+     - genwrite, bist, txoff and drain runs, the bank BIST testbench
+
+The savings are estimates from the own estimate after the tree (4_1_cts of run base-fold): a
+flip-flop whose clock edge is removed saves its clock pin, 1.13 uW at 900 MHz (the staging
+register's flip-flops, which never change in the workload), and its share of the leaf buffers
+below the gate, 1.37 uW a sink (553 BUFx12 leaves take 5.86 mW for 4,290 sinks). So a
+flip-flop gated off in a share g of the cycles saves about 2.5 uW times g. A gate costs about
+5 uW, the same as two gated flip-flops. The frame buffers' saving counts them at the
+specification's 1.5 mW each (see Goals), though their views give about 0.73 mW each once
+gated (0.13 mW of leakage and 2.42 mW a clock pin running in 14.8% of the cycles for reads and
+about 10% for writes).
+
+The bank BIST's comparators take 0.60 mW, nearly all of it the XOR and OR trees switching with
+the read bus in every encode cycle, while the BIST is idle. 2,304 AND gates at their inputs
+(about 200 um2) stop the trees, so about 0.45 mW is saved after the gates' own input loads.
+
+Together the standard cells save about 5.7 mW, and the frame buffers 6.96 mW as counted.
+
+A gate costs about as much as the clock pins of two flip-flops, since its latch and its output
+switch with the clock, and the tree above it does not shrink. A gate also adds a cell to the
+clock path of its registers. So a group gets a gate only if it has at least 16 flip-flops and
+holds its value in at least half of the workload's cycles. Smaller groups and busier ones stay
+on the free tree.
+
+Left out
+--------
+
+- Precoder look-ahead registers (400 flip-flops), the output stage's DAC and echo registers
+  (80, clk_dac) and the mapper's control: they change in 89% to 100% of the cycles, so a gate
+  saves less than it costs.
+- The slices' accumulators (sums, spill and the information bits' delay, about 470 flip-flops):
+  they change in 85% of the cycles, so gating them in a frame's 41 idle cycles saves about
+  0.12 mW after the gates' own cost. With the transmitter stopped, software clears
+  CTRL.TX_CLK_EN and the TX branch's gate stops them with the rest of u_tx.
+- The banks' clocks in a frame's idle cycles. The locked bank model drives its read data unknown
+  after a cycle with ``ce_in`` low, so that any use of stale bank data shows in simulation; a
+  clock stopped in those cycles would hold the data instead and hide such a use. The figure would
+  not move either, since each bank is counted at the specification's 4.0 mW. The banks' gates
+  therefore stop the clock only with the transmitter idle.
+- Data isolation of the 2,304-bit generator read bus ahead of the slices: it toggles in 86.1%
+  of the cycles and the banks are read in 85.8%, so it already holds outside the encode cycles,
+  and the slices use it in every cycle in which it changes. Only the BIST comparators ignore it
+  (see Changes). The frame buffers' read data toggles only on reads (14.4% and 15.1%).
+- Groups under 16 flip-flops (the banks' controllers, the DAC_TEST settings, the CTRL fields,
+  clk_reg registers at 100 MHz).
+- Threshold voltage: the flow keeps LVT first for flip-flops, ties and clock buffers, since the
+  900 MHz clock relies on them, and the leakage goal holds without a swap (leakage 1.47 mW). A
+  swap of LVT logic to RVT where slack allows is left for the ECO stage once release 2.0 has
+  routed figures; each swapped cell keeps its footprint, so it needs no new routing.
+
+Timing of the gates
+-------------------
+
+An ICG takes its enable through a latch that is open while the clock is low, so the enable
+must settle before the rising edge at the gate's own clock pin. A leaf gate sits one level
+above its registers, so the enable has about a cycle less the gate's clock-to-leaf time. Each
+enable below comes from registers on the same clock through at most a decode and a
+multiplexer, the same logic that already drives the registers' own load or the SRAM's enable
+pin. The sign-off command times the gating checks at SS and FF with the other paths. At FF the
+check is hold at the gate's falling edge, which these enables meet by launching from a rising
+edge. No enable depends on ``pmc_iso`` except through a clamp.
+
+The gates change the clock tree. The TX branch keeps its one gate at the top of the branch.
+Every other gate is a leaf gate: the trunk script takes its clock pin as a sink of the nearest
+tap, and the tree builder builds the net below it, so the gate stands where a leaf buffer of
+the free tree would stand. The frame buffers' and banks' gates drive the SRAM clock pins
+directly and are placed beside them; they take the place of the buffer that each SRAM clock
+pin now gets. The plan's clock-tree targets stand: clk_core insertion at most 300 ps and skew at
+most 50 ps at SS and FF, clk_dac and clk_reg within 30 ps of clk_core's mean.
+
+Scan, power-down and resets
+---------------------------
+
+In scan shift ``scan_en`` forces every gate on, so chain lengths and shift timing stay as in
+release 1.4. In capture the gates act on their functional enables, as the TX branch gate does.
+Gates in VDD_TX lose their latch state at power-down; the latch is transparent while the clock
+is low, so it holds a known value within half a cycle of power-on with the clock running and
+the domain in reset, and each such enable includes the TX-domain reset. The power-state netlist
+simulation covers the restore with every VDD_TX flip-flop and latch unknown. Gates in VDD on
+enables that come from VDD_TX take those enables through clamps, which hold them at 0 while
+``pmc_iso`` is set.
+
+Proof
+-----
+
+For each gate group a bound assertion file (tb/txe_gate_checks.sv, part of the testbench's
+files) checks in every clk edge of every bench run that the gate's enable is 1 whenever any
+register behind it would change: the register's ungated next value differs from its value.
+A gate that is on too often costs only power, so a mutant that forces an enable to 1 survives
+every functional test and is listed as equivalent. A mutant that forces it to 0 is caught by
+the assertion, and each assertion was seen to fail once on such a fault.
+
+Goals
+-----
+
+The project's own goals in signoff/txe.toml, beside the locked limits:
+
+- power_mw at most 57.0 mW at TT on the workload (release 1.4: 64.99).
+- Standard cells (power_mw less macro_power_mw) at most 16.27 mW: release 1.4's power_mw of
+  64.989 mW (txe-eco2's recorded row) less its macro power of 46.91 mW is 18.08 mW, and 90% of
+  that is 16.27 mW. The macro power is that of release 1.1's report (runs/signoff.rst), since
+  the SRAMs, their clocks and power.macro_mw are the same in every release up to 1.4. The
+  command gives no such figure, so an own script holds it on the sign-off report.
+- leakage_power_mw at most 1.501 mW, 2% above release 1.4's 1.472 mW.
+- The macros count at no less than the specification's loads: 4.0 mW a bank (power.macro_mw of
+  1.43 mW, as before) and 1.5 mW a frame buffer, whose add is the specification's 1.5 mW less
+  the lower of the two buffers' own power in the run that sets it.
+
+Expected: the macros from 46.93 to about 39.97 mW, the standard cells from 17.93 to about
+12.5 mW (spare cells add a little leakage), and power_mw about 52.5 mW. The static drop falls with the frame buffers' current,
+and the sign-off check still counts every SRAM at the specification's load.
+
 Verification
 ============
 
