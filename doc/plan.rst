@@ -1602,7 +1602,9 @@ The project's own goals in signoff/txe.toml, beside the locked limits:
 
 Expected: the macros from 46.93 to about 39.97 mW, the standard cells from 17.93 to about
 12.5 mW (spare cells add a little leakage), and power_mw about 52.5 mW. The static drop falls with the frame buffers' current,
-and the sign-off check still counts every SRAM at the specification's load.
+and the sign-off check still counts every SRAM at the specification's load. On the same run
+the static drop at these loads is 1.23% on VDD, 2.10% on VDD_TX (worst at frame buffer 1) and
+2.17% on VSS, against the limit of 2.4% (3% at 1.25 times the peak load).
 
 Verification
 ============

@@ -135,6 +135,9 @@ paths into the banks' write data (each also on its planted fault, where it must 
 sign-off on the placed database, the own checks that hold a placed database with the UPF
 check and its planted faults, and the spare stage on the placed database with the spare check
 and its planted faults. It prints one line a step with its time and `ci: N passed, M failed`.
+The CI of 7f122c9 passed its 7 steps in 15 min 4 s from a fresh clone with an empty HOME, on the
+development machine beside other runs (placement and the function checks side by side 11 min,
+early sign-off 73 s, placed checks 51 s, spare check 118 s); release 1.4's took 28 min.
 
 `make signoff NUM_CORES=14` builds release 2.0 from a clean checkout: the flow to GDS with
 its ECO stage, `signoff run signoff/txe.toml --record`, the netlist simulations, the own
