@@ -469,3 +469,123 @@ were found sound.
      - Wording fixed; 17 spares; the register map and frame format name CRC_ERR.
      - Reading of both documents.
      - Fixed in the documents
+
+Release 2.0: power
+==================
+
+The plan's Power section was read before its RTL by a reviewer who had no part in it, against
+the requirements, the rest of the plan, the interface specification, the RTL and the clock
+scripts, with the kit's ICG and buffer cells timed in OpenSTA at SS, TT and FF. PWR-R1 to
+PWR-R10 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 26 16 10
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+     - state
+   * - PWR-R1
+     - The clock scripts take every ICG on clk_core for a branch gate and move it to channel 2,
+       take every SRAM clock pin off its net (an SRAM gate's output net is then empty and
+       cts_prepare.tcl stops), hang SRAM pins on a register leaf below the gate's net (none
+       there, cts_finish.tcl stops), build no tree below a gate, and balance taps without the
+       sinks behind gates.
+     - serious
+     - Only u_aon/u_tx_clock_gate is a branch gate; a leaf gate's clock pin is a sink; an SRAM pin
+       driven by a gate stays on it; gated nets join -clk_nets; balancing and the clock tune
+       measure through gates (the plan, Gates and the clock tree).
+     - A flow run through the clock tree on the release 2.0 netlist, check_clocks at SS and FF,
+       sign-off clocks.
+     - Open
+   * - PWR-R2
+     - The wrapper's ICGx1_R on an SRAM clock pin takes 212 ps at SS (BUFx12: 35 ps) and slews
+       263 ps at TT: clk_core insertion 432 to 454 ps (bar 300), skew about 110 ps at SS and 69
+       ps at FF (bar 50), port skew of the framer's ``block`` register about 93 ps (bar 55.6),
+       and the coefficient-to-look-ahead path (+30.2 ps) about -40 ps.
+     - serious
+     - The clock stage sizes every leaf gate to its load in SLVT (ICGx4 to ICGx8DC, no slower than
+       the BUFx12 it replaces); a coefficient gate must launch no later than today's leaf.
+     - check_clocks at SS and FF with the SRAM pins; sign-off clocks (slew, port skew) and setup
+       in func and txoff at SS on the coefficient paths.
+     - Open
+   * - PWR-R3
+     - One gate for 256 to 399 flip-flops needs one more buffer level below it (about 28 ps at
+       SS), against 14.7 ps of insertion margin and 9.3 (SS) and 5.8 ps (FF) of skew margin.
+     - serious
+     - A gate drives at most about 65 flip-flops: one gate per register, word or entry (89
+       gates); the cost model uses the SLVT gate's own power (about 9 uW on, 1.6 uW off) and
+       its leakage (about 0.1 uW).
+     - As PWR-R2, and the sign-off power run (power_mw, leakage_power_mw).
+     - Open
+   * - PWR-R4
+     - Three gated groups load in every cycle: LDPC control's collected word after the last
+       parity write, the CSR read registers when a counter moves, and a slice chain that a
+       TX-domain reset stops mid-drain. Their ungated next value differs with the gate off, so
+       the gate assertions fail in the workload run.
+     - serious
+     - The collected word and the chains shift only while ``parity_busy`` is 1, the read
+       registers load only on a read step, and the enables use the same strobes (the plan,
+       Register changes that the gates need).
+     - Workload, registers and resets runs with the gate checks bound.
+     - Open
+   * - PWR-R5
+     - The banks' enables (through the clamped busy terms of TX_IDLE) and the FIFO entries'
+       (through the clamped push) change with ``pmc_iso`` at any phase of clk_core; inside the
+       gate's setup window a latch can pass a runt pulse to a bank whose ``ce_in`` is 1.
+     - serious
+     - No enable takes a clamped signal: the FIFO entry gates follow the write pointer, the bank
+       gates the bank controller's registered chip enable and a clk_core register of its own.
+     - Sign-off crossings and slack (no unsynchronised path into an ICG enable); the drain and
+       txoff runs.
+     - Open
+   * - PWR-R6
+     - The plan gave the enable check as hold at the falling edge. The kit's ICG checks setup and
+       hold at the rising edge of its clock pin; the hold case is an enable launched from an
+       earlier leaf, short by about 15 ps at FF with release 1.4's skew.
+     - lesser
+     - The plan gives the edge and the figures, and hold repair and sign-off cover every ENA pin.
+     - Sign-off hold at FF in func and shift.
+     - Fixed in the plan; run open
+   * - PWR-R7
+     - The frame buffers' enables had no reset term, so after VDD_TX power-on ``rclk`` and
+       ``wclk`` follow unknown flip-flops for about two cycles, against the plan's own rule.
+     - lesser
+     - Every VDD_TX gate's enable, the frame buffers' included, is on during the TX-domain
+       reset.
+     - Power-state netlist simulation.
+     - Open
+   * - PWR-R8
+     - The command replaces an enable mutant only by a proof, so "listed as equivalent" is not
+       what it does; a bind to a module that a netlist lacks is dropped without a message, so the
+       gate checks run on RTL only.
+     - lesser
+     - The plan says so; a check fails unless every bound checker reports itself in a bench run;
+       survivors that force an enable to 1 are listed in the mutant record.
+     - Mutants at the default draw and seed 3; a planted enable stuck at 0.
+     - Open
+   * - PWR-R9
+     - The standard-cell bound used 46.91 mW of macro power where the folded run measured 46.932
+       mW (16.27 against 16.25 mW), and the frame buffer's add depended on the run that it sets.
+     - lesser
+     - 16.25 mW; the add is derived from the view (0.73 mW gated, 0.77 mW added), and an own
+       script holds each frame buffer's row at 1.5 mW and each bank's at 4.0 mW.
+     - Sign-off power run with that script.
+     - Fixed in the plan; run open
+   * - PWR-R10
+     - "Every enable comes from registers" was false for the framer (``pcs_valid``) and the banks.
+     - lesser
+     - The plan gives the framer's budget (about 536 ps inside the block); the banks' enables are
+       registered (PWR-R5).
+     - Sign-off gating checks at SS.
+     - Fixed in the plan; run open
+
+Checked and found consistent: the frame buffers' and banks' arithmetic (4.97 mW a buffer
+ungated, about 0.73 mW gated, 2.42 mW a bank clock, 21.8 mW for nine idle banks), the savings
+model and totals (about 52.5 mW against 57.0), the comparators' isolation (about 200 um2 and
+3.7 uW of leakage at LVT), the models with a stopped clock, chain lengths in shift, the clamps
+in txoff, the TX branch gate in series with leaf gates, the FIFO word crossing, the staging
+register's multicycle path, and the static drop at the stated loads.

@@ -1401,41 +1401,42 @@ load the same value. This is the rule that the gate assertions check (see Proof)
    * - frame buffer ports (``txe_sram_fb``), u_tx
      - 2 SRAMs
      - 4
-     - the port's read or write enable is 1 (one gate on ``rclk``, one on ``wclk``)
+     - the port's read or write enable is 1 (one gate on ``rclk``, one on ``wclk``), or the
+       TX-domain reset
      - reads 14.4 and 15.1%, writes about 10%
      - 6.96
      - every bench run, the frame-buffer BIST run with its planted cell fault
    * - FIFO storage, one gate an entry, u_aon
      - 656
      - 16
-     - a push writes that entry, or reset
+     - the write pointer points at that entry (a push can write it)
      - about 5.6% an entry
-     - 1.47
+     - 1.40
      - workload, stalls, drain, txoff and resets runs
-   * - CSR coefficients, one gate a pair
+   * - CSR coefficients, one gate a coefficient
      - 288
-     - 4
-     - a register write to the pair's coefficient block, or reset
+     - 24
+     - a register write to that coefficient, or reset
      - 0%
      - 0.70
      - registers and range runs
-   * - CSR staging register
+   * - CSR staging register, one gate a word
      - 256
-     - 1
-     - a staging write or the bank BIST's inversion (``staging_load``), or reset
+     - 8
+     - a staging write to that word or the bank BIST's inversion, or reset
      - 0%
      - 0.63
      - genwrite and bist runs, the bank BIST testbench
-   * - CSR read registers
+   * - CSR read registers, one gate a register
      - 124
-     - 1
-     - a register read steps its pipeline, or reset
+     - 4
+     - a register read steps its pipeline, or reset (the registers now load only then)
      - 0%
      - 0.30
      - registers run
-   * - register port, clk_core side
+   * - register port, clk_core side (access copy, read data)
      - 75
-     - 1
+     - 2
      - the synchronised request is taken, the access completes, or reset
      - 0%
      - 0.18
@@ -1443,7 +1444,7 @@ load the same value. This is the rule that the gate assertions check (see Proof)
    * - framer data path (block, CRC, scrambler history, scrambled bits, residue, word index,
        write address and data)
      - 317
-     - 1
+     - 5
      - a block is accepted or an idle block inserted, a block or scrambled word is valid, or
        reset
      - 17 to 18%
@@ -1452,7 +1453,8 @@ load the same value. This is the rule that the gate assertions check (see Proof)
    * - parity chain (each slice's chain, LDPC control's collected word)
      - 399
      - 10
-     - the swap loads the chain, the chain is shifting out (parity_busy), or reset
+     - the swap loads the chain or it shifts out (``parity_busy``, on which the chain and the
+       collected word now shift), or reset
      - 6 to 34%
      - 0.66
      - workload, stalls
@@ -1465,7 +1467,7 @@ load the same value. This is the rule that the gate assertions check (see Proof)
      - workload
    * - mapper word registers (coded and uncoded, current and next)
      - 256
-     - 2
+     - 4
      - the register's own load condition
      - 8 to 45%
      - 0.5
@@ -1488,8 +1490,10 @@ load the same value. This is the rule that the gate assertions check (see Proof)
    * - generator banks (``txe_sram_gen``), u_aon
      - 9 SRAMs
      - 9
-     - the transmitter is not idle (STATUS.TX_IDLE is 0), a bank write is pending, the bank BIST
-       runs or starts, or reset
+     - the bank's registered chip enable is 1, or a clk_core register of the bank controller that
+       holds the clock on while TX_ENABLE is 1 or the transmitter is not idle, a bank write is
+       pending or the bank BIST runs (its inputs synchronised or registered in clk_core), or
+       reset
      - always on in the workload
      - 0 at the workload; up to 21.8 with the transmitter idle
      - genwrite, bist, txoff and drain runs, the bank BIST testbench
@@ -1500,9 +1504,9 @@ register's flip-flops, which never change in the workload), and its share of the
 below the gate, 1.37 uW a sink (553 BUFx12 leaves take 5.86 mW for 4,290 sinks). So a
 flip-flop gated off in a share g of the cycles saves about 2.5 uW times g. A gate costs about
 5 uW, the same as two gated flip-flops. The frame buffers' saving counts them at the
-specification's 1.5 mW each (see Goals), though their views give about 0.73 mW each once
-gated (0.13 mW of leakage and 2.42 mW a clock pin running in 14.8% of the cycles for reads and
-about 10% for writes).
+specification's 1.5 mW each (see Goals). A leaf gate in SLVT (ICGx8DC) takes about 9 uW with
+its clock on and 1.6 uW off, against 11.9 uW for the BUFx12 leaf that it replaces, and about
+0.1 uW of leakage, so even several hundred gates stay inside the leakage goal.
 
 The bank BIST's comparators take 0.60 mW, nearly all of it the XOR and OR trees switching with
 the read bus in every encode cycle, while the BIST is idle. 2,304 AND gates at their inputs
@@ -1510,11 +1514,11 @@ the read bus in every encode cycle, while the BIST is idle. 2,304 AND gates at t
 
 Together the standard cells save about 5.7 mW, and the frame buffers 6.96 mW as counted.
 
-A gate costs about as much as the clock pins of two flip-flops, since its latch and its output
-switch with the clock, and the tree above it does not shrink. A gate also adds a cell to the
-clock path of its registers. So a group gets a gate only if it has at least 16 flip-flops and
-holds its value in at least half of the workload's cycles. Smaller groups and busier ones stay
-on the free tree.
+A gate costs about as much as the clock pins of two flip-flops when its registers stay on the
+free tree around it. So a group gets gates only if it has at least 16 flip-flops and holds its
+value in at least half of the workload's cycles. Smaller groups and busier ones stay on the free
+tree. A group larger than a leaf (about 65 flip-flops) gets one gate per register, word or
+entry, so that each gate can drive its registers directly (see Gates and the clock tree).
 
 Left out
 --------
@@ -1545,44 +1549,82 @@ Left out
 Timing of the gates
 -------------------
 
-An ICG takes its enable through a latch that is open while the clock is low, so the enable
-must settle before the rising edge at the gate's own clock pin. A leaf gate sits one level
-above its registers, so the enable has about a cycle less the gate's clock-to-leaf time. Each
-enable below comes from registers on the same clock through at most a decode and a
-multiplexer, the same logic that already drives the registers' own load or the SRAM's enable
-pin. The sign-off command times the gating checks at SS and FF with the other paths. At FF the
-check is hold at the gate's falling edge, which these enables meet by launching from a rising
-edge. No enable depends on ``pmc_iso`` except through a clamp.
+An ICG takes its enable through a latch that is open while the clock is low, and the kit's
+cell checks the enable at the rising edge of its own clock pin: ENA setup is 61.5 ps at SS and
+27.7 ps at FF for ICGx1_ASAP7_75t_R, and its hold is negative (-12 to -50 ps). A gate's clock
+pin sits one level above its registers, so an enable has about a cycle less that level's delay
+and the setup. Every enable is formed from registers of the gate's own clock through at most a
+decode and a multiplexer, with one exception: the framer's gate takes ``pcs_valid``, whose 450
+ps input budget leaves about 1,111 - 450 - 33 - 62 - 30 = 536 ps inside the block. No enable
+takes a clamped signal or ``pmc_iso`` directly, because ``pmc_iso`` can rise at any phase of
+clk_core and a latch that sees its enable change inside the setup window can pass a runt
+pulse. The FIFO entries' gates therefore follow the write pointer (the entry it points at),
+not the clamped push, and the banks' gates follow the bank controller's own registers.
 
-The gates change the clock tree. The TX branch keeps its one gate at the top of the branch.
-Every other gate is a leaf gate: the trunk script takes its clock pin as a sink of the nearest
-tap, and the tree builder builds the net below it, so the gate stands where a leaf buffer of
-the free tree would stand. The frame buffers' and banks' gates drive the SRAM clock pins
-directly and are placed beside them; they take the place of the buffer that each SRAM clock
-pin now gets. The plan's clock-tree targets stand: clk_core insertion at most 300 ps and skew at
-most 50 ps at SS and FF, clk_dac and clk_reg within 30 ps of clk_core's mean.
+The hold side matters where an enable launches from a leaf that is earlier than the gate's own
+pin, for example an SRAM pin's gate beside a late leaf. Hold repair in the flow and the
+sign-off command's gating checks cover every ENA pin, in func and shift at SS and FF.
+
+Gates and the clock tree
+------------------------
+
+The TX branch keeps its one gate at the top of the branch. Every other gate is a leaf gate and
+stands where a leaf buffer of the free tree would stand. So a gate drives at most about 65
+flip-flops, the groups above are split by register or by entry, and each gate is placed at the
+centre of its registers. The clock stage sizes each leaf gate to its load in SLVT, as the
+clock buffers are (ICGx4 to ICGx8DC, 20 to 31 ps at SS against 28 to 35 ps for the BUFx12 that
+it replaces; ICGx1_R would take 212 ps on an SRAM clock pin and break the insertion bar). The
+frame buffers' and banks' gates drive their SRAM clock pins directly, beside the pins, in
+place of the buffer that each SRAM clock pin now gets.
+
+The clock scripts change with them. Only ``u_aon/u_tx_clock_gate`` is a branch gate. A leaf
+gate's clock pin is a sink of its branch like a flip-flop's, the net below it is built by the
+tree builder (the gated nets join ``-clk_nets``), an SRAM clock pin driven by a gate stays on
+it while the gate's own clock pin is hung on the nearest leaf, and the tap balancing and the
+ECO stage's clock tune measure sinks through the gates. The plan's clock-tree targets stand:
+clk_core insertion at most 300 ps and skew at most 50 ps at SS and FF, clk_dac and clk_reg
+within 30 ps of clk_core's mean, and every port register within the port skew bar. The worst
+setup path of release 1.4 runs from the coefficients to a precoder's look-ahead registers (+30.2
+ps at SS), so a coefficient gate must launch no later than the leaf buffer that it replaces.
 
 Scan, power-down and resets
 ---------------------------
 
 In scan shift ``scan_en`` forces every gate on, so chain lengths and shift timing stay as in
 release 1.4. In capture the gates act on their functional enables, as the TX branch gate does.
-Gates in VDD_TX lose their latch state at power-down; the latch is transparent while the clock
+Gates in VDD_TX lose their latch state at power-down. The latch is transparent while the clock
 is low, so it holds a known value within half a cycle of power-on with the clock running and
-the domain in reset, and each such enable includes the TX-domain reset. The power-state netlist
-simulation covers the restore with every VDD_TX flip-flop and latch unknown. Gates in VDD on
-enables that come from VDD_TX take those enables through clamps, which hold them at 0 while
-``pmc_iso`` is set.
+the domain in reset, and every VDD_TX gate's enable, the frame buffers' included, is on during
+the TX-domain reset. Every enable is on during the synchronous reset of the registers behind
+it. The power-state netlist simulation covers the restore with every VDD_TX flip-flop and
+latch unknown.
+
+Register changes that the gates need
+------------------------------------
+
+Three groups loaded a new value in every cycle whether they were used or not, so no enable
+could cover them without staying on. Their RTL now holds them outside their strobe, which
+changes no value seen at a port or a register:
+
+- LDPC control's collected word shifts only while ``parity_busy`` is 1.
+- Each slice's parity chain shifts only while ``parity_busy`` is 1 (the slices receive it) and
+  loads at the swap, as before.
+- The CSR read registers load only on a read step.
 
 Proof
 -----
 
-For each gate group a bound assertion file (tb/txe_gate_checks.sv, part of the testbench's
-files) checks in every clk edge of every bench run that the gate's enable is 1 whenever any
-register behind it would change: the register's ungated next value differs from its value.
-A gate that is on too often costs only power, so a mutant that forces an enable to 1 survives
-every functional test and is listed as equivalent. A mutant that forces it to 0 is caught by
-the assertion, and each assertion was seen to fail once on such a fault.
+For each gate a bound assertion file (tb/txe_gate_checks.sv, one of the testbench's files)
+checks at every rising edge of the gate's clock, in every RTL bench run, that the enable is 1
+whenever any register behind the gate would change: the register's ungated next value differs
+from its value. The netlist simulations keep no module boundary below u_tx and u_aon, so the
+bound checks run on RTL only, and a check that fails unless every bound checker reports itself
+once in a bench run shows that no bind was lost. A gate that is on too often costs only power,
+so a mutant that forces an enable to 1 can survive every functional test. The sign-off command
+replaces such a mutant only when its proof finishes, so it may stay a survivor, which the
+mutant record then lists as a gate enable that costs only power. A fault that forces an enable
+to 0 where a register must change fails the assertion, and each group's assertion is seen to
+fail once on such a planted fault.
 
 Goals
 -----
@@ -1590,15 +1632,19 @@ Goals
 The project's own goals in signoff/txe.toml, beside the locked limits:
 
 - power_mw at most 57.0 mW at TT on the workload (release 1.4: 64.99).
-- Standard cells (power_mw less macro_power_mw) at most 16.27 mW: release 1.4's power_mw of
-  64.989 mW (txe-eco2's recorded row) less its macro power of 46.91 mW is 18.08 mW, and 90% of
-  that is 16.27 mW. The macro power is that of release 1.1's report (runs/signoff.rst), since
-  the SRAMs, their clocks and power.macro_mw are the same in every release up to 1.4. The
-  command gives no such figure, so an own script holds it on the sign-off report.
+- Standard cells (power_mw less macro_power_mw) at most 16.25 mW: release 1.4's power_mw of
+  64.989 mW (txe-eco2's recorded row) less its macro power, 90% of the rest. Release 1.4's
+  report is gone, and its macro power is taken as the folded RTL's run gives it (46.932 mW),
+  the larger of that and release 1.1's 46.91 mW, so the bound is the tighter one: 0.9 x
+  (64.989 - 46.932) = 16.25 mW. The command gives no such figure, so an own script holds it on
+  the sign-off report.
 - leakage_power_mw at most 1.501 mW, 2% above release 1.4's 1.472 mW.
 - The macros count at no less than the specification's loads: 4.0 mW a bank (power.macro_mw of
-  1.43 mW, as before) and 1.5 mW a frame buffer, whose add is the specification's 1.5 mW less
-  the lower of the two buffers' own power in the run that sets it.
+  1.43 mW, as before) and 1.5 mW a frame buffer. A gated frame buffer's view gives 0.13 mW of
+  leakage and 2.42 mW a clock pin times the share of cycles in which that pin runs, reads 14.8%
+  and writes about 10%, so about 0.73 mW, and power.macro_mw adds 0.77 mW. An own script holds
+  each frame buffer's row of the sign-off report at 1.5 mW or more, and each bank's at 4.0 mW or
+  more.
 
 Expected: the macros from 46.93 to about 39.97 mW, the standard cells from 17.93 to about
 12.5 mW (spare cells add a little leakage), and power_mw about 52.5 mW. The static drop falls with the frame buffers' current,
