@@ -40,6 +40,7 @@ clocks12 96e06c9  clock report  --        --          --        --        --    
 clean13  (12)     signed off    +33.3     0           +5.0      0         pass   7,072
 clean14  6754382  routed        --        --          --        0         0      --
 clean15  (13)     signed off    +30.3     0           +4.9      0         pass   7,072
+base-fold (14)    routed        +3.5      0           +5.5      0         0      --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -85,5 +86,9 @@ threads through global routing.
 ECO stage's clamps held during its setup repair: slack from the whole sign-off run
 signoff-clean15 (setup at SS in func, hold at FF in shift), SIGNOFF PASS; every own check
 passes, the clock and UPF checks included. Release 1.1.
+(14) The folded RTL of release 2.0 (ECO 1 and ECO 2 in the RTL) at 99981e6, through detailed
+routing without the ECO stage and without spare cells (runs/base-fold.rst): slack from the
+flow's global-route report, DRC the router's violation count. Its power and drop are in the
+record.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.
