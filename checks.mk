@@ -71,3 +71,28 @@ check-shift-write-fault:
 	  fi; \
 	done; \
 	exit $$status
+
+# Release 2.0's power goals that sign-off has no figure for, on a sign-off
+# run's folder; the fault copy sets one frame buffer's row to 0.1 mW, which
+# must fail
+POWER_GOALS_RUN ?= build/signoff/txe
+POWER_GOALS_FAULT := $(CHECK_HOME)/power_goals_fault
+
+.PHONY: check-power-goals check-power-goals-fault
+
+check-power-goals:
+	python3 scripts/check_power_goals.py $(POWER_GOALS_RUN) signoff/txe.toml
+
+check-power-goals-fault:
+	@test -f $(POWER_GOALS_RUN)/power/instances.tsv || { echo "check-power-goals-fault: no $(POWER_GOALS_RUN)/power/instances.tsv"; exit 1; }
+	rm -rf $(POWER_GOALS_FAULT) && mkdir -p $(POWER_GOALS_FAULT)/power
+	cp $(POWER_GOALS_RUN)/report.json $(POWER_GOALS_FAULT)/
+	awk -F'\t' 'BEGIN { OFS = "\t" } $$2 == "fakeregfile_128x64" && !done { $$3 = 0; $$4 = 0; $$5 = 0; $$6 = 0.0001; done = 1 } { print }' \
+	  $(POWER_GOALS_RUN)/power/instances.tsv > $(POWER_GOALS_FAULT)/power/instances.tsv
+	@if python3 scripts/check_power_goals.py $(POWER_GOALS_FAULT) signoff/txe.toml > $(POWER_GOALS_FAULT)/check.log 2>&1; then \
+	  cat $(POWER_GOALS_FAULT)/check.log; echo "check-power-goals-fault: NOT caught"; exit 1; \
+	elif grep -q "^  frame buffer .* under" $(POWER_GOALS_FAULT)/check.log; then \
+	  echo "check-power-goals-fault: fails as it should: $$(grep -m1 '^  frame buffer' $(POWER_GOALS_FAULT)/check.log | sed 's/^ *//')"; \
+	else \
+	  cat $(POWER_GOALS_FAULT)/check.log; echo "check-power-goals-fault: failed for another reason"; exit 1; \
+	fi

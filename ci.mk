@@ -27,6 +27,7 @@ signoff: final
 	@status=0; \
 	: > $(SIGNOFF_TIMES); \
 	for part in "signoff_run:signoff run signoff/txe.toml -j $(NUM_CORES) --record" \
+	    "power_goals:$(MAKE) check-power-goals check-power-goals-fault" \
 	    "sims:$(MAKE) sims" \
 	    "checks:$(MAKE) -k checks" \
 	    "spares:$(MAKE) -k check-spares check-spares-fault" \
