@@ -63,6 +63,7 @@ module txe #(
   ) u_tx (
     .clk             (clk_tx),
     .rst_n           (rst_tx_n),
+    .scan_en         (scan_en),
     .tx_enable       (tx_enable),
     .aux_bit         (aux_bit),
     .crc_error       (crc_error),

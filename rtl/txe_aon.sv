@@ -106,6 +106,7 @@ module txe_aon #(
   logic [BANKS-1:0] bank_write_done;
 
   // bank BIST
+  logic             gen_bist_request;
   logic             gen_bist_start;
   logic             gen_bist_busy;
   logic             gen_bist_done;
@@ -189,6 +190,7 @@ module txe_aon #(
     .rst_reg_n            (rst_reg_n),
     .clk_core             (clk_core),
     .rst_core_n           (rst_core_n),
+    .scan_en              (scan_en),
     .reg_req              (reg_req),
     .reg_we               (reg_we),
     .reg_addr             (reg_addr),
@@ -218,6 +220,7 @@ module txe_aon #(
   ) u_csr (
     .clk               (clk_core),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .access_valid      (access_valid),
     .access_write      (access_write),
     .access_address    (access_address),
@@ -247,6 +250,7 @@ module txe_aon #(
     .write_bank        (write_bank),
     .write_address     (write_address),
     .write_done        (|bank_write_done),
+    .gen_bist_request  (gen_bist_request),
     .gen_bist_start    (gen_bist_start),
     .gen_bist_busy     (gen_bist_busy),
     .gen_bist_done     (gen_bist_done),
@@ -276,13 +280,17 @@ module txe_aon #(
     ) u_bank (
       .clk           (clk_core),
       .rst_n         (rst_core_n),
+      .scan_en       (scan_en),
       .scan_mode     (scan_mode),
+      .tx_enable     (tx_enable_field),
+      .tx_idle       (tx_idle),
       .read_enable   (clamped_gen_rd_en),
       .read_address  (clamped_gen_rd_addr),
       .write_pending (write_pending),
       .write_bank    (write_bank),
       .write_address (write_address),
       .write_done    (bank_write_done[b]),
+      .bist_request  (gen_bist_request),
       .bist_active   (bist_active),
       .bist_enable   (bist_enable),
       .bist_write    (bist_write),
@@ -298,6 +306,8 @@ module txe_aon #(
   ) u_gen_bist (
     .clk            (clk_core),
     .rst_n          (rst_core_n),
+    .scan_en        (scan_en),
+    .start_request  (gen_bist_request),
     .start          (gen_bist_start),
     .staging        (staging),
     .read_data      (gen_rd_data),
@@ -316,6 +326,7 @@ module txe_aon #(
     .clk_core       (clk_core),
     .rst_core_n     (rst_core_n),
     .rst_tx_n       (rst_tx_n),
+    .scan_en        (scan_en),
     .clk_dac        (clk_dac),
     .rst_dac_n      (rst_dac_n),
     .push           (clamped_fifo_push),

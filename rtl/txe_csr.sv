@@ -7,11 +7,14 @@
 // read; a bank command completes only in the cycle after its
 // bank has written, and a staging write waits while a bank write is pending or the bank BIST
 // runs, so the staging register never changes at a bank write edge or the edge before it.
+// Each coefficient, each staging word and each read register has its own clock gate, and the
+// read registers load only on a read step.
 module txe_csr #(
   parameter int TAPS = 6
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
 
   input  logic                 access_valid,
   input  logic                 access_write,
@@ -47,6 +50,7 @@ module txe_csr #(
   output logic [7:0]           write_address,
   input  logic                 write_done,
 
+  output logic                 gen_bist_request,
   output logic                 gen_bist_start,
   input  logic                 gen_bist_busy,
   input  logic                 gen_bist_done,
@@ -80,6 +84,7 @@ module txe_csr #(
   logic       select_stage;
   logic       select_bank_command;
   logic       select_coef;
+  logic       coefficient_write_access;
   logic [1:0]  coef_pair;
   logic [3:0]  coef_tap;
   logic [11:0] coef_read;
@@ -90,7 +95,6 @@ module txe_csr #(
   logic       bank_command_start;
   logic       bist_command;
   logic       encoder_stopped;
-  logic       gen_bist_request;
   logic       fb_bist_request;
   logic       gen_bist_refused;
   logic       fb_bist_accepted;
@@ -109,6 +113,24 @@ module txe_csr #(
   logic [11:0] coef_read_held;
   logic [31:0] status_read;
   logic [31:0] status_select;
+
+  logic [4*TAPS*12-1:0] coefficient_next;
+  logic [255:0]         staging_next;
+  logic [1:0]           coef_pair_held_next;
+  logic [47:0]          coef_by_pair_held_next;
+  logic                 read_from_stage_next;
+  logic                 read_from_coef_next;
+  logic [31:0]          stage_read_next;
+  logic [11:0]          coef_read_held_next;
+  logic [31:0]          status_read_next;
+  logic                 status_read_clock_enable;
+  logic                 status_read_clock;
+  logic                 stage_read_clock_enable;
+  logic                 stage_read_clock;
+  logic                 coefficient_pair_clock_enable;
+  logic                 coefficient_pair_clock;
+  logic                 coefficient_read_clock_enable;
+  logic                 coefficient_read_clock;
 
   // decode
   assign write_access = access_valid & access_write;
@@ -179,17 +201,30 @@ module txe_csr #(
     end
   end
 
-  // coefficients, taps above TAPS not implemented
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      coefficient <= '0;
-    end else if (write_access && select_coef) begin
-      for (int p = 0; p < 4; p++) begin
-        for (int k = 0; k < TAPS; k++) begin
-          if (coef_pair == 2'(p) && coef_tap == 4'(k)) begin
-            coefficient[(p*TAPS + k)*12 +: 12] <= access_write_data[11:0];
-          end
-        end
+  // coefficients, one gate each; taps above TAPS not implemented
+  assign coefficient_write_access = write_access & select_coef;
+
+  for (genvar c = 0; c < 4*TAPS; c++) begin : g_coefficient
+    logic coefficient_clock_enable;
+    logic coefficient_clock;
+    logic coefficient_write;
+
+    assign coefficient_write = coefficient_write_access & (coef_pair == 2'(c / TAPS)) & (coef_tap == 4'(c % TAPS));
+    assign coefficient_next[c*12 +: 12] = coefficient_write ? access_write_data[11:0] : coefficient[c*12 +: 12];
+    assign coefficient_clock_enable = coefficient_write | !rst_n;
+
+    txe_clkgate u_coefficient_clock_gate (
+      .clk         (clk),
+      .enable      (coefficient_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (coefficient_clock)
+    );
+
+    always_ff @(posedge coefficient_clock) begin
+      if (!rst_n) begin
+        coefficient[c*12 +: 12] <= 12'd0;
+      end else begin
+        coefficient[c*12 +: 12] <= coefficient_next[c*12 +: 12];
       end
     end
   end
@@ -210,17 +245,38 @@ module txe_csr #(
 
   assign coef = coefficient;
 
-  // staging register
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      staging <= 256'd0;
-    end else if (gen_bist_invert) begin
-      staging <= ~staging;
-    end else if (stage_write) begin
-      for (int i = 0; i < 8; i++) begin
-        if (stage_word == 3'(i)) begin
-          staging[32*i +: 32] <= access_write_data;
-        end
+  // staging register, one gate a word
+  for (genvar i = 0; i < 8; i++) begin : g_staging_word
+    logic staging_word_clock_enable;
+    logic staging_word_clock;
+    logic staging_word_write;
+
+    assign staging_word_write = stage_write & (stage_word == 3'(i));
+
+    always_comb begin
+      if (gen_bist_invert) begin
+        staging_next[32*i +: 32] = ~staging[32*i +: 32];
+      end else if (staging_word_write) begin
+        staging_next[32*i +: 32] = access_write_data;
+      end else begin
+        staging_next[32*i +: 32] = staging[32*i +: 32];
+      end
+    end
+
+    assign staging_word_clock_enable = gen_bist_invert | staging_word_write | !rst_n;
+
+    txe_clkgate u_staging_word_clock_gate (
+      .clk         (clk),
+      .enable      (staging_word_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (staging_word_clock)
+    );
+
+    always_ff @(posedge staging_word_clock) begin
+      if (!rst_n) begin
+        staging[32*i +: 32] <= 32'd0;
+      end else begin
+        staging[32*i +: 32] <= staging_next[32*i +: 32];
       end
     end
   end
@@ -302,26 +358,92 @@ module txe_csr #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_phase <= 2'd0;
-      coef_pair_held <= 2'd0;
-      coef_by_pair_held <= 48'd0;
+    end else if (read_step) begin
+      read_phase <= read_phase + 2'd1;
+    end else if (!access_valid || access_write || read_ready) begin
+      read_phase <= 2'd0;
+    end
+  end
+
+  // read registers load only on a read step, each group behind its own gate
+  assign status_read_next = read_step ? status_select : status_read;
+  assign read_from_stage_next = read_step ? select_stage : read_from_stage;
+  assign read_from_coef_next = read_step ? select_coef : read_from_coef;
+  assign status_read_clock_enable = read_step | !rst_n;
+
+  txe_clkgate u_status_read_clock_gate (
+    .clk         (clk),
+    .enable      (status_read_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (status_read_clock)
+  );
+
+  always_ff @(posedge status_read_clock) begin
+    if (!rst_n) begin
+      status_read <= 32'd0;
       read_from_stage <= 1'b0;
       read_from_coef <= 1'b0;
-      stage_read <= 32'd0;
-      coef_read_held <= 12'd0;
-      status_read <= 32'd0;
     end else begin
-      if (read_step) begin
-        read_phase <= read_phase + 2'd1;
-      end else if (!access_valid || access_write || read_ready) begin
-        read_phase <= 2'd0;
-      end
-      coef_pair_held <= coef_pair;
-      coef_by_pair_held <= coef_by_pair;
-      read_from_stage <= select_stage;
-      read_from_coef <= select_coef;
-      stage_read <= staging[32*stage_word +: 32];
-      coef_read_held <= coef_read;
-      status_read <= status_select;
+      status_read <= status_read_next;
+      read_from_stage <= read_from_stage_next;
+      read_from_coef <= read_from_coef_next;
+    end
+  end
+
+  assign stage_read_next = read_step ? staging[32*stage_word +: 32] : stage_read;
+  assign stage_read_clock_enable = read_step | !rst_n;
+
+  txe_clkgate u_stage_read_clock_gate (
+    .clk         (clk),
+    .enable      (stage_read_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (stage_read_clock)
+  );
+
+  always_ff @(posedge stage_read_clock) begin
+    if (!rst_n) begin
+      stage_read <= 32'd0;
+    end else begin
+      stage_read <= stage_read_next;
+    end
+  end
+
+  assign coef_pair_held_next = read_step ? coef_pair : coef_pair_held;
+  assign coef_by_pair_held_next = read_step ? coef_by_pair : coef_by_pair_held;
+  assign coefficient_pair_clock_enable = read_step | !rst_n;
+
+  txe_clkgate u_coefficient_pair_clock_gate (
+    .clk         (clk),
+    .enable      (coefficient_pair_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_pair_clock)
+  );
+
+  always_ff @(posedge coefficient_pair_clock) begin
+    if (!rst_n) begin
+      coef_pair_held <= 2'd0;
+      coef_by_pair_held <= 48'd0;
+    end else begin
+      coef_pair_held <= coef_pair_held_next;
+      coef_by_pair_held <= coef_by_pair_held_next;
+    end
+  end
+
+  assign coef_read_held_next = read_step ? coef_read : coef_read_held;
+  assign coefficient_read_clock_enable = read_step | !rst_n;
+
+  txe_clkgate u_coefficient_read_clock_gate (
+    .clk         (clk),
+    .enable      (coefficient_read_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coefficient_read_clock)
+  );
+
+  always_ff @(posedge coefficient_read_clock) begin
+    if (!rst_n) begin
+      coef_read_held <= 12'd0;
+    end else begin
+      coef_read_held <= coef_read_held_next;
     end
   end
 

@@ -2,9 +2,11 @@
 // elements are up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and up r0. A read and the
 // write after it take one cycle each, and each buffer has its own comparator one cycle behind
 // the read. A start is taken only while transmission is disabled and the datapath is idle.
+// The engine is clocked only from a start to its last compare.
 module txe_fb_bist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic        tx_enable,
   input  logic        pipeline_idle,
@@ -37,6 +39,18 @@ module txe_fb_bist (
   logic       advance;
   logic       compare;
   logic       compare_value;
+  logic       start_taken;
+
+  logic       running_next;
+  logic [2:0] element_next;
+  logic [6:0] address_next;
+  logic       write_phase_next;
+  logic       compare_next;
+  logic       compare_value_next;
+  logic       done_next;
+  logic [1:0] fail_next;
+  logic       buffer_bist_clock_enable;
+  logic       buffer_bist_clock;
 
   // element table
   always_comb begin
@@ -96,55 +110,90 @@ module txe_fb_bist (
   assign last_address = descending ? address == 7'd0 : address == 7'd127;
   assign advance = running && (write_phase || !has_read || !has_write);
 
-  always_ff @(posedge clk) begin
+  assign start_taken = start && !tx_enable && pipeline_idle && !busy;
+
+  // engine clock: a start, the test and its last compare, or reset
+  assign buffer_bist_clock_enable = start | busy | !rst_n;
+
+  txe_clkgate u_buffer_bist_clock_gate (
+    .clk         (clk),
+    .enable      (buffer_bist_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (buffer_bist_clock)
+  );
+
+  always_comb begin
+    running_next = running;
+    element_next = element;
+    address_next = address;
+    write_phase_next = write_phase;
+    if (start_taken) begin
+      running_next = 1'b1;
+      element_next = '0;
+      address_next = '0;
+      write_phase_next = 1'b0;
+    end else if (running) begin
+      write_phase_next = has_read && has_write && !write_phase;
+      if (advance && last_address) begin
+        element_next = element + 3'd1;
+        address_next = element == 3'd2 || element == 3'd3 ? 7'd127 : 7'd0;
+        if (element == 3'(ELEMENTS - 1)) begin
+          running_next = 1'b0;
+        end
+      end else if (advance) begin
+        address_next = descending ? address - 7'd1 : address + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge buffer_bist_clock) begin
     if (!rst_n) begin
       running <= 1'b0;
       element <= '0;
       address <= '0;
       write_phase <= 1'b0;
-    end else if (start && !tx_enable && pipeline_idle && !busy) begin
-      running <= 1'b1;
-      element <= '0;
-      address <= '0;
-      write_phase <= 1'b0;
-    end else if (running) begin
-      write_phase <= has_read && has_write && !write_phase;
-      if (advance && last_address) begin
-        element <= element + 3'd1;
-        address <= element == 3'd2 || element == 3'd3 ? 7'd127 : 7'd0;
-        if (element == 3'(ELEMENTS - 1)) begin
-          running <= 1'b0;
-        end
-      end else if (advance) begin
-        address <= descending ? address - 7'd1 : address + 7'd1;
-      end
+    end else begin
+      running <= running_next;
+      element <= element_next;
+      address <= address_next;
+      write_phase <= write_phase_next;
     end
   end
 
   // comparators
-  always_ff @(posedge clk) begin
+  assign compare_next = read_enable;
+  assign compare_value_next = read_value;
+
+  always_comb begin
+    done_next = done;
+    fail_next = fail;
+    if (start_taken) begin
+      done_next = 1'b0;
+      fail_next = '0;
+    end else begin
+      if (compare && read_data0 != {64{compare_value}}) begin
+        fail_next[0] = 1'b1;
+      end
+      if (compare && read_data1 != {64{compare_value}}) begin
+        fail_next[1] = 1'b1;
+      end
+      if (compare && !running) begin
+        done_next = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge buffer_bist_clock) begin
     if (!rst_n) begin
       compare <= 1'b0;
       compare_value <= 1'b0;
       done <= 1'b0;
       fail <= '0;
     end else begin
-      compare <= read_enable;
-      compare_value <= read_value;
-      if (start && !tx_enable && pipeline_idle && !busy) begin
-        done <= 1'b0;
-        fail <= '0;
-      end else begin
-        if (compare && read_data0 != {64{compare_value}}) begin
-          fail[0] <= 1'b1;
-        end
-        if (compare && read_data1 != {64{compare_value}}) begin
-          fail[1] <= 1'b1;
-        end
-        if (compare && !running) begin
-          done <= 1'b1;
-        end
-      end
+      compare <= compare_next;
+      compare_value <= compare_value_next;
+      done <= done_next;
+      fail <= fail_next;
     end
   end
 

@@ -6,6 +6,7 @@
 module txe_fbuf_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // framer writes
   input  logic        frame_write_enable,
@@ -114,6 +115,8 @@ module txe_fbuf_ctrl (
 
   txe_sram_fb u_buffer0 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[0]),
     .read_address  (read_address[0]),
     .read_data     (read_data[0]),
@@ -124,6 +127,8 @@ module txe_fbuf_ctrl (
 
   txe_sram_fb u_buffer1 (
     .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .read_enable   (read_enable[1]),
     .read_address  (read_address[1]),
     .read_data     (read_data[1]),

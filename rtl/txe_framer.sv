@@ -5,10 +5,12 @@
 // Three stages: the block register, CRC and scrambler (65 bits a cycle), and the 65-to-64
 // gearbox whose register drives the buffer's write port. With transmission disabled no frame
 // starts, and an open frame is completed with idle control blocks, even if transmission is
-// enabled again before it is complete.
+// enabled again before it is complete. The data registers of each stage sit behind clock gates
+// that open when the stage takes a block or a word.
 module txe_framer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        tx_enable,
   input  logic        aux_bit,
   input  logic        crc_error,
@@ -79,6 +81,26 @@ module txe_framer (
   logic [49:0]  residue;
   logic [113:0] shifted;
 
+  logic [64:0]  block_next;
+  logic [7:0]   crc_next;
+  logic [57:0]  history_next;
+  logic [64:0]  scrambled_bits_next;
+  logic [5:0]   word_index_next;
+  logic [49:0]  residue_next;
+  logic [6:0]   write_address_next;
+  logic [63:0]  write_data_next;
+
+  logic         framer_block_clock_enable;
+  logic         framer_block_clock;
+  logic         framer_scrambler_clock_enable;
+  logic         framer_scrambler_clock;
+  logic         framer_scrambled_clock_enable;
+  logic         framer_scrambled_clock;
+  logic         framer_gearbox_clock_enable;
+  logic         framer_gearbox_clock;
+  logic         framer_write_word_clock_enable;
+  logic         framer_write_word_clock;
+
   // block acceptance
   assign pcs_ready = ready & rst_n & !fifo_flush_busy;
   assign slot = !closed && taken != BLOCKS && !hold;
@@ -122,12 +144,28 @@ module txe_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The enable takes pcs_valid through accept, the one gate enable with an input port in it.
+  always_comb begin
     if (accept) begin
-      block <= pcs_data;
+      block_next = pcs_data;
     end else if (insert_idle) begin
-      block <= IDLE_BLOCK;
+      block_next = IDLE_BLOCK;
+    end else begin
+      block_next = block;
     end
+  end
+
+  assign framer_block_clock_enable = take | !rst_n;
+
+  txe_clkgate u_framer_block_clock_gate (
+    .clk         (clk),
+    .enable      (framer_block_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (framer_block_clock)
+  );
+
+  always_ff @(posedge framer_block_clock) begin
+    block <= block_next;
   end
 
   // CRC-8 of one block
@@ -148,13 +186,13 @@ module txe_framer (
 
   assign tail_bits[0] = aux_bit;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      crc <= '0;
-    end else if (block_valid && block_tail) begin
-      crc <= '0;
+  always_comb begin
+    if (block_valid && block_tail) begin
+      crc_next = '0;
     end else if (block_valid) begin
-      crc <= crc_block;
+      crc_next = crc_block;
+    end else begin
+      crc_next = crc;
     end
   end
 
@@ -174,13 +212,33 @@ module txe_framer (
   end
 
   // history: all ones after reset, then carried across frames
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      history <= '1;
-    end else if (block_valid && block_tail) begin
-      history <= {scrambled[8:0], history[57:9]};
+  always_comb begin
+    if (block_valid && block_tail) begin
+      history_next = {scrambled[8:0], history[57:9]};
     end else if (block_valid) begin
-      history <= scrambled[64:7];
+      history_next = scrambled[64:7];
+    end else begin
+      history_next = history;
+    end
+  end
+
+  // CRC and scrambler state
+  assign framer_scrambler_clock_enable = block_valid | !rst_n;
+
+  txe_clkgate u_framer_scrambler_clock_gate (
+    .clk         (clk),
+    .enable      (framer_scrambler_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (framer_scrambler_clock)
+  );
+
+  always_ff @(posedge framer_scrambler_clock) begin
+    if (!rst_n) begin
+      crc <= '0;
+      history <= '1;
+    end else begin
+      crc <= crc_next;
+      history <= history_next;
     end
   end
 
@@ -194,10 +252,25 @@ module txe_framer (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (block_valid) begin
-      scrambled_bits <= block_tail ? {56'd0, scrambled[8:0]} : scrambled;
+      scrambled_bits_next = block_tail ? {56'd0, scrambled[8:0]} : scrambled;
+    end else begin
+      scrambled_bits_next = scrambled_bits;
     end
+  end
+
+  assign framer_scrambled_clock_enable = block_valid | !rst_n;
+
+  txe_clkgate u_framer_scrambled_clock_gate (
+    .clk         (clk),
+    .enable      (framer_scrambled_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (framer_scrambled_clock)
+  );
+
+  always_ff @(posedge framer_scrambled_clock) begin
+    scrambled_bits <= scrambled_bits_next;
   end
 
   // gearbox: block k starts at bit k of word k, so every block closes one word
@@ -205,28 +278,61 @@ module txe_framer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      word_index <= '0;
-      residue <= '0;
       write_enable <= 1'b0;
       frame_done <= 1'b0;
     end else begin
       write_enable <= scrambled_valid;
       frame_done <= scrambled_valid & scrambled_tail;
-      if (scrambled_valid && scrambled_tail) begin
-        word_index <= '0;
-        residue <= '0;
-      end else if (scrambled_valid) begin
-        word_index <= word_index + 6'd1;
-        residue <= shifted[113:64];
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scrambled_valid) begin
-      write_address <= {1'b0, word_index};
-      write_data <= shifted[63:0] | {14'd0, residue};
+  always_comb begin
+    if (scrambled_valid && scrambled_tail) begin
+      word_index_next = '0;
+      residue_next = '0;
+    end else if (scrambled_valid) begin
+      word_index_next = word_index + 6'd1;
+      residue_next = shifted[113:64];
+    end else begin
+      word_index_next = word_index;
+      residue_next = residue;
     end
+  end
+
+  assign framer_gearbox_clock_enable = scrambled_valid | !rst_n;
+
+  txe_clkgate u_framer_gearbox_clock_gate (
+    .clk         (clk),
+    .enable      (framer_gearbox_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (framer_gearbox_clock)
+  );
+
+  always_ff @(posedge framer_gearbox_clock) begin
+    if (!rst_n) begin
+      word_index <= '0;
+      residue <= '0;
+    end else begin
+      word_index <= word_index_next;
+      residue <= residue_next;
+    end
+  end
+
+  // buffer write word
+  assign write_address_next = scrambled_valid ? {1'b0, word_index} : write_address;
+  assign write_data_next = scrambled_valid ? (shifted[63:0] | {14'd0, residue}) : write_data;
+  assign framer_write_word_clock_enable = scrambled_valid | !rst_n;
+
+  txe_clkgate u_framer_write_word_clock_gate (
+    .clk         (clk),
+    .enable      (framer_write_word_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (framer_write_word_clock)
+  );
+
+  always_ff @(posedge framer_write_word_clock) begin
+    write_address <= write_address_next;
+    write_data <= write_data_next;
   end
 
   assign busy = taken != 6'd0 || closed || block_valid || scrambled_valid || write_enable;

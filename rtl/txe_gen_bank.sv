@@ -2,13 +2,18 @@
 // port while it runs. Otherwise an encoder read takes it, and a pending register write waits
 // for a cycle without a read and without a staging load. The write data pins take the staging
 // register directly as a multicycle path (setup 2, hold 2), which holds because the staging
-// register is never loaded at a write edge or the edge before, as the assertion checks.
+// register is never loaded at a write edge or the edge before, as the assertion checks. The
+// macro clock is gated off only while the transmitter is idle and no write or BIST is under way.
 module txe_gen_bank #(
   parameter int BANK = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         scan_mode,
+
+  input  logic         tx_enable,
+  input  logic         tx_idle,
 
   input  logic         read_enable,
   input  logic [7:0]   read_address,
@@ -18,6 +23,7 @@ module txe_gen_bank #(
   input  logic [7:0]   write_address,
   output logic         write_done,
 
+  input  logic         bist_request,
   input  logic         bist_active,
   input  logic         bist_enable,
   input  logic         bist_write,
@@ -40,6 +46,10 @@ module txe_gen_bank #(
   logic       sram_write;
   logic       macro_write;
   logic [7:0] sram_address;
+
+  logic       clock_hold;
+  logic       bank_clock_enable;
+  logic       bank_clock;
 
   assign write_request = write_pending & (write_bank == 4'(BANK));
   assign write_start = write_request & !write_issued & !bist_active & !read_enable & !staging_load;
@@ -94,8 +104,28 @@ module txe_gen_bank #(
   // the staging multicycle path holds in the shift mode too
   assign macro_write = sram_write & !scan_mode;
 
+  // Macro clock: on with the transmitter enabled or busy, a write pending or issued, or the BIST
+  // starting or running. The hold term lags its inputs by a cycle, so the registered chip enable
+  // is in the enable too, and the macro never sees ce_in at 1 on a removed edge.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clock_hold <= 1'b1;
+    end else begin
+      clock_hold <= tx_enable | !tx_idle | write_request | write_issued | bist_request | bist_active;
+    end
+  end
+
+  assign bank_clock_enable = sram_enable | clock_hold | !rst_n;
+
+  txe_clkgate u_bank_clock_gate (
+    .clk         (clk),
+    .enable      (bank_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clock)
+  );
+
   txe_sram_gen u_sram (
-    .clk          (clk),
+    .clk          (bank_clock),
     .chip_enable  (sram_enable),
     .write_enable (macro_write),
     .address      (sram_address),

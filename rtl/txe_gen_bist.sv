@@ -4,12 +4,16 @@
 // Each bank has its own comparator and sticky fail bit, and a read is compared two cycles after
 // it was issued, when the macro output holds its data. The staging register reaches the
 // comparators along the whole bank row as a two-cycle path: no compare falls in the cycle after
-// an inversion, which the assertion below checks.
+// an inversion, which the assertion below checks. The engine's clock runs only from a start
+// request to the end of the test, and the read data enter the comparators through AND gates
+// with busy, so the comparators hold while the encoder reads the banks.
 module txe_gen_bist #(
   parameter int BANKS = 9
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
+  input  logic                 start_request,
   input  logic                 start,
   input  logic [255:0]         staging,
   input  logic [BANKS*256-1:0] read_data,
@@ -45,6 +49,18 @@ module txe_gen_bist #(
   logic       element_last;
   logic [255:0] expected;
 
+  logic       bank_bist_clock_enable;
+  logic       bank_bist_clock;
+  logic       busy_next;
+  logic       done_next;
+  logic       in_gap_next;
+  logic [1:0] gap_count_next;
+  logic [2:0] element_next;
+  logic [7:0] address_next;
+  logic       second_operation_next;
+  logic [1:0] compare_delay_next;
+  logic       invert_previous_next;
+
   assign has_read = element != 3'd0;
   assign has_write = element != LAST_ELEMENT;
   assign descending = element >= 3'd3;
@@ -52,8 +68,62 @@ module txe_gen_bist #(
   assign address_last = descending ? (address == 8'd0) : (address == 8'd255);
   assign element_last = !(has_read & has_write) | second_operation;
 
+  // engine clock: a start request, the test itself, or reset
+  assign bank_bist_clock_enable = start_request | busy | !rst_n;
+
+  txe_clkgate u_bank_bist_clock_gate (
+    .clk         (clk),
+    .enable      (bank_bist_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (bank_bist_clock)
+  );
+
   // sequencer
-  always_ff @(posedge clk) begin
+  always_comb begin
+    busy_next = busy;
+    done_next = done;
+    in_gap_next = in_gap;
+    gap_count_next = gap_count;
+    element_next = element;
+    address_next = address;
+    second_operation_next = second_operation;
+    if (!busy) begin
+      if (start) begin
+        busy_next = 1'b1;
+        done_next = 1'b0;
+        in_gap_next = 1'b0;
+        element_next = 3'd0;
+        address_next = 8'd0;
+        second_operation_next = 1'b0;
+      end
+    end else if (in_gap) begin
+      gap_count_next = gap_count + 2'd1;
+      if (gap_count == 2'd3) begin
+        in_gap_next = 1'b0;
+        if (element == LAST_ELEMENT) begin
+          busy_next = 1'b0;
+          done_next = 1'b1;
+        end else begin
+          element_next = element + 3'd1;
+          address_next = (element + 3'd1 >= 3'd3) ? 8'd255 : 8'd0;
+        end
+      end
+    end else if (!element_last) begin
+      second_operation_next = 1'b1;
+    end else begin
+      second_operation_next = 1'b0;
+      if (address_last) begin
+        in_gap_next = 1'b1;
+        gap_count_next = 2'd0;
+      end else if (descending) begin
+        address_next = address - 8'd1;
+      end else begin
+        address_next = address + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge bank_bist_clock) begin
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
@@ -62,39 +132,14 @@ module txe_gen_bist #(
       element <= 3'd0;
       address <= 8'd0;
       second_operation <= 1'b0;
-    end else if (!busy) begin
-      if (start) begin
-        busy <= 1'b1;
-        done <= 1'b0;
-        in_gap <= 1'b0;
-        element <= 3'd0;
-        address <= 8'd0;
-        second_operation <= 1'b0;
-      end
-    end else if (in_gap) begin
-      gap_count <= gap_count + 2'd1;
-      if (gap_count == 2'd3) begin
-        in_gap <= 1'b0;
-        if (element == LAST_ELEMENT) begin
-          busy <= 1'b0;
-          done <= 1'b1;
-        end else begin
-          element <= element + 3'd1;
-          address <= (element + 3'd1 >= 3'd3) ? 8'd255 : 8'd0;
-        end
-      end
-    end else if (!element_last) begin
-      second_operation <= 1'b1;
     end else begin
-      second_operation <= 1'b0;
-      if (address_last) begin
-        in_gap <= 1'b1;
-        gap_count <= 2'd0;
-      end else if (descending) begin
-        address <= address - 8'd1;
-      end else begin
-        address <= address + 8'd1;
-      end
+      busy <= busy_next;
+      done <= done_next;
+      in_gap <= in_gap_next;
+      gap_count <= gap_count_next;
+      element <= element_next;
+      address <= address_next;
+      second_operation <= second_operation_next;
     end
   end
 
@@ -108,13 +153,16 @@ module txe_gen_bist #(
   assign staging_invert = busy & in_gap & (gap_count == INVERT_SLOT);
 
   // read data is valid two cycles after the read
-  always_ff @(posedge clk) begin
+  assign compare_delay_next = {compare_delay[0], bank_enable & !operation_write};
+  assign invert_previous_next = staging_invert;
+
+  always_ff @(posedge bank_bist_clock) begin
     if (!rst_n) begin
       compare_delay <= 2'd0;
       invert_previous <= 1'b0;
     end else begin
-      compare_delay <= {compare_delay[0], bank_enable & !operation_write};
-      invert_previous <= staging_invert;
+      compare_delay <= compare_delay_next;
+      invert_previous <= invert_previous_next;
     end
   end
 
@@ -130,26 +178,39 @@ module txe_gen_bist #(
 
   // the compare is registered beside each bank, the sticky fail bit a cycle later
   for (genvar b = 0; b < BANKS; b++) begin : g_compare
-    logic mismatch;
-    logic mismatch_seen;
+    logic [255:0] compared_data;
+    logic         mismatch;
+    logic         mismatch_seen;
+    logic         mismatch_seen_next;
+    logic         fail_next;
 
-    assign mismatch = |(read_data[256*b +: 256] ^ expected);
+    assign compared_data = read_data[256*b +: 256] & {256{busy}};
+    assign mismatch = |(compared_data ^ expected);
+    assign mismatch_seen_next = compare_delay[1] & mismatch;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge bank_bist_clock) begin
       if (!rst_n) begin
         mismatch_seen <= 1'b0;
       end else begin
-        mismatch_seen <= compare_delay[1] & mismatch;
+        mismatch_seen <= mismatch_seen_next;
       end
     end
 
-    always_ff @(posedge clk) begin
+    always_comb begin
+      if (start && !busy) begin
+        fail_next = 1'b0;
+      end else if (mismatch_seen) begin
+        fail_next = 1'b1;
+      end else begin
+        fail_next = fail[b];
+      end
+    end
+
+    always_ff @(posedge bank_bist_clock) begin
       if (!rst_n) begin
         fail[b] <= 1'b0;
-      end else if (start && !busy) begin
-        fail[b] <= 1'b0;
-      end else if (mismatch_seen) begin
-        fail[b] <= 1'b1;
+      end else begin
+        fail[b] <= fail_next;
       end
     end
   end

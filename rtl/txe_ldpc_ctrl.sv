@@ -1,10 +1,12 @@
 // Encoder control: feeds the 1,723 information bits of the fill buffer seven a cycle to the
 // parity slices, in step with one generator read a cycle (247 reads a frame), and never reads a
 // buffer word before the framer has written it. After a swap it collects the parity chain
-// four bits a cycle and writes words 56 and 51 to 55 of the drain buffer.
+// four bits a cycle and writes words 56 and 51 to 55 of the drain buffer. The current word
+// and the collected word sit behind clock gates that open when they load or shift.
 module txe_ldpc_ctrl (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        swap,
 
   // information words of the fill buffer
@@ -52,6 +54,13 @@ module txe_ldpc_ctrl (
   logic [6:0]   chain_step;
   logic [63:0]  collected;
 
+  logic [63:0]  current_next;
+  logic [63:0]  collected_next;
+  logic         current_word_clock_enable;
+  logic         current_word_clock;
+  logic         collected_clock_enable;
+  logic         collected_clock;
+
   // Bits 7k to 7k+6 lie in current or straddle into the next word. The next word is the fill
   // buffer's read data itself, with no capture register: it holds until the next read of
   // that buffer, and only this unit reads the fill buffer.
@@ -94,10 +103,18 @@ module txe_ldpc_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (consume_next) begin
-      current <= read_data;
-    end
+  assign current_next = consume_next ? read_data : current;
+  assign current_word_clock_enable = consume_next | !rst_n;
+
+  txe_clkgate u_current_word_clock_gate (
+    .clk         (clk),
+    .enable      (current_word_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (current_word_clock)
+  );
+
+  always_ff @(posedge current_word_clock) begin
+    current <= current_next;
   end
 
   // generator read with its information bits, zero when idle
@@ -135,8 +152,18 @@ module txe_ldpc_ctrl (
   end
 
   // parity chain: loaded at the swap, four bits a cycle from p[0] on (three zeros ahead)
-  always_ff @(posedge clk) begin
-    collected <= {chain_head, collected[63:4]};
+  assign collected_next = parity_busy ? {chain_head, collected[63:4]} : collected;
+  assign collected_clock_enable = parity_busy | !rst_n;
+
+  txe_clkgate u_collected_clock_gate (
+    .clk         (clk),
+    .enable      (collected_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (collected_clock)
+  );
+
+  always_ff @(posedge collected_clock) begin
+    collected <= collected_next;
   end
 
   assign parity_write_enable = parity_busy && chain_step[3:0] == 4'd2;

@@ -2,12 +2,15 @@
 // this bank, straight from the bank's read data, and the top rows of the column that starts in
 // the bank before (the spill, passed to the slice below when loading). At the swap the sums
 // load into this slice's part of the parity chain, which shifts four bits a cycle toward slice 0.
-// Chain position q holds p[q-3]; slice 0 also holds the three leading zeros.
+// Chain position q holds p[q-3]; slice 0 also holds the three leading zeros. The chain shifts
+// only while parity_busy is 1 and sits behind its own clock gate.
 module txe_ldpc_slice #(
   parameter int BANK = 0
 ) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         parity_busy,
   input  logic [6:0]   info,
   input  logic         load,
   input  logic [255:0] generator_data,
@@ -37,6 +40,9 @@ module txe_ldpc_slice #(
   logic [CHAIN_LENGTH-1:0] chain;
   logic [CHAIN_LENGTH-1:0] chain_shifted;
   logic [CHAIN_LENGTH-1:0] chain_load;
+  logic [CHAIN_LENGTH-1:0] chain_next;
+  logic                    chain_clock_enable;
+  logic                    chain_clock;
 
   // information bits meet the bank data two cycles after the read
   always_ff @(posedge clk) begin
@@ -110,12 +116,27 @@ module txe_ldpc_slice #(
 
   assign chain_shifted = {chain_in, chain[CHAIN_LENGTH-1:4]};
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (load) begin
-      chain <= chain_load;
+      chain_next = chain_load;
+    end else if (parity_busy) begin
+      chain_next = chain_shifted;
     end else begin
-      chain <= chain_shifted;
+      chain_next = chain;
     end
+  end
+
+  assign chain_clock_enable = load | parity_busy | !rst_n;
+
+  txe_clkgate u_chain_clock_gate (
+    .clk         (clk),
+    .enable      (chain_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (chain_clock)
+  );
+
+  always_ff @(posedge chain_clock) begin
+    chain <= chain_next;
   end
 
   assign chain_out = chain[3:0];

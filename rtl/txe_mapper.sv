@@ -3,9 +3,11 @@
 // 26 to 50 shifted down by 59 bits), sharing the buffer's read port. Every two cycles it takes
 // 16 coded and 12 uncoded bits, maps four 128-DSQ symbols and sends their first levels, one per
 // pair, then their second levels. It waits for a parity word the chain has not written yet.
+// Each of the four word registers sits behind a clock gate that opens on its own load.
 module txe_mapper (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  parity_words,
 
@@ -75,6 +77,21 @@ module txe_mapper (
   logic [15:0]  group_first_codes;
   logic [15:0]  group_second_codes;
   logic [15:0]  codes;
+
+  logic         coded_arrival;
+  logic         coded_refill;
+  logic [63:0]  coded_next_next;
+  logic [63:0]  coded_current_next;
+  logic [63:0]  uncoded_current_next;
+  logic [63:0]  uncoded_next_next;
+  logic         coded_next_clock_enable;
+  logic         coded_next_clock;
+  logic         coded_current_clock_enable;
+  logic         coded_current_clock;
+  logic         uncoded_current_clock_enable;
+  logic         uncoded_current_clock;
+  logic         uncoded_next_clock_enable;
+  logic         uncoded_next_clock;
 
   // read requests: coded first, then parity bits 0..4, then uncoded
   assign coded_written = coded_index < 6'd27 || {3'd0, parity_words} >= coded_index - 6'd25;
@@ -181,15 +198,52 @@ module txe_mapper (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pending && pending_target == TARGET_CODED) begin
-      coded_next <= pending_merge ? {parity_low, read_data[58:0]} : read_data;
+  // coded word registers
+  assign coded_arrival = pending && pending_target == TARGET_CODED;
+  assign coded_refill = (coded_groups == 3'd0 || (load_group && coded_groups == 3'd1)) && coded_next_valid;
+
+  always_comb begin
+    if (coded_arrival) begin
+      coded_next_next = pending_merge ? {parity_low, read_data[58:0]} : read_data;
+    end else begin
+      coded_next_next = coded_next;
     end
-    if ((coded_groups == 3'd0 || (load_group && coded_groups == 3'd1)) && coded_next_valid) begin
-      coded_current <= coded_next;
+  end
+
+  assign coded_next_clock_enable = coded_arrival | !rst_n;
+
+  txe_clkgate u_coded_next_clock_gate (
+    .clk         (clk),
+    .enable      (coded_next_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coded_next_clock)
+  );
+
+  always_ff @(posedge coded_next_clock) begin
+    coded_next <= coded_next_next;
+  end
+
+  always_comb begin
+    if (coded_refill) begin
+      coded_current_next = coded_next;
     end else if (load_group) begin
-      coded_current <= {16'd0, coded_current[63:16]};
+      coded_current_next = {16'd0, coded_current[63:16]};
+    end else begin
+      coded_current_next = coded_current;
     end
+  end
+
+  assign coded_current_clock_enable = coded_refill | load_group | !rst_n;
+
+  txe_clkgate u_coded_current_clock_gate (
+    .clk         (clk),
+    .enable      (coded_current_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (coded_current_clock)
+  );
+
+  always_ff @(posedge coded_current_clock) begin
+    coded_current <= coded_current_next;
   end
 
   // parity bits 0..4
@@ -240,13 +294,45 @@ module txe_mapper (
     if (pending && pending_target == TARGET_UNCODED) begin
       uncoded_carry <= read_data[63:59];
     end
+  end
+
+  // uncoded word registers
+  always_comb begin
+    uncoded_current_next = uncoded_current;
+    uncoded_next_next = uncoded_next;
     if (uncoded_pop) begin
-      uncoded_current <= uncoded_push ? uncoded_word : uncoded_next;
+      uncoded_current_next = uncoded_push ? uncoded_word : uncoded_next;
     end else if (uncoded_push && uncoded_current_valid) begin
-      uncoded_next <= uncoded_word;
+      uncoded_next_next = uncoded_word;
     end else if (uncoded_push) begin
-      uncoded_current <= uncoded_word;
+      uncoded_current_next = uncoded_word;
     end
+  end
+
+  assign uncoded_current_clock_enable = uncoded_pop | uncoded_push | !rst_n;
+
+  txe_clkgate u_uncoded_current_clock_gate (
+    .clk         (clk),
+    .enable      (uncoded_current_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (uncoded_current_clock)
+  );
+
+  always_ff @(posedge uncoded_current_clock) begin
+    uncoded_current <= uncoded_current_next;
+  end
+
+  assign uncoded_next_clock_enable = uncoded_push | !rst_n;
+
+  txe_clkgate u_uncoded_next_clock_gate (
+    .clk         (clk),
+    .enable      (uncoded_next_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (uncoded_next_clock)
+  );
+
+  always_ff @(posedge uncoded_next_clock) begin
+    uncoded_next <= uncoded_next_next;
   end
 
   // group register: first levels, then second levels

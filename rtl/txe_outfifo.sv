@@ -5,11 +5,13 @@
 // pulses precoder_clear when it sees the new epoch and tags the words after it with it, while
 // the read side drops head words of the old epoch. A TX-domain reset sends a flush request, on
 // which the read side drops every word it holds and restarts, and flush_busy stays high until
-// the acknowledge and the new epoch are back.
+// the acknowledge and the new epoch are back. Each storage entry has its own clock gate, on
+// while the write pointer points at it.
 module txe_outfifo (
   input  logic        clk_core,
   input  logic        rst_core_n,
   input  logic        rst_tx_n,
+  input  logic        scan_en,
   input  logic        clk_dac,
   input  logic        rst_dac_n,
 
@@ -44,6 +46,7 @@ module txe_outfifo (
 
   // clk_core side
   logic [15:0][40:0]      storage;
+  logic [15:0][40:0]      storage_next;
   logic [4:0]             write_binary;
   logic [4:0]             write_gray;
   logic [4:0]             read_gray_sync;
@@ -92,9 +95,24 @@ module txe_outfifo (
   assign read_binary_sync = binary_of(read_gray_sync);
   assign words_next = write_binary_next - read_binary_sync;
 
-  always_ff @(posedge clk_core) begin
-    if (write_enable) begin
-      storage[write_binary[3:0]] <= {write_epoch, push_data};
+  // Storage, one gate an entry. The gate follows the write pointer alone, not the push, since
+  // the push comes through the clamps and can change with pmc_iso at any phase of clk_core.
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic fifo_entry_clock_enable;
+    logic fifo_entry_clock;
+
+    assign storage_next[i] = (write_enable && write_binary[3:0] == 4'(i)) ? {write_epoch, push_data} : storage[i];
+    assign fifo_entry_clock_enable = write_binary[3:0] == 4'(i);
+
+    txe_clkgate u_fifo_entry_clock_gate (
+      .clk         (clk_core),
+      .enable      (fifo_entry_clock_enable),
+      .test_enable (scan_en),
+      .gated_clk   (fifo_entry_clock)
+    );
+
+    always_ff @(posedge fifo_entry_clock) begin
+      storage[i] <= storage_next[i];
     end
   end
 

@@ -5,11 +5,13 @@
 // synchronises it, copies the read data to reg_rdata and raises reg_ack until reg_req drops.
 // DAC_TEST lives on this clk_reg side, written at the acknowledge edge, and a transfer copy
 // of it is handed to clk_dac by a toggle whose taken value comes back through a synchroniser.
+// The access copy and the read data on clk_core are clocked only when they load.
 module txe_regif (
   input  logic        clk_reg,
   input  logic        rst_reg_n,
   input  logic        clk_core,
   input  logic        rst_core_n,
+  input  logic        scan_en,
 
   input  logic        reg_req,
   input  logic        reg_we,
@@ -60,6 +62,16 @@ module txe_regif (
   logic [9:0]  core_address;
   logic [31:0] core_write_data;
   logic [31:0] core_read_data;
+  logic        access_take;
+  logic        access_complete;
+  logic        core_write_next;
+  logic [9:0]  core_address_next;
+  logic [31:0] core_write_data_next;
+  logic [31:0] core_read_data_next;
+  logic        access_copy_clock_enable;
+  logic        access_copy_clock;
+  logic        read_data_clock_enable;
+  logic        read_data_clock;
 
   txe_sync u_acknowledge_sync (
     .clk      (clk_reg),
@@ -143,19 +155,17 @@ module txe_regif (
   );
 
   // copy of the held access, run, acknowledge on clk_core
+  assign access_take = !core_busy & !core_acknowledge & request_sync;
+  assign access_complete = core_busy & access_done;
+
   always_ff @(posedge clk_core) begin
     if (!rst_core_n) begin
       core_busy <= 1'b0;
       core_acknowledge <= 1'b0;
-      core_write <= 1'b0;
-      core_address <= 10'd0;
-      core_write_data <= 32'd0;
-      core_read_data <= 32'd0;
     end else if (core_busy) begin
       if (access_done) begin
         core_busy <= 1'b0;
         core_acknowledge <= 1'b1;
-        core_read_data <= access_read_data;
       end
     end else if (core_acknowledge) begin
       if (!request_sync) begin
@@ -163,9 +173,50 @@ module txe_regif (
       end
     end else if (request_sync) begin
       core_busy <= 1'b1;
-      core_write <= hold_write;
-      core_address <= hold_address;
-      core_write_data <= hold_write_data;
+    end
+  end
+
+  // access copy
+  assign core_write_next = access_take ? hold_write : core_write;
+  assign core_address_next = access_take ? hold_address : core_address;
+  assign core_write_data_next = access_take ? hold_write_data : core_write_data;
+  assign access_copy_clock_enable = access_take | !rst_core_n;
+
+  txe_clkgate u_access_copy_clock_gate (
+    .clk         (clk_core),
+    .enable      (access_copy_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (access_copy_clock)
+  );
+
+  always_ff @(posedge access_copy_clock) begin
+    if (!rst_core_n) begin
+      core_write <= 1'b0;
+      core_address <= 10'd0;
+      core_write_data <= 32'd0;
+    end else begin
+      core_write <= core_write_next;
+      core_address <= core_address_next;
+      core_write_data <= core_write_data_next;
+    end
+  end
+
+  // read data, held beside the acknowledge
+  assign core_read_data_next = access_complete ? access_read_data : core_read_data;
+  assign read_data_clock_enable = access_complete | !rst_core_n;
+
+  txe_clkgate u_read_data_clock_gate (
+    .clk         (clk_core),
+    .enable      (read_data_clock_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_data_clock)
+  );
+
+  always_ff @(posedge read_data_clock) begin
+    if (!rst_core_n) begin
+      core_read_data <= 32'd0;
+    end else begin
+      core_read_data <= core_read_data_next;
     end
   end
 

@@ -7,6 +7,7 @@ module txe_tx #(
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 tx_enable,
   input  logic                 aux_bit,
   input  logic                 crc_error,
@@ -88,6 +89,7 @@ module txe_tx #(
   txe_framer u_framer (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .tx_enable       (tx_enable),
     .aux_bit         (aux_bit),
     .crc_error       (crc_error),
@@ -109,6 +111,7 @@ module txe_tx #(
   txe_fbuf_ctrl u_fbuf_ctrl (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .frame_write_enable   (frame_write_enable),
     .frame_write_address  (frame_write_address),
     .frame_write_data     (frame_write_data),
@@ -141,6 +144,7 @@ module txe_tx #(
   txe_ldpc_ctrl u_ldpc_ctrl (
     .clk                  (clk),
     .rst_n                (rst_n),
+    .scan_en              (scan_en),
     .swap                 (swap),
     .fill_words           (fill_words),
     .read_enable          (encode_read_enable),
@@ -168,6 +172,8 @@ module txe_tx #(
     ) u_slice (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (scan_en),
+      .parity_busy    (parity_busy),
       .info           (info),
       .load           (swap),
       .generator_data (gen_rd_data[256*b +: 256]),
@@ -182,6 +188,7 @@ module txe_tx #(
   txe_mapper u_mapper (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .start        (swap),
     .parity_words (parity_words),
     .read_enable  (map_read_enable),
@@ -237,6 +244,7 @@ module txe_tx #(
   txe_fb_bist u_fb_bist (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (fb_bist_start),
     .tx_enable     (tx_enable),
     .pipeline_idle (!busy && !tx_busy && !pcs_ready),
