@@ -300,7 +300,7 @@ The register port is a four-phase handshake on clk_reg.
        ``reg_wdata`` valid. They must stay valid while ``reg_req`` is 1.
    * - 2
      - The block performs the access and raises ``reg_ack``. After a read, ``reg_rdata`` holds
-       the data while ``reg_ack`` is 1.
+       the data while ``reg_ack`` is 1. After a write, its value is not specified.
    * - 3
      - The requester lowers ``reg_req``.
    * - 4
