@@ -160,5 +160,6 @@ include upf_flat.mk
 # Continuous integration and the release run
 include ci.mk
 include sims.mk
+include gate_checks.mk
 include power.mk
 include views.mk

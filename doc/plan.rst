@@ -1614,12 +1614,16 @@ changes no value seen at a port or a register:
 Proof
 -----
 
-For each gate a bound assertion file (tb/txe_gate_checks.sv, one of the testbench's files)
-checks at every rising edge of the gate's clock, in every RTL bench run, that the enable is 1
-whenever any register behind the gate would change: the register's ungated next value differs
-from its value. The netlist simulations keep no module boundary below u_tx and u_aon, so the
-bound checks run on RTL only, and a check that fails unless every bound checker reports itself
-once in a bench run shows that no bind was lost. A gate that is on too often costs only power,
+For each gate a bound assertion file (tb/txe_gate_checks.sv) checks at every rising edge of the
+gate's input clock that the enable is 1 whenever any register behind the gate would change (the
+register's ungated next value differs from its value) and in every cycle of the registers'
+synchronous reset. For an SRAM port the check is that the enable is 1 whenever the port's own
+enable (``ren_in``, ``wen_in``, ``ce_in``) is 1. ``make gate-checks`` runs every run of the
+testbench on RTL with the file bound. The sign-off command's bench check refuses a bench that
+reaches inside the design, so the file is not one of design.json's bench files, and the
+command's own bench, coverage and mutant runs do not carry it. The netlist simulations keep no
+module boundary below u_tx and u_aon, so the checks run on RTL only, and the target fails
+unless every bound checker reports itself once in the workload run, so that no bind is lost. A gate that is on too often costs only power,
 so a mutant that forces an enable to 1 can survive every functional test. The sign-off command
 replaces such a mutant only when its proof finishes, so it may stay a survivor, which the
 mutant record then lists as a gate enable that costs only power. A fault that forces an enable
@@ -1712,6 +1716,15 @@ register assertion and checks that ``echo_sym`` equals ``dac_sym`` in every clk_
      - From release 1.2. ``pmc_tx_rst_n`` and ``rst_n`` each alone in mid-traffic with a pair
        forced, and a DAC_TEST access in the first cycle after each reset ends.
 
+Besides ``txe_tb``, two benches of the same top run the bank BIST alone and count for coverage
+and mutants (the sign-off command runs them for those checks, not for its bench check).
+``txe_gen_bist_tb`` runs it once with a stuck cell in each bank in turn, and with none, and
+checks BIST_STATUS, the BIST's length and the staging register. ``txe_gen_bist_restart_tb``
+runs it twice with a stuck cell in bank 0, 4 or 8: the second, accepted start must clear the
+fail bits before the first compare, a start during traffic is refused, a start during the run
+is ignored, and the second run ends with the same fail bit. ``make gate-checks`` runs every run
+of ``txe_tb`` on RTL with the clock gate checks bound (the plan, Power, Proof).
+
 The project's own checks, each seen to fail once on a bad input:
 
 .. list-table::
@@ -1742,6 +1755,13 @@ The project's own checks, each seen to fail once on a bad input:
      - Skew and insertion per clock against the targets above.
    * - bumps
      - Pitch and rail of every bump against its region.
+   * - gate checks bound
+     - Every run of the testbench on RTL with the checks bound, every checker reporting itself
+       once, and each gate group's check failing on its planted enable fault (``make
+       gate-checks``, ``make gate-checks-faults``).
+   * - power goals
+     - The standard cells' power (power less macro power) and each SRAM's counted power on the
+       sign-off report (scripts/check_power_goals.py).
 
 ECO 1: DAC test level
 =====================

@@ -47,20 +47,35 @@ modes = ["shift"]
 input_pct = [0, 40]
 output_pct = [0, 40]
 
+# Release 2.0's power goals (the plan, Power, Goals): release 1.4 drew
+# 64.99 mW at TT with 1.472 mW of leakage
+[[goal]]
+figure = "power_mw"
+max = 57.0
+
+[[goal]]
+figure = "leakage_power_mw"
+max = 1.501
+
 # Bumps on the plan's 50 um map, each rail over its own region, fed on the M9 straps under each
 # 16 um pad. The points below are written by scripts/power_sources.tcl
 # from the floorplan database.
 [power]
 mode = "func"
 
-# Macro power for drop: 4.0 mW a bank and 1.5 mW a frame buffer at the
-# workload, less what their Liberty views already give. fakeram7_256x256:
-# 1.345 pJ a clock edge, two edges a cycle at 900 MHz (2.42 mW), 0.13 mW
-# of leakage and 0.013 pJ a transition on about 1.7 address and enable
-# transitions a cycle (0.02 mW), so 2.57 mW, and 1.43 mW is added. The
-# frame buffer's view gives 4.97 mW (two clock pins on clk_tx at 900 MHz
-# and 0.13 mW of leakage), already above 1.5 mW, so nothing is added.
+# Macro power for power and drop: 4.0 mW a bank and 1.5 mW a frame buffer
+# at the workload, less what their Liberty views already give.
+# fakeram7_256x256: 1.345 pJ a clock edge, two edges a cycle at 900 MHz
+# (2.42 mW), 0.13 mW of leakage and 0.013 pJ a transition on about 1.7
+# address and enable transitions a cycle (0.02 mW), so 2.57 mW, and 1.43 mW
+# is added; the bank's clock runs in every cycle of the workload.
+# fakeregfile_128x64: each clock pin is gated by its port's enable, so the
+# view gives 0.13 mW of leakage and 2.42 mW a pin times the share of cycles
+# in which the pin runs (reads 14.8%, writes about 10% of the workload's
+# cycles), about 0.73 mW, and 0.77 mW is added. An own check holds each
+# instance at its stated load (scripts/check_power_goals.py).
 macro_mw.fakeram7_256x256 = 1.43
+macro_mw.fakeregfile_128x64 = 0.77
 sources.VDD = [
   ["M9", 382.360, 14.667],
   ["M9", 382.360, 20.000],
@@ -322,4 +337,17 @@ plusargs = [
   "+test=gen_bist +gen_fault=6:201:133:1",
   "+test=gen_bist +gen_fault=7:90:7:0",
   "+test=gen_bist +gen_fault=8:63:250:1",
+]
+
+# Bank BIST run again after a failure: a start clears the fail bits at once,
+# a refused start or one while running keeps them, and the rerun sets the
+# same bank's bit again
+[[extra_bench]]
+top = "txe_gen_bist_restart_tb"
+files = ["tb/txe_gen_bist_restart_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=gen_bist_restart +gen_fault=0:0:0:1",
+  "+test=gen_bist_restart +gen_fault=4:200:131:0",
+  "+test=gen_bist_restart +gen_fault=8:255:255:1",
 ]
