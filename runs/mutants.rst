@@ -109,3 +109,33 @@ same change as 15 of the first draw above, under a new number) and 90 (above).
 ``--only mutants --seed 3`` at the same commit (run fold-seed3): 29 of 30 (96.7%) and 19 of 20
 (95.0%) by txe_tb alone, survivors 1 and 103 (above). Mutant 5 is caught by txe_tb itself,
 whose bist run now plants a fault in every bank.
+
+Release 2.0: the power RTL
+--------------------------
+
+``signoff run signoff/txe.toml --only lock,design,bench,coverage,mutants`` on the power RTL at
+e884588 (run gated-mutants, with both bank BIST testbenches): bench 17 of 17, lines 99.8%,
+branches 99.1%, mutants 30 of 30 (100%; 96.7% by txe_tb alone) and 17 of 20 in control logic
+(85.0%, the bar is 70%). Three control mutants survive, each in the enable of a clock gate on an
+SRAM clock pin:
+
+- 92, bank 0's gate enable with ``rst_n`` inverted in its reset term: the clock also runs in
+  every cycle after reset and stops in reset, where the registered ``ce_in`` is 0. It costs only
+  power.
+- 106, frame buffer 0's read-port gate without its reset term: the read clock then stops during
+  the TX-domain reset, where ``ren_in`` is 0, so no read is lost. It loses only the latch's
+  known state after power-on, which the power-state simulation watches on the netlist.
+- 109, bank 6's ``clock_hold`` stuck at 1: the bank clock runs in every cycle, as in release 1.4.
+  It costs only power.
+
+The proof that replaces an equivalent mutant treats the SRAM clock pin as an output, so these
+stay survivors. The opposite faults, an enable that stays 0 where the SRAM port is used, are
+caught: ``make gate-checks-faults`` plants one on bank 0 and on frame buffer 0's read port, and
+the bound checks fail on each (besides the functional failures they cause).
+
+An earlier draw on the same RTL, before the second bank BIST testbench, left mutant 30 alive:
+bank 8's fail bit not cleared by a new start. No bench ran the bank BIST twice. The new bench
+``txe_gen_bist_restart_tb`` runs it twice with a stuck cell in bank 0, 4 or 8 and reads
+BIST_STATUS just after the second start; on a copy of the RTL with that change it fails in the
+bank 8 run (``BIST_STATUS just after the second start is 00000100, expected 0``) and passes on
+the RTL itself.
