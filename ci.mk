@@ -28,6 +28,7 @@ signoff: final
 	: > $(SIGNOFF_TIMES); \
 	for part in "signoff_run:signoff run signoff/txe.toml -j $(NUM_CORES) --record" \
 	    "power_goals:$(MAKE) check-power-goals check-power-goals-fault" \
+	    "gate_checks:$(MAKE) gate-checks gate-checks-faults" \
 	    "sims:$(MAKE) sims" \
 	    "checks:$(MAKE) -k checks" \
 	    "spares:$(MAKE) -k check-spares check-spares-fault" \

@@ -43,6 +43,7 @@ else
 fi
 
 step proof make check-shift-write check-shift-write-fault
+step gate-checks make gate-checks
 
 if [ -f build/flow/results/asap7/txe/base/3_place.odb ]; then
   step early make ci-early

@@ -131,7 +131,8 @@ KLayout and Python 3.
 
 The test command is `bash .ci/run`, which runs `make ci`: lock, design, bench, coverage and
 mutants through `signoff` beside synthesis and placement, the proofs behind the multicycle
-paths into the banks' write data (each also on its planted fault, where it must fail), early
+paths into the banks' write data (each also on its planted fault, where it must fail), every
+testbench run on RTL with the clock gate checks bound (`make gate-checks`), early
 sign-off on the placed database, the own checks that hold a placed database with the UPF
 check and its planted faults, and the spare stage on the placed database with the spare check
 and its planted faults. It prints one line a step with its time and `ci: N passed, M failed`.
