@@ -1568,24 +1568,43 @@ sign-off command's gating checks cover every ENA pin, in func and shift at SS an
 Gates and the clock tree
 ------------------------
 
-The TX branch keeps its one gate at the top of the branch. Every other gate is a leaf gate and
-stands where a leaf buffer of the free tree would stand. So a gate drives at most about 65
-flip-flops, the groups above are split by register or by entry, and each gate is placed at the
-centre of its registers. The clock stage sizes each leaf gate to its load in SLVT, as the
-clock buffers are (ICGx4 to ICGx8DC, 20 to 31 ps at SS against 28 to 35 ps for the BUFx12 that
-it replaces; ICGx1_R would take 212 ps on an SRAM clock pin and break the insertion bar). The
-frame buffers' and banks' gates drive their SRAM clock pins directly, beside the pins, in
-place of the buffer that each SRAM clock pin now gets.
+The TX branch keeps its one gate at the top of the branch (``u_aon/u_tx_clock_gate``, found by
+name). Every other gate is a leaf gate and drives its registers or its SRAM clock pin directly,
+where a leaf buffer of the free tree would stand. So a gate drives at most about 65 flip-flops,
+and the groups above are split by register, word or entry. The clock stage (flow/clock_gates.tcl
+with the trunk, split and balance scripts) does the following:
 
-The clock scripts change with them. Only ``u_aon/u_tx_clock_gate`` is a branch gate. A leaf
-gate's clock pin is a sink of its branch like a flip-flop's, the net below it is built by the
-tree builder (the gated nets join ``-clk_nets``), an SRAM clock pin driven by a gate stays on
-it while the gate's own clock pin is hung on the nearest leaf, and the tap balancing and the
-ECO stage's clock tune measure sinks through the gates. The plan's clock-tree targets stand:
-clk_core insertion at most 300 ps and skew at most 50 ps at SS and FF, clk_dac and clk_reg
-within 30 ps of clk_core's mean, and every port register within the port skew bar. The worst
-setup path of release 1.4 runs from the coefficients to a precoder's look-ahead registers (+30.2
-ps at SS), so a coefficient gate must launch no later than the leaf buffer that it replaces.
+- It places each leaf gate at the centre of its registers, or in the channel beside its SRAM's
+  clock pin, before the trunk is cut, and sizes it to its estimated load (pins and a spanning
+  tree on M5) among the SLVT gates of one footprint: ICGx4DC up to 17 fF, ICGx5p33DC up to 23
+  fF, ICGx6p67DC up to 27.5 fF and ICGx8DC above, each about 32 ps at SS or less, against 28 to
+  35 ps for the BUFx12 leaf. The wrapper's ICGx1_R would take 212 ps on an SRAM clock pin.
+- The gate's clock pin is a trunk sink like a flip-flop's, and an SRAM clock pin driven by a
+  gate stays on it. A gated net joins the tree builder's ``-clk_nets`` only above 60 fF, since
+  the builder puts at least two buffer levels on any net it is given; none of release 2.0's
+  does. The builder runs with ``-no_insertion_delay``, or it would put the gates on a tree of
+  their own ahead of the registers, as it does with macros.
+- After the tree, a gate whose registers come more than 15 ps after its tap's free registers is
+  moved up one level, to where a leaf buffer stands, at most three to a net, the rest in threes
+  on buffers of their own beside the net's driver.
+- A gated net over 60 ps of slew at SS is cut by a copy of its gate on the same clock, enable
+  and test enable, named ``<gate>_split<n>`` in the gate's module so that it keeps its domain.
+- Taps, and clk_dac's and clk_reg's roots, are balanced with their sinks measured through the
+  gates, and an early gate gets a pad on its clock pin.
+
+On the first run of release 2.0's RTL through the tree (run cts-gates, placement estimates),
+the 89 leaf gates were sized to 40 ICGx8DC, 21 ICGx6p67DC (the 13 SRAM gates among them), 26
+ICGx4DC and 2 ICGx5p33DC, 63 of them were raised, and 28 copies were added, so the tree holds
+117 leaf gates; clk_core has 291 clock buffers where release 1.4's had 582. Its insertion is
+251.8 to 299.4 ps at SS (skew 47.6 ps) and 174.1 to 221.1 ps at FF (skew 47.0 ps). The targets
+stand: clk_core insertion at most 300 ps and skew at most 50 ps at SS and FF, clk_dac and
+clk_reg within 30 ps of clk_core's mean, and every port register within the port skew bar. The
+ECO stage's clock tune moves only the tap pads on the routed database; the raised gates, gate
+pads and copies keep their placement-time balance.
+
+The worst setup path of release 1.4 runs from the coefficients to a precoder's look-ahead
+registers (+30.2 ps at SS on the routed database). After the tree, on placement estimates, it
+reads +11.7 ps, against +11.6 ps for the worst path of the folded RTL at the same point.
 
 Scan, power-down and resets
 ---------------------------

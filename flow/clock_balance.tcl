@@ -6,6 +6,7 @@
 # the difference. Arrivals are the late ones at the slow corner, with the
 # parasitics estimated from placement.
 source $::env(TXE_FLOW)/plan.tcl
+source $::env(TXE_FLOW)/clock_gates.tcl
 
 set ::txe_pad_master BUFx4_ASAP7_75t_SL
 # Taps within this much of the latest are left as they are (ps)
@@ -21,7 +22,8 @@ proc txe_clock_is_repeater {inst} {
 }
 
 # Clock pins of registers and macros below a net, through repeaters, and
-# through clock gates if asked
+# through clock gates if asked. The balancing goes through every gate, so
+# that a tap counts the registers behind its leaf gates.
 proc txe_clock_sink_pins {net {through_gates 0}} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -106,7 +108,7 @@ proc txe_clock_taps {} {
 proc txe_clock_tap_spans {taps} {
   set spans {}
   foreach tap $taps {
-    set range [txe_clock_arrivals [txe_clock_sink_pins [[$tap findITerm Y] getNet]]]
+    set range [txe_clock_arrivals [txe_clock_sink_pins [[$tap findITerm Y] getNet] 1]]
     if {$range ne ""} {
       lassign $range low high mean
       lappend spans [list $tap [expr {($low + $high) / 2}] $low $high]
@@ -126,7 +128,7 @@ proc txe_balance_taps {} {
   foreach span [lsort -real -index 1 $spans] {
     lassign $span tap middle low high
     utl::report [format "clock balance: %s %d sinks, %.1f to %.1f ps" [$tap getName] \
-      [llength [txe_clock_sink_pins [[$tap findITerm Y] getNet]]] $low $high]
+      [llength [txe_clock_sink_pins [[$tap findITerm Y] getNet] 1]] $low $high]
   }
   for {set round 0} {$round < 4} {incr round} {
     set lows [lmap span $spans {lindex $span 2}]
@@ -154,6 +156,33 @@ proc txe_balance_taps {} {
     estimate_parasitics -placement
     set spans [txe_clock_tap_spans $taps]
   }
+  set ::txe_tap_target $target
+  return $added
+}
+
+# Leaf gates whose registers come early against the taps' target, as the
+# coefficient gates beside the staging words' late gates in one tap did,
+# get pads in front of their clock pin, since a tap's pads move its whole
+# span. Returns the number of pads.
+proc txe_balance_gates {target} {
+  set added 0
+  estimate_parasitics -placement
+  foreach gate [txe_leaf_gates] {
+    set range [txe_clock_arrivals [txe_clock_sink_pins [[$gate findITerm GCLK] getNet] 1]]
+    if {$range eq ""} {
+      continue
+    }
+    lassign $range low high mean
+    set count [expr {int(floor(($target - ($low + $high) / 2) / $::txe_pad_delay))}]
+    if {$count < 1} {
+      continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$gate getLocation] x y
+    txe_clock_chain [$clock_pin getNet] [list $clock_pin] $count $x $y "clkpad_gate"
+    incr added $count
+    utl::report [format "clock balance: %s %.1f to %.1f ps, %d pads" [$gate getName] $low $high $count]
+  }
   return $added
 }
 
@@ -168,7 +197,7 @@ proc txe_match_clock_roots {reference clocks} {
     set port [$block findBTerm $clock]
     set net [$port getNet]
     for {set round 0} {$round < 3} {incr round} {
-      lassign [txe_clock_arrivals [txe_clock_sink_pins $net]] low high mean
+      lassign [txe_clock_arrivals [txe_clock_sink_pins $net 1]] low high mean
       utl::report [format "clock roots: %s mean %.1f ps against %s %.1f ps" $clock $mean $reference $target]
       set more [expr {int(floor(($target - $mean) / $::txe_pad_delay + ($round == 0 ? 0.0 : 0.5)))}]
       if {$more < 1} {

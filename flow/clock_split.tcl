@@ -9,13 +9,28 @@
 # corner (60 ps by default, so at most 60 ps at the typical one whatever
 # the ratio) gets more buffers of the same cell on the same input net:
 # one for each macro clock pin on it, or, with none, one for the half of
-# its sinks away from the driver. With macros_always, a macro clock pin
+# its sinks away from the driver. A leaf gate's net is cut in the same way
+# by a copy of the gate on the same clock, enable and test enable; with
+# gates_only, only such nets are cut. With macros_always, a macro clock pin
 # gets its own buffer on any leaf (the clock tree stage does this, so that
 # the balancing after it sees the macros' arrivals). Needs the timer with
 # parasitics, routed or estimated from placement; returns the new buffers.
 source $::env(TXE_FLOW)/plan.tcl
+source $::env(TXE_FLOW)/clock_trunk.tcl
 
-proc txe_split_slow_clock_leaves {{macros_always 0}} {
+# Centre of a group of pins, in dbu
+proc txe_split_center {sinks} {
+  set sum_x 0
+  set sum_y 0
+  foreach sink $sinks {
+    set box [$sink getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+}
+
+proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0}} {
   set limit 60.0
   if {[info exists ::env(TXE_CLOCK_SLEW_PS)]} {
     set limit $::env(TXE_CLOCK_SLEW_PS)
@@ -52,7 +67,8 @@ proc txe_split_slow_clock_leaves {{macros_always 0}} {
     if {$driver eq "NULL" || !$leaf || ([llength $sinks] < 4 && !($macros_always && $macros > 0 && [llength $sinks] > 1))} {
       continue
     }
-    if {![string match "BUF*" [[[$driver getInst] getMaster] getName]]} {
+    set driver_master [[[$driver getInst] getMaster] getName]
+    if {![string match "ICG*" $driver_master] && ($gates_only || ![string match "BUF*" $driver_master])} {
       continue
     }
     set worst 0.0
@@ -74,7 +90,7 @@ proc txe_split_slow_clock_leaves {{macros_always 0}} {
   foreach leaf $leaves {
     lassign $leaf net driver sinks worst
     set source_inst [$driver getInst]
-    set input [[$source_inst findITerm A] getNet]
+    set gate [string match "ICG*" [[$source_inst getMaster] getName]]
     # A macro's clock pin (25 fF on the frame buffers, forty times a
     # flip-flop's) gets a buffer of its own at the pin. Otherwise the sinks
     # are cut at the median along the wider side of their box, and the half
@@ -104,33 +120,61 @@ proc txe_split_slow_clock_leaves {{macros_always 0}} {
       set axis [expr {$width >= $height ? 0 : 1}]
       lassign [$source_inst getLocation] driver_x driver_y
       set driver_at [expr {$axis == 0 ? $driver_x : $driver_y}]
-      # sinks ordered from the driver's side outward: nearest first
+      # sinks ordered from the driver's side outward: nearest first. A leaf
+      # gate stands at the centre of its registers, so its registers are cut
+      # in two along the axis instead, and the gate moves to the centre of
+      # the half that it keeps.
+      if {$gate} {
+        set driver_at [tcl::mathfunc::min {*}[expr {$axis == 0 ? $xs : $ys}]]
+      }
       set sorted [lsort -real -index 0 [lmap p $points {list [expr {abs([lindex $p $axis] - $driver_at)}] [lindex $p 2]}]]
       set half [expr {[llength $sorted] / 2}]
       lappend groups [lmap entry [lrange $sorted $half end] {lindex $entry 1}]
+      if {$gate} {
+        set kept [lmap entry [lrange $sorted 0 [expr {$half - 1}]] {lindex $entry 1}]
+        lassign [txe_split_center $kept] kept_x kept_y
+        lassign [txe_clock_place $kept_x $kept_y [txe_is_tx [[lindex $kept 0] getInst]]] kept_x kept_y
+        $source_inst setLocation [expr {$kept_x - [[$source_inst getMaster] getWidth] / 2}] $kept_y
+      }
     }
     foreach group $groups {
-      set sum_x 0
-      set sum_y 0
-      foreach sink $group {
-        set box [$sink getBBox]
-        incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-        incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
-      set center_x [expr {$sum_x / [llength $group]}]
-      set center_y [expr {$sum_y / [llength $group]}]
+      lassign [txe_split_center $group] center_x center_y
       set index 0
-      while {[$block findInst "clkbuf_split_$index"] ne "NULL"} {
+      while {[$block findInst "clkbuf_split_$index"] ne "NULL" || [$block findNet "clknet_split_$index"] ne "NULL"} {
         incr index
       }
       set name "clkbuf_split_$index"
-      set buffer [odb::dbInst_create $block [$source_inst getMaster] $name]
+      if {$gate} {
+        # A leaf gate is copied with its enable and test enable, so that the
+        # copy gates the same registers' clock. The copy is named after the
+        # gate in the gate's module: the domain assignment goes by name, and
+        # an unnamed copy would take the enable's driver out of the TX region.
+        set base [regsub {_split[0-9]+$} [$source_inst getName] {}]
+        set copy 0
+        while {[$block findInst "${base}_split$copy"] ne "NULL"} {
+          incr copy
+        }
+        set name "${base}_split$copy"
+        set buffer [odb::dbInst_create $block [$source_inst getMaster] $name 0 [$source_inst getModule]]
+      } else {
+        set buffer [odb::dbInst_create $block [$source_inst getMaster] $name]
+      }
+      if {$gate} {
+        # a group of staging registers may centre over a bank
+        lassign [txe_clock_place $center_x $center_y [txe_is_tx [[lindex $group 0] getInst]]] center_x center_y
+      }
       $buffer setLocation $center_x $center_y
       $buffer setPlacementStatus PLACED
       set new_net [odb::dbNet_create $block "clknet_split_$index"]
       $new_net setSigType CLOCK
-      [$buffer findITerm A] connect $input
-      [$buffer findITerm Y] connect $new_net
+      foreach source_pin [$source_inst getITerms] {
+        set pin [$buffer findITerm [[$source_pin getMTerm] getName]]
+        if {[$source_pin isInputSignal] && [$source_pin getNet] ne "NULL"} {
+          $pin connect [$source_pin getNet]
+        } elseif {[$source_pin isOutputSignal]} {
+          $pin connect $new_net
+        }
+      }
       foreach sink $group {
         $sink disconnect
         $sink connect $new_net

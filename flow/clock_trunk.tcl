@@ -122,7 +122,7 @@ proc txe_clock_place {x y in_tx} {
       set moves {}
       foreach {distance to_x to_y} [list [expr {$x - $left}] $left $y [expr {$right - $x}] $right $y \
                                          [expr {$y - $bottom}] $x $bottom [expr {$top - $y}] $x $top] {
-        if {$to_x > $core_left && $to_x < $core_right && $to_y > $core_bottom && $to_y < $core_top} {
+        if {$to_x >= $core_left && $to_x <= $core_right && $to_y >= $core_bottom && $to_y <= $core_top} {
           lappend moves [list $distance $to_x $to_y]
         }
       }

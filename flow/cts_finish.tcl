@@ -2,6 +2,7 @@
 # finished and balanced, constraints read again against the built tree,
 # then setup and hold repair at both corners
 source $::env(TXE_FLOW)/plan.tcl
+source $::env(TXE_FLOW)/clock_gates.tcl
 source $::env(TXE_FLOW)/report_timing.tcl
 
 proc txe_is_clock_buffer {inst} {
@@ -66,15 +67,28 @@ foreach entry $::txe_sram_clock_pins {
   utl::report [format "Clock tree: %s/%s on %s, driver %.1f um away" $inst_name $pin_name [$nearest getName] [txe_um $best]]
 }
 
-# Each macro clock pin on a buffer of its own, leaves over the slew limit
-# split, then the taps and the other clocks' roots balanced, so that every
-# clock net exists before routing
+# Late leaf gates where a leaf buffer would stand, each macro clock pin on a
+# buffer of its own, leaves over the slew limit split, then the taps and
+# the other clocks' roots balanced, so that every clock net exists before
+# routing
 source $::env(TXE_FLOW)/clock_split.tcl
 source $::env(TXE_FLOW)/clock_balance.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+txe_raise_leaf_gates
+estimate_parasitics -placement
 txe_split_slow_clock_leaves 1
+
+# A leaf gate whose registers lie far apart, such as a staging word along
+# the bank row, needs more than one cut
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  if {[llength [txe_split_slow_clock_leaves 0 1]] == 0} {
+    break
+  }
+}
 set padding [txe_balance_taps]
+incr padding [txe_balance_gates $::txe_tap_target]
 set delays [txe_match_clock_roots clk_core {clk_dac clk_reg}]
 utl::report "Clock tree: $padding buffers to balance the taps, $delays to delay clk_dac and clk_reg"
 

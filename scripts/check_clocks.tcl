@@ -71,6 +71,11 @@ proc is_clock_gate {master} {
   return [string match "ICG*" [$master getName]]
 }
 
+# The TX branch gate, by instance name; every other gate is a leaf gate
+proc is_branch_gate {inst} {
+  return [expr {[is_clock_gate [$inst getMaster]] && [string first "u_aon/u_tx_clock_gate." [$inst getName]] == 0}]
+}
+
 proc is_repeater {master} {
   return [regexp {^(BUF|INV|HB|CKINV)\w*_ASAP7} [$master getName]]
 }
@@ -90,10 +95,11 @@ proc is_sink {iterm} {
   return [expr {[$iterm isInputSignal] && [$iterm isClocked] && ([$master isBlock] || ([$master isSequential] && ![is_clock_gate $master]))}]
 }
 
-# The tree below a net: sinks with their branch, repeaters, dummy loads and
-# any other load
-proc walk {net branch depth} {
-  global sinks repeaters dummies others
+# The tree below a net: sinks with their branch and whether a leaf gate
+# drives them, repeaters, leaf gates by master, dummy loads and any other
+# load
+proc walk {net branch depth {behind_gate 0}} {
+  global sinks repeaters dummies others leaf_gates
   if {$depth > 100} {
     lappend others "[$net getName] (more than 100 levels)"
     return
@@ -105,16 +111,19 @@ proc walk {net branch depth} {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[is_sink $iterm]} {
-      lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $branch [$master isBlock]]
+      lappend sinks [list "[$inst getName]/[[$iterm getMTerm] getName]" $branch [$master isBlock] $behind_gate]
     } elseif {![$master isBlock] && ![$master isSequential] && [is_dummy_load $inst]} {
       incr dummies
+    } elseif {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK" && [is_branch_gate $inst]} {
+      walk [[$inst findITerm GCLK] getNet] gated [expr {$depth + 1}] $behind_gate
     } elseif {[is_clock_gate $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-      walk [[$inst findITerm GCLK] getNet] gated [expr {$depth + 1}]
+      dict incr leaf_gates [$master getName]
+      walk [[$inst findITerm GCLK] getNet] $branch [expr {$depth + 1}] 1
     } elseif {[is_repeater $master]} {
       incr repeaters
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          walk [$output getNet] $branch [expr {$depth + 1}]
+          walk [$output getNet] $branch [expr {$depth + 1}] $behind_gate
         }
       }
     } else {
@@ -144,6 +153,7 @@ dict for {clock limit} $limits {
   set repeaters 0
   set dummies 0
   set others {}
+  set leaf_gates [dict create]
   walk [$port getNet] free 0
   if {[llength $sinks] == 0} {
     fail_run "$clock reaches no register or SRAM clock pin"
@@ -162,9 +172,12 @@ dict for {clock limit} $limits {
   set all {}
   set by_branch [dict create free {} gated {}]
   set macro_pins {}
+  set gated_pins {}
   set latest {}
+  set worst_slew 0.0
+  set worst_slew_pin ""
   foreach sink $sinks {
-    lassign $sink name branch macro
+    lassign $sink name branch macro behind_gate
     dict set reached $name 1
     set pin [sta::find_pin $name]
     set insertion ""
@@ -178,6 +191,14 @@ dict for {clock limit} $limits {
     dict lappend by_branch $branch $insertion
     if {$macro} {
       lappend macro_pins $insertion
+    }
+    if {$behind_gate} {
+      lappend gated_pins $insertion
+    }
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $name
     }
     lappend latest [list $insertion $name]
   }
@@ -196,6 +217,13 @@ dict for {clock limit} $limits {
     lassign [span $macro_pins] low high average
     append line [format "; SRAM clock pins %d, %.1f to %.1f ps" [llength $macro_pins] $low $high]
   }
+  if {[llength $gated_pins] > 0} {
+    lassign [span $gated_pins] low high average
+    set gate_count [tcl::mathop::+ {*}[dict values $leaf_gates]]
+    append line [format "; %d leaf gates (%s), %d sinks behind them, %.1f to %.1f ps" $gate_count \
+      [join [lmap {master count} $leaf_gates {expr {"$count $master"}}] ", "] [llength $gated_pins] $low $high]
+  }
+  append line [format "; worst clock pin slew %.1f ps at %s" $worst_slew $worst_slew_pin]
   set verdict PASS
   dict set means $clock $mean
   if {$matched_to ne ""} {
