@@ -67,7 +67,7 @@ prove() {
 failed=0
 
 # test mode: no bank write, whatever the bank's state
-prove shift_write txe_gen_bank "$rtl/txe_sram_gen.sv $rtl/txe_gen_bank.sv" \
+prove shift_write txe_gen_bank "$rtl/txe_clkgate.sv $rtl/txe_sram_gen.sv $rtl/txe_gen_bank.sv" \
   "sat -set scan_mode 1 -prove u_sram.write_enable 0"
 
 # staging load: no bank issues a write for the next edge
