@@ -41,6 +41,7 @@ clean13  (12)     signed off    +33.3     0           +5.0      0         pass  
 clean14  6754382  routed        --        --          --        0         0      --
 clean15  (13)     signed off    +30.3     0           +4.9      0         pass   7,072
 base-fold (14)    routed        +3.5      0           +5.5      0         0      --
+cts-gates (15)    clock tree    +0.8      0           +8.0      --        --     --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -90,5 +91,8 @@ passes, the clock and UPF checks included. Release 1.1.
 routing without the ECO stage and without spare cells (runs/base-fold.rst): slack from the
 flow's global-route report, DRC the router's violation count. Its power and drop are in the
 record.
+(15) The power RTL of release 2.0 (89 leaf clock gates) through the clock tree and shift hold
+with the clock scripts of e8241fd, the sixth trial of the clock stage (runs/release-2.0.rst);
+placement parasitics.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.
