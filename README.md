@@ -56,11 +56,17 @@ signoff/txe-eco2.toml --record` gave **SIGNOFF PASS** (30 passed) and `--release
 PASS** (31 passed, nothing open). Its figures below are from that run (runs/release-1.4.rst).
 Releases 1.1 to 1.3 were signed off the same way; their figures are in their records.
 
-**Head is release 2.0 in progress.** ECO 1 (DAC_TEST, interface specification, DAC test level)
-and ECO 2 (CTRL.CRC_ERR, interface specification, CRC error) are part of the RTL, the
-constraints and the bench; the power revision (the plan, Power) comes next. The configurations,
-patches and make rules of the ECOs and the spare stage are gone from head and stay in their
-commits. Release 2.0 is not built or signed off yet.
+**Head is release 2.0 in progress, not built or signed off.** ECO 1 (DAC_TEST, interface
+specification, DAC test level) and ECO 2 (CTRL.CRC_ERR, interface specification, CRC error) are
+part of the RTL, the constraints and the bench, and the flow places the spare cells before
+global routing. The power revision (the plan, Power, reviewed before its RTL as PWR-R1 to
+PWR-R10 in doc/design_review.rst) is in the RTL: 89 leaf clock gates on the frame buffers'
+ports, the banks (with the transmitter idle) and the register groups that hold their value,
+and the bank BIST comparators' inputs isolated. The clock stage places, sizes and balances the
+gates. The power RTL has been taken through the clock tree (run cts-gates) but not routed, so
+its figures below are placement estimates or own estimates (runs/release-2.0.rst). The
+configurations, patches and make rules of the ECOs and the spare stage are gone from head and
+stay in their commits.
 
 ## Targets and results
 
@@ -70,21 +76,21 @@ their runs. Figures that rest on the SRAMs' typical-only views are estimates.
 
 | target | specification | release 1.4 (release-1.4) | head: release 2.0 in progress |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame (bench on the folded RTL) |
-| function | self-checking bench from the specification | bench (17 items, crcerr included), coverage (99.8%, 99.0%), mutants (96.7%, 95.0%) and gatesim pass | bench 17 of 17, coverage (99.8% of lines, 99.0% of branches) and mutants (96.7%, 95.0%) on the folded RTL |
-| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.2 ps, TT +218.6, FF +295.0 in func (txoff +33.1 at SS); the armed path +39.7 ps in the stage | not built yet |
-| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +25.7 ps, TT +16.8, FF +8.9 | not built yet |
+| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame (bench, gated-mutants) |
+| function | self-checking bench from the specification | bench (17 items, crcerr included), coverage (99.8%, 99.0%), mutants (96.7%, 95.0%) and gatesim pass | bench 17 of 17 with the gate checks bound, coverage (99.8%, 99.1%), mutants (100%, 85.0%: three SRAM gate enables that cost only power) (gated-mutants); netlist simulations on the placed netlist pass |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.2 ps, TT +218.6, FF +295.0 in func (txoff +33.1 at SS); the armed path +39.7 ps in the stage | +0.8 ps at SS after the tree, placement estimates (cts-gates); not routed |
+| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +25.7 ps, TT +16.8, FF +8.9 | +8.0 ps at FF after the tree, placement estimates (cts-gates) |
 | shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,242.6 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps | not built yet |
 | slew, capacitance | Liberty and SDC limits | met at every corner | not built yet |
 | clock pins | 60 ps slew at TT; port skew bars | 35.9 ps; passes; the changed leaf 18.1 ps | not built yet |
-| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass | not built yet |
-| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.10%, VDD_TX 2.12%, VSS 2.22% (estimates) | not built yet |
-| power | at the workload; release 2.0: at most 57.0 mW at TT | 64.99 mW at TT (estimate) | not built yet |
-| standard-cell power | release 2.0: at most 90% of release 1.4's, power less macro power | about 18.1 mW (estimate) | not built yet |
-| leakage | release 2.0: at most 2% above release 1.4's | 1.472 mW (estimate) | not built yet |
+| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass | clk_core 251.8 to 299.4 ps, skew 47.6 ps at SS (47.0 at FF), placement estimates (cts-gates) |
+| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.10%, VDD_TX 2.12%, VSS 2.22% (estimates) | folded RTL, routed: VDD 1.23%, VDD_TX 2.10%, VSS 2.17% (base-fold, estimates) |
+| power | at the workload; release 2.0: at most 57.0 mW at TT | 64.99 mW at TT (estimate) | own estimate after the tree 58.5 mW (the folded RTL read 71.0 the same way and 64.86 at sign-off on its routed database, base-fold); not measured by sign-off |
+| standard-cell power | release 2.0: at most 90% of release 1.4's, power less macro power | about 18.1 mW (estimate) | own estimate after the tree 18.0 mW (folded RTL 23.5 the same way) |
+| leakage | release 2.0: at most 2% above release 1.4's | 1.472 mW (estimate) | own estimate after the tree 1.472 mW |
 | routing, DRC, LVS | no marker; every pin on its net | 0 router violations; routing, drc (83,909 stock markers, not judged) and lvs pass | not built yet |
 | equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv (against the patched RTL), rtl, crossings, structure pass | not built yet |
-| spare cells | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | spare check passes with the 17 spares in use held as logic | not built yet |
+| spare cells | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | spare check passes with the 17 spares in use held as logic | placed by the flow: check passes after global route (worst 46.0 um VDD_TX, 47.5 um VDD) |
 | cells | about 50,000 (ceiling 100,000) | 51,633 logic cells and 926 spares and ties, 4,290 flip-flops and 124 spare (17 spares in use) | not built yet |
 | outline | about 4:1 at 52%; die at most 64,500 um2 | unchanged; 53.9% placed | not built yet |
 | SLVT share | at most 25% of cells | 641 of 59,328 (1.1%) | not built yet |
@@ -95,6 +101,13 @@ their runs. Figures that rest on the SRAMs' typical-only views are estimates.
 ## Closed and open
 
 Closed at head:
+- The power plan from the folded RTL's sign-off power report and the RTL workload's register
+  activity, reviewed before its RTL (PWR-R1 to PWR-R10, each fix in the plan); the power RTL
+  with 112 bound gate checkers passing every testbench run and catching one planted enable
+  fault per gate group; a second bank BIST testbench for the restart gap that a mutant showed;
+  the clock stage for leaf gates meeting the tree targets after the tree (placement
+  estimates); the own power estimate and the own check of the power goals that sign-off has no
+  figure for.
 - ECO 1's and ECO 2's RTL patches applied to rtl/, their bench patches to
   tb/power_state_tb.sv, and release 1.4's testbench taken into tb/ as its locked copy holds
   it; the DAC_TEST crossings in constraints/func.sdc and in signoff/txe.toml; every run of
@@ -111,7 +124,21 @@ Closed at head:
   and survivors 1 and 103.
 
 Open:
-- Release 2.0: the power revision, its flow run and its sign-off.
+- Release 2.0: no routed database of the power RTL yet, so no sign-off run, no extracted timing
+  or enable slack, no measured power or drop, no equivalence with the 28 gate copies that the
+  clock stage adds, and no views (the abstract against release 1.4's). The release run is the
+  next step.
+- After the tree the worst setup is +0.8 ps at SS (a reset synchroniser into the framer gate's
+  enable through its reset term) and the clk_core skew 47.6 ps at SS and 47.0 ps at FF against
+  the bar of 50, on placement estimates. The ECO stage's clock tune moves only tap pads, not the
+  raised gates, gate pads and copies.
+- Hold repair after the tree added 1,260 buffers in func (812 in release 1.4).
+- The bound gate checks run on RTL only and outside the sign-off command's bench, which refuses
+  a bench that reaches inside the design; the TX branch gate and the banks' clock-hold term have
+  no checker.
+- Mutants 92, 106 and 109 (SRAM gate enables) survive as power-only changes.
+- The spare cells have not yet been through detailed routing and the ECO stage in a completed
+  run.
 - The locked testbench files differ from those in tb/ at the commits of releases 1.1 to 1.4,
   so the lock check fails at each of them against the lock as it now stands.
 - The SRAMs have typical-only views: timing through their pins at SS and FF, their power and
