@@ -1,6 +1,7 @@
 # Layout picture, step one (openroad; TXE_ODB names the database, TXE_BOXES
 # the output): the die, the TX region, macros, pins and every placed cell,
-# classed by the net on its power pin (VDD_TX: tx, VDD: aon), as boxes in
+# classed by the net on its power pin (VDD_TX: tx, VDD: aon), clock gates
+# apart (gate), as boxes in
 # database units for flow/picture.py. A cell whose power pin is on neither
 # rail stops the script.
 if {![info exists ::env(TXE_ODB)] || ![file readable $::env(TXE_ODB)]} {
@@ -24,6 +25,8 @@ foreach inst [$block getInsts] {
   }
   if {[$master isBlock]} {
     set class macro
+  } elseif {[string match "ICG*" [$master getName]]} {
+    set class gate
   } else {
     set rails {}
     foreach iterm [$inst getITerms] {

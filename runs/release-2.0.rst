@@ -97,6 +97,14 @@ the framer gate's enable through its reset term) and hold +8.0 ps at FF in func;
      - +72.9 or more
      - +108.0 or more
 
+runs/cts-gates.png is the kept database after shift hold, drawn by flow/picture.tcl and
+flow/picture.py with the clock gates as green squares: the banks' gates at their clock pins on
+the north edge, the staging words' gates and copies along the bank row's south edge, the FIFO,
+register port and CSR gates in the always-on block and the channels, and the frame buffers',
+framer's, LDPC control's and mapper's gates in the TX region.
+
+.. image:: cts-gates.png
+
 Own power estimate (``make power-estimate``, OpenSTA at TT on the workload simulated at gate
 level, placement parasitics) after the tree, the folded RTL against the power RTL, mW:
 
