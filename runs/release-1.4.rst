@@ -292,7 +292,9 @@ Open
   safe side and cost the armed path 36 ps against the second run.
 - eco/eco2_drc.py lists 6 markers of one changed net alone and 63 between held nets alone on
   release 1.4, which sign-off's routing check does not report there; they were not examined
-  one by one.
+  one by one, and they stay open for release 1.4. The metal-only route and its gate left head
+  with release 2.0 (they stay in 0a57410); a later metal-only change that brings them back
+  must also judge the markers of a changed net alone.
 - The chain was not rebuilt in this session: its databases were kept from the earlier session
   of the run, with the md5 above.
 - The release run ran only the lock of txe, txe-eco1 and txe-spare, not their full sign-off;
