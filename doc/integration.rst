@@ -456,3 +456,32 @@ made from release 1.3's spares in metal and vias alone, and signed off in run re
 
 Software that changes CTRL by read-modify-write must write bit 3 as 0, since a 1 arms the
 error again (interface, CRC error).
+
+Release 2.0 (in preparation)
+============================
+
+Release 2.0 is a new implementation of the same block from its RTL, with DAC_TEST and CRC_ERR
+in the RTL and lower power at the same function, clocks, outline and pins. It is not released
+yet, and these notes state what its plan holds the release to.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - release 2.0 against release 1.4
+   * - ports, pin order, outline, abstract
+     - to be the same as release 1.4's, so that the block drops into the same place
+   * - registers
+     - the same; ``reg_rdata`` has no specified value after a write (interface, Register port)
+   * - power
+     - at most 57.0 mW at TT on the workload (release 1.4: 64.99 mW), every SRAM counted at the
+       specification's load (4.0 mW a bank, 1.5 mW a frame buffer)
+   * - clocks
+     - the same three clocks; about 90 clock gates inside the block, forced on by ``scan_en``,
+       so scan shift is unchanged
+   * - TX-off
+     - with the transmitter idle and no bank write or BIST, the generator banks' clocks stop;
+       the banks keep their contents, as before
+   * - netlist, SPEF, GDS, Liberty, spare map
+     - new; the spare cells keep their groups and mix, placed by the flow
