@@ -143,7 +143,11 @@ Not run
 -------
 
 No global or detailed routing of the power RTL, so no extracted timing, no sign-off clock,
-port-skew, gating, equivalence (the 28 gate copies among it), power or drop figure for it. A
-flow run of the folded RTL with the spare stage in the flow (head-flow, without the power RTL)
-was started to take the spares through detailed routing and the ECO stage; its result is not in
-this record.
+port-skew, gating, equivalence (the 28 gate copies among it), power or drop figure for it. 
+
+head-flow, the folded RTL with the spare stage in the flow (daaf8be, ``make final
+NUM_CORES=8``), routed in detail with 0 violations (5_2_route 2,684 s), and the spare check
+passes on its 5_route.odb (926 spares in 24 groups, worst 46.00 um on VDD_TX and 47.52 um on
+VDD). Its placement repeats base-fold's (the same 3_place.odb digest at 8 and 10 threads). It
+was stopped in the ECO stage's first round to free the memory for the power RTL's route, so the
+spares have not been through the ECO stage.

@@ -137,8 +137,8 @@ Open:
   a bench that reaches inside the design; the TX branch gate and the banks' clock-hold term have
   no checker.
 - Mutants 92, 106 and 109 (SRAM gate enables) survive as power-only changes.
-- The spare cells have not yet been through detailed routing and the ECO stage in a completed
-  run.
+- The spare cells have been through detailed routing (0 violations, spare check passes, run
+  head-flow) but not through the ECO stage.
 - The locked testbench files differ from those in tb/ at the commits of releases 1.1 to 1.4,
   so the lock check fails at each of them against the lock as it now stands.
 - The SRAMs have typical-only views: timing through their pins at SS and FF, their power and
