@@ -163,9 +163,11 @@ testbench run on RTL with the clock gate checks bound (`make gate-checks`), earl
 sign-off on the placed database, the own checks that hold a placed database with the UPF
 check and its planted faults, and the spare stage on the placed database with the spare check
 and its planted faults. It prints one line a step with its time and `ci: N passed, M failed`.
-The CI of 7f122c9 passed its 7 steps in 15 min 4 s from a fresh clone with an empty HOME, on the
-development machine beside other runs (placement and the function checks side by side 11 min,
-early sign-off 73 s, placed checks 51 s, spare check 118 s); release 1.4's took 28 min.
+The CI of f02311b passed its 8 steps in 18 min 6 s from a fresh clone with an empty HOME, on the
+development machine beside a six-thread flow run (placement and the function checks side by
+side 12 min 23 s, gate checks 93 s, early sign-off 86 s, placed checks 51 s, spare check 110 s);
+later commits change only documents, records and the picture script. Release 1.4's CI took 28
+min.
 
 `make signoff NUM_CORES=14` builds release 2.0 from a clean checkout: the flow to GDS with
 its ECO stage, `signoff run signoff/txe.toml --record`, the netlist simulations, the own
