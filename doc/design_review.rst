@@ -500,7 +500,7 @@ PWR-R10 are its findings.
        measure through gates (the plan, Gates and the clock tree).
      - A flow run through the clock tree on the release 2.0 netlist, check_clocks at SS and FF,
        sign-off clocks.
-     - Open
+     - Shown on placement estimates (cts-gates: check_clocks passes at SS and FF); sign-off clocks open
    * - PWR-R2
      - The wrapper's ICGx1_R on an SRAM clock pin takes 212 ps at SS (BUFx12: 35 ps) and slews
        263 ps at TT: clk_core insertion 432 to 454 ps (bar 300), skew about 110 ps at SS and 69
@@ -511,7 +511,7 @@ PWR-R10 are its findings.
        the BUFx12 it replaces); a coefficient gate must launch no later than today's leaf.
      - check_clocks at SS and FF with the SRAM pins; sign-off clocks (slew, port skew) and setup
        in func and txoff at SS on the coefficient paths.
-     - Open
+     - Shown on placement estimates (cts-gates: insertion 251.8 to 299.4 ps, skew 47.6 and 47.0 ps, coefficient paths +11.7 ps); sign-off open
    * - PWR-R3
      - One gate for 256 to 399 flip-flops needs one more buffer level below it (about 28 ps at
        SS), against 14.7 ps of insertion margin and 9.3 (SS) and 5.8 ps (FF) of skew margin.
@@ -520,7 +520,7 @@ PWR-R10 are its findings.
        gates); the cost model uses the SLVT gate's own power (about 9 uW on, 1.6 uW off) and
        its leakage (about 0.1 uW).
      - As PWR-R2, and the sign-off power run (power_mw, leakage_power_mw).
-     - Open
+     - Shown on placement estimates (cts-gates, 117 leaf gates driving their registers directly); sign-off power open
    * - PWR-R4
      - Three gated groups load in every cycle: LDPC control's collected word after the last
        parity write, the CSR read registers when a counter moves, and a slice chain that a
@@ -531,7 +531,7 @@ PWR-R10 are its findings.
        registers load only on a read step, and the enables use the same strobes (the plan,
        Register changes that the gates need).
      - Workload, registers and resets runs with the gate checks bound.
-     - Open
+     - Shown: every testbench run passes with the gate checks bound (make gate-checks), and each planted enable fault fails them
    * - PWR-R5
      - The banks' enables (through the clamped busy terms of TX_IDLE) and the FIFO entries'
        (through the clamped push) change with ``pmc_iso`` at any phase of clk_core; inside the
@@ -541,7 +541,7 @@ PWR-R10 are its findings.
        gates the bank controller's registered chip enable and a clk_core register of its own.
      - Sign-off crossings and slack (no unsynchronised path into an ICG enable); the drain and
        txoff runs.
-     - Open
+     - Fixed in the RTL (FIFO gates on the write pointer, bank gates on registered terms); sign-off crossings open
    * - PWR-R6
      - The plan gave the enable check as hold at the falling edge. The kit's ICG checks setup and
        hold at the rising edge of its clock pin; the hold case is an enable launched from an
@@ -557,7 +557,7 @@ PWR-R10 are its findings.
      - Every VDD_TX gate's enable, the frame buffers' included, is on during the TX-domain
        reset.
      - Power-state netlist simulation.
-     - Open
+     - Shown on the placed netlist (cts-gates: power-state simulation passes); final netlist open
    * - PWR-R8
      - The command replaces an enable mutant only by a proof, so "listed as equivalent" is not
        what it does; a bind to a module that a netlist lacks is dropped without a message, so the
@@ -566,7 +566,7 @@ PWR-R10 are its findings.
      - The plan says so; a check fails unless every bound checker reports itself in a bench run;
        survivors that force an enable to 1 are listed in the mutant record.
      - Mutants at the default draw and seed 3; a planted enable stuck at 0.
-     - Open
+     - Shown: the bind count passes and fails on a dropped bind; the three surviving SRAM gate-enable mutants are listed in runs/mutants.rst
    * - PWR-R9
      - The standard-cell bound used 46.91 mW of macro power where the folded run measured 46.932
        mW (16.27 against 16.25 mW), and the frame buffer's add depended on the run that it sets.
