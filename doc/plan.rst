@@ -1508,6 +1508,18 @@ specification's 1.5 mW each (see Goals). A leaf gate in SLVT (ICGx8DC) takes abo
 its clock on and 1.6 uW off, against 11.9 uW for the BUFx12 leaf that it replaces, and about
 0.1 uW of leakage, so even several hundred gates stay inside the leakage goal.
 
+Each gate's timing cost is the setup of its enable at the gate's clock pin, which the clock
+tree places a level above the registers, and the gate in place of a leaf buffer in the clock
+path. On the first run of the power RTL through the tree (cts-gates, placement estimates) the
+worst enable setup slack at SS was +0.8 ps for the framer's gates, +5.2 ps for the register
+port's access copy and +6.7 ps for the staging words, each from a reset synchroniser through
+the enable's reset term, then +25.9 ps for the frame buffers' read ports and +30.8 ps for the
+mapper, and +72.9 ps or more for every other group. The worst enable hold slack at FF was +70.8
+ps (banks). The comparators' isolation costs one AND level on the bank-to-comparator paths
+and a net from ``busy`` to 2,304 AND gates along the bank row: at the first global route,
+before repair, the worst comparator path read -138.1 ps against -63.0 ps for the folded RTL,
+and the repair closed it (+1.1 ps over the design).
+
 The bank BIST's comparators take 0.60 mW, nearly all of it the XOR and OR trees switching with
 the read bus in every encode cycle, while the BIST is idle. 2,304 AND gates at their inputs
 (about 200 um2) stop the trees, so about 0.45 mW is saved after the gates' own input loads.
