@@ -139,6 +139,26 @@ same way, the power RTL saves 12.5 mW, which on the folded RTL's sign-off figure
 about 52.4 mW against the goal of 57.0. This is a projection, not a measurement; release 2.0's
 figure comes from its release run.
 
+grt-gates: the power RTL toward global routing
+-----------------------------------------------
+
+cts-gates' database went on through the first global-route repair, the spare stage and the
+flow's global route with its repair (6 threads). Before the first repair the worst setup path
+read -138.1 ps at SS, from the bank BIST's ``busy`` through the comparators' new AND gates
+(-63.0 ps for the folded RTL, through the comparators too), and the repair closed it to +1.1
+ps with 36 hold buffers. The spare stage placed its 926 cells. The global route itself ended
+with 0 overflow (15.2% of the resources used, 752,501 um of wire), and its repair fixed 7 setup
+endpoints and inserted 132 hold buffers, but the incremental route at the end of the repair
+stopped::
+
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (380, 104) usage=65535 limit=3400
+
+A usage of 65,535 is a counter that went below zero, so a net's old route was removed twice or
+never counted. The same repair script on the folded RTL with the same spare stage (head-flow)
+and without spares (base-fold) ended cleanly, so the cause lies in what the power RTL adds:
+the clock gates, their copies and raised positions, or the isolation's 2,304-load net. It was
+not found in this session, and nothing of the power RTL has been routed in detail.
+
 Not run
 -------
 

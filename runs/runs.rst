@@ -42,6 +42,7 @@ clean14  6754382  routed        --        --          --        0         0     
 clean15  (13)     signed off    +30.3     0           +4.9      0         pass   7,072
 base-fold (14)    routed        +3.5      0           +5.5      0         0      --
 cts-gates (15)    clock tree    +0.8      0           +8.0      --        --     --
+grt-gates (16)    grt repair    --        --          --        0         --     --
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -94,5 +95,8 @@ record.
 (15) The power RTL of release 2.0 (89 leaf clock gates) through the clock tree and shift hold
 with the clock scripts of e8241fd, the sixth trial of the clock stage (runs/release-2.0.rst);
 placement parasitics.
+(16) cts-gates' database through the first global-route repair, the spare stage and the global
+route (0 overflow); the global-route repair's incremental route stopped with GRT-0229, so no
+database was kept (runs/release-2.0.rst).
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.

@@ -128,6 +128,10 @@ Open:
   or enable slack, no measured power or drop, no equivalence with the 28 gate copies that the
   clock stage adds, and no views (the abstract against release 1.4's). The release run is the
   next step.
+- The power RTL's global route ends with 0 overflow, but the global-route repair's
+  incremental route stops with GRT-0229 (an edge usage of 65,535, a counter gone below zero),
+  which the folded RTL's runs did not meet (runs/release-2.0.rst, grt-gates). Its cause is the
+  first thing to find before the release run.
 - After the tree the worst setup is +0.8 ps at SS (a reset synchroniser into the framer gate's
   enable through its reset term) and the clk_core skew 47.6 ps at SS and 47.0 ps at FF against
   the bar of 50, on placement estimates. The ECO stage's clock tune moves only tap pads, not the
