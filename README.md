@@ -47,9 +47,9 @@ files, which now also hold release 1.4's testbench as ECO 1's and ECO 2's patche
 Those commits keep the unpatched testbench in tb/ and patch a copy, so their lock check fails
 (`signoff run signoff/txe-eco2.toml --only lock` at 0a57410: tb/txe_tb.sv and
 tb/models/fakeram7_256x256.sv changed), and their sign-off runs end in SIGNOFF FAIL on the lock
-alone. Commit 0a57410 was tried in a
-fresh worktree with the command above as far as the end of release 1.1's synthesis (see
-Closed and open).
+alone. Commit 0a57410 was tried in a fresh worktree with the command above: release 1.1's
+synthesis (56 s), floorplan and the start of its placement ran, and the run was stopped there
+(runs/release-2.0.rst). Releases 1.1 to 1.3 were not tried again from their commits.
 
 **Release 1.4 is the design of commit 0a57410**, signed off: `signoff run
 signoff/txe-eco2.toml --record` gave **SIGNOFF PASS** (30 passed) and `--release` **SIGNOFF
