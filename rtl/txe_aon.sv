@@ -1,7 +1,7 @@
 // Always-on part of the transmit encoder: register port, register map, generator banks and
 // their BIST, output FIFO and output registers, the TX clock gate, the reset synchronisers
-// and the clamps. Every signal from the switched domain enters through one clamp bank and is
-// 0 while pmc_iso is 1; every signal to the switched domain comes from a register here.
+// and the clamps. Every signal from the switched domain enters through a clamp; every signal
+// to the switched domain comes from a register here.
 module txe_aon #(
   parameter int TAPS = 6
 ) (
@@ -57,7 +57,8 @@ module txe_aon #(
 );
 
   localparam int BANKS = 9;
-  localparam int CLAMP_WIDTH = 64;
+  localparam int PORT_CLAMP_WIDTH = 7;
+  localparam int CORE_CLAMP_WIDTH = 57;
 
   // resets
   logic rst_core_n;
@@ -168,17 +169,33 @@ module txe_aon #(
     .gated_clk   (clk_tx)
   );
 
-  // clamps
+  // Clamps. The two port outputs are clamped on pmc_iso itself. Every other signal feeds
+  // clk_core registers here, so its clamps take pmc_iso through the synchroniser: an
+  // asynchronous edge on them could split a pointer, counter or bank command across an edge.
+  txe_sync u_iso_sync (
+    .clk      (clk_core),
+    .data_in  (pmc_iso),
+    .data_out (iso_sync)
+  );
+
   txe_clamp #(
-    .WIDTH (CLAMP_WIDTH)
-  ) u_clamp (
+    .WIDTH (PORT_CLAMP_WIDTH)
+  ) u_port_clamp (
     .iso      (pmc_iso),
-    .data_in  ({tx_crc_inserted, tx_scan_out, tx_fb_bist_fail, tx_fb_bist_done, tx_fb_bist_busy,
+    .data_in  ({tx_scan_out, tx_pcs_ready}),
+    .data_out ({clamped_scan_out, clamped_pcs_ready})
+  );
+
+  txe_clamp #(
+    .WIDTH (CORE_CLAMP_WIDTH)
+  ) u_core_clamp (
+    .iso      (iso_sync),
+    .data_in  ({tx_crc_inserted, tx_fb_bist_fail, tx_fb_bist_done, tx_fb_bist_busy,
                 tx_frame_done, tx_tx_busy, tx_fifo_data, tx_fifo_push, tx_gen_rd_addr,
-                tx_gen_rd_en, tx_pcs_ready}),
-    .data_out ({clamped_crc_inserted, clamped_scan_out, clamped_fb_bist_fail, clamped_fb_bist_done,
-                clamped_fb_bist_busy, clamped_frame_done, clamped_tx_busy, clamped_fifo_data, clamped_fifo_push, clamped_gen_rd_addr,
-                clamped_gen_rd_en, clamped_pcs_ready})
+                tx_gen_rd_en}),
+    .data_out ({clamped_crc_inserted, clamped_fb_bist_fail, clamped_fb_bist_done,
+                clamped_fb_bist_busy, clamped_frame_done, clamped_tx_busy, clamped_fifo_data,
+                clamped_fifo_push, clamped_gen_rd_addr, clamped_gen_rd_en})
   );
 
   assign pcs_ready = clamped_pcs_ready;
@@ -207,12 +224,6 @@ module txe_aon #(
     .test_transfer_level  (test_transfer_level),
     .test_transfer_toggle (test_transfer_toggle),
     .test_taken_toggle    (test_taken_toggle)
-  );
-
-  txe_sync u_iso_sync (
-    .clk      (clk_core),
-    .data_in  (pmc_iso),
-    .data_out (iso_sync)
   );
 
   txe_csr #(

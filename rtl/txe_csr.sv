@@ -173,8 +173,8 @@ module txe_csr #(
   assign fb_bist_accepted = fb_bist_request & encoder_stopped & tx_clock_enable & !iso;
   assign fb_bist_refused = fb_bist_request & !(encoder_stopped & tx_clock_enable & !iso);
 
-  // the transmitter stays stopped while the bank BIST runs
-  assign tx_enable = tx_enable_field & !gen_bist_busy;
+  // the transmitter stays stopped while the bank BIST runs and while the clamps are set
+  assign tx_enable = tx_enable_field & !gen_bist_busy & !iso;
 
   // control; the TX clock stops only while the transmitter is idle
   always_ff @(posedge clk) begin

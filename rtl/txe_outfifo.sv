@@ -95,8 +95,7 @@ module txe_outfifo (
   assign read_binary_sync = binary_of(read_gray_sync);
   assign words_next = write_binary_next - read_binary_sync;
 
-  // Storage, one gate an entry. The gate follows the write pointer alone, not the push, since
-  // the push comes through the clamps and can change with pmc_iso at any phase of clk_core.
+  // storage, one gate an entry on the write pointer
   for (genvar i = 0; i < 16; i++) begin : g_entry
     logic fifo_entry_clock_enable;
     logic fifo_entry_clock;
