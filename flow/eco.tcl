@@ -218,12 +218,12 @@ txe_eco_step repair_design {
 proc txe_clamps {} {
   set clamps {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "u_aon/u_clamp.*" [$inst getName]]} {
+    if {[string match "u_aon/u_clamp_*" [$inst getName]]} {
       lappend clamps $inst
     }
   }
   if {[llength $clamps] == 0} {
-    error "eco: no clamp cell (u_aon/u_clamp.*) in the database"
+    error "eco: no clamp cell (u_aon/u_clamp_*) in the database"
   }
   return $clamps
 }

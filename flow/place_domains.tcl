@@ -22,7 +22,7 @@ proc txe_is_buffer {inst} {
 
 proc txe_is_clamp_input {iterm} {
   set inst [$iterm getInst]
-  return [expr {[string match "u_aon/u_clamp.*" [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
+  return [expr {[string match "u_aon/u_clamp_*" [$inst getName]] && [[$iterm getMTerm] getName] eq "A"}]
 }
 
 # 1 when every load reached from the instance's outputs is u_tx logic or a

@@ -168,7 +168,7 @@ proc txe_tail_pin {index} {
     }
     if {[txe_is_plain_buffer $inst]} {
       set load [$inst findITerm A]
-    } elseif {[string match "AND2*" $master] && [string match "u_aon/u_clamp.*" [$inst getName]]} {
+    } elseif {[string match "AND2*" $master] && [string match "u_aon/u_clamp_*" [$inst getName]]} {
       set load [$inst findITerm A]
     } else {
       error "scan: $port is driven by [$inst getName] ($master), not a constant"

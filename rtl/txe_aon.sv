@@ -180,7 +180,7 @@ module txe_aon #(
 
   txe_clamp #(
     .WIDTH (PORT_CLAMP_WIDTH)
-  ) u_port_clamp (
+  ) u_clamp_port (
     .iso      (pmc_iso),
     .data_in  ({tx_scan_out, tx_pcs_ready}),
     .data_out ({clamped_scan_out, clamped_pcs_ready})
@@ -188,7 +188,7 @@ module txe_aon #(
 
   txe_clamp #(
     .WIDTH (CORE_CLAMP_WIDTH)
-  ) u_core_clamp (
+  ) u_clamp_core (
     .iso      (iso_sync),
     .data_in  ({tx_crc_inserted, tx_fb_bist_fail, tx_fb_bist_done, tx_fb_bist_busy,
                 tx_frame_done, tx_tx_busy, tx_fifo_data, tx_fifo_push, tx_gen_rd_addr,

@@ -64,7 +64,7 @@ if {[info exists ::env(TXE_DOMAIN_CLAMPS)]} {
 proc clamp_input {iterm} {
   global extra_clamps
   set inst [$iterm getInst]
-  set named [expr {[string match "u_aon/u_clamp.*" [$inst getName]] || [$inst getName] in $extra_clamps}]
+  set named [expr {[string match "u_aon/u_clamp_*" [$inst getName]] || [$inst getName] in $extra_clamps}]
   return [expr {$named && [string match "AND2*" [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"}]
 }
 

@@ -347,7 +347,7 @@ foreach {index clock supply} $plan {
         set ending "port [$load getName]"
       } elseif {[[$load getMTerm] getName] eq "SI"} {
         set next [$load getInst]
-      } elseif {[string match "u_aon/u_clamp.*" [[$load getInst] getName]] && [[$load getMTerm] getName] eq "A"} {
+      } elseif {[string match "u_aon/u_clamp_*" [[$load getInst] getName]] && [[$load getMTerm] getName] eq "A"} {
         set clamp_out [[[$load getInst] findITerm Y] getNet]
         foreach far [loads_of $clamp_out] {
           if {[string match "*dbBTerm*" $far]} {

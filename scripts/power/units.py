@@ -21,7 +21,7 @@ NAME_RULES = [
     (r"^u_aon/u_csr\.", "register port and CSR"),
     (r"^u_aon/u_outfifo\.", "FIFO"),
     (r"^u_aon/u_outstage\.", "output stage"),
-    (r"^u_aon/u_clamp\.", "clamps and resets"),
+    (r"^u_aon/u_clamp_(port|core)\.", "clamps and resets"),
     (r"^u_aon/u_rstsync_\w+\.", "clamps and resets"),
     (r"^u_aon/u_iso_sync\.", "clamps and resets"),
     (r"^u_aon/u_tx_idle_sync\.", "clamps and resets"),

@@ -15,7 +15,7 @@ INSTANCE = re.compile(r"^ (\w+) (\\\S+ |\w+)\s*\(")
 BANK = "fakeram7_256x256"
 BUFFER = "fakeregfile_128x64"
 BANK_PINS = ("ce_in", "we_in", "addr_in", "wd_in", "clk")
-CLAMP = re.compile(r"^u_aon/u_clamp\.g_bit\[\d+\]\.u_and$")
+CLAMP = re.compile(r"^u_aon/u_clamp_(port|core)\.g_bit\[\d+\]\.u_and$")
 
 
 def reference(name):

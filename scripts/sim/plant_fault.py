@@ -2,7 +2,7 @@
 """Writes a copy of a flat netlist with one planted fault, to see a netlist simulation fail.
 
 Faults:
-  clamp:N          clamp bit N of u_aon/u_clamp bypassed (its AND gate made a buffer)
+  clamp:BANK:N     clamp bit N of u_aon/u_clamp_BANK (port or core) bypassed (its AND gate made a buffer)
   chain:INSTANCE   the scan flip-flop INSTANCE left out of its chain (its successor takes its SI)
   reset:INSTANCE   the flip-flop INSTANCE keeps its value (D from its QN through an inverter), so it never resets
 """
@@ -35,10 +35,12 @@ def main():
         text = handle.read()
 
     if kind == "clamp":
-        match = cell(text, "u_aon/u_clamp.g_bit[%s].u_and" % target)
+        bank, _, bit = target.partition(":")
+        name = "u_aon/u_clamp_%s.g_bit[%s].u_and" % (bank, bit)
+        match = cell(text, name)
         body = match.group(2)
-        replacement = "\n BUFx2_ASAP7_75t_R \\u_aon/u_clamp.g_bit[%s].u_and  (.A(%s ),\n    .Y(%s ));" % (
-            target, pin(body, "A"), pin(body, "Y"))
+        replacement = "\n BUFx2_ASAP7_75t_R \\%s  (.A(%s ),\n    .Y(%s ));" % (
+            name, pin(body, "A"), pin(body, "Y"))
         text = text[:match.start()] + replacement + text[match.end():]
     elif kind == "chain":
         match = cell(text, target)
