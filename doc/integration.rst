@@ -170,8 +170,8 @@ VDD and VDD_TX are both 0.7 V with a common VSS. The power controller drives ``p
      - sequence
    * - power-down
      - Software clears TX_ENABLE. The framer closes the open frame with idle blocks, and the
-       pipeline and the FIFO drain. ``pmc_tx_idle`` rises within 900 clk_core cycles plus 4
-       clk_reg cycles, with clk_dac running and TX_CLK_EN at 1. The controller then sets
+       pipeline and the FIFO drain. ``pmc_tx_idle`` rises within its bound (interface
+       specification, Power controller). The controller then sets
        ``pmc_iso``, pulls ``pmc_tx_rst_n`` low with clk_core and clk_dac running, and
        switches VDD_TX off.
    * - off
@@ -292,8 +292,12 @@ all three clocks were pulsed together, which is conservative under the one-clock
 
 The SRAMs are not scanned. The two BISTs test them through the register port, so patterns must
 take their read data as unknown. No bank is written while ``scan_mode`` is 1, in shift or
-capture cycles (``make check-shift-write`` proves it), so a scan test leaves the generator
-contents as they were.
+capture cycles (``make check-shift-write`` proves it). A scan test keeps the generator if its
+last load puts every flip-flop at its reset value and both stages of every reset synchroniser
+at 0, and ``rst_n`` is low when ``scan_mode`` falls. Otherwise the generator must be written
+again, because a bank controller left with its chip enable and write at 1, or a bank write or
+bank BIST left under way, writes that bank in the first clk_core cycles after ``scan_mode``
+falls, even with ``rst_n`` low.
 
 IR drop and power
 =================

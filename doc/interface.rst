@@ -167,12 +167,18 @@ are both 1. The PCS may change ``pcs_valid`` and ``pcs_data`` in any cycle, and 
 is offered but not taken is simply offered again or withdrawn. ``pcs_ready`` comes from a
 register and never depends on ``pcs_valid`` in the same cycle.
 
-``pcs_ready`` is 1 while the framer has room in the frame it is filling and TX_ENABLE is 1.
-Between frames it is 0 until the frame buffers swap, which the DAC paces at one frame per 288
-clk_core cycles. A PCS that delivers one block per 5.76 clk_core cycles on average (10 Gb/s)
-sees ``pcs_ready`` at 1 nearly always. A faster PCS is held back. ``pcs_ready`` is 0 in every
-cycle in which the TX-domain reset is asserted, until the FIFO flush after that reset is
-complete, while ``pmc_iso`` is 1 and while the TX clock is stopped.
+``pcs_ready`` is 1 while the framer has room in the frame it is filling, TX_ENABLE is 1 and
+idle blocks are not completing that frame. Between frames it is 0 until the frame buffers swap,
+which the DAC paces at one frame per 288 clk_core cycles. A PCS that delivers one block per
+5.76 clk_core cycles on average (10 Gb/s) sees ``pcs_ready`` at 1 nearly always. A faster PCS
+is held back. ``pcs_ready`` is 0 in every cycle in which the TX-domain reset is asserted, until
+the FIFO flush after that reset is complete, while ``pmc_iso`` is 1 and while the TX clock is
+stopped.
+
+With the transmitter idle (STATUS.TX_IDLE at 1), ``pcs_ready`` rises at the clk_core edge after
+the one at which the write that sets TX_ENABLE is performed (Ew, see CRC error), so before that
+write is acknowledged, unless TX_CLK_EN is 0, a BIST runs, the TX-domain reset is asserted, or
+``pmc_iso`` is 1 or fell within one clk_core cycle before Ew.
 
 The framer takes no block at a clk_core edge later than the first edge after TX_ENABLE becomes
 0. The frame is built from the blocks in the order they are taken (see the design plan, Frame
@@ -352,7 +358,8 @@ Power controller
 
 After TX_ENABLE becomes 0, ``pmc_tx_idle`` rises within 900 clk_core cycles plus 4 clk_reg
 cycles, provided clk_dac runs and TX_CLK_EN is 1 (see the design plan, Supplies and power
-sequence, for the derivation). It falls within 4 clk_reg cycles after TX_ENABLE becomes 1.
+sequence, for the derivation). If a frame-buffer BIST runs in that time, the bound counts from
+its end. It falls within 4 clk_reg cycles after TX_ENABLE becomes 1.
 
 The power controller follows this sequence.
 
@@ -471,8 +478,9 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and ign
      - BIST_REFUSED
      - RO
      - 0
-     - Set by a BIST_CTRL write in which a requested start was refused. Cleared by a BIST_CTRL
-       write in which every requested start was accepted.
+     - Set by a BIST_CTRL write in which a requested start was refused. Otherwise cleared by a
+       BIST_CTRL write in which a start was accepted. A start ignored because its BIST runs
+       counts as not requested, and a write that requests no start leaves the bit unchanged.
    * - 0x00C
      - UNDERFLOWS
      - 15:0
@@ -597,7 +605,8 @@ register ends with its start value. The BIST takes 10 x 256 + 6 x 4 = 2,584 clk_
 must be written again after a bank BIST.
 
 The frame-buffer BIST runs March C- on the 128 words of both frame buffers with the backgrounds
-all zeros and all ones, in about 10 x 128 = 1,280 clk_core cycles (1.4 us).
+all zeros and all ones, in 10 x 128 = 1,280 clk_core cycles, and FB_BIST_BUSY stays 1 for one
+more cycle for the last compare (1,281 cycles, 1.4 us).
 
 Where requests meet
 ===================
@@ -655,7 +664,8 @@ BIST starts
    * - A start during traffic
      - Refused as above. Traffic, the banks and the frame buffers are not disturbed.
    * - A start while the same BIST runs
-     - Ignored. The running BIST continues and BIST_REFUSED keeps its value.
+     - Ignored. The running BIST continues, and the start counts as not requested (see
+       BIST_REFUSED).
    * - GEN_START and FB_START in one write
      - Each is judged alone. Both BISTs may run at the same time.
    * - TX_ENABLE set while a BIST runs
@@ -680,8 +690,10 @@ Control and coefficients
        the value at that time.
    * - TX_ENABLE cleared mid-frame
      - The framer takes no block after the first edge following the change and completes the
-       open frame with idle blocks (0x3D). That frame and every frame before it are encoded and
-       sent. ``pmc_tx_idle`` rises within the bound above.
+       open frame with idle blocks (0x3D). If TX_ENABLE is set again before that frame is
+       complete, idle blocks still complete it, and blocks are taken again from the next frame.
+       That frame and every frame before it are encoded and sent. ``pmc_tx_idle`` rises within
+       the bound above.
    * - TX_ENABLE set while TX_CLK_EN is 0
      - Nothing moves until TX_CLK_EN is 1. Transmission then starts.
    * - TX_CLK_EN cleared while the transmitter is not idle
@@ -720,6 +732,9 @@ Output FIFO
    * - FIFO full
      - The precoders stall with their state held, and the stall propagates back through the
        hop, mapper, frame sequencer and framer to ``pcs_ready``. Nothing is lost.
+   * - clk_dac stopped
+     - The FIFO fills and holds the transmitter as when full. A run in progress continues when
+       clk_dac runs again, and nothing is lost or sent twice.
    * - The last words of a transmission
      - After TX_ENABLE is cleared the FIFO sends everything it receives and then empties.
        This ending is not counted as an underflow.
@@ -810,9 +825,11 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``pcs_ready``
      - 0 from the first clk_core edge at which the reset is asserted. Blocks taken before that
        edge belong to frames that the reset drops.
-     - 0 until the FIFO flush is complete (at most 24 clk_core cycles after the reset was
-       asserted), then 1 when TX_ENABLE is 1. The first block taken starts a new frame, with the
-       scrambler state all ones.
+     - 0 until the FIFO flush is complete, then 1 when TX_ENABLE is 1. With clk_dac running
+       the flush completes at most 24 clk_core cycles after the reset was asserted. A stopped
+       clk_dac holds the flush, which then completes at most 24 clk_core cycles after clk_dac
+       runs again. The first block taken starts a new frame, with the scrambler state all
+       ones.
    * - ``dac_sym``, ``echo_sym``
      - Pairs not forced by DAC_TEST: words already in the FIFO are sent until the flush request
        reaches the read side, at most 8 clk_dac cycles after the reset is asserted, then the

@@ -477,8 +477,9 @@ toggles its epoch and acknowledges. ``fifo_flush_busy`` holds ``pcs_ready`` low 
 acknowledge is back and the write side has taken the new epoch. The flush takes the delay (4
 clk_core cycles), the request's synchronisation (3 clk_dac cycles), the acknowledge (4 clk_dac
 cycles) and its way back (3 clk_core cycles plus 1), about 4.4 + 3.8 + 5.0 + 4.4 = 17.6 ns, so
-at most 24 clk_core cycles after the reset asserts. If the FIFO runs empty before the request
-arrives and TX_ENABLE is 1, that one underflow is counted.
+at most 24 clk_core cycles after the reset asserts. With clk_dac stopped the request waits in
+its synchroniser, and the last three steps (about 13 ns) follow once clk_dac runs again. If the
+FIFO runs empty before the request arrives and TX_ENABLE is 1, that one underflow is counted.
 
 Frame schedule
 ==============
@@ -546,9 +547,9 @@ frame is open, ``u_tx`` is not busy (through its clamp), no frame-buffer BIST ru
 empty, its read side is in WAIT and no restart is in progress. STATUS.TX_IDLE is the same
 condition on clk_core.
 
-The bound is 900 clk_core cycles plus 4 clk_reg cycles from the clk_core edge at which TX_ENABLE
-becomes 0, with clk_dac running and TX_CLK_EN at 1. It is derived from the worst case, in which
-TX_ENABLE falls just after a swap with frame N open and frame N-1 starting in the mapper.
+The bound on ``pmc_tx_idle`` (interface specification, Power controller) is derived from the
+worst case, in which TX_ENABLE falls just after a swap with frame N open and frame N-1 starting
+in the mapper.
 
 .. list-table::
    :header-rows: 1
