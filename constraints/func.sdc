@@ -76,10 +76,11 @@ set_output_delay {*}$reg_side -min 0 [get_ports scan_out[11]]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
-# Power controller inputs keep their 4.5 ns budget on clk_reg. Their paths
-# into the clamps, pcs_ready and the TX reset synchroniser are bounded by one
-# clk_reg period, because the controller changes them only while the
-# transmitter is idle or in reset. Their hold checks stay.
+# Power controller inputs keep their 4.5 ns budget on clk_reg and are
+# asynchronous to clk_core. pmc_iso reaches the first stage of u_iso_sync and,
+# through the port clamps, pcs_ready and scan_out[5:0]; pmc_tx_rst_n reaches
+# only the TX reset synchroniser. One clk_reg period bounds these paths, so an
+# edge is seen within the controller's own cycle. Their hold checks stay.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {pmc_iso pmc_tx_rst_n}]
 
 # Register-to-register crossings. Each is a synchroniser input or data held

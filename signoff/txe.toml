@@ -301,11 +301,12 @@ from = ["u_aon.u_regif.test_transfer_force", "u_aon.u_regif.test_transfer_level"
 to = ["u_aon.u_outstage.test_force", "u_aon.u_outstage.test_level"]
 reason = "DAC_TEST transfer copy, held in clk_reg while a transfer is pending and taken in clk_dac after the synchronised transfer toggle changes"
 
-# pmc_iso is the power controller's isolation level
+# pmc_iso is the power controller's isolation level, asynchronous to clk_core
 [[crossing]]
-scheme = "static"
+scheme = "synchroniser"
 from = ["pmc_iso"]
-reason = "pmc_iso changes only while the transmitter is idle or in reset (the power sequence of the plan, Supplies and power sequence), so no register that it reaches is capturing a change of it"
+to = ["u_aon.u_iso_sync.first_stage"]
+reason = "pmc_iso reaches clk_core only through the two-stage txe_sync u_aon.u_iso_sync, whose output sets the core clamps and stops the transmitter; its other paths end at the port clamps of pcs_ready and scan_out[5:0]"
 
 # The register port takes 32-bit words at byte addresses
 [[allow]]
