@@ -433,9 +433,10 @@ were found sound.
      - ``pmc_iso`` set outside the power sequence within the insertion cycle reaches the armed
        bit asynchronously.
      - lesser
-     - The interface makes the outcome free there. Inside the power sequence ``pmc_iso`` changes
-       only while the transmitter is idle, the static crossing's reason.
-     - Crossings check (static entry).
+     - The interface makes the outcome free there. The clamp of ``crc_inserted`` is a core
+       clamp, which takes ``pmc_iso`` through its clk_core synchroniser, so the armed bit sees an
+       insertion whole or not at all.
+     - Crossings check (``pmc_iso`` through ``u_iso_sync`` alone).
      - Fixed in the documents
    * - ECO2-R9
      - The route rebuilds whole existing nets, the clk_core leaf among them, which can move its

@@ -338,10 +338,11 @@ the base layers of the chip are not touched.
   delay. The leaf gains one clock pin, so its slew and skew must be read again.
 - A VDD spare may drive VDD_TX logic. A VDD_TX spare may drive only VDD_TX logic or the data
   input of a clamp. A new signal from VDD_TX into always-on logic passes a spare AND2 of an
-  always-on group near the TX region, whose B input joins the nearest clamp enable net of
-  ``txe_clamp`` (``pmc_iso`` inverted), so that it reads 0 while ``pmc_iso`` is 1.
+  always-on group near the TX region, whose B input joins the enable net of the core clamps
+  (the synchronised ``pmc_iso`` inverted), so that it reads 0 while the core clamps are set. A
+  signal that reaches only a port joins the port clamps' net (``pmc_iso`` inverted) instead.
 - The flat power intent is written again from the changed database, so that a new clamp is
-  listed. The domain check knows the clamps by their place in ``u_aon/u_clamp`` and must be
+  listed. The domain check knows the clamps by their place in ``u_aon/u_clamp_*`` and must be
   given the new clamp's name.
 - The change's sign-off configuration starts from release 1.3's final database and keeps
   ports, pins, pin order, outline, base_layers (the same cells in the same places, fill too)

@@ -107,10 +107,10 @@ In shift every port is timed against the one 100 MHz shift clock at 40% of its p
 the tester's share. The scan ports keep 40% of their chain clock's period in func and txoff as
 well, since ``scan_out`` follows the last flip-flop of its chain in every mode.
 
-``pmc_iso`` and ``pmc_tx_rst_n`` keep their 4.5 ns budget, and their paths inside the block are
-bounded by one clk_reg period (10 ns from the port), because the power controller changes them
-only while the transmitter is idle or in reset. The controller must keep to that. Their hold
-checks stay. ``rst_n`` reaches only the reset synchronisers and is bounded by 1.111 ns with no
+``pmc_iso`` and ``pmc_tx_rst_n`` keep their 4.5 ns budget and are asynchronous to clk_core.
+``pmc_iso`` reaches the first stage of its clk_core synchroniser and, through the port clamps,
+``pcs_ready`` and ``scan_out[5:0]``. ``pmc_tx_rst_n`` reaches only the TX reset synchroniser.
+These paths are bounded by one clk_reg period (10 ns from the port), and their hold checks stay. ``rst_n`` reaches only the reset synchronisers and is bounded by 1.111 ns with no
 hold check.
 
 No port path passes an SRAM, so the budgets do not rest on the SRAMs' views. Those views are
@@ -183,16 +183,20 @@ VDD and VDD_TX are both 0.7 V with a common VSS. The power controller drives ``p
        running, raises it, and clears ``pmc_iso`` at least one clk_reg cycle later. Software
        then sets TX_ENABLE.
 
-``pmc_iso`` must be 1 whenever VDD_TX is off or ramping. The banks keep their contents through
+``pmc_iso`` must be 1 whenever VDD_TX is off or ramping, and set at least one clk_reg cycle
+before VDD_TX starts to fall, with clk_core running (interface specification, Power controller). The banks keep their contents through
 power-down, so no generator reload is needed after a restore.
 
 Clamps
 ------
 
 Every signal that leaves the VDD_TX domain passes one clamp on the always-on side, a kit AND
-gate (``AND2x2_ASAP7_75t_R``) with the inverse of ``pmc_iso``. There are 63 clamps, and each
-holds its signal at 0, the idle value of every ``u_tx`` output. While ``pmc_iso`` is 1 the
-block shows the following.
+gate (``AND2x2_ASAP7_75t_R``) with the inverse of its isolation control. There are 64 clamps,
+and each holds its signal at 0, the idle value of every ``u_tx`` output. The 7 port clamps
+(``u_aon/u_clamp_port``) of ``pcs_ready`` and ``scan_out[5:0]`` take ``pmc_iso`` itself. The 57
+core clamps (``u_aon/u_clamp_core``) feed clk_core registers, so they take ``pmc_iso`` through
+the two-stage synchroniser ``u_aon/u_iso_sync``, and an edge of ``pmc_iso`` reaches those
+registers only at a clk_core edge. With the clamps set the block shows the following.
 
 .. list-table::
    :header-rows: 1
@@ -214,17 +218,17 @@ block shows the following.
    * - bank read enable and address (9 bits)
      - 0
      - The encoder reads no bank.
-   * - transmitter busy, frame done
+   * - transmitter busy, frame done, CRC inserted
      - 0
-     - TX_BUSY reads 0 and the frame counter stops.
+     - TX_BUSY reads 0, the frame counter stops and an armed CRC error stays armed.
    * - frame-buffer BIST busy, done and fail (4 bits)
      - 0
      - Those status fields read 0.
 
 With TX_ENABLE at 0, ``pmc_tx_idle`` is 1 through the off phase once the FIFO flush at the TX-domain reset is complete. ``scan_out[11:6]`` and the register port are
 always-on and work as in func. The UPF (``upf/txe.upf``) names these clamps as the isolation
-cells of the ``u_tx`` domain, with clamp value 0 on ``pmc_iso`` active high, so no tool inserts
-others.
+cells of the ``u_tx`` domain in two strategies, clamp value 0 on ``pmc_iso`` and on its
+synchronised copy, both active high, so no tool inserts others.
 
 Scan
 ====

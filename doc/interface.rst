@@ -178,11 +178,16 @@ stopped.
 With the transmitter idle (STATUS.TX_IDLE at 1), ``pcs_ready`` rises at the clk_core edge after
 the one at which the write that sets TX_ENABLE is performed (Ew, see CRC error), so before that
 write is acknowledged, unless TX_CLK_EN is 0, a BIST runs, the TX-domain reset is asserted, or
-``pmc_iso`` is 1 or fell within one clk_core cycle before Ew.
+the core clamps are set at Ew (see Power controller).
 
 The framer takes no block at a clk_core edge later than the first edge after TX_ENABLE becomes
-0. The frame is built from the blocks in the order they are taken (see the design plan, Frame
-format).
+0, or after the core clamps are set. The frame is built from the blocks in the order they are
+taken (see the design plan, Frame format).
+
+When ``pmc_iso`` rises while ``pcs_ready`` is 1, the framer can still take the blocks offered at
+the next three clk_core edges (four, if the rise meets the synchroniser's setup window), although
+``pcs_ready`` is already 0 at the port. They belong to the frame in flight, which is lost (see
+Resets). After ``pmc_iso`` falls, ``pcs_ready`` rises no earlier than the third clk_core edge.
 
 DAC and echo outputs
 ====================
@@ -286,9 +291,9 @@ arming came after.
 
 The error is made when the CRC is inserted, so a frame that is then lost (to a TX-domain reset,
 to ``pmc_iso`` set outside the power sequence, or to vectors discarded after an underflow) uses
-up the arming without reaching the line whole. While ``pmc_iso`` is 1 no CRC insertion is seen
-on VDD and an armed error stays armed. If ``pmc_iso`` is set outside the power sequence within a
-clk_core cycle of an insertion, whether that insertion uses up the arming is free.
+up the arming without reaching the line whole. While the core clamps are set no CRC insertion is
+seen on VDD and an armed error stays armed. If ``pmc_iso`` is set outside the power sequence
+within three clk_core cycles of an insertion, whether that insertion uses up the arming is free.
 
 Register port
 =============
@@ -346,9 +351,15 @@ Power controller
    * - signal
      - behaviour
    * - ``pmc_iso``
-     - Sets the clamps. While it is 1, every output of the VDD_TX domain is 0 at the always-on
-       side, so ``pcs_ready`` is 0, the encoder makes no bank read, no word enters the FIFO and
-       the fields marked as clamped read 0.
+     - Sets the clamps, which hold every output of the VDD_TX domain at 0 on the always-on
+       side. The port clamps act on ``pmc_iso`` itself, so ``pcs_ready`` and ``scan_out[5:0]``
+       are 0 while it is 1. The core clamps, on every other output, take ``pmc_iso`` through a
+       two-stage clk_core synchroniser. They are set from the second clk_core edge after
+       ``pmc_iso`` rises and cleared from the second edge after it falls (the third, if the
+       change meets the synchroniser's setup window). While they are set, the encoder makes no
+       bank read, no word enters the FIFO, the fields marked as clamped read 0, and the
+       transmitter is stopped as if TX_ENABLE were 0, so the framer takes no block and starts
+       no frame.
    * - ``pmc_tx_rst_n``
      - Resets the TX domain (see Resets). Its release starts no transfer by itself.
    * - ``pmc_tx_idle``
@@ -371,7 +382,8 @@ The power controller follows this sequence.
      - rule
    * - power-down
      - Wait for ``pmc_tx_idle`` at 1. Set ``pmc_iso``. Pull ``pmc_tx_rst_n`` low while clk_core
-       and clk_dac run. Switch VDD_TX off.
+       and clk_dac run. Switch VDD_TX off no earlier than one clk_reg cycle after ``pmc_iso``
+       was set, with clk_core running in that cycle, so that the core clamps are set.
    * - off
      - Keep ``pmc_iso`` at 1 and ``pmc_tx_rst_n`` at 0.
    * - restore
@@ -385,8 +397,8 @@ Registers
 =========
 
 Addresses are byte addresses of 32-bit registers. Bits not listed read 0 and ignore writes.
-"Clamped" marks a field that comes from the VDD_TX domain through a clamp and reads 0 while
-``pmc_iso`` is 1. RO fields ignore writes, WO fields read 0.
+"Clamped" marks a field that comes from the VDD_TX domain through a core clamp and reads 0
+while the core clamps are set. RO fields ignore writes, WO fields read 0.
 
 .. list-table::
    :header-rows: 1
@@ -656,10 +668,11 @@ BIST starts
    * - case
      - outcome
    * - GEN_START
-     - Accepted when TX_ENABLE is 0 and TX_BUSY is 0, or when ``pmc_iso`` is 1. Otherwise
+     - Accepted when TX_ENABLE is 0 and TX_BUSY is 0, or when the core clamps are set. Otherwise
        refused, and BIST_REFUSED is set.
    * - FB_START
-     - Accepted when TX_ENABLE is 0, TX_BUSY is 0, TX_CLK_EN is 1 and ``pmc_iso`` is 0.
+     - Accepted when TX_ENABLE is 0, TX_BUSY is 0, TX_CLK_EN is 1 and the core clamps are
+       clear.
        Otherwise refused, and BIST_REFUSED is set.
    * - A start during traffic
      - Refused as above. Traffic, the banks and the frame buffers are not disturbed.
@@ -711,7 +724,7 @@ Control and coefficients
    * - UNDERFLOWS write in the cycle of an underflow
      - The clear wins and that underflow is not counted.
    * - Access to a clamped field while VDD_TX is off
-     - A read returns 0 in that field (``pmc_iso`` is 1). All other registers, including
+     - A read returns 0 in that field (the core clamps are set). All other registers, including
        coefficients, staging and CTRL, work normally, since they are on VDD.
 
 Output FIFO
@@ -857,9 +870,10 @@ reset with words in the FIFO flushes them as above, and ``pcs_ready`` stays low 
 completes, so ``pmc_tx_idle`` can rise afterwards.
 
 If ``pmc_iso`` is set while the transmitter is not idle, which is outside the power sequence,
-the outputs stay defined. ``pcs_ready`` is 0, no bank read or FIFO word comes from the VDD_TX
-domain, the FIFO sends what it holds and then underflows (counted while TX_ENABLE is 1). The
-frames in flight are lost, and the TX-domain reset is needed before ``pmc_iso`` is cleared.
+the outputs stay defined. ``pcs_ready`` is 0, and once the core clamps are set no bank read or
+FIFO word comes from the VDD_TX domain and the FIFO sends what it holds and then underflows
+(counted while TX_ENABLE is 1). The frames in flight are lost, and the TX-domain reset is needed
+before ``pmc_iso`` is cleared.
 
 A power-down and restore (``pmc_iso`` set, VDD_TX off and on again, ``pmc_tx_rst_n`` pulsed,
 ``pmc_iso`` cleared) leaves DAC_TEST and its clk_dac copy as they were, since both are on VDD.

@@ -74,7 +74,8 @@ freely.
      - ``dac_sym`` and ``echo_sym`` registers, loaded from the same FIFO word.
    * - ``txe_clamp``
      - VDD
-     - One AND gate per ``u_tx`` output on ``pmc_iso``.
+     - One AND gate per ``u_tx`` output. The port clamps (``pcs_ready``, ``scan_out[5:0]``) are
+       on ``pmc_iso``, the core clamps on its clk_core synchroniser.
 
 The wrappers are ``txe_sram_gen`` (``fakeram7_256x256``), ``txe_sram_fb``
 (``fakeregfile_128x64``), ``txe_clkgate`` (``ICGx1_ASAP7_75t_R``), ``txe_sync`` (two
@@ -540,7 +541,8 @@ Power-down
 2. The framer completes the open frame with idle blocks. The pipeline and the FIFO drain.
 3. ``pmc_tx_idle`` rises.
 4. The power controller sets ``pmc_iso``, pulls ``pmc_tx_rst_n`` low with clk_core and clk_dac
-   running, and switches VDD_TX off.
+   running, and switches VDD_TX off once the core clamps are set (interface specification,
+   Power controller).
 
 ``pmc_tx_idle`` is a clk_reg register behind a synchroniser. It is 1 when TX_ENABLE is 0, no
 frame is open, ``u_tx`` is not busy (through its clamp), no frame-buffer BIST runs, the FIFO is
@@ -657,7 +659,8 @@ The block has three modes.
      - Both supplies on. ``scan_en`` and ``scan_mode`` 0. The three clocks at 900, 800 and
        100 MHz, mutually asynchronous.
    * - txoff
-     - VDD_TX off and the clamps set. It is func with ``pmc_iso`` held at 1. The banks, the
+     - VDD_TX off and the clamps set. It is func with ``pmc_iso`` and the core clamps' control
+       held at 1. The banks, the
        register port, the FIFO and the output stage work, and the DAC port sends the idle symbol
        on every pair not forced by DAC_TEST.
    * - shift
@@ -1075,8 +1078,9 @@ Crossings
      - port to every clock
      - ``txe_rstsync``
    * - ``pmc_iso``
-     - port (clk_reg) to clamps, ``pcs_ready`` and clk_core logic
-     - none, it changes only while the transmitter is idle or in reset
+     - port (clk_reg) to clk_core
+     - ``txe_sync``, whose output sets the core clamps and stops the transmitter. The port
+       clamps of ``pcs_ready`` and ``scan_out[5:0]`` take the port directly.
 
 Constraints by mode
 -------------------
@@ -1127,12 +1131,14 @@ and ``dac_sym`` and ``echo_sym`` from clk_dac.
        between clk_reg and clk_dac (the DAC_TEST handshake, from release 1.2, both ways), which
        the ECO's own constraints add beside the release 1.1 files in func and txoff. Every path from ``pmc_iso`` and ``pmc_tx_rst_n`` keeps the
        4.5 ns input delay and is bounded by ``set_max_delay`` 10 ns from the port, one clk_reg
-       period, which leaves 5.5 ns inside, because the power controller changes them only while
-       the transmitter is idle or in reset. Their hold checks stay. ``rst_n`` reaches only the
+       period, which leaves 5.5 ns inside. Both are asynchronous to clk_core and end at a
+       synchroniser's first stage, except ``pmc_iso``'s paths through the port clamps to
+       ``pcs_ready`` and ``scan_out[5:0]``. Their hold checks stay. ``rst_n`` reaches only the
        reset synchronisers' first stages and is bounded by 1.111 ns with
        ``set_false_path -hold``. ``scan_en`` and ``scan_mode`` are 0 by case analysis.
    * - txoff
-     - func with ``pmc_iso`` at 1 by case analysis, with the same ECO constraints.
+     - func with ``pmc_iso`` and the core clamps' control at 1 by case analysis, with the same
+       ECO constraints.
    * - shift
      - Its own SDC. The three clocks are one 10 ns clock source in phase, timed as synchronous,
        with no asynchronous grouping, so every path between chains is timed. ``scan_mode`` at
@@ -1569,10 +1575,10 @@ pin sits one level above its registers, so an enable has about a cycle less that
 and the setup. Every enable is formed from registers of the gate's own clock through at most a
 decode and a multiplexer, with one exception: the framer's gate takes ``pcs_valid``, whose 450
 ps input budget leaves about 1,111 - 450 - 33 - 62 - 30 = 536 ps inside the block. No enable
-takes a clamped signal or ``pmc_iso`` directly, because ``pmc_iso`` can rise at any phase of
-clk_core and a latch that sees its enable change inside the setup window can pass a runt
-pulse. The FIFO entries' gates therefore follow the write pointer (the entry it points at),
-not the clamped push, and the banks' gates follow the bank controller's own registers.
+takes ``pmc_iso``, which can change at any phase of clk_core, because a latch that sees its
+enable change inside the setup window can pass a runt pulse. The FIFO entries' gates follow the
+write pointer (the entry it points at), not the clamped push, and the banks' gates follow the
+bank controller's own registers.
 
 The hold side matters where an enable launches from a leaf that is earlier than the gate's own
 pin, for example an SRAM pin's gate beside a late leaf. Hold repair in the flow and the
@@ -1709,7 +1715,7 @@ register assertion and checks that ``echo_sym`` equals ``dac_sym`` in every clk_
        is the input for power and drop.
    * - registers
      - Every register's reset value and access, unmapped addresses, taps above ``TAPS``,
-       fields through a clamp reading 0 while ``pmc_iso`` is 1, and an access in the first
+       fields through a clamp reading 0 while the core clamps are set, and an access in the first
        clk_reg cycle after the reset ends.
    * - genwrite
      - Generator rows written during encoding, back to back, each of eight STAGE writes and a
@@ -2211,10 +2217,10 @@ the integrator):
   leaf's slew and skew.
 - A VDD spare may drive VDD_TX logic freely. A VDD_TX spare may drive only VDD_TX logic or the
   data input of a clamp. A new signal from VDD_TX into always-on logic passes a spare AND2 of
-  a nearby always-on group, whose B input joins the nearest clamp enable net of
-  ``txe_clamp`` (the inverted ``pmc_iso``). The flat UPF then names it among the clamps, and
-  the domain check, which knows clamps by their place in ``u_aon/u_clamp``, must be taught the
-  new clamp's name.
+  a nearby always-on group, whose B input joins the enable net of the core clamps (the inverted
+  synchronised ``pmc_iso``), or of the port clamps for a signal that reaches only a port. The
+  flat UPF then names it among that strategy's clamps, and the domain check, which knows clamps
+  by their place in ``u_aon/u_clamp_*``, must be taught the new clamp's name.
 - Its sign-off configuration starts from the released final database that it changes and keeps ports, pins,
   pin order, outline and base_layers (the same cells in the same places, fill too), and the
   layers V7, M8, V8 and M9 of the power grid. Its goals hold cells_added, cells_removed,
