@@ -133,7 +133,12 @@ foreach gate $leaf_gates {
 utl::report "Clock gates: $gate_trees gated nets given to the tree builder"
 # The net names go as one plain string: as a Tcl list, a name with escaped
 # brackets would reach the tree builder in braces and not be found.
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tap_nets]]
+# Clock nets keep the default routing rule. With the tree builder's
+# half-spacing rule on them, the incremental global route of
+# flow/grt_repair.tcl stopped with an edge usage wrapped to 65,535
+# (GRT-0229), a rip-up of such nets being refunded by the wrong amount; the
+# leaf gates add many short clock nets near the registers that repair moves.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load -no_insertion_delay -apply_ndr none -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tap_nets]]
 
 # cts.tcl legalises right after the tree and again after repair, with no
 # hook in between, so the domain assignment is put in front of the
