@@ -352,3 +352,15 @@ plusargs = [
   "+test=gen_bist_restart +gen_fault=4:200:131:0",
   "+test=gen_bist_restart +gen_fault=8:255:255:1",
 ]
+
+# pmc_iso set in traffic and in the power sequence. No block is taken while
+# pcs_ready is 0, pcs_ready is 0 while pmc_iso is 1, and the first frame after
+# the clamps open equals a clean start's from the same 50 blocks
+[[extra_bench]]
+top = "txe_iso_tb"
+files = ["tb/txe_iso_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = [
+  "+test=iso_recover +gen_preload",
+  "+test=iso_restore +gen_preload",
+]
