@@ -13,16 +13,27 @@
 #   domain is accepted when all it drives, through further buffers, is that
 #   domain's elements or a clamp's data input (the rule by which the flow
 #   places repair and clock buffers);
-# - every net that leaves a domain with an isolation strategy is read only
-#   at the data input of a cell that the strategy names, and each such clamp
-#   sits in the parent domain on the isolation supply, clamps to the stated
-#   value, and takes on its other input the isolation signal's port, through
-#   buffers and inverters only, with the polarity that sets the clamp while
-#   the signal is at its active level;
+# - every net that leaves a domain with isolation strategies is read only
+#   at the data input of a cell that one of them names, and each such clamp
+#   input falls to exactly one strategy: in a hierarchical UPF by the output
+#   of the domain's instance that it isolates, where the strategies'
+#   -elements cover each output exactly once (a strategy without -elements
+#   covers them all), and in a flat UPF by -instance. The outputs of u_tx
+#   and the nets on them are read from the synthesised netlist (TXE_NETLIST,
+#   by default 1_2_yosys.v beside the database), since the flat database has
+#   lost them;
+# - each clamp sits in the parent domain on the isolation supply, clamps to
+#   the stated value, and takes on its other input its own strategy's
+#   isolation signal, through buffers and inverters only, with the polarity
+#   that sets the clamp while the signal is at its active level;
+# - an isolation signal is an input port, or a net of the parent domain that
+#   a flip-flop there drives through buffers and inverters, the last stage of
+#   a synchroniser (two flip-flops or more) of an input port;
 # - domains without level shifters share their ON voltage.
 # A flat UPF (TXE_UPF_FLAT=1, or one whose isolation names its clamps by
 # -instance) lists cells by their names in the netlist view, as
-# write_verilog spells them, and names every clamp input that it isolates.
+# write_verilog spells them, names every clamp input that it isolates, and
+# spells a net isolation signal as that view does.
 # Exits 1 on any fault, and when it can't run.
 
 set step "upf check"
@@ -283,7 +294,8 @@ proc cmd_add_power_state {args} {
 
 proc cmd_set_isolation {args} {
   set options [upf_options set_isolation $args 1 {-domain value -applies_to value -isolation_supply value
-    -clamp_value value -isolation_signal value -isolation_sense value -location value -instance value}]
+    -clamp_value value -isolation_signal value -isolation_sense value -location value -instance value
+    -elements value}]
   set name [lindex [dict get $options names] 0]
   upf_new isolations $name
   set domain [upf_required set_isolation $options -domain]
@@ -297,6 +309,7 @@ proc cmd_set_isolation {args} {
   if {[llength $signal] != 1} {
     error "set_isolation: one -isolation_signal expected"
   }
+  set signal [lindex $signal 0]
   set sense [upf_required set_isolation $options -isolation_sense]
   upf_one_of set_isolation -isolation_sense $sense {high low}
   upf_one_of set_isolation -location [upf_required set_isolation $options -location] {parent}
@@ -312,8 +325,18 @@ proc cmd_set_isolation {args} {
       }
     }
   }
+  set elements {}
+  if {[dict exists $options -elements]} {
+    set elements [dict get $options -elements]
+    if {[llength $elements] == 0} {
+      error "set_isolation: -elements names nothing"
+    }
+    if {[llength $instances] > 0} {
+      error "set_isolation: -elements and -instance together are not understood"
+    }
+  }
   dict set ::upf(isolations) $name [dict create domain $domain supply $supply clamp $clamp \
-    signal $signal sense $sense cells {} instances $instances]
+    signal $signal sense $sense cells {} instances $instances elements $elements]
 }
 
 proc cmd_use_interface_cell {args} {
@@ -495,6 +518,7 @@ set box [lindex [$region getBoundaries] 0]
 # decaps). The database keeps the flat names unescaped, with a backslash
 # before each bracket.
 set netlist_cells {}
+set netlist_nets {}
 set netlist_spelling {}
 set by_text {}
 if {$flat} {
@@ -524,6 +548,15 @@ if {$flat} {
   }
   foreach statement [split [regsub -all {//[^\n]*} $netlist_text {}] ";"] {
     set statement [string trim $statement]
+    if {[regexp {^(input|output|inout|wire)\s+(\[[^]]*\]\s*)?(\\\S+|[^\s,]+)$} $statement -> kind range token]} {
+      set text $token
+      if {[string index $token 0] eq "\\"} {
+        set text [string range $token 1 end]
+        append token " "
+      }
+      dict set netlist_nets $token $text
+      continue
+    }
     if {$statement eq "" || [regexp {^(module|input|output|inout|wire|assign|endmodule)\M} $statement]} {
       continue
     }
@@ -813,26 +846,418 @@ dict for {name data} $upf(domains) {
   }
 }
 
-# Isolation: the nets that leave the domain, their clamps and the clamps'
-# enables, traced back through buffers and inverters to the signal's port
-set isolation_summary {}
-dict for {name strategy} $upf(isolations) {
-  set domain [dict get $strategy domain]
-  set masters [dict get $strategy cells]
-  foreach master $masters {
-    if {[[ord::get_db] findMaster $master] eq "NULL"} {
-      fault "isolation $name: cell $master is not in the libraries"
+# Synthesised netlist. The flat database has lost the ports of u_tx, so the
+# outputs that -elements names, and the output that each clamp isolates,
+# are read from the netlist that the database was built from.
+set synth_text ""
+set synth_modules {}
+
+proc synth_read {} {
+  if {$::synth_text ne ""} {
+    return
+  }
+  set file [expr {[info exists ::env(TXE_NETLIST)] && $::env(TXE_NETLIST) ne "" ? $::env(TXE_NETLIST) : "[file dirname $::env(TXE_ODB)]/1_2_yosys.v"}]
+  if {![file readable $file]} {
+    fail_run "-elements partitions outputs, which needs the synthesised netlist (TXE_NETLIST); $file is not readable"
+  }
+  set channel [open $file]
+  set ::synth_text [regsub -all {\(\*[^*]*\*\)} [read $channel] {}]
+  close $channel
+  set ::synth_file [file tail $file]
+  foreach {match name} [regexp -all -indices -inline {(?:^|\n)module\s+(\\\S+|[A-Za-z_][\w$]*)} $::synth_text] {
+    set start [lindex $match 1]
+    set end [string first "\nendmodule" $::synth_text $start]
+    set text [string range $::synth_text {*}$name]
+    dict set ::synth_modules [string trimleft $text \\] [list $start $end]
+  }
+  set text [synth_module $::upf(top)]
+  set ::synth_top [list $text [lindex [synth_declarations $text] 0]]
+}
+
+proc synth_module {name} {
+  if {![dict exists $::synth_modules $name]} {
+    fail_run "$::synth_file has no module $name"
+  }
+  return [string range $::synth_text {*}[dict get $::synth_modules $name]]
+}
+
+proc bit_names {name high low} {
+  set bits {}
+  set step [expr {$high >= $low ? -1 : 1}]
+  for {set bit $high} {$bit != $low + $step} {incr bit $step} {
+    lappend bits "$name\[$bit\]"
+  }
+  return $bits
+}
+
+# Bits of each vector, and direction and bits of each port, most
+# significant first
+proc synth_declarations {text} {
+  set widths {}
+  set ports {}
+  foreach {match kind high low name} [regexp -all -inline {\n\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s*)?(\\\S+|[A-Za-z_][\w$]*)\s*;} $text] {
+    set name [string trimleft $name \\]
+    set bits [list $name]
+    if {$high ne ""} {
+      set bits [bit_names $name $high $low]
+      dict set widths $name $bits
+    }
+    if {$kind ne "wire"} {
+      dict set ports $name [list $kind $bits]
     }
   }
-  set signal [dict get $strategy signal]
-  set port [$block findBTerm $signal]
-  if {$port eq "NULL" || [$port getIoType] ne "INPUT"} {
-    fault "isolation $name: the isolation signal $signal is not an input port of the design"
-  }
-  set active [expr {[dict get $strategy sense] eq "high"}]
-  set supply [dict get $upf(sets) [dict get $strategy supply]]
-  set supply_nets [list [dict get $supply power] [dict get $supply ground]]
+  return [list $widths $ports]
+}
 
+# One instance of a module: its cell or module and its connections
+proc synth_instance {text instance} {
+  if {[regexp {^[A-Za-z_][A-Za-z0-9_$]*$} $instance]} {
+    set quoted [string map {$ \\$} $instance]
+    if {![regexp -indices "\[;\\s\]$quoted\\s*\\(" $text at]} {
+      return ""
+    }
+    set at [lindex $at 0]
+  } else {
+    set at [string first "\\$instance " $text]
+    if {$at < 0} {
+      return ""
+    }
+  }
+  set start [expr {[string last ";" $text $at] + 1}]
+  set statement [string trim [string range $text $start [expr {[string first ";" $text $at] - 1}]]]
+  if {![regexp {^(\\\S+|[A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)$} $statement -> master name body]} {
+    fail_run "$::synth_file: instance $instance not understood"
+  }
+  set tokens [regexp -all -inline {\\\S+|[A-Za-z_][\w$]*|\[\d+(?::\d+)?\]|\d+'[bodhBODH][0-9a-fA-FxXzZ_]+|[{}(),.]} $body]
+  if {[join $tokens ""] ne [regsub -all {\s} $body {}]} {
+    fail_run "$::synth_file: connections of $instance not understood"
+  }
+  set connections {}
+  set index 0
+  while {$index < [llength $tokens]} {
+    if {[lindex $tokens $index] ne "." || [lindex $tokens $index+2] ne "("} {
+      fail_run "$::synth_file: connections of $instance not understood"
+    }
+    set pin [lindex $tokens $index+1]
+    set close [lsearch -exact -start $index+3 $tokens ")"]
+    if {$close < 0} {
+      fail_run "$::synth_file: connections of $instance not understood"
+    }
+    dict set connections $pin [lrange $tokens $index+3 $close-1]
+    set index [expr {$close + 2}]
+  }
+  return [list [string trimleft $master \\] $connections]
+}
+
+# Bits of a connection, most significant first; a constant bit is ""
+proc synth_bits {tokens widths} {
+  set ::synth_at 0
+  set bits [expr {[llength $tokens] == 0 ? {} : [synth_item $tokens $widths]}]
+  if {$::synth_at != [llength $tokens]} {
+    fail_run "$::synth_file: connection {[join $tokens]} not understood"
+  }
+  return $bits
+}
+
+proc synth_item {tokens widths} {
+  set token [lindex $tokens $::synth_at]
+  incr ::synth_at
+  if {$token eq "\{"} {
+    set bits {}
+    while {1} {
+      lappend bits {*}[synth_item $tokens $widths]
+      set next [lindex $tokens $::synth_at]
+      incr ::synth_at
+      if {$next eq "\}"} {
+        return $bits
+      }
+      if {$next ne ","} {
+        fail_run "$::synth_file: connection {[join $tokens]} not understood"
+      }
+    }
+  }
+  if {[regexp {^(\d+)'} $token -> width]} {
+    return [lrepeat $width ""]
+  }
+  if {[string index $token 0] eq "\\"} {
+    return [list [string range $token 1 end]]
+  }
+  if {![regexp {^[A-Za-z_]} $token]} {
+    fail_run "$::synth_file: connection {[join $tokens]} not understood"
+  }
+  if {[regexp {^\[(\d+)(?::(\d+))?\]$} [lindex $tokens $::synth_at] -> high low]} {
+    incr ::synth_at
+    if {$low eq ""} {
+      return [list "$token\[$high\]"]
+    }
+    return [bit_names $token $high $low]
+  }
+  if {[dict exists $widths $token]} {
+    return [dict get $widths $token]
+  }
+  return [list $token]
+}
+
+# A top-level instance: its module, its ports, and the top-level net on
+# each bit of each port
+proc synth_child {instance} {
+  if {[info exists ::synth_child($instance)]} {
+    return $::synth_child($instance)
+  }
+  synth_read
+  lassign $::synth_top top_text top_widths
+  set found [synth_instance $top_text $instance]
+  if {$found eq ""} {
+    return ""
+  }
+  lassign $found module connections
+  set text [synth_module $module]
+  lassign [synth_declarations $text] widths ports
+  set nets {}
+  dict for {pin tokens} $connections {
+    if {![dict exists $ports $pin]} {
+      fail_run "$::synth_file: $instance has no port $pin"
+    }
+    set port_bits [lindex [dict get $ports $pin] 1]
+    set bits [synth_bits $tokens $top_widths]
+    if {[llength $bits] == 0} {
+      set bits [lrepeat [llength $port_bits] ""]
+    }
+    if {[llength $bits] != [llength $port_bits]} {
+      fail_run "$::synth_file: $instance/$pin has [llength $port_bits] bits and [llength $bits] connected"
+    }
+    foreach port_bit $port_bits bit $bits {
+      dict set nets $port_bit $bit
+    }
+  }
+  set ::synth_child($instance) [list $module $text $widths $ports $nets]
+  return $::synth_child($instance)
+}
+
+# Output bits of a domain's instances, each with the top-level net on it
+proc synth_outputs {instances} {
+  set outputs {}
+  foreach instance $instances {
+    if {[string first / $instance] >= 0 || [regexp {[*?]} $instance]} {
+      fail_run "-elements partitions the outputs of $instance, and this check reads those of top-level instances only"
+    }
+    set child [synth_child $instance]
+    if {$child eq ""} {
+      fault "$::synth_file: $::upf(top) has no instance $instance"
+      continue
+    }
+    lassign $child module text widths ports nets
+    dict for {port data} $ports {
+      lassign $data kind bits
+      if {$kind ne "output"} {
+        continue
+      }
+      foreach bit $bits {
+        dict set outputs "$instance/$bit" [expr {[dict exists $nets $bit] ? [dict get $nets $bit] : ""}]
+      }
+    }
+  }
+  return $outputs
+}
+
+# The top-level net that a clamp's input reads in the netlist, or "" with
+# the reason in ::miss
+proc synth_clamp_net {clamp pin} {
+  set path [string map {\\ {}} $clamp]
+  set slash [string first / $path]
+  set owner [expr {$slash < 0 ? "" : [string range $path 0 $slash-1]}]
+  set local [string range $path $slash+1 end]
+  if {[string first / $local] >= 0} {
+    set ::miss "it sits more than one level below the top"
+    return ""
+  }
+  if {$owner eq ""} {
+    lassign $::synth_top text widths
+  } elseif {[synth_child $owner] eq ""} {
+    set ::miss "the netlist has no instance $owner"
+    return ""
+  } else {
+    lassign [synth_child $owner] module text widths ports nets
+  }
+  set found [synth_instance $text $local]
+  if {$found eq ""} {
+    set ::miss "the netlist has no such cell"
+    return ""
+  }
+  set connections [lindex $found 1]
+  if {![dict exists $connections $pin]} {
+    set ::miss "its $pin is not connected in the netlist"
+    return ""
+  }
+  set bits [synth_bits [dict get $connections $pin] $widths]
+  if {[llength $bits] != 1} {
+    set ::miss "its $pin is not one bit in the netlist"
+    return ""
+  }
+  set bit [lindex $bits 0]
+  if {$owner eq ""} {
+    return $bit
+  }
+  if {![dict exists $nets $bit]} {
+    set ::miss "it reads $bit inside $owner, which is no port of $owner"
+    return ""
+  }
+  return [dict get $nets $bit]
+}
+
+# Tracing through the database
+
+proc flip_flop {inst} {
+  return [regexp {^(DFF|SDF)\w*_ASAP7} [[$inst getMaster] getName]]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc first_input {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc inverting {iterm} {
+  return [expr {[string match "INV*" [[[$iterm getInst] getMaster] getName]] || [string match "QN*" [[$iterm getMTerm] getName]]}]
+}
+
+proc signal_lookup {signal} {
+  if {$::flat} {
+    if {![dict exists $::netlist_nets $signal]} {
+      return NULL
+    }
+    set signal [dict get $::netlist_nets $signal]
+  }
+  set net [$::block findNet $signal]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $signal]]
+  }
+  return $net
+}
+
+# The net of an isolation signal, or "" after a fault. It is an input port,
+# or a net of the parent domain that a flip-flop there drives through
+# buffers and inverters, the last stage of a synchroniser of an input port.
+proc isolation_net {name signal parent} {
+  set port [$::block findBTerm $signal]
+  if {$port ne "NULL"} {
+    if {[$port getIoType] ne "INPUT"} {
+      fault "isolation $name: the isolation signal $signal is an [string tolower [$port getIoType]] port, not an input"
+      return ""
+    }
+    set ::signal_text($name) "the input port $signal"
+    return [$port getNet]
+  }
+  set signal_net [signal_lookup $signal]
+  if {$signal_net eq "NULL"} {
+    fault "isolation $name: the isolation signal $signal is neither an input port nor a net of the design"
+    return ""
+  }
+
+  # Back to the flip-flop that drives it
+  set iterm [driver_of $signal_net]
+  set inversions 0
+  set cells 0
+  while {$iterm ne "" && [buffer_like [$iterm getInst]] && [incr cells] < 64} {
+    incr inversions [inverting $iterm]
+    set input [first_input [$iterm getInst]]
+    set iterm [expr {$input eq "" || [$input getNet] eq "NULL" ? "" : [driver_of [$input getNet]]}]
+  }
+  if {$iterm eq "" || ![flip_flop [$iterm getInst]]} {
+    set what [expr {$iterm eq "" ? "nothing" : "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"}]
+    fault "isolation $name: the isolation signal $signal is driven by $what, not by a flip-flop through buffers and inverters"
+    return ""
+  }
+  set last [$iterm getInst]
+  incr inversions [inverting $iterm]
+
+  # Its data back to an input port, through the synchroniser's other stages
+  set stages {}
+  set inst $last
+  while {1} {
+    if {[lsearch -exact $stages [$inst getName]] >= 0 || [llength $stages] > 8} {
+      fault "isolation $name: the isolation signal $signal comes from a loop of flip-flops, not a synchroniser"
+      return ""
+    }
+    lappend stages [$inst getName]
+    if {$::home([$inst getName]) ne $parent} {
+      fault "isolation $name: [$inst getName], which drives the isolation signal $signal, is not in the parent domain $parent ([place_of $inst])"
+    }
+    set data [$inst findITerm D]
+    set net [expr {$data eq "NULL" ? "NULL" : [$data getNet]}]
+    set source ""
+    while {$net ne "NULL" && [incr cells] < 128} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+          set source [$bterm getName]
+        }
+      }
+      if {$source ne ""} {
+        break
+      }
+      set iterm [driver_of $net]
+      if {$iterm eq "" || !([buffer_like [$iterm getInst]] || [flip_flop [$iterm getInst]])} {
+        break
+      }
+      incr inversions [inverting $iterm]
+      if {[flip_flop [$iterm getInst]]} {
+        break
+      }
+      set input [first_input [$iterm getInst]]
+      set net [expr {$input eq "" ? "NULL" : [$input getNet]}]
+    }
+    if {$source ne ""} {
+      break
+    }
+    if {$net eq "NULL" || $iterm eq "" || ![flip_flop [$iterm getInst]]} {
+      set what [expr {$net eq "NULL" ? "an open input" : $iterm eq "" ? "the undriven net [$net getName]" : "[[$iterm getInst] getName] ([[[$iterm getInst] getMaster] getName])"}]
+      fault "isolation $name: the isolation signal $signal is not the last stage of a synchroniser of an input port ($what on the data path of [$inst getName])"
+      return ""
+    }
+    set inst [$iterm getInst]
+  }
+  if {[llength $stages] < 2} {
+    fault "isolation $name: the isolation signal $signal is one flip-flop ([$last getName]) after the port $source, not a synchroniser"
+    return ""
+  }
+  set polarity [expr {$inversions % 2 ? "inverted" : "same polarity"}]
+  set ::signal_text($name) "$signal, from [$last getName], the last of [llength $stages] flip-flops after the input port $source ($polarity)"
+  return $signal_net
+}
+
+# Isolation: by domain, the nets that leave it and the clamp inputs that
+# read them, each clamp input given to one strategy; then each strategy's
+# clamps and their enables, traced back through buffers and inverters to
+# the strategy's signal
+set isolation_summary {}
+set strategies_of {}
+dict for {name strategy} $upf(isolations) {
+  dict lappend strategies_of [dict get $strategy domain] $name
+}
+dict for {domain names} $strategies_of {
+  set masters {}
+  foreach name $names {
+    foreach master [dict get $upf(isolations) $name cells] {
+      if {[[ord::get_db] findMaster $master] eq "NULL"} {
+        fault "isolation $name: cell $master is not in the libraries"
+      }
+      lappend masters $master
+    }
+  }
+
+  # Nets that leave the domain, and the clamp inputs that read them
   set outputs 0
   set clamps {}
   foreach inst [$block getInsts] {
@@ -846,7 +1271,7 @@ dict for {name strategy} $upf(isolations) {
       set net [$iterm getNet]
       set leaves 0
       foreach bterm [$net getBTerms] {
-        fault "isolation $name: [$inst getName] drives the port [$bterm getName] unclamped"
+        fault "isolation of $domain: [$inst getName] drives the port [$bterm getName] unclamped"
         set leaves 1
       }
       foreach load [$net getITerms] {
@@ -856,175 +1281,276 @@ dict for {name strategy} $upf(isolations) {
         set leaves 1
         set clamp [$load getInst]
         if {[[$clamp getMaster] getName] ni $masters} {
-          fault "isolation $name: [$net getName] leaves $domain unclamped into [$clamp getName]/[[$load getMTerm] getName] ([[$clamp getMaster] getName])"
+          fault "isolation of $domain: [$net getName] leaves $domain unclamped into [$clamp getName]/[[$load getMTerm] getName] ([[$clamp getMaster] getName])"
           continue
         }
-        dict lappend clamps [$clamp getName] [[$load getMTerm] getName]
+        dict set clamps [list [$clamp getName] [[$load getMTerm] getName]] [$net getName]
       }
       incr outputs $leaves
     }
   }
-
-  set chains {}
-  set chain_cells {}
+  set data_pins {}
+  foreach key [dict keys $clamps] {
+    dict lappend data_pins {*}$key
+  }
   if {$flat} {
     set parent $scope_domain
   } else {
     set parent [upf_domain [join [lrange [split [lindex [dict get $upf(domains) $domain elements] 0] /] 0 end-1] /]]
   }
 
-  # A flat UPF names each clamp input by -instance, and names nothing else
+  # Each clamp input to its strategy. A flat UPF names clamp inputs by
+  # -instance; a hierarchical one names the domain's outputs by -elements,
+  # and a strategy without -elements takes every output.
+  set assigned {}
+  set covers {}
   if {$flat} {
     set named {}
-    foreach pair [dict get $strategy instances] {
-      lassign $pair element pin
-      set cell [flat_cell $element]
-      if {$cell eq ""} {
-        fault "isolation $name: -instance $::miss"
+    foreach name $names {
+      if {[llength [dict get $upf(isolations) $name instances]] == 0} {
+        fault "isolation $name: a flat UPF names its clamps by -instance, and this strategy names none"
+      }
+      foreach pair [dict get $upf(isolations) $name instances] {
+        lassign $pair element pin
+        set cell [flat_cell $element]
+        if {$cell eq ""} {
+          fault "isolation $name: -instance $::miss"
+          continue
+        }
+        set key [list $cell $pin]
+        if {[dict exists $named $key] && $name in [dict get $named $key]} {
+          fault "isolation $name: -instance names $cell/$pin twice"
+          continue
+        }
+        dict lappend named $key $name
+        if {![dict exists $clamps $key]} {
+          fault "isolation $name: -instance names $cell/$pin, which reads no net that leaves $domain"
+        }
+      }
+    }
+    dict for {key net} $clamps {
+      lassign $key clamp_name pin
+      set owners [expr {[dict exists $named $key] ? [dict get $named $key] : {}}]
+      if {[llength $owners] == 0} {
+        fault "isolation of $domain: $net leaves $domain into $clamp_name/$pin, but -instance does not name it"
+      } elseif {[llength $owners] > 1} {
+        fault "isolation of $domain: $clamp_name/$pin is named by [join $owners { and }]"
+      } else {
+        dict lappend assigned [lindex $owners 0] $key
+      }
+    }
+  } elseif {[llength $names] == 1 && [llength [dict get $upf(isolations) [lindex $names 0] elements]] == 0} {
+    dict set assigned [lindex $names 0] [dict keys $clamps]
+  } else {
+    set outputs_of [synth_outputs [dict get $upf(domains) $domain elements]]
+    set owner_of {}
+    dict for {output net} $outputs_of {
+      dict set owner_of $output {}
+    }
+    foreach name $names {
+      set elements [dict get $upf(isolations) $name elements]
+      if {[llength $elements] == 0} {
+        set elements [dict get $upf(domains) $domain elements]
+      }
+      foreach element $elements {
+        set matched 0
+        dict for {output net} $outputs_of {
+          set port [regsub {\[\d+\]$} $output {}]
+          if {$output eq $element || $port eq $element || [string equal -length [string length "$element/"] "$element/" $output]} {
+            dict lappend owner_of $output $name
+            dict lappend covers $name $output
+            incr matched
+          }
+        }
+        if {$matched == 0} {
+          fault "isolation $name: element $element is not an output of $domain in $synth_file"
+        }
+      }
+    }
+    set ports {}
+    dict for {output owners} $owner_of {
+      dict lappend ports [list [regsub {\[\d+\]$} $output {}] $owners] $output
+    }
+    dict for {key bits} $ports {
+      lassign $key port owners
+      set width [expr {[llength $bits] > 1 ? " ([llength $bits] bits)" : ""}]
+      if {[llength $owners] == 0} {
+        fault "isolation of $domain: $port$width is covered by no strategy"
+      } elseif {[llength $owners] > 1} {
+        fault "isolation of $domain: $port$width is covered by [join $owners { and }]"
+      }
+    }
+    set output_of_net {}
+    dict for {output net} $outputs_of {
+      if {$net ne ""} {
+        dict set output_of_net $net $output
+      }
+    }
+    dict for {key net} $clamps {
+      lassign $key clamp_name pin
+      set top_net [synth_clamp_net $clamp_name $pin]
+      if {$top_net eq ""} {
+        fault "isolation of $domain: clamp $clamp_name/$pin reads $net, and $synth_file does not show which output it isolates: $::miss"
         continue
       }
-      if {[dict exists $named "$cell $pin"]} {
-        fault "isolation $name: -instance names $cell/$pin twice"
-      }
-      dict set named "$cell $pin" 1
-      if {![dict exists $clamps $cell] || $pin ni [dict get $clamps $cell]} {
-        fault "isolation $name: -instance names $cell/$pin, which reads no net that leaves $domain"
-      }
-    }
-    if {[dict size $named] == 0} {
-      fault "isolation $name: a flat UPF names its clamps by -instance, and this strategy names none"
-    }
-    dict for {clamp_name data_pins} $clamps {
-      foreach pin $data_pins {
-        if {![dict exists $named "$clamp_name $pin"]} {
-          set net [[[$block findInst $clamp_name] findITerm $pin] getNet]
-          fault "isolation $name: [$net getName] leaves $domain into $clamp_name/$pin, but -instance does not name it"
-        }
-      }
-    }
-  }
-  dict for {clamp_name data_pins} $clamps {
-    set clamp [$block findInst $clamp_name]
-    set master [[$clamp getMaster] getName]
-    if {$home($clamp_name) ne $parent} {
-      fault "isolation $name: clamp $clamp_name is not in the parent domain $parent ([place_of $clamp])"
-    }
-    lassign [place_of $clamp] region power ground
-    if {[list $power $ground] ne $supply_nets} {
-      fault "isolation $name: clamp $clamp_name is on $power/$ground, not on the isolation supply [dict get $strategy supply]"
-    }
-    # Value that the gate's output takes with its enable at the controlling value
-    if {[regexp {^AND\d} $master]} {
-      set value 0
-    } elseif {[regexp {^OR\d} $master]} {
-      set value 1
-    } else {
-      fault "isolation $name: clamp $clamp_name is a $master, neither AND nor OR"
-      continue
-    }
-    if {$value != [dict get $strategy clamp]} {
-      fault "isolation $name: clamp $clamp_name ($master) holds $value, the UPF states clamp value [dict get $strategy clamp]"
-    }
-    set enables {}
-    foreach iterm [$clamp getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni $data_pins} {
-        lappend enables $iterm
-      }
-    }
-    if {[llength $enables] != 1} {
-      fault "isolation $name: clamp $clamp_name has [llength $enables] inputs besides its data input [join $data_pins ,]"
-      continue
-    }
-    # Trace the enable back to the port
-    set iterm [lindex $enables 0]
-    set chain {}
-    set inversions 0
-    set reached 0
-    while {[llength $chain] < 64} {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        fault "isolation $name: the enable of $clamp_name is unconnected"
-        break
-      }
-      if {$port ne "NULL" && [$port getNet] eq $net} {
-        set reached 1
-        break
-      }
-      set driver ""
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          set driver [$candidate getInst]
-        }
-      }
-      if {$driver eq "" || ![buffer_like $driver]} {
-        set what [expr {$driver eq "" ? "the net [$net getName] (ports: [join [lmap b [$net getBTerms] {$b getName}] ,])" : "[$driver getName] ([[$driver getMaster] getName])"}]
-        fault "isolation $name: the enable of $clamp_name comes from $what, not from the isolation signal $signal through buffers"
-        break
-      }
-      set driver_master [[$driver getMaster] getName]
-      set chain [linsert $chain 0 [regsub {_ASAP7_75t_\w+$} $driver_master {}]]
-      if {[string match "INV*" $driver_master]} {
-        incr inversions
-      }
-      if {$home([$driver getName]) ne $parent} {
-        fault "isolation $name: [$driver getName] on the enable of $clamp_name is not in $parent ([place_of $driver])"
-      }
-      dict set chain_cells [$driver getName] $driver_master
-      set iterm ""
-      foreach candidate [$driver getITerms] {
-        if {[$candidate isInputSignal]} {
-          set iterm $candidate
-        }
-      }
-    }
-    if {!$reached} {
-      continue
-    }
-    # The enable's level while the signal is active; AND clamps at 0, OR at 1
-    set level [expr {$active ^ ($inversions % 2)}]
-    if {$level != $value} {
-      fault "isolation $name: clamp $clamp_name passes its data while $signal is [dict get $strategy sense] (its enable is $signal through $inversions inverter(s))"
-    }
-    # Runs of one master written as a count
-    set runs [list $signal]
-    set previous ""
-    set count 0
-    foreach cell [concat $chain {{}}] {
-      if {$cell eq $previous} {
-        incr count
+      if {![dict exists $output_of_net $top_net]} {
+        fault "isolation of $domain: clamp $clamp_name/$pin reads $top_net in $synth_file, which is no output of $domain"
         continue
       }
-      if {$previous ne ""} {
-        lappend runs [expr {$count > 1 ? "$count $previous" : $previous}]
+      set owners [dict get $owner_of [dict get $output_of_net $top_net]]
+      if {[llength $owners] == 1} {
+        dict lappend assigned [lindex $owners 0] $key
       }
-      set previous $cell
-      set count 1
-    }
-    dict incr chains [join $runs " > "]
-  }
-  if {[dict size $clamps] == 0} {
-    fault "isolation $name: no net leaves $domain, so no clamp of the strategy is in the design"
-  }
-  set masters_seen [lsort -unique [lmap clamp [dict keys $clamps] {[[$block findInst $clamp] getMaster] getName}]]
-  set buffers 0
-  set inverters 0
-  dict for {cell master} $chain_cells {
-    if {[string match "INV*" $master]} {
-      incr inverters
-    } else {
-      incr buffers
     }
   }
-  set prefix [lindex [dict keys $clamps] 0]
-  foreach clamp_name [dict keys $clamps] {
-    while {![string equal -length [string length $prefix] $prefix $clamp_name]} {
-      set prefix [string range $prefix 0 end-1]
+  lappend isolation_summary "isolation of $domain: $outputs nets leave it into [dict size $clamps] clamp inputs; strategies [join $names {, }]"
+
+  # Each strategy's clamps
+  foreach name $names {
+    set strategy [dict get $upf(isolations) $name]
+    set signal [dict get $strategy signal]
+    set active [expr {[dict get $strategy sense] eq "high"}]
+    set supply [dict get $upf(sets) [dict get $strategy supply]]
+    set supply_nets [list [dict get $supply power] [dict get $supply ground]]
+    set signal_net [isolation_net $name $signal $parent]
+    set own {}
+    if {[dict exists $assigned $name]} {
+      foreach key [dict get $assigned $name] {
+        dict lappend own [lindex $key 0] [lindex $key 1]
+      }
     }
-  }
-  lappend isolation_summary "isolation $name: $outputs nets leave $domain, [dict size $clamps] clamps ([join $masters_seen ,], named $prefix*) in $parent, clamp value [dict get $strategy clamp], enable $signal active [dict get $strategy sense]"
-  lappend isolation_summary "  enables reach $signal through $buffers buffers and $inverters inverters (distinct cells); paths from the port:"
-  dict for {chain count} $chains {
-    lappend isolation_summary "    $chain: $count clamps"
+    set chains {}
+    set chain_cells {}
+    dict for {clamp_name pins} $own {
+      set clamp [$block findInst $clamp_name]
+      set master [[$clamp getMaster] getName]
+      if {$master ni [dict get $strategy cells]} {
+        fault "isolation $name: clamp $clamp_name is a $master, which no use_interface_cell names for $name"
+      }
+      if {$home($clamp_name) ne $parent} {
+        fault "isolation $name: clamp $clamp_name is not in the parent domain $parent ([place_of $clamp])"
+      }
+      lassign [place_of $clamp] region power ground
+      if {[list $power $ground] ne $supply_nets} {
+        fault "isolation $name: clamp $clamp_name is on $power/$ground, not on the isolation supply [dict get $strategy supply]"
+      }
+      # Value that the gate's output takes with its enable at the controlling value
+      if {[regexp {^AND\d} $master]} {
+        set value 0
+      } elseif {[regexp {^OR\d} $master]} {
+        set value 1
+      } else {
+        fault "isolation $name: clamp $clamp_name is a $master, neither AND nor OR"
+        continue
+      }
+      if {$value != [dict get $strategy clamp]} {
+        fault "isolation $name: clamp $clamp_name ($master) holds $value, the UPF states clamp value [dict get $strategy clamp]"
+      }
+      set enables {}
+      foreach iterm [$clamp getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ni [dict get $data_pins $clamp_name]} {
+          lappend enables $iterm
+        }
+      }
+      if {[llength $enables] != 1} {
+        fault "isolation $name: clamp $clamp_name has [llength $enables] inputs besides its data input [join [dict get $data_pins $clamp_name] ,]"
+        continue
+      }
+      if {$signal_net eq ""} {
+        continue
+      }
+
+      # Trace the enable back to the signal
+      set iterm [lindex $enables 0]
+      set chain {}
+      set inversions 0
+      set reached 0
+      while {[llength $chain] < 64} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          fault "isolation $name: the enable of $clamp_name is unconnected"
+          break
+        }
+        if {$net eq $signal_net} {
+          set reached 1
+          break
+        }
+        set driver [driver_of $net]
+        if {$driver eq "" || ![buffer_like [$driver getInst]]} {
+          set what [expr {$driver eq "" ? "the net [$net getName] (ports: [join [lmap b [$net getBTerms] {$b getName}] ,])" : "[[$driver getInst] getName] ([[[$driver getInst] getMaster] getName])"}]
+          fault "isolation $name: the enable of $clamp_name comes from $what, not from the isolation signal $signal through buffers"
+          break
+        }
+        set driver [$driver getInst]
+        set driver_master [[$driver getMaster] getName]
+        set chain [linsert $chain 0 [regsub {_ASAP7_75t_\w+$} $driver_master {}]]
+        if {[string match "INV*" $driver_master]} {
+          incr inversions
+        }
+        if {$home([$driver getName]) ne $parent} {
+          fault "isolation $name: [$driver getName] on the enable of $clamp_name is not in $parent ([place_of $driver])"
+        }
+        dict set chain_cells [$driver getName] $driver_master
+        set iterm [first_input $driver]
+      }
+      if {!$reached} {
+        continue
+      }
+      # The enable's level while the signal is active; AND clamps at 0, OR at 1
+      set level [expr {$active ^ ($inversions % 2)}]
+      if {$level != $value} {
+        fault "isolation $name: clamp $clamp_name passes its data while $signal is [dict get $strategy sense] (its enable is $signal through $inversions inverter(s))"
+      }
+      # Runs of one master written as a count
+      set runs [list $signal]
+      set previous ""
+      set count 0
+      foreach cell [concat $chain {{}}] {
+        if {$cell eq $previous} {
+          incr count
+          continue
+        }
+        if {$previous ne ""} {
+          lappend runs [expr {$count > 1 ? "$count $previous" : $previous}]
+        }
+        set previous $cell
+        set count 1
+      }
+      dict incr chains [join $runs " > "]
+    }
+    if {[dict size $clamps] == 0} {
+      fault "isolation $name: no net leaves $domain, so no clamp of the strategy is in the design"
+    } elseif {[dict size $own] == 0} {
+      fault "isolation $name: no clamp of the design falls to it"
+    }
+    set masters_seen [lsort -unique [lmap clamp [dict keys $own] {[[$block findInst $clamp] getMaster] getName}]]
+    set buffers 0
+    set inverters 0
+    dict for {cell master} $chain_cells {
+      if {[string match "INV*" $master]} {
+        incr inverters
+      } else {
+        incr buffers
+      }
+    }
+    set prefix [lindex [dict keys $own] 0]
+    foreach clamp_name [dict keys $own] {
+      while {![string equal -length [string length $prefix] $prefix $clamp_name]} {
+        set prefix [string range $prefix 0 end-1]
+      }
+    }
+    lappend isolation_summary "isolation $name: [dict size $own] clamps ([join $masters_seen ,], named $prefix*) in $parent, clamp value [dict get $strategy clamp], enable $signal active [dict get $strategy sense]"
+    if {[info exists signal_text($name)]} {
+      lappend isolation_summary "  signal: $signal_text($name)"
+    }
+    if {[dict exists $covers $name]} {
+      set ports [lsort -unique [lmap output [dict get $covers $name] {regsub {\[\d+\]$} $output {}}]]
+      lappend isolation_summary "  covers [llength [dict get $covers $name]] output bits: [join $ports {, }]"
+    }
+    lappend isolation_summary "  enables reach $signal through $buffers buffers and $inverters inverters (distinct cells); paths from the signal:"
+    dict for {chain count} $chains {
+      lappend isolation_summary "    $chain: $count clamps"
+    }
   }
 }
 

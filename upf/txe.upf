@@ -27,12 +27,23 @@ add_power_state SS_AON -state ON {-supply_expr {power == {FULL_ON 0.7} && ground
 add_power_state SS_TX -state ON {-supply_expr {power == {FULL_ON 0.7} && ground == {FULL_ON 0.0}}} \
   -state OFF {-supply_expr {power == OFF && ground == {FULL_ON 0.0}}}
 
-# Clamps: every u_tx output is ANDed with the inverse of pmc_iso in u_aon (txe_clamp, kit AND2
-# cells in the RTL), so the strategy names cells that exist and nothing is inserted.
-set_isolation iso_tx_outputs -domain PD_TX -applies_to outputs \
+# Every clamp is a kit AND2 that the RTL places in u_aon (txe_clamp), so nothing is inserted.
+
+# port clamps on pmc_iso
+set_isolation iso_tx_port -domain PD_TX -applies_to outputs \
+  -elements {u_tx/pcs_ready u_tx/scan_out} \
   -isolation_supply SS_AON -clamp_value 0 \
   -isolation_signal pmc_iso -isolation_sense high -location parent
-use_interface_cell clamps -strategy iso_tx_outputs -domain PD_TX \
+use_interface_cell clamps_port -strategy iso_tx_port -domain PD_TX \
+  -lib_cells {AND2x2_ASAP7_75t_R}
+
+# core clamps on the clk_core synchroniser of pmc_iso
+set_isolation iso_tx_core -domain PD_TX -applies_to outputs \
+  -elements {u_tx/gen_rd_en u_tx/gen_rd_addr u_tx/fifo_push u_tx/fifo_data u_tx/tx_busy
+    u_tx/frame_done u_tx/crc_inserted u_tx/fb_bist_busy u_tx/fb_bist_done u_tx/fb_bist_fail} \
+  -isolation_supply SS_AON -clamp_value 0 \
+  -isolation_signal u_aon/iso_sync -isolation_sense high -location parent
+use_interface_cell clamps_core -strategy iso_tx_core -domain PD_TX \
   -lib_cells {AND2x2_ASAP7_75t_R}
 
 # Both rails are 0.7 V, so no level shifters
