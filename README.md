@@ -189,7 +189,7 @@ goes to build/signoff_time.txt and the flow's stage times to build/stage_times.t
 | `make checks`, `make checks-placed` | own checks on the latest database (domains, SLVT share, utilisation, floorplan, bumps, clocks, UPF), or those that hold a placed one |
 | `make check-power-goals`, `make check-power-goals-fault` | release 2.0's standard-cell power bound and each SRAM's counted power on a sign-off run's report (scripts/check_power_goals.py); the same on a copy with one frame buffer's row lowered, which must fail |
 | `make gate-checks`, `make gate-checks-faults` | every run of the testbench on RTL with the clock gate checks of tb/txe_gate_checks.sv bound, and every checker seen once; each gate group's planted enable fault (tests/faults/gate_*.patch, applied to a copy), which its checks must catch |
-| `make check-upf-fault` | the UPF check on each planted bad UPF in tests/faults, each of which must fail |
+| `make check-upf-fault` | the UPF check on each planted bad UPF in tests/faults (upf_*.patch) and on a copy of the database with one planted fault (upf_db_*.tcl), each of which must fail |
 | `make upf-flat`, `make check-upf-flat`, `make check-upf-flat-fault` | the flat power intent by instance of the final database (scripts/write_upf.tcl), its check, and the check on each planted writer fault |
 | `make check-shift-write` | the proofs behind the multicycle paths into the banks' write data (`check-shift-write-fault`: each on its planted fault, which must fail) |
 | `make sims` | power-state, reset and scan flush simulations on the latest netlist |
