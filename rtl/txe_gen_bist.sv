@@ -6,7 +6,7 @@
 // comparators along the whole bank row as a two-cycle path: no compare falls in the cycle after
 // an inversion, which the assertion below checks. The engine's clock runs only from a start
 // request to the end of the test, and the read data enter the comparators through AND gates
-// with busy, so the comparators hold while the encoder reads the banks.
+// with a copy of busy, so the comparators hold while the encoder reads the banks.
 module txe_gen_bist #(
   parameter int BANKS = 9
 ) (
@@ -178,13 +178,25 @@ module txe_gen_bist #(
 
   // the compare is registered beside each bank, the sticky fail bit a cycle later
   for (genvar b = 0; b < BANKS; b++) begin : g_compare
+    logic         compare_busy;
     logic [255:0] compared_data;
     logic         mismatch;
     logic         mismatch_seen;
     logic         mismatch_seen_next;
     logic         fail_next;
 
-    assign compared_data = read_data[256*b +: 256] & {256{busy}};
+    // Each comparator isolates its read data with its own copy of busy, kept apart in
+    // synthesis. One busy would fan out to all 2,304 data bits along the bank row.
+    (* keep *)
+    always_ff @(posedge bank_bist_clock) begin
+      if (!rst_n) begin
+        compare_busy <= 1'b0;
+      end else begin
+        compare_busy <= busy_next;
+      end
+    end
+
+    assign compared_data = read_data[256*b +: 256] & {256{compare_busy}};
     assign mismatch = |(compared_data ^ expected);
     assign mismatch_seen_next = compare_delay[1] & mismatch;
 
