@@ -1489,8 +1489,9 @@ load the same value. This is the rule that the gate assertions check (see Proof)
    * - bank BIST comparators' read data, u_aon
      - none
      - none
-     - isolation: each bank's read data passes an AND with the BIST's active flag before the
-       comparator, so the comparators hold while the encoder reads
+     - isolation: each bank's read data passes an AND with the bank's own registered copy of
+       the BIST's active flag before the comparator, so the comparators hold while the encoder
+       reads
      - comparators switch in 86% of the cycles, used 0%
      - about 0.45
      - bist runs, the bank BIST testbench with a fault in each bank
@@ -1522,10 +1523,10 @@ worst enable setup slack at SS was +0.8 ps for the framer's gates, +5.2 ps for t
 port's access copy and +6.7 ps for the staging words, each from a reset synchroniser through
 the enable's reset term, then +25.9 ps for the frame buffers' read ports and +30.8 ps for the
 mapper, and +72.9 ps or more for every other group. The worst enable hold slack at FF was +70.8
-ps (banks). The comparators' isolation costs one AND level on the bank-to-comparator paths
-and a net from ``busy`` to 2,304 AND gates along the bank row: at the first global route,
-before repair, the worst comparator path read -138.1 ps against -63.0 ps for the folded RTL,
-and the repair closed it (+1.1 ps over the design).
+ps (banks). The comparators' isolation costs one AND level on the bank-to-comparator paths.
+With one ``busy`` driving all 2,304 AND gates along the bank row, that net missed setup by 85.5
+ps at SS on the routed database (run iso1), so each comparator takes its own copy of ``busy``,
+a register with the same next state beside its bank that drives 256 gates.
 
 The bank BIST's comparators take 0.60 mW, nearly all of it the XOR and OR trees switching with
 the read bus in every encode cycle, while the BIST is idle. 2,304 AND gates at their inputs
