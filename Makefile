@@ -87,7 +87,7 @@ ECO_ROUND = rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2)_free.txt; \
 	test -f $(RESULTS)/$(2).odb
 
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/slew_repeaters.tcl flow/hold_swap.tcl \
-  flow/clock_tune.tcl flow/clock_balance.tcl \
+  flow/clock_tune.tcl flow/clock_balance.tcl flow/clock_leaves.tcl \
   constraints/flow.sdc constraints/flow_shift.sdc constraints/shift.sdc
 	TXE_ECO_IN=$(RESULTS)/5_route.odb TXE_ECO_OUT_SPEF=$(RESULTS)/5_route.spef \
 	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=route \

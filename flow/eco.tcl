@@ -198,6 +198,11 @@ if {$tune} {
   }
   txe_eco_count "clock pads added" $pads_added
   txe_eco_count "clock pads taken out" $pads_removed
+  txe_eco_step clock_leaves {
+    source $::env(TXE_FLOW)/clock_leaves.tcl
+    set leaves_moved [txe_move_leaf_drivers]
+  }
+  txe_eco_count "clock leaf drivers moved" $leaves_moved
 }
 
 # Repeaters first, while the routed nets still have their parasitics; then
@@ -277,7 +282,7 @@ txe_eco_step legalise {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
+        && [lindex $before($name) 1] eq [$inst getLocation] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -65,17 +65,15 @@ mode = "func"
 
 # Macro power for power and drop: 4.0 mW a bank and 1.5 mW a frame buffer
 # at the workload, less what their Liberty views already give.
-# fakeram7_256x256: 1.345 pJ a clock edge, two edges a cycle at 900 MHz
-# (2.42 mW), 0.13 mW of leakage and 0.013 pJ a transition on about 1.7
-# address and enable transitions a cycle (0.02 mW), so 2.57 mW, and 1.43 mW
-# is added; the bank's clock runs in every cycle of the workload.
-# fakeregfile_128x64: each clock pin is gated by its port's enable, so the
-# view gives 0.13 mW of leakage and 2.42 mW a pin times the share of cycles
-# in which the pin runs (reads 14.8%, writes about 10% of the workload's
-# cycles), about 0.73 mW, and 0.77 mW is added. An own check holds each
-# instance at its stated load (scripts/check_power_goals.py).
-macro_mw.fakeram7_256x256 = 1.43
-macro_mw.fakeregfile_128x64 = 0.77
+# Each bank's clock is gated, so the view gives its leakage and clock power
+# only in the cycles in which the bank runs: 1.773 to 1.815 mW a bank in run
+# iso2's power report (3.203 to 3.245 mW with 1.43 mW added), and 2.23 mW
+# is added. Each frame-buffer clock pin is gated by its port's enable: 0.519
+# mW a buffer in iso2 (1.289 mW with 0.77 mW added), and 0.99 mW is added.
+# An own check holds each instance at its stated load
+# (scripts/check_power_goals.py).
+macro_mw.fakeram7_256x256 = 2.23
+macro_mw.fakeregfile_128x64 = 0.99
 sources.VDD = [
   ["M9", 382.360, 14.667],
   ["M9", 382.360, 20.000],
