@@ -43,6 +43,9 @@ clean15  (13)     signed off    +30.3     0           +4.9      0         pass  
 base-fold (14)    routed        +3.5      0           +5.5      0         0      --
 cts-gates (15)    clock tree    +0.8      0           +8.0      --        --     --
 grt-gates (16)    grt repair    --        --          --        0         --     --
+iso1     (17)     routed        -85.5     --          -23.9     0         0      --
+iso2     674f1db  sign-off      +5.3      0           +8.9      0         0      7,635
+iso3     f7600d9  sign-off      +9.2      0           +9.3      0         0      7,638
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -98,5 +101,11 @@ placement parasitics.
 (16) cts-gates' database through the first global-route repair, the spare stage and the global
 route (0 overflow); the global-route repair's incremental route stopped with GRT-0229, so no
 database was kept (runs/release-2.0.rst).
+(17) The isolation mend (5e6c523, the clock tree of 4f47532) through detailed routing, eight
+threads to global routing and fourteen after; slack from the ECO stage's extraction of the
+routed database, before any ECO repair (runs/iso.rst). iso2 is one ``make signoff
+NUM_CORES=14`` from an empty build folder, iso3 its ECO stage and release parts again at
+f7600d9; their slack is sign-off's (setup at SS in func, hold at FF in shift), area sign-off's
+cell area, and both ended in SIGNOFF FAIL on the clock pin slew alone.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.
