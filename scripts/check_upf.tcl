@@ -688,6 +688,9 @@ foreach name [dict keys $upf(domains)] {
   set power [dict get $functions power]
   set region [expr {$power eq $region_net ? "inside" : "outside"}]
   set domain_place($name) "$region $power [dict get $functions ground]"
+  if {$region eq "inside"} {
+    set region_domain $name
+  }
 }
 
 proc sits_in {inst domain} {
@@ -709,6 +712,13 @@ proc upf_domain {name} {
       return [dict get $::flat_domain $name]
     }
     return $::scope_domain
+  }
+  # Spare cells come from the flow (flow/spares.tcl), not from an RTL
+  # instance that -elements could name: as in the flow's domain assignment,
+  # a group named spare_tx* belongs to the domain inside the region, every
+  # other group to the scope's
+  if {[string match "spare_*" $name]} {
+    return [expr {[string match "spare_tx*" $name] && [info exists ::region_domain] ? $::region_domain : $::scope_domain}]
   }
   set found {}
   dict for {domain data} $::upf(domains) {
@@ -776,6 +786,7 @@ proc serves {inst domain seen_name} {
 }
 
 set element_cells {}
+set spare_cells {}
 set physical 0
 
 # Elements of a flat UPF by cell, each named once
@@ -814,6 +825,9 @@ foreach inst [$block getInsts] {
   }
   set domain [upf_domain $name]
   dict incr members $domain
+  if {!$flat && [string match "spare_*" $name]} {
+    dict incr spare_cells $domain
+  }
   if {[sits_in $inst $domain]} {
     set home($name) $domain
     continue
@@ -1569,6 +1583,9 @@ dict for {name data} $upf(domains) {
     if {$domain eq $name} {
       puts "    $moved of them buffers and inverters that sit in $other and serve it alone"
     }
+  }
+  if {[dict exists $spare_cells $name]} {
+    puts "    [dict get $spare_cells $name] of them spare cells, by their group's name"
   }
 }
 puts "  $physical taps and fill not counted"
