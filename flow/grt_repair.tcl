@@ -7,12 +7,13 @@
 # the nets that they touch are routed again. The report before the repair
 # is timing_grt_before.txt, the one after it timing_grt.txt.
 source $::env(TXE_FLOW)/report_timing.tcl
+source $::env(TXE_FLOW)/clamps.tcl
 
 txe_report_timing grt_before
 
 global_route -start_incremental
 repair_design_helper
-repair_timing_helper -setup
+txe_with_clamps_held {repair_timing_helper -setup}
 repair_timing_helper -hold
 source $::env(TXE_FLOW)/place_domains.tcl
 detailed_placement -max_displacement {2000 300}

@@ -37,7 +37,8 @@ set_placement_padding -global \
 detailed_placement
 repair_clock_nets
 repair_design_helper
-repair_timing_helper
+txe_with_clamps_held {repair_timing_helper -setup}
+repair_timing_helper -hold
 
 write_db $::env(RESULTS_DIR)/4_3_route_repair_unplaced.odb
 
