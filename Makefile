@@ -40,7 +40,7 @@ $(RESULTS)/4_2_shift_hold.odb: $(RESULTS)/4_1_cts.odb flow/shift_hold.tcl constr
 
 # Repair on global-route parasitics, then global routing afresh, to judge
 # congestion and timing before detailed routing
-$(RESULTS)/4_3_route_repair.odb: $(RESULTS)/4_2_shift_hold.odb flow/route_repair.tcl
+$(RESULTS)/4_3_route_repair.odb: $(RESULTS)/4_2_shift_hold.odb flow/route_repair.tcl flow/clamps.tcl
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=4_3_route_repair
 	test -f $@
 
@@ -87,7 +87,8 @@ ECO_ROUND = rm -f $(RESULTS)/$(2).odb $(RESULTS)/$(2)_free.txt; \
 	test -f $(RESULTS)/$(2).odb
 
 $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/slew_repeaters.tcl flow/hold_swap.tcl \
-  flow/clock_tune.tcl flow/clock_balance.tcl flow/clock_leaves.tcl \
+  flow/clock_tune.tcl flow/clock_balance.tcl flow/clock_leaves.tcl flow/clock_split.tcl \
+  flow/clock_trunk.tcl flow/plan.tcl flow/clamps.tcl \
   constraints/flow.sdc constraints/flow_shift.sdc constraints/shift.sdc
 	TXE_ECO_IN=$(RESULTS)/5_route.odb TXE_ECO_OUT_SPEF=$(RESULTS)/5_route.spef \
 	  TXE_ECO_SDC=$(CURDIR)/constraints/flow.sdc TXE_ECO_TAG=route \

@@ -145,6 +145,79 @@ proc txe_gate_load_ff {gate} {
   return [expr {$pins + $wire}]
 }
 
+# A leaf gate whose load is more than the x8DC drives within the slew bar,
+# such as the bank BIST's gate with registers beside every bank along the
+# row, is copied before the tree is built, so that no gated net needs a tree
+# of its own. Given to the tree builder, that gate's net took an H-tree of
+# three levels and the repair's wire repeaters below a gate that the trunk
+# clocked like a flip-flop, and its registers came up to 196 ps after the
+# rest of clk_core on run iso3's routed wires (413.7 ps at SS), which set the
+# padding of every other tap. Its registers are cut along the wider side of
+# their box into parts of at most txe_clone_part_ff of load and
+# txe_clone_span_um of extent, and each part after the first gets a copy of
+# the gate on the same clock, enable and test enable, named after the gate
+# in the gate's module (the domain assignment goes by name). Each gate is
+# then placed and sized at its own part. Returns the number of copies.
+set ::txe_clone_part_ff 40.0
+set ::txe_clone_span_um 80.0
+
+proc txe_clone_wide_gates {} {
+  set block [txe_block]
+  set copies 0
+  foreach gate [txe_leaf_gates] {
+    set loads [txe_gate_loads $gate]
+    if {[llength $loads] < 2 || [txe_gate_drives_sram $gate]} {
+      continue
+    }
+    set points [lmap load $loads {concat [txe_pin_xy $load] [list $load]}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $gate setLocation $x $y
+    set load [txe_gate_load_ff $gate]
+    if {$load <= $::txe_leaf_gate_tree_ff} {
+      continue
+    }
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set span [txe_um [expr {max($width, $height)}]]
+    set parts [expr {max(int(ceil($load / $::txe_clone_part_ff)), int(ceil($span / $::txe_clone_span_um)))}]
+    set parts [expr {min($parts, [llength $loads])}]
+    set sorted [lmap point [lsort -integer -index $axis $points] {lindex $point 2}]
+    set base [$gate getName]
+    for {set part 1} {$part < $parts} {incr part} {
+      set first [expr {$part * [llength $sorted] / $parts}]
+      set last [expr {($part + 1) * [llength $sorted] / $parts - 1}]
+      set copy [odb::dbInst_create $block [$gate getMaster] "${base}_copy$part" 0 [$gate getModule]]
+      set index 0
+      while {[$block findNet "clknet_gate_copy_$index"] ne "NULL"} {
+        incr index
+      }
+      set net [odb::dbNet_create $block "clknet_gate_copy_$index"]
+      $net setSigType CLOCK
+      foreach pin [$gate getITerms] {
+        set copy_pin [$copy findITerm [[$pin getMTerm] getName]]
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          $copy_pin connect [$pin getNet]
+        } elseif {[$pin isOutputSignal]} {
+          $copy_pin connect $net
+        }
+      }
+      foreach sink [lrange $sorted $first $last] {
+        $sink disconnect
+        $sink connect $net
+      }
+      $copy setLocation $x $y
+      $copy setPlacementStatus PLACED
+      incr copies
+    }
+    utl::report [format "Clock gates: %s, %d loads, %.1f fF over %.1f um, in %d parts" $base [llength $loads] $load $span $parts]
+  }
+  return $copies
+}
+
 # The smallest size that drives the load within the table's delay
 proc txe_leaf_gate_master {load} {
   foreach {master limit} $::txe_leaf_gate_sizes {

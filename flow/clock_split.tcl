@@ -7,7 +7,8 @@
 # and 69.4 at SS after eco7, a ratio of 0.92, since wire counts for more
 # there. A leaf whose worst clock pin exceeds TXE_CLOCK_SLEW_PS at the slow
 # corner (60 ps by default, so at most 60 ps at the typical one whatever
-# the ratio) gets more buffers of the same cell on the same input net:
+# the ratio; the limit argument, where given, takes its place) gets more
+# buffers of the same cell on the same input net:
 # one for each macro clock pin on it, or, with none, one for the half of
 # its sinks away from the driver. A leaf gate's net is cut in the same way
 # by a copy of the gate on the same clock, enable and test enable; with
@@ -17,6 +18,30 @@
 # parasitics, routed or estimated from placement; returns the new buffers.
 source $::env(TXE_FLOW)/plan.tcl
 source $::env(TXE_FLOW)/clock_trunk.tcl
+source $::env(TXE_FLOW)/clock_gates.tcl
+
+# Register and SRAM clock pins whose slew is over the limit (ps), at the
+# worst corner loaded
+proc txe_clock_pins_over {limit} {
+  set count 0
+  foreach inst [[txe_block] getInsts] {
+    set master [$inst getMaster]
+    if {[string match "spare_*" [$inst getName]] || [string match "ICG*" [$master getName]]
+        || !([$master isSequential] || [$master isBlock])} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ni {CLK clk}} {
+        continue
+      }
+      set pin [get_pins -quiet [$iterm getName /]]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
 
 # Centre of a group of pins, in dbu
 proc txe_split_center {sinks} {
@@ -30,14 +55,78 @@ proc txe_split_center {sinks} {
   return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
-proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0}} {
-  set limit 60.0
-  if {[info exists ::env(TXE_CLOCK_SLEW_PS)]} {
-    set limit $::env(TXE_CLOCK_SLEW_PS)
+# The clock port that a clock net comes from and whether the TX branch gate
+# lies on the way, as "port gated"; empty below a leaf gate or another cell
+proc txe_split_clock_key {net} {
+  set gated 0
+  for {set depth 0} {$depth < 100 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      set bterms [$net getBTerms]
+      if {[llength $bterms] == 0} {
+        return ""
+      }
+      return "[[lindex $bterms 0] getName] $gated"
+    }
+    set master [[$driver getMaster] getName]
+    if {[txe_is_branch_gate $driver]} {
+      set gated 1
+      set net [[$driver findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV)\w*_ASAP7} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Nets of tree buffers that clock a register or a gate directly, each as
+# {net x y key}, with the driver's centre and the net's clock key
+proc txe_split_tree_leaves {} {
+  set leaves {}
+  foreach net [[txe_block] getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match "clknet_*" [$net getName]]} {
+      continue
+    }
+    set driver NULL
+    set clocks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set clocks 1
+      }
+    }
+    if {$driver eq "NULL" || !$clocks || ![string match "BUF*" [[$driver getMaster] getName]]} {
+      continue
+    }
+    set key [txe_split_clock_key $net]
+    if {$key eq ""} {
+      continue
+    }
+    set box [$driver getBBox]
+    lappend leaves [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $key]
+  }
+  return $leaves
+}
+
+proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0} {limit ""}} {
+  if {$limit eq ""} {
+    set limit 60.0
+    if {[info exists ::env(TXE_CLOCK_SLEW_PS)]} {
+      set limit $::env(TXE_CLOCK_SLEW_PS)
+    }
   }
   set block [txe_block]
   set added {}
-  # leaves: nets driven by a clock tree buffer whose loads are all clock pins
+  # leaves: nets driven by a clock tree buffer or a leaf gate whose loads are
+  # all clock pins or tree buffers
   set leaves {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" && ![string match "clknet_*" [$net getName]]} {
@@ -54,7 +143,10 @@ proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0}} {
           # the tree's dummy load stays with the driver
           continue
         }
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK"} {
+        # a tree buffer below is cut like a clock pin: moved with its half,
+        # it stays at its level
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "CLK"
+            && ![regexp {^(BUF|INV)\w*_ASAP7} [[[$iterm getInst] getMaster] getName]]} {
           set leaf 0
         }
         lappend sinks $iterm
@@ -65,6 +157,11 @@ proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0}} {
       incr macros [[[$sink getInst] getMaster] isBlock]
     }
     if {$driver eq "NULL" || !$leaf || ([llength $sinks] < 4 && !($macros_always && $macros > 0 && [llength $sinks] > 1))} {
+      continue
+    }
+    # The trunk (clk_core_* cells) and the TX branch gate are balanced by
+    # construction: a cut there would move half a branch
+    if {[string match "clk_core_*" [[$driver getInst] getName]] || [txe_is_branch_gate [$driver getInst]]} {
       continue
     }
     set driver_master [[[$driver getInst] getMaster] getName]
@@ -159,10 +256,8 @@ proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0}} {
       } else {
         set buffer [odb::dbInst_create $block [$source_inst getMaster] $name]
       }
-      if {$gate} {
-        # a group of staging registers may centre over a bank
-        lassign [txe_clock_place $center_x $center_y [txe_is_tx [[lindex $group 0] getInst]]] center_x center_y
-      }
+      # a group of staging registers may centre over a bank
+      lassign [txe_clock_place $center_x $center_y [txe_is_tx [[lindex $group 0] getInst]]] center_x center_y
       $buffer setLocation $center_x $center_y
       $buffer setPlacementStatus PLACED
       set new_net [odb::dbNet_create $block "clknet_split_$index"]
@@ -173,6 +268,36 @@ proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0}} {
           $pin connect [$source_pin getNet]
         } elseif {[$source_pin isOutputSignal]} {
           $pin connect $new_net
+        }
+      }
+      # A gate's copy stands at its registers, which can lie far from the
+      # gate: hung on the gate's own clock net, it drew that net across the
+      # bank row (run iso3: seven copies of the staging words' gates on one
+      # leaf, 136 ps at their clock pins at TT). It takes the clock from the
+      # tree's nearest leaf of the same clock and branch instead.
+      if {$gate} {
+        set key [txe_split_clock_key [[$source_inst findITerm CLK] getNet]]
+        if {$key ne ""} {
+          if {![info exists tree_leaves]} {
+            set tree_leaves [txe_split_tree_leaves]
+          }
+          set nearest NULL
+          set best 0
+          foreach tree_leaf $tree_leaves {
+            lassign $tree_leaf leaf_net leaf_x leaf_y leaf_key
+            if {$leaf_key ne $key} {
+              continue
+            }
+            set distance [expr {abs($leaf_x - $center_x) + abs($leaf_y - $center_y)}]
+            if {$nearest eq "NULL" || $distance < $best} {
+              set nearest $leaf_net
+              set best $distance
+            }
+          }
+          if {$nearest ne "NULL"} {
+            [$buffer findITerm CLK] disconnect
+            [$buffer findITerm CLK] connect $nearest
+          }
         }
       }
       foreach sink $group {

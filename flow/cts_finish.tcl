@@ -4,6 +4,7 @@
 source $::env(TXE_FLOW)/plan.tcl
 source $::env(TXE_FLOW)/clock_gates.tcl
 source $::env(TXE_FLOW)/report_timing.tcl
+source $::env(TXE_FLOW)/clamps.tcl
 
 proc txe_is_clock_buffer {inst} {
   return [regexp {^(BUF|INV)\w*_ASAP7} [[$inst getMaster] getName]]
@@ -80,10 +81,26 @@ estimate_parasitics -placement
 txe_split_slow_clock_leaves 1
 
 # A leaf gate whose registers lie far apart, such as a staging word along
-# the bank row, needs more than one cut
+# the bank row, needs more than one cut. Routed wires read far slower than
+# these placement estimates on the clock nets that cross the bank row (on
+# run iso3 a leaf of seven gate clock pins read 76 ps at SS estimated and
+# 136 ps at TT routed), so the cuts here aim at 45 ps; the ECO stage cuts
+# again on the extracted wires.
+set ::txe_cts_slew_ps 45.0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  if {[llength [txe_split_slow_clock_leaves 0 1]] == 0} {
+  if {[llength [txe_split_slow_clock_leaves 0 1 $::txe_cts_slew_ps]] == 0} {
+    break
+  }
+}
+# Each copy of a gate is one more clock pin on the tree builder's leaf that
+# the gate hangs on, and a gate passes a slow edge at its clock pin on to its
+# registers: on run iso3 the staging words' copies and the FIFO entry gates
+# saw 120 to 136 ps at their clock pins. So the leaves of buffers are cut as
+# well, once the gates' cuts are done.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  if {[llength [txe_split_slow_clock_leaves 0 0 $::txe_cts_slew_ps]] == 0} {
     break
   }
 }
@@ -101,7 +118,8 @@ txe_report_timing cts_before_repair
 
 # Setup and hold at the slow and the fast corner, then legalisation, which
 # assigns the new buffers to their domains first
-repair_timing_helper
+txe_with_clamps_held {repair_timing_helper -setup}
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 source $::env(TXE_FLOW)/supplies.tcl

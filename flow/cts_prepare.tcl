@@ -38,6 +38,8 @@ utl::report "Clock tree: [llength $::txe_sram_clock_pins] SRAM clock pins taken 
 # that it drives, then sized to its load in SLVT as the clock buffers are.
 # The gate's clock pin is then a sink of its branch's trunk like a
 # flip-flop's, and the trunk is cut with the gates in place.
+set copies [txe_clone_wide_gates]
+utl::report "Clock gates: $copies copies of gates too wide or too loaded for one"
 set leaf_gates [txe_leaf_gates]
 set gate_masters [dict create]
 set gate_loads [dict create]

@@ -22,6 +22,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TXE_FLOW)/report_timing.tcl
 source $::env(TXE_FLOW)/slew_repeaters.tcl
+source $::env(TXE_FLOW)/clamps.tcl
 
 foreach name {TXE_ECO_IN TXE_ECO_OUT_SPEF TXE_ECO_SDC TXE_ECO_TAG} {
   if {![info exists ::env($name)]} {
@@ -149,7 +150,15 @@ if {[info exists ::env(TXE_ECO_REPAIR)] && $::env(TXE_ECO_REPAIR) eq "0"} {
   set repair 0
 }
 set tune [expr {[info exists ::env(TXE_ECO_CLOCK)] && $::env(TXE_ECO_CLOCK) eq "1"}]
-set work [expr {$tune || $setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || $cap_pins > 0 || [dict size $far] > 0}]
+source $::env(TXE_FLOW)/clock_split.tcl
+set clock_limit 55.0
+if {[info exists ::env(TXE_ECO_CLOCK_SLEW_PS)]} {
+  set clock_limit $::env(TXE_ECO_CLOCK_SLEW_PS)
+}
+set clock_pins [txe_clock_pins_over $clock_limit]
+txe_eco_count "clock pins over $clock_limit ps before" $clock_pins
+set split [expr {$tune || $clock_pins > 0}]
+set work [expr {$split || $setup_wns < 0 || $hold_wns < 0 || $slew_pins > 0 || $cap_pins > 0 || [dict size $far] > 0}]
 if {!$repair || !$work} {
   txe_eco_step copy {
     file copy -force $::env(TXE_ECO_IN) $::env(TXE_ECO_OUT)
@@ -205,6 +214,18 @@ if {$tune} {
   txe_eco_count "clock leaf drivers moved" $leaves_moved
 }
 
+# Clock nets whose pins read over the limit at the slow corner on the
+# extracted wires are cut once more in every round (flow/clock_split.tcl):
+# a copy of the gate on the tree's nearest leaf, or a buffer of the same
+# cell on the same input. Each round reads the wires that the round before
+# it routed, so that sign-off's 60 ps bar at TT holds with the new wires.
+if {$split} {
+  txe_eco_step clock_split {
+    set split_cells [llength [txe_split_slow_clock_leaves 0 0 $clock_limit]]
+  }
+  txe_eco_count "clock nets cut" $split_cells
+}
+
 # Repeaters first, while the routed nets still have their parasitics; then
 # slew and capacitance, setup and hold. Setup repair keeps the buffers it
 # finds: under one mode's constraints it would take out hold buffers that
@@ -215,36 +236,8 @@ txe_eco_step slew_repeaters {
 txe_eco_step repair_design {
   repair_design_helper
 }
-# The clamps are the isolation cells that upf/txe.upf names, so setup repair
-# may not resize or swap them (in clean13 it swapped one to SLVT, and the
-# UPF check failed); they are dont touch for this step only, since
-# repair_design and hold repair insert buffers at their pins, which a dont
-# touch instance forbids (RSZ-3006)
-proc txe_clamps {} {
-  set clamps {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match "u_aon/u_clamp_*" [$inst getName]]} {
-      lappend clamps $inst
-    }
-  }
-  if {[llength $clamps] == 0} {
-    error "eco: no clamp cell (u_aon/u_clamp_*) in the database"
-  }
-  return $clamps
-}
 txe_eco_step repair_setup {
-  set clamp_masters {}
-  foreach clamp [txe_clamps] {
-    lappend clamp_masters [[$clamp getMaster] getName]
-    $clamp setDoNotTouch 1
-  }
-  repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose
-  foreach clamp [txe_clamps] master $clamp_masters {
-    $clamp setDoNotTouch 0
-    if {[[$clamp getMaster] getName] ne $master} {
-      error "eco: setup repair changed clamp [$clamp getName] from $master"
-    }
-  }
+  txe_with_clamps_held {repair_timing -setup -setup_margin 0 -skip_buffer_removal -verbose}
 }
 txe_eco_step repair_hold {
   repair_timing -hold -hold_margin $margin -verbose
