@@ -8,6 +8,7 @@
 # stage stays off (DRT-9419 in detailed routing after it).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(TXE_FLOW)/report_timing.tcl
+source $::env(TXE_FLOW)/clamps.tcl
 
 # TXE_REPAIR_FROM may name a database of this clock tree that already
 # carries its global routes (an earlier grt result); it is routed otherwise
