@@ -20,6 +20,13 @@ source $::env(TXE_FLOW)/plan.tcl
 source $::env(TXE_FLOW)/clock_trunk.tcl
 source $::env(TXE_FLOW)/clock_gates.tcl
 
+# A net is cut only with at least this many sinks. The ECO stage cuts nets
+# of two: on run iso4's routed wires a copy of the bank BIST's gate drove
+# two comparators' registers a bank apart, 217 ps at SS at the far one.
+if {![info exists ::txe_split_min_sinks]} {
+  set ::txe_split_min_sinks 4
+}
+
 # Register and SRAM clock pins whose slew is over the limit (ps), at the
 # worst corner loaded
 proc txe_clock_pins_over {limit} {
@@ -156,7 +163,7 @@ proc txe_split_slow_clock_leaves {{macros_always 0} {gates_only 0} {limit ""}} {
     foreach sink $sinks {
       incr macros [[[$sink getInst] getMaster] isBlock]
     }
-    if {$driver eq "NULL" || !$leaf || ([llength $sinks] < 4 && !($macros_always && $macros > 0 && [llength $sinks] > 1))} {
+    if {$driver eq "NULL" || !$leaf || ([llength $sinks] < $::txe_split_min_sinks && !($macros_always && $macros > 0 && [llength $sinks] > 1))} {
       continue
     }
     # The trunk (clk_core_* cells) and the TX branch gate are balanced by

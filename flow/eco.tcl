@@ -151,6 +151,7 @@ if {[info exists ::env(TXE_ECO_REPAIR)] && $::env(TXE_ECO_REPAIR) eq "0"} {
 }
 set tune [expr {[info exists ::env(TXE_ECO_CLOCK)] && $::env(TXE_ECO_CLOCK) eq "1"}]
 source $::env(TXE_FLOW)/clock_split.tcl
+set ::txe_split_min_sinks 2
 set clock_limit 55.0
 if {[info exists ::env(TXE_ECO_CLOCK_SLEW_PS)]} {
   set clock_limit $::env(TXE_ECO_CLOCK_SLEW_PS)
