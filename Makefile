@@ -53,8 +53,11 @@ route: grt
 
 # ECO stage on the routed database (flow/eco.tcl): the parasitics of the
 # routed database, a round under the shift constraints that first tunes the
-# clock taps, then one under the functional constraints, each routing only
-# the nets that it touched; then the shift constraints once more on the
+# clock taps, then two under the functional constraints, each routing only
+# the nets that it touched (the second repairs on the wires that the first
+# routed: run iso4's first functional round ended at -9.0 ps at SS on a
+# gate enable once its new wires were routed); then the shift constraints
+# once more on the
 # routed result of both (the first round timed the tuned clock nets without
 # their wires), which routes only if it finds something to repair; then
 # the last hold paths mended by threshold-voltage swaps, without routing
@@ -96,7 +99,8 @@ $(ECO_RESULTS)/5_route.odb: $(RESULTS)/5_route.odb flow/eco.tcl flow/slew_repeat
 	test -f $(RESULTS)/5_route.spef
 	$(call ECO_ROUND,5_route,5_5_eco_shift,flow_shift.sdc,eco_shift,$(ECO_CLOCK))
 	$(call ECO_ROUND,5_5_eco_shift,5_6_eco_func,flow.sdc,eco_func,0)
-	$(call ECO_ROUND,5_6_eco_func,5_6_eco_shift_check,flow_shift.sdc,eco_shift_check,0)
+	$(call ECO_ROUND,5_6_eco_func,5_6_eco_func2,flow.sdc,eco_func2,0)
+	$(call ECO_ROUND,5_6_eco_func2,5_6_eco_shift_check,flow_shift.sdc,eco_shift_check,0)
 	TXE_SWAP_IN=$(RESULTS)/5_6_eco_shift_check.odb TXE_SWAP_SPEF=$(RESULTS)/5_6_eco_shift_check.spef \
 	  TXE_SWAP_OUT=$(RESULTS)/5_7_hold_swap.odb \
 	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/hold_swap.tcl RUN_LOG_NAME_STEM=5_7_hold_swap
