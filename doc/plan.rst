@@ -1600,15 +1600,32 @@ with the trunk, split and balance scripts) does the following:
   fF, ICGx6p67DC up to 27.5 fF and ICGx8DC above, each about 32 ps at SS or less, against 28 to
   35 ps for the BUFx12 leaf. The wrapper's ICGx1_R would take 212 ps on an SRAM clock pin.
 - The gate's clock pin is a trunk sink like a flip-flop's, and an SRAM clock pin driven by a
-  gate stays on it. A gated net joins the tree builder's ``-clk_nets`` only above 60 fF, since
-  the builder puts at least two buffer levels on any net it is given; none of release 2.0's
-  does. The builder runs with ``-no_insertion_delay``, or it would put the gates on a tree of
-  their own ahead of the registers, as it does with macros.
+  gate stays on it. A gate whose load is over 60 fF is copied before the tree: its registers
+  are cut along the wider side of their box into parts of at most 40 fF and 80 um, and each
+  part after the first gets a copy of the gate on the same clock, enable and test enable
+  (``<gate>_copy<n>``). The bank BIST's gate (45 registers beside the banks, 78 fF over 212
+  um) and the coefficient pair's (50 registers, 64 fF) take three parts each. Given to the tree
+  builder, the bank BIST's net took an H-tree of three levels and wire repeaters below a gate
+  that the trunk clocked like a flip-flop, and its registers came up to 196 ps after the rest
+  of clk_core on the routed wires (run iso3), which set every other tap's padding. The builder
+  runs with ``-no_insertion_delay``, or it would put the gates on a tree of their own ahead of
+  the registers, as it does with macros.
 - After the tree, a gate whose registers come more than 15 ps after its tap's free registers is
   moved up one level, to where a leaf buffer stands, at most three to a net, the rest in threes
   on buffers of their own beside the net's driver.
-- A gated net over 60 ps of slew at SS is cut by a copy of its gate on the same clock, enable
-  and test enable, named ``<gate>_split<n>`` in the gate's module so that it keeps its domain.
+- A gated net over 45 ps of slew at SS on placement estimates is cut by a copy of its gate on
+  the same enable and test enable, named ``<gate>_split<n>`` in the gate's module so that it
+  keeps its domain. The copy takes its clock from the tree's nearest leaf of the same clock
+  and branch: hung on its gate's own clock net, seven copies of the staging-word
+  gates lay on one leaf across 45 um and saw 136 ps at their clock pins at TT (run iso3), which
+  they passed on to their registers. Then every leaf of buffers over 45 ps is cut by a buffer
+  of the same cell on the same input, a tree buffer counting as a sink; the trunk and the TX
+  branch gate are never cut. The bar is 45 ps because the routed wires read slower than the
+  estimate (76 ps estimated at SS on the leaf above).
+  A net is cut only with four sinks or more.
+- Each round of the ECO stage cuts again, in the same way, every clock net of two sinks or
+  more with a register or SRAM clock pin over 55 ps at SS on the extracted wires of the round
+  before it.
 - Taps, and clk_dac's and clk_reg's roots, are balanced with their sinks measured through the
   gates, and an early gate gets a pad on its clock pin.
 
@@ -1621,6 +1638,16 @@ stand: clk_core insertion at most 300 ps and skew at most 50 ps at SS and FF, cl
 clk_reg within 30 ps of clk_core's mean, and every port register within the port skew bar. The
 ECO stage's clock tune moves only the tap pads on the routed database; the raised gates, gate
 pads and copies keep their placement-time balance.
+
+With the wide gates copied and the copies on their nearest leaves, the tree balanced its taps
+to 303.1 ps at SS on placement estimates (360.8 ps before, run iso2). On the routed database
+of run iso4 the own check reads clk_core from 264.3 to 398.8 ps at SS (mean 293.2 ps, skew
+134.5 ps) and 183.2 to 312.9 ps at FF, the latest registers those of the coefficient pair's
+gate copies; the gated TX branch spans 264.3 to 327.9 ps. The targets are not met there. On the
+routed wires, before the ECO stage's tune, the always-on taps read 289 to 481 ps at SS (with
+the late derate) against 248 to 303 ps for the gated taps, all balanced to 303.1 ps on the
+estimates; the tune moves whole taps by pads and cannot close a spread inside one tap, such
+as that of the tap under the coefficient and staging registers (368 to 481 ps).
 
 The worst setup path of release 1.4 runs from the coefficients to a precoder's look-ahead
 registers (+30.2 ps at SS on the routed database). After the tree, on placement estimates, it
