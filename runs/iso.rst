@@ -246,3 +246,183 @@ names a net of a placed database, which the final database no longer has.
 
 Not run: a fresh ``make signoff`` of f7600d9 as one command, and the bit-for-bit repeat of
 iso2.
+
+Runs iso4 and iso5: the clock stage for spread gates, and the clamps held
+-------------------------------------------------------------------------
+
+What iso3's final database showed, read with OpenSTA on sign-off's extracted parasitics (TT for
+slew, SS for arrivals):
+
+- The bank BIST's gate (45 registers beside the banks, 78 fF) was given to the tree builder,
+  which put an H-tree of three levels and the repair's wire repeaters under a gate that the
+  trunk clocked like a flip-flop. Its registers came at up to 413.7 ps at SS, and its tap,
+  with no pad, set the padding of every other tap: the median register read 329.8 ps.
+- Each copy of a split gate hung on its gate's own clock net. One leaf of the tree carried seven
+  copies of the staging-word gates across 45 um and read 136 ps at their clock pins at TT (76
+  ps on placement estimates at SS); the gates passed that edge to their staging registers (69.7
+  to 77.5 ps), and two FIFO entry gates saw 117 to 120 ps at their clock pins.
+- Core clamp ``g_bit[0]`` was an AND2x2 at SLVT from the clock stage's setup repair on, so the
+  hierarchical UPF check found a clamp cell that its strategy does not name and a buffer before
+  it that then served no clamp; the flat file's dropped-clamp fault failed for that reason
+  rather than its own.
+
+The changes (a814e84 to 55c707e): a gate over 60 fF is copied into parts of at most 40 fF and
+80 um before the tree; a copy made after the tree takes its clock from the tree's nearest leaf
+of the same clock and branch; leaves of buffers are cut after the gates', all at 45 ps on
+placement estimates; every ECO round cuts clock nets of two sinks or more over 55 ps at SS on
+its extracted wires; the ECO stage has a second functional round; timing repair holds the
+clamps in every stage (flow/clamps.tcl); the UPF check takes the spare cells' domain from their
+group's name, with a planted fault of its own (2f8a78d).
+
+iso4 took iso2's placed database (674f1db; placement's scripts and the RTL are unchanged since)
+in a copy of the tree through the clock stage, both global routes and detailed routing at
+fourteen threads, then the ECO stage and the final stage, with the scripts of each change as it
+was made: the clock stage at a814e84 and 8122aca, the ECO stage at 19b9d0d, whose first
+functional round ended at -9.0 ps at SS on one gate enable (``compare_busy`` of comparator 7
+to a copy of staging word 0's gate), and the second functional round of 55c707e on that
+round's database (+1.4 ps). Its sign-off run, without ``--record``, passed every check but the
+record comparison (29 passed; without ``--record`` that check holds the figures to the row
+that release 1.1 recorded for txe in runs/signoff.csv): setup +1.4 ps at SS, clock pin slew 43.7 ps at TT with no
+pin over, power 52.03 mW. The own clock check read clk_core 264.3 to 398.8 ps at SS (mean
+293.2, skew 134.5; the latest the coefficient pair's registers), the hierarchical and the flat
+UPF checks passed, and every planted flat-UPF fault, the dropped clamp among them, failed for
+its stated reason.
+
+iso5 is ``make signoff NUM_CORES=14`` from an empty build folder in a worktree of 8122aca at
+/var/cache/txe-s36/rel. Its placed, clock-tree and global-route databases are iso4's bit for
+bit (md5 of 3_place.odb, 4_cts.odb and 5_1_grt.odb equal), and so is its routed database. The
+worktree was moved to 19b9d0d during detailed routing (the files that changed are read only by
+the ECO stage; the clock stage's new default of four sinks is the value written there before),
+the run was stopped in its ECO stage when iso4's first functional round showed the miss, and it
+was started again from the routed database at 55c707e with ``make -o route signoff
+NUM_CORES=14``.
+
+Its ECO stage: the shift round found 11 clock pins over 55 ps at SS on the routed wires, tuned
+the taps (clk_core 247.9 to 481.1 ps at SS as routed, with the late derate), moved 23 leaf
+drivers and cut 7 clock nets; from then on no round found a clock pin over 55 ps. The first
+functional round took setup from -42.4 to -9.6 ps at SS, the second to +1.5 ps (4 cells, 12
+nets routed again), the shift check found nothing to repair, and the hold swap none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO round
+     - cells added
+     - nets routed again
+     - setup / hold after (ps, the round's own extraction)
+     - seconds
+   * - shift, with the clock tune and cuts
+     - 267
+     - 580
+     - +2,454.3 / -35.6 (shift)
+     - 1,160
+   * - functional
+     - 117
+     - 239
+     - -9.6 / +10.0
+     - 822
+   * - functional, second
+     - 4
+     - 12
+     - +1.5 / +10.0
+     - 767
+   * - shift check
+     - 0
+     - 0
+     - +2,427.5 / +10.0 (before; nothing to repair)
+     - 56
+
+Its sign-off run (``signoff run signoff/txe.toml -j 14 --record``, 816 s) ended in **SIGNOFF
+PASS**, 29 passed, and recorded its figures as txe's row of runs/signoff.csv::
+
+    PASS  clocks       27 of 27 items passed
+    SIGNOFF PASS txe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - iso3
+     - iso5
+   * - setup, func SS / TT / FF (ps)
+     - +9.2 / +190.9 / +272.4
+     - +1.5 / +184.1 / +253.9
+   * - hold, func SS / TT / FF (ps)
+     - +26.4 / +16.2 / +10.0
+     - +30.3 / +17.1 / +10.0
+   * - shift: setup SS, hold SS / TT / FF (ps)
+     - +2,492.5; +19.8 / +14.2 / +9.3
+     - +2,449.2; +30.3 / +17.1 / +10.0
+   * - clock pin slew at TT (bar 60 ps)
+     - 77.5 ps, 21 of 4,308 pins over
+     - 43.7 ps, none over
+   * - power at TT on the workload
+     - 51.92 mW
+     - 52.03 mW (leakage 1.477 mW, summed from sign-off's instance table)
+   * - static drop VDD / VDD_TX / VSS (bar 2.4% at peak)
+     - 1.08 / 1.01 / 1.15%
+     - 1.31 / 1.12 / 1.19%
+   * - cell area, wire length
+     - --
+     - 7,572.8 um2, 645,650 um
+   * - mutants, all / control
+     - 100% / 85.0%
+     - 100% / 85.0%
+
+The worst setup path at SS runs from comparator 7's copy of the bank BIST's busy to its
+mismatch register (+1.5 ps), 28.7 ps under release 1.4's worst; it was not analysed further.
+
+The release parts of ``make signoff`` on iso5's final database, with their times; the command
+exits 2 because the own checks' part failed on the clock check alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - seconds
+     - result
+   * - sign-off run
+     - 816
+     - SIGNOFF PASS, 29 passed
+   * - power goals and their planted fault
+     - 3
+     - pass: standard cells 12.777 mW (bound 16.25)
+   * - gate checks and their planted faults
+     - 658
+     - pass, every fault caught
+   * - netlist simulations
+     - 173
+     - reset, scan flush (chain 9 at 423 links) and power-state pass
+   * - own checks
+     - 118
+     - utilisation (53.0%), domains, SLVT, floorplan, bumps and the hierarchical UPF check pass;
+       the clock check fails on the plan's clk_core targets
+   * - spare check and its planted faults
+     - 59
+     - pass (worst 45.55 um VDD_TX, 47.33 um VDD)
+   * - flat power intent, its check and planted faults
+     - 246
+     - the flat file (PD_TX 40,442 cells, 64 clamp inputs) passes; all 7 planted faults fail for
+       their stated reasons, the dropped clamp among them
+   * - views
+     - 930
+     - pass
+   * - picture
+     - 7
+     - runs/iso5.png
+
+From RTL to the routed database the run took 3,348 s of stage time (detailed routing 1,706 s);
+the ECO stage's four rounds 2,805 s and the final stage 227 s.
+
+The own clock check reads clk_core at SS from 264.3 to 398.9 ps (mean 293.2 ps), skew 134.5 ps
+(the gated TX branch 264.3 to 328.0 ps, the always-on branch 267.8 to 398.9 ps, the latest the
+coefficient pair's registers), and at FF 183.2 to 312.9 ps, skew 129.7 ps; clk_dac's and
+clk_reg's means are 291.4 and 288.7 ps at SS, within 2 and 5 ps of clk_core's, and pass. iso3
+read 228.1 to 413.7 ps at SS, skew 185.6 ps. The plan's targets (300 ps, 50 ps) stay open.
+
+The hierarchical UPF check passes: PD_AON and PD_TX hold their cells, 406 VDD_TX spare cells
+and 520 always-on ones by their group's name, every clamp an AND2x2 at RVT.
+
+runs/iso5.png is iso5's final layout, drawn by ``make picture-final``: cells by the rail on
+their power pin (VDD_TX orange, VDD blue), SRAMs grey, the clock gates as green squares.
+

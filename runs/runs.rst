@@ -46,6 +46,8 @@ grt-gates (16)    grt repair    --        --          --        0         --    
 iso1     (17)     routed        -85.5     --          -23.9     0         0      --
 iso2     674f1db  sign-off      +5.3      0           +8.9      0         0      7,635
 iso3     f7600d9  sign-off      +9.2      0           +9.3      0         0      7,638
+iso4     (18)     sign-off      +1.4      0           +10.0     0         0      7,573
+iso5     55c707e  sign-off      +1.5      0           +10.0     0         0      7,573
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -107,5 +109,11 @@ routed database, before any ECO repair (runs/iso.rst). iso2 is one ``make signof
 NUM_CORES=14`` from an empty build folder, iso3 its ECO stage and release parts again at
 f7600d9; their slack is sign-off's (setup at SS in func, hold at FF in shift), area sign-off's
 cell area, and both ended in SIGNOFF FAIL on the clock pin slew alone.
+(18) iso2's placement in a copy of the tree, the clock stage at a814e84 and 8122aca, the ECO
+stage at 19b9d0d and its second functional round at 55c707e (runs/iso.rst); its sign-off run
+without ``--record`` passed every check but the record comparison. iso5 is ``make signoff
+NUM_CORES=14`` from an empty build folder (8122aca, the ECO stage again from the routed
+database at 55c707e), with iso4's databases bit for bit through detailed routing, and ended in
+SIGNOFF PASS; slack and area are sign-off's.
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.

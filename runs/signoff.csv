@@ -3,20 +3,20 @@ txe,bench_encoder_frame_cycles,258
 txe,bench_frame_cycles,288
 txe,bench_steady_from_ns,5002
 txe,bench_steady_to_ns,9801
-txe,cell_area_um2,7071.88
+txe,cell_area_um2,7572.84
 txe,core_area_um2,61545
 txe,die_area_um2,64255
-txe,excepted_endpoints,13325
-txe,exceptions,23
-txe,hold_slack_ns,0.004916
-txe,max_delays_ns,11.111
+txe,excepted_endpoints,12526
+txe,exceptions,28
+txe,hold_slack_ns,0.010001
+txe,max_delays_ns,12.361
 txe,multicycles,5
 txe,period_ns,1.111
-txe,power_mw,64.9077
-txe,setup_slack_ns,0.03025
-txe,synth_cells,55043
-txe,timed_endpoints,37717
-txe,wire_length_um,598505
+txe,power_mw,52.0256
+txe,setup_slack_ns,0.00152
+txe,synth_cells,58127
+txe,timed_endpoints,38779
+txe,wire_length_um,645650
 txe-eco1,bench_encoder_frame_cycles,258
 txe-eco1,bench_frame_cycles,288
 txe-eco1,bench_steady_from_ns,5002

@@ -31,7 +31,7 @@ with its build folder empty, and one command there, build the release and run it
 | 1.2 | ce40a0b | ECO 1 on 1.1's final database: DAC_TEST | `make signoff NUM_CORES=14` (= `make release-1.2`) | runs/release-1.2.rst |
 | 1.3 | 11ab61c | base-layer ECO on 1.2: 24 groups of spare cells | `setarch $(uname -m) -R make signoff NUM_CORES=14` (= `make release-1.3`) | runs/release-1.3.rst |
 | 1.4 | 0a57410 | metal-only ECO 2 on 1.3: CTRL.CRC_ERR | `setarch $(uname -m) -R make signoff NUM_CORES=14` (= `make release-1.4`) | runs/release-1.4.rst |
-| head | f7600d9 (runs iso2, iso3) | the power revision and the isolation mend, built but not signed off | see below | runs/iso.rst, runs/release-2.0.rst |
+| head | 55c707e (run iso5) | the power revision and the isolation mend, signed off by the sign-off command; no release cut | see below | runs/iso.rst, runs/release-2.0.rst |
 
 For example, release 1.4:
 
@@ -56,65 +56,71 @@ signoff/txe-eco2.toml --record` gave **SIGNOFF PASS** (30 passed) and `--release
 PASS** (31 passed, nothing open). Its figures below are from that run (runs/release-1.4.rst).
 Releases 1.1 to 1.3 were signed off the same way; their figures are in their records.
 
-**Head is built but not signed off.** ECO 1 (DAC_TEST) and ECO 2 (CTRL.CRC_ERR) are part of
-the RTL, the constraints and the bench, and the flow places the spare cells before global
-routing. The power revision (the plan, Power, reviewed before its RTL as PWR-R1 to PWR-R10 in
-doc/design_review.rst) is in the RTL: 89 leaf clock gates and the bank BIST comparators'
-inputs isolated, each comparator with its own copy of the BIST's busy. The isolation mend puts
-the 57 clamps that feed clk_core registers on ``pmc_iso``'s clk_core synchroniser, keeps
-``pcs_ready`` and ``scan_out[5:0]`` clamped on ``pmc_iso`` itself, and stops the transmitter
-while the synchronised isolation is set (interface specification, Power controller).
+**Head's layout is signed off (SIGNOFF PASS), but no release has been cut from it.** ECO 1
+(DAC_TEST) and ECO 2 (CTRL.CRC_ERR) are part of the RTL, the constraints and the bench, and
+the flow places the spare cells before global routing. The power revision (the plan, Power,
+reviewed before its RTL as PWR-R1 to PWR-R10 in doc/design_review.rst) is in the RTL: 89 leaf
+clock gates and the bank BIST comparators' inputs isolated, each comparator with its own copy
+of the BIST's busy. The isolation mend puts the 57 clamps that feed clk_core registers on
+``pmc_iso``'s clk_core synchroniser, keeps ``pcs_ready`` and ``scan_out[5:0]`` clamped on
+``pmc_iso`` itself, and stops the transmitter while the synchronised isolation is set
+(interface specification, Power controller).
 
-Head's layout is run iso2, one `make signoff NUM_CORES=14` from an empty build folder at
-674f1db (1 h 34 min from RTL to GDS), whose ECO stage, final stage and release parts were run
-again at f7600d9 as run iso3 (`make -o route final NUM_CORES=14`, then `make -o final signoff
-NUM_CORES=14`, in the same worktree). The ECO stage of f7600d9 moves leaf clock drivers beside
-their registers. iso3's sign-off run ended in **SIGNOFF FAIL** on one check: 21 of 4,308 clock
-pins over the 60 ps slew bar at TT (worst 77.5 ps, staging register bits on two split copies of
-the staging-word gates, one comparator copy of busy and five FIFO entry registers at 60.6 to
-61.6 ps). Every other check passed, 28 in all (runs/iso.rst). Of the release parts, the power
-goals, gate checks, netlist simulations, spare check, views and picture passed; the own clock
-check (clk_core insertion up to 413.7 ps and skew 185.6 ps at SS, on the bank BIST's clock),
-the hierarchical UPF check on the final database and one planted fault of the flat power
-intent did not (runs/iso.rst). iso3's final layout is in runs/iso3.png, drawn by `make
-picture-final`, with the clock gates as green squares. A fresh `make signoff` of head has
-not been run as one command. The ECO scripts, patches and sign-off configurations of releases
-1.2 to 1.4 are back in eco/ and signoff/ as those releases left them, outside head's build and
-CI; they run at their release commits in the table above.
+Head's layout is run iso5: `make signoff NUM_CORES=14` from an empty build folder in a
+worktree of 8122aca, moved to 19b9d0d during detailed routing (the two files that changed are read by the ECO stage; the clock stage, already run, reads
+the same value from them),
+stopped in its ECO stage, and started again from the routed database at 55c707e with `make -o
+route signoff NUM_CORES=14`. Its placed, clock-tree, global-route and routed databases are
+those of run iso4 bit for bit, which took iso2's placement through the same stages (runs/iso.rst).
+The clock stage of a814e84 copies the gates too wide for one cell before the tree and gives
+each later copy of a gate the tree's nearest leaf; every ECO round cuts clock nets over 55 ps
+at SS on its extracted wires; the ECO stage has two functional rounds; timing repair holds the
+isolation clamps in every stage. iso5's sign-off run (`signoff run signoff/txe.toml -j 14
+--record`, 816 s) gave **SIGNOFF PASS**, 29 passed (frozen, antenna, rebuilt, levels and record
+not applicable), with runs/signoff.csv's txe row now iso5's figures. Its release parts: the power goals (standard cells 12.78 mW), gate checks, netlist simulations, own checks but the clock check, spare check, flat power intent and their planted faults, views and picture passed; the own clock check failed on the plan's clk_core targets (runs/iso.rst). iso5's final
+layout is in runs/iso5.png, drawn by `make picture-final`, with the clock gates as green
+squares. The ECO scripts, patches and sign-off configurations of releases 1.2 to 1.4 are in
+eco/ and signoff/ as those releases left them, outside head's build and CI; they run at their
+release commits in the table above.
 
 ## Targets and results
 
 Release 1.4's figures are from release-1.4 at 0a57410 (sign-off of txe-eco2, the stage's
-report, its netlist simulations and own checks; runs/release-1.4.rst). Head's figures name
-their runs. Figures that rest on the SRAMs' typical-only views are estimates.
+report, its netlist simulations and own checks; runs/release-1.4.rst). Head's figures are
+from iso5 at 55c707e unless they name another run. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | specification | release 1.4 (release-1.4) | head (iso3 at f7600d9) |
+| target | specification | release 1.4 (release-1.4) | head (iso5 at 55c707e) |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame (iso3) |
-| function | self-checking bench from the specification | bench (17 items, crcerr included), coverage (99.8%, 99.0%), mutants (96.7%, 95.0%) and gatesim pass | bench 17 of 17, the bank BIST and isolation testbenches, coverage (99.8%, 99.1%), mutants (100%, 85.0%: three SRAM gate enables that cost only power), gatesim pass (iso3); gate checks pass (iso3) |
-| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.2 ps, TT +218.6, FF +295.0 in func (txoff +33.1 at SS); the armed path +39.7 ps in the stage | met: SS +9.2 ps, TT +190.9, FF +272.4 in func and txoff (iso3) |
-| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +25.7 ps, TT +16.8, FF +8.9 | met: SS +26.4 ps, TT +16.2, FF +10.0 (iso3) |
-| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,242.6 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps | setup +2,492.5 ps at SS; hold SS +19.8, TT +14.2, FF +9.3 ps (iso3) |
-| slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner (iso3) |
-| clock pins | 60 ps slew at TT; port skew bars | 35.9 ps; passes; the changed leaf 18.1 ps | **not met**: 77.5 ps, 21 of 4,308 pins over 60 ps at TT; port skew bars pass (iso3) |
-| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass | **not met**: clk_core 228.1 to 413.7 ps, skew 185.6 ps at SS (144.9 at FF), worst on the bank BIST's clock; clk_dac and clk_reg means 335.2 and 329.8 ps (iso3, own check) |
-| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.10%, VDD_TX 2.12%, VSS 2.22% (estimates) | VDD 1.08%, VDD_TX 1.01%, VSS 1.15% at peak, bar 2.4% (estimates, iso3) |
-| power | at the workload; release 2.0: at most 57.0 mW at TT | 64.99 mW at TT (estimate) | 51.92 mW at TT, goal 57.0 met (estimate, iso3) |
-| standard-cell power | release 2.0: at most 90% of release 1.4's, power less macro power | about 18.1 mW (estimate) | 12.69 mW, bound 16.25 met (iso3, own check) |
-| leakage | release 2.0: at most 2% above release 1.4's | 1.472 mW (estimate) | 1.475 mW, bound 1.501 met (estimate, iso3) |
-| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; routing, drc (83,909 stock markers, not judged) and lvs pass | 0 router violations; routing, drc (83,984 stock markers, not judged) and lvs pass (iso3) |
-| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv (against the patched RTL), rtl, crossings, structure pass | equiv, rtl, crossings (``pmc_iso`` through its synchroniser alone) and structure pass (iso3) |
-| spare cells | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | spare check passes with the 17 spares in use held as logic | spare check and its planted faults pass on the final database (worst 45.6 um VDD_TX, 47.5 um VDD, iso3) |
-| cells | about 50,000 (ceiling 100,000) | 51,633 logic cells and 926 spares and ties, 4,290 flip-flops and 124 spare (17 spares in use) | 54,187 logic cells, 4,308 flip-flops, 926 spares and ties (iso3) |
-| outline | about 4:1 at 52%; die at most 64,500 um2 | unchanged; 53.9% placed | unchanged; 54.5% (iso3) |
-| SLVT share | at most 25% of cells | 641 of 59,328 (1.1%) | own check passes (iso3) |
-| layers, bumps | signals to M7; M8, M9 power; 50 um bumps | met; bump check passes | met; bump check passes (iso3) |
-| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; chain 9 at 420 links; an error armed across power-down | power-state, reset and scan flush pass on the final netlist (iso3) |
-| UPF | upf/txe.upf held to the final database; flat power intent by instance | flat file names 64 clamps, the new spare_aon1_and2_0 among them | **not met** by hierarchy: the hierarchical check on the final database fails on the VDD_TX spares outside PD_TX's elements, one core clamp at SLVT and one buffer; the flat power intent (two strategies, 64 clamp inputs) passes, and one of its planted faults (a dropped clamp) is not caught on the final database (iso3) |
+| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame (iso5) |
+| function | self-checking bench from the specification | bench (17 items, crcerr included), coverage (99.8%, 99.0%), mutants (96.7%, 95.0%) and gatesim pass | bench 17 of 17, the bank BIST and isolation testbenches, coverage (99.8%, 99.1%), mutants (100%, 85.0%: three SRAM gate enables that cost only power), gatesim 24 of 24 pass; gate checks pass, every planted fault caught (iso5) |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.2 ps, TT +218.6, FF +295.0 in func (txoff +33.1 at SS); the armed path +39.7 ps in the stage | met: SS +1.5 ps, TT +184.1, FF +253.9 in func and txoff (iso5) |
+| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +25.7 ps, TT +16.8, FF +8.9 | met: SS +30.3 ps, TT +17.1, FF +10.0 (iso5) |
+| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,242.6 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps | setup +2,449.2 ps at SS; hold SS +30.3, TT +17.1, FF +10.0 ps (iso5) |
+| slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner (iso5) |
+| clock pins | 60 ps slew at TT; port skew bars | 35.9 ps; passes; the changed leaf 18.1 ps | met: 43.7 ps at TT, 0 of 4,308 pins over; port skew bars pass (iso5) |
+| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass | **not met**: clk_core 264.3 to 398.9 ps, skew 134.5 ps at SS (183.2 to 312.9 ps, skew 129.7 ps at FF), the latest the coefficient pair's registers; clk_dac and clk_reg pass, means 291.4 and 288.7 ps (iso5, own check) |
+| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.10%, VDD_TX 2.12%, VSS 2.22% (estimates) | VDD 1.31%, VDD_TX 1.12%, VSS 1.19% at peak, bar 2.4% (estimates, iso5) |
+| power | at the workload; release 2.0: at most 57.0 mW at TT | 64.99 mW at TT (estimate) | 52.03 mW at TT, goal 57.0 met (estimate, iso5) |
+| standard-cell power | release 2.0: at most 90% of release 1.4's, power less macro power | about 18.1 mW (estimate) | 12.78 mW, bound 16.25 met (iso5, own check) |
+| leakage | release 2.0: at most 2% above release 1.4's | 1.472 mW (estimate) | 1.477 mW, bound 1.501 met (estimate, iso5) |
+| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; routing, drc (83,909 stock markers, not judged) and lvs pass | 0 router violations; routing, drc (84,259 stock markers, not judged) and lvs pass (iso5) |
+| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv (against the patched RTL), rtl, crossings, structure pass | equiv, rtl, crossings (``pmc_iso`` through its synchroniser alone) and structure pass (iso5) |
+| spare cells | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | spare check passes with the 17 spares in use held as logic | spare check and its planted faults pass on the final database (worst 45.6 um VDD_TX, 47.3 um VDD, iso5) |
+| cells | about 50,000 (ceiling 100,000) | 51,633 logic cells and 926 spares and ties, 4,290 flip-flops and 124 spare (17 spares in use) | 54,187 logic cells, 4,308 flip-flops, 926 spares and ties; cell area 7,572.8 um2 (iso5) |
+| outline | about 4:1 at 52%; die at most 64,500 um2 | unchanged; 53.9% placed | unchanged (iso5) |
+| SLVT share | at most 25% of cells | 641 of 59,328 (1.1%) | own check passes (iso5) |
+| layers, bumps | signals to M7; M8, M9 power; 50 um bumps | met; bump check passes | met; bump check passes (iso5) |
+| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; chain 9 at 420 links; an error armed across power-down | power-state, reset and scan flush (chain 9 at 423 links) pass on the final netlist (iso5) |
+| UPF | upf/txe.upf held to the final database; flat power intent by instance | flat file names 64 clamps, the new spare_aon1_and2_0 among them | the hierarchical UPF check passes on the final database (spare cells by their group's name); the flat power intent (two strategies, 64 clamp inputs) passes, and each of its 7 planted faults fails for its stated reason (iso5) |
 
 ## Closed and open
 
 Closed at head:
+- Head's layout signed off: run iso5 (55c707e) gave SIGNOFF PASS. The clock pin slew that
+  failed run iso3 (77.5 ps) reads 43.7 ps at TT; the clamps keep their RVT cells, so the
+  hierarchical UPF check passes on the final database, the spare cells taking their domain from
+  their group's name, and every planted flat-UPF fault fails for its stated reason
+  (runs/iso.rst).
 - The isolation mend: the always-on clk_core registers see ``pmc_iso`` only through its
   synchroniser, and the transmitter takes no block and starts no frame while the core clamps
   are set. The isolation testbench (both inputs of the fault) and the crossing check with
@@ -147,19 +153,18 @@ Closed at head:
   and survivors 1 and 103.
 
 Open:
-- Head's layout (iso3) is not signed off: 21 register clock pins over the 60 ps slew bar at TT
-  (sign-off's clocks check), and the plan's clk_core tree targets missed (insertion up to
-  413.7 ps, skew 185.6 ps at SS), mostly on the bank BIST's gated clock, whose registers lie
-  beside every bank along the row. Both need a new clock stage: the gated leaves with registers
-  spread along the bank row split further or buffered, and the bank BIST's branch balanced.
-- The hierarchical UPF check fails on the final database: the hierarchical UPF names only
-  u_tx in PD_TX, not the VDD_TX spare groups; one core clamp was swapped to SLVT in the ECO
-  stage; one buffer is placed in the TX region but assigned to PD_AON. The flat power intent
-  passes. The planted flat-UPF fault that drops a clamp names a net of a placed database and is
-  not caught on the final one.
+- The plan's clk_core tree targets are not met on the routed database (own check, iso5:
+  clk_core 264.3 to 398.9 ps, skew 134.5 ps at SS, against at most 300 and 50 ps); the tree balances to 303.1 ps on placement estimates, and the routed always-on
+  taps come later than the gated ones. Closing them needs the tree balanced on routed wires
+  inside a tap, which the ECO stage's tune, moving whole taps, does not do.
+- Setup at SS is +1.5 ps (iso5), against release 1.4's +30.2 ps: the worst path runs from a
+  bank BIST comparator's copy of busy to its mismatch register, and a gate enable from the
+  same copies needed the ECO stage's second functional round (-9.6 ps after the first). The
+  margin is thin; it was not analysed further.
+- No release has been cut from head; the release bars (`--release`) were not run.
 - The ECO stage's shift round adds hold buffers on shared segments of long functional paths
   (iso2: a comparator path went from about -40 to -126.1 ps at SS), which the functional round
-  then repairs; setup at SS ends at +9.2 ps against release 1.4's +30.2, not analysed further.
+  then repairs.
 - The isolation testbench's accept check runs at RTL only; the mutants check builds the benches
   on a flattened netlist without the framer instance, where it prints a note instead. Its
   expected frame comes from a clean start of the same design, not from the reference model.
@@ -194,11 +199,11 @@ testbench run on RTL with the clock gate checks bound (`make gate-checks`), earl
 sign-off on the placed database, the own checks that hold a placed database with the UPF
 check and its planted faults, and the spare stage on the placed database with the spare check
 and its planted faults. It prints one line a step with its time and `ci: N passed, M failed`.
-The CI of f7600d9 passed its 8 steps in 20 min from a fresh clone with an empty HOME, on the
-development machine at the lowest priority beside the fourteen-thread ECO stage of iso3
-(placement and the function checks side by side 13 min 8 s, gate checks 86 s, early sign-off
-104 s, placed checks 93 s, spare check 118 s); later commits change only documents and
-records. Release 1.4's CI took 28 min.
+The CI of 055cd64 passed its 8 steps in 17 min from a fresh clone with an empty HOME, on the
+development machine at low priority beside the release parts of iso5 (placement and the
+function checks side by side 617 s, gate checks 82 s, early sign-off 75 s, placed checks with
+the UPF faults 128 s, spare check 126 s); later commits change only documents and records.
+Release 1.4's CI took 28 min.
 
 `make signoff NUM_CORES=14` builds head from a clean checkout: the flow to GDS with
 its ECO stage, `signoff run signoff/txe.toml --record`, the netlist simulations, the own
@@ -210,7 +215,7 @@ goes to build/signoff_time.txt and the flow's stage times to build/stage_times.t
 | `make synth` | synthesis at the slow corner and the scan flip-flop swap |
 | `make floorplan`, `make place` | floorplan and grid, placement with port buffers and scan stitching |
 | `make cts`, `make grt`, `make route` | the clk_core trunk and clock tree, shift hold repair, repair on global-route parasitics, the spare cells, global and detailed routing |
-| `make eco` | the ECO stage on the routed database: its parasitics, a round in shift that first tunes the clock taps on them (`ECO_CLOCK=0` leaves the tree alone), one in func, and a shift check round that routes only if it finds something to repair, then threshold-voltage swaps for the last hold paths (`ECO_REPAIR=0` reports the routed timing only) |
+| `make eco` | the ECO stage on the routed database: its parasitics, a round in shift that first tunes the clock taps on them (`ECO_CLOCK=0` leaves the tree alone), two in func, each round cutting clock nets over 55 ps at SS on its extracted wires, and a shift check round that routes only if it finds something to repair, then threshold-voltage swaps for the last hold paths (`ECO_REPAIR=0` reports the routed timing only) |
 | `make final` | fill, final report and GDS of the ECO result |
 | `make signoff` | the release run above |
 | `make checks`, `make checks-placed` | own checks on the latest database (domains, SLVT share, utilisation, floorplan, bumps, clocks, UPF), or those that hold a placed one |
