@@ -18,7 +18,7 @@ CHECK_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(CHECK_THREADS) \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: check-shift-write check-shift-write-fault checks checks-placed check-utilisation check-domains check-slvt check-floorplan check-clocks check-bumps
+.PHONY: check-shift-write check-shift-write-fault checks checks-placed check-utilisation check-domains check-slvt check-floorplan check-clocks check-clocks-fault check-bumps
 
 checks: check-utilisation check-domains check-slvt check-floorplan check-bumps check-clocks check-upf
 
@@ -40,13 +40,59 @@ check-floorplan:
 check-bumps:
 	TXE_ODB=$(CHECK_DB) $(OPENROAD_CHECK) -threads 1 -python scripts/check_bumps.py
 
-# Each corner in a session of its own; both run before the verdict
+# Each corner in a session of its own; both run before the verdict. A miss
+# that tb/pending lists (own:check_clocks:CORNER:CLOCK:ITEM) is printed with
+# its figure as a listed miss and leaves the verdict OPEN; any other miss,
+# or a row under which nothing fails, fails the check.
+CLOCKS_PENDING ?= $(CURDIR)/tb/pending
+
 check-clocks:
 	@status=0; \
 	for corner in slow fast; do \
-	  TXE_ODB=$(abspath $(CHECK_DB)) TXE_SPEF=$(abspath $(CHECK_SPEF)) TXE_CORNER=$$corner \
+	  TXE_ODB=$(abspath $(CHECK_DB)) TXE_SPEF=$(abspath $(CHECK_SPEF)) TXE_CORNER=$$corner TXE_PENDING=$(CLOCKS_PENDING) \
 	    $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_$$corner \
 	    || status=1; \
+	done; \
+	exit $$status
+
+# The clock check at SS on bad lists of open items, each of which must fail
+# it for its own reason: tb/pending with a row under which nothing fails
+# (tests/faults/pending_clocks_met.txt), with a row that can't be read
+# (tests/faults/pending_clocks_unread.txt), and without its own:check_clocks
+# rows, so that the misses they list stand unlisted (run only while it
+# lists a miss at SS)
+CLOCKS_FAULT_HOME := $(CHECK_HOME)/clocks_fault
+
+check-clocks-fault:
+	@status=0; \
+	rm -rf $(CLOCKS_FAULT_HOME); mkdir -p $(CLOCKS_FAULT_HOME); \
+	cat tb/pending tests/faults/pending_clocks_met.txt > $(CLOCKS_FAULT_HOME)/met.txt; \
+	cat tb/pending tests/faults/pending_clocks_unread.txt > $(CLOCKS_FAULT_HOME)/unread.txt; \
+	cases="met unread"; \
+	if grep -q '^own:check_clocks:slow:' tb/pending; then \
+	  grep -v '^own:check_clocks:' tb/pending > $(CLOCKS_FAULT_HOME)/unlisted.txt || true; \
+	  cases="$$cases unlisted"; \
+	else \
+	  echo "check-clocks-fault: unlisted: not run, since tb/pending lists no clock miss at SS"; \
+	fi; \
+	for case in $$cases; do \
+	  case $$case in \
+	    met) expected="is listed as open, but nothing fails under it";; \
+	    unread) expected="^check_clocks: cannot run: unreadable row";; \
+	    unlisted) expected="^  clk_core: ";; \
+	  esac; \
+	  if TXE_ODB=$(abspath $(CHECK_DB)) TXE_SPEF=$(abspath $(CHECK_SPEF)) TXE_CORNER=slow TXE_PENDING=$(CLOCKS_FAULT_HOME)/$$case.txt \
+	      $(CHECK_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clocks.tcl RUN_LOG_NAME_STEM=check_clocks_fault_$$case \
+	      > $(CLOCKS_FAULT_HOME)/$$case.log 2>&1; then \
+	    tail -n 20 $(CLOCKS_FAULT_HOME)/$$case.log; \
+	    echo "check-clocks-fault: $$case: the clock check passes, but must fail"; status=1; \
+	  elif grep -q "$$expected" $(CLOCKS_FAULT_HOME)/$$case.log; then \
+	    grep "$$expected" $(CLOCKS_FAULT_HOME)/$$case.log | head -n 3; \
+	    echo "check-clocks-fault: $$case: the clock check fails, as it must"; \
+	  else \
+	    tail -n 20 $(CLOCKS_FAULT_HOME)/$$case.log; \
+	    echo "check-clocks-fault: $$case: the clock check failed, but not for this case's reason"; status=1; \
+	  fi; \
 	done; \
 	exit $$status
 

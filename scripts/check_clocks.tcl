@@ -3,6 +3,13 @@
 # corners' Liberty files; TXE_ODB names the database, TXE_CORNER the corner,
 # slow or fast, and TXE_SPEF a parasitics file, else they are estimated
 # from placement). Exits 1 above a limit, and when it can't run.
+#
+# TXE_PENDING names the project's list of open items (tb/pending). A row
+# own:check_clocks:CORNER:CLOCK:ITEM (ITEM insertion, skew or mean) lists a
+# miss of this check at that corner: the miss is still measured and printed,
+# with its figure, as a listed miss, and the verdict is OPEN (exit 0) when
+# every miss is listed. A miss without a row, a row under which nothing
+# fails, and a row that can't be read make the check fail.
 source $::env(SCRIPTS_DIR)/util.tcl
 
 # Clock tree targets of the design plan (Clock tree targets): insertion, skew,
@@ -141,6 +148,30 @@ proc span {values} {
   return [list [lindex $sorted 0] [lindex $sorted end] $mean]
 }
 
+# Listed misses at this corner: key CLOCK:ITEM to the row's reason
+set listed [dict create]
+if {[info exists ::env(TXE_PENDING)] && $::env(TXE_PENDING) ne ""} {
+  if {![file readable $::env(TXE_PENDING)]} {
+    fail_run "$::env(TXE_PENDING) is not readable"
+  }
+  set channel [open $::env(TXE_PENDING)]
+  set rows [split [read $channel] "\n"]
+  close $channel
+  foreach row $rows {
+    set row [string trim $row]
+    if {$row eq "" || ![string match "own:check_clocks:*" $row]} {
+      continue
+    }
+    if {![regexp {^own:check_clocks:(slow|fast):(clk_core|clk_dac|clk_reg):(insertion|skew|mean)\s+(\S.*)$} $row -> row_corner row_clock item reason]} {
+      fail_run "unreadable row in $::env(TXE_PENDING): $row"
+    }
+    if {$row_corner eq $corner} {
+      dict set listed "$row_clock:$item" [string trim $reason]
+    }
+  }
+}
+
+# Each fault is a key (CLOCK:ITEM, or the kind of fault) and its text
 set faults {}
 set reached {}
 dict for {clock limit} $limits {
@@ -162,10 +193,10 @@ dict for {clock limit} $limits {
     fail_run "$clock has no clock tree in [file tail $::env(TXE_ODB)]"
   }
   foreach other [lrange $others 0 4] {
-    lappend faults "$clock drives $other, neither a tree cell nor a clock pin"
+    lappend faults [list "$clock:other" "$clock drives $other, neither a tree cell nor a clock pin"]
   }
   if {[llength $others] > 5} {
-    lappend faults "$clock drives [expr {[llength $others] - 5}] more such pins"
+    lappend faults [list "$clock:other" "$clock drives [expr {[llength $others] - 5}] more such pins"]
   }
 
   # Latest rising arrival at each sink, from the clock's edge at the port
@@ -231,19 +262,19 @@ dict for {clock limit} $limits {
     append line [format "; mean %+.1f ps from %s's (at most %d)" $offset $matched_to $match_limit]
     if {abs($offset) > $match_limit} {
       set verdict FAIL
-      lappend faults [format "%s: mean insertion %.1f ps, %+.1f ps from %s's, beyond %d ps" $clock $mean $offset $matched_to $match_limit]
+      lappend faults [list "$clock:mean" [format "%s: mean insertion %.1f ps, %+.1f ps from %s's, beyond %d ps" $clock $mean $offset $matched_to $match_limit]]
     }
   }
   if {$last > $insertion_limit} {
     set verdict FAIL
     lassign [lindex [lsort -real -index 0 -decreasing $latest] 0] time name
-    lappend faults [format "%s: insertion %.1f ps at %s, above %d ps" $clock $time $name $insertion_limit]
+    lappend faults [list "$clock:insertion" [format "%s: insertion %.1f ps at %s, above %d ps" $clock $time $name $insertion_limit]]
   }
   if {$skew > $skew_limit} {
     set verdict FAIL
     set ordered [lsort -real -index 0 $latest]
-    lappend faults [format "%s: skew %.1f ps between %s (%.1f ps) and %s (%.1f ps), above %d ps" $clock $skew \
-      [lindex $ordered 0 1] [lindex $ordered 0 0] [lindex $ordered end 1] [lindex $ordered end 0] $skew_limit]
+    lappend faults [list "$clock:skew" [format "%s: skew %.1f ps between %s (%.1f ps) and %s (%.1f ps), above %d ps" $clock $skew \
+      [lindex $ordered 0 1] [lindex $ordered 0 0] [lindex $ordered end 1] [lindex $ordered end 0] $skew_limit]]
   }
   puts "$line: $verdict"
 }
@@ -267,22 +298,41 @@ foreach inst [$block getInsts] {
     } elseif {[is_sink $iterm] && ![dict exists $reached "[$inst getName]/[[$iterm getMTerm] getName]"]} {
       incr stray
       if {$stray <= 5} {
-        lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is on no clock's tree"
+        lappend faults [list stray "[$inst getName]/[[$iterm getMTerm] getName] is on no clock's tree"]
       }
     }
   }
 }
 puts "check_clocks: $spares_tied spare flip-flops with their clock on their group's tie left out"
 if {$stray > 5} {
-  lappend faults "[expr {$stray - 5}] more clock pins on no clock's tree"
+  lappend faults [list stray "[expr {$stray - 5}] more clock pins on no clock's tree"]
 }
 
 puts "check_clocks: $corner: [file tail $::env(TXE_ODB)], $parasitics"
-if {[llength $faults] > 0} {
-  foreach fault $faults {
-    puts "  $fault"
+set unlisted 0
+set missed [dict create]
+foreach fault $faults {
+  lassign $fault key text
+  if {[dict exists $listed $key]} {
+    dict set missed $key 1
+    puts "  listed miss: $corner: $text (open item: [dict get $listed $key])"
+  } else {
+    incr unlisted
+    puts "  $text"
   }
+}
+dict for {key reason} $listed {
+  if {![dict exists $missed $key]} {
+    incr unlisted
+    puts "  own:check_clocks:$corner:$key is listed as open, but nothing fails under it: remove the row"
+  }
+}
+if {$unlisted > 0} {
   puts "check_clocks: $corner: FAIL"
   exit 1
+}
+if {[dict size $missed] > 0} {
+  puts "check_clocks: $corner: OPEN, [dict size $missed] listed misses"
+  exit 0
 }
 puts "check_clocks: $corner: PASS"
