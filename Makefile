@@ -1,7 +1,9 @@
 # txe: build targets
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
+# Threads of the flow: its results repeat only at the same count, and every
+# release and head's layout were built with 14
+NUM_CORES ?= 14
 WORK_HOME := $(CURDIR)/build/flow
 RESULTS := $(WORK_HOME)/results/asap7/txe/base
 
