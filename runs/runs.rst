@@ -48,6 +48,7 @@ iso2     674f1db  sign-off      +5.3      0           +8.9      0         0     
 iso3     f7600d9  sign-off      +9.2      0           +9.3      0         0      7,638
 iso4     (18)     sign-off      +1.4      0           +10.0     0         0      7,573
 iso5     55c707e  sign-off      +1.5      0           +10.0     0         0      7,573
+clean16  9facbfa  sign-off      +10.1     0           +10.0     0         0      7,573
 =======  =======  ============  ========  ==========  ========  ========  =====  =========
 
 (1) The flow of 1392e40 before its dummy-load fix to the domain assignment.
@@ -115,5 +116,8 @@ without ``--record`` passed every check but the record comparison. iso5 is ``mak
 NUM_CORES=14`` from an empty build folder (8122aca, the ECO stage again from the routed
 database at 55c707e), with iso4's databases bit for bit through detailed routing, and ended in
 SIGNOFF PASS; slack and area are sign-off's.
+clean16 is ``make signoff NUM_CORES=14`` from an empty build folder in a fresh worktree of
+9facbfa, in another folder than iso5's; it ended in SIGNOFF PASS (slack and area sign-off's),
+and the make failed on the own clock check alone (runs/clean16.rst).
 From the clock tree on, slack is with propagated clocks; cts rows read
 placement parasitics, grt rows global-route parasitics.

@@ -3,7 +3,7 @@ txe,bench_encoder_frame_cycles,258
 txe,bench_frame_cycles,288
 txe,bench_steady_from_ns,5002
 txe,bench_steady_to_ns,9801
-txe,cell_area_um2,7572.84
+txe,cell_area_um2,7572.76
 txe,core_area_um2,61545
 txe,die_area_um2,64255
 txe,excepted_endpoints,12526
@@ -12,11 +12,11 @@ txe,hold_slack_ns,0.010001
 txe,max_delays_ns,12.361
 txe,multicycles,5
 txe,period_ns,1.111
-txe,power_mw,52.0256
-txe,setup_slack_ns,0.00152
+txe,power_mw,52.0258
+txe,setup_slack_ns,0.010062
 txe,synth_cells,58127
 txe,timed_endpoints,38779
-txe,wire_length_um,645650
+txe,wire_length_um,645639
 txe-eco1,bench_encoder_frame_cycles,258
 txe-eco1,bench_frame_cycles,288
 txe-eco1,bench_steady_from_ns,5002

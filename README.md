@@ -31,7 +31,7 @@ with its build folder empty, and one command there, build the release and run it
 | 1.2 | ce40a0b | ECO 1 on 1.1's final database: DAC_TEST | `make signoff NUM_CORES=14` (= `make release-1.2`) | runs/release-1.2.rst |
 | 1.3 | 11ab61c | base-layer ECO on 1.2: 24 groups of spare cells | `setarch $(uname -m) -R make signoff NUM_CORES=14` (= `make release-1.3`) | runs/release-1.3.rst |
 | 1.4 | 0a57410 | metal-only ECO 2 on 1.3: CTRL.CRC_ERR | `setarch $(uname -m) -R make signoff NUM_CORES=14` (= `make release-1.4`) | runs/release-1.4.rst |
-| head | 55c707e (run iso5) | the power revision and the isolation mend, signed off by the sign-off command; no release cut | see below | runs/iso.rst, runs/release-2.0.rst |
+| head | 9facbfa's flow (run clean16) | the power revision and the isolation mend, signed off by the sign-off command; no release cut | see below | runs/clean16.rst, runs/iso.rst, runs/release-2.0.rst |
 
 For example, release 1.4:
 
@@ -66,20 +66,25 @@ of the BIST's busy. The isolation mend puts the 57 clamps that feed clk_core reg
 ``pmc_iso`` itself, and stops the transmitter while the synchronised isolation is set
 (interface specification, Power controller).
 
-Head's layout is run iso5: `make signoff NUM_CORES=14` from an empty build folder in a
-worktree of 8122aca, moved to 19b9d0d during detailed routing (the two files that changed are read by the ECO stage; the clock stage, already run, reads
-the same value from them),
-stopped in its ECO stage, and started again from the routed database at 55c707e with `make -o
-route signoff NUM_CORES=14`. Its placed, clock-tree, global-route and routed databases are
-those of run iso4 bit for bit, which took iso2's placement through the same stages (runs/iso.rst).
-The clock stage of a814e84 copies the gates too wide for one cell before the tree and gives
-each later copy of a gate the tree's nearest leaf; every ECO round cuts clock nets over 55 ps
-at SS on its extracted wires; the ECO stage has two functional rounds; timing repair holds the
-isolation clamps in every stage. iso5's sign-off run (`signoff run signoff/txe.toml -j 14
---record`, 816 s) gave **SIGNOFF PASS**, 29 passed (frozen, antenna, rebuilt, levels and record
-not applicable), with runs/signoff.csv's txe row now iso5's figures. Its release parts: the power goals (standard cells 12.78 mW), gate checks, netlist simulations, own checks but the clock check, spare check, flat power intent and their planted faults, views and picture passed; the own clock check failed on the plan's clk_core targets (runs/iso.rst). iso5's final
-layout is in runs/iso5.png, drawn by `make picture-final`, with the clock gates as green
-squares. The ECO scripts, patches and sign-off configurations of releases 1.2 to 1.4 are in
+Head's layout is run clean16: `make signoff NUM_CORES=14` from an empty build folder in a
+fresh worktree of 9facbfa (runs/clean16.rst). Its sign-off run (`signoff run signoff/txe.toml
+-j 14 --record`, 747 s) gave **SIGNOFF PASS**, 29 passed (frozen, antenna, rebuilt, levels and
+record not applicable), and runs/signoff.csv's txe row holds its figures. Every release part
+passed but the own clock check, which failed on the plan's clk_core targets at SS and FF, so
+that make ended with status 2. From 5753a1d on, tb/pending lists these four misses (clk_core
+insertion and skew at SS and FF): the clock check still measures them, prints each as a listed
+miss with its figure and ends OPEN, while a miss without a row, a row under which nothing
+fails and a row it can't read fail it (`make check-clocks-fault`); `make signoff` ends with one
+verdict line, FAIL, OPEN or PASS. The release parts again at 5753a1d on clean16's final
+database (`make -o final signoff`, the default thread count) ended `signoff: OPEN: every part
+passed but for the 4 listed misses above`, with exit 0; its sign-off run gave SIGNOFF PASS
+again with the same figures (runs/clean16.rst). No whole `make signoff` of 5753a1d from an
+empty build folder was run; its flow scripts are those of 9facbfa, and at 14 threads its flow
+is clean16's. clean16 differs from the first signed-off layout of this design, iso5 (55c707e, built in
+another checkout path), from the ECO stage's second functional round on: 3 cells there for
+iso5's 4, and setup +10.1 ps at SS for +1.5 (runs/iso.rst, runs/clean16.rst). The final
+layout's picture, drawn by `make picture-final` with the clock gates as green squares, is
+runs/iso5.png, the same bytes for both runs. The ECO scripts, patches and sign-off configurations of releases 1.2 to 1.4 are in
 eco/ and signoff/ as those releases left them, outside head's build and CI; they run at their
 release commits in the table above.
 
@@ -87,36 +92,38 @@ release commits in the table above.
 
 Release 1.4's figures are from release-1.4 at 0a57410 (sign-off of txe-eco2, the stage's
 report, its netlist simulations and own checks; runs/release-1.4.rst). Head's figures are
-from iso5 at 55c707e unless they name another run. Figures that rest on the SRAMs' typical-only views are estimates.
+from clean16 (the flow and sign-off at 9facbfa, the release parts again at 5753a1d) unless they
+name another run. Figures that rest on the SRAMs' typical-only views are estimates.
 
-| target | specification | release 1.4 (release-1.4) | head (iso5 at 55c707e) |
+| target | specification | release 1.4 (release-1.4) | head (clean16) |
 |---|---|---|---|
-| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame (iso5) |
-| function | self-checking bench from the specification | bench (17 items, crcerr included), coverage (99.8%, 99.0%), mutants (96.7%, 95.0%) and gatesim pass | bench 17 of 17, the bank BIST and isolation testbenches, coverage (99.8%, 99.1%), mutants (100%, 85.0%: three SRAM gate enables that cost only power), gatesim 24 of 24 pass; gate checks pass, every planted fault caught (iso5) |
-| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.2 ps, TT +218.6, FF +295.0 in func (txoff +33.1 at SS); the armed path +39.7 ps in the stage | met: SS +1.5 ps, TT +184.1, FF +253.9 in func and txoff (iso5) |
-| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +25.7 ps, TT +16.8, FF +8.9 | met: SS +30.3 ps, TT +17.1, FF +10.0 (iso5) |
-| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,242.6 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps | setup +2,449.2 ps at SS; hold SS +30.3, TT +17.1, FF +10.0 ps (iso5) |
-| slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner (iso5) |
-| clock pins | 60 ps slew at TT; port skew bars | 35.9 ps; passes; the changed leaf 18.1 ps | met: 43.7 ps at TT, 0 of 4,308 pins over; port skew bars pass (iso5) |
-| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass | **not met**: clk_core 264.3 to 398.9 ps, skew 134.5 ps at SS (183.2 to 312.9 ps, skew 129.7 ps at FF), the latest the coefficient pair's registers; clk_dac and clk_reg pass, means 291.4 and 288.7 ps (iso5, own check) |
-| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.10%, VDD_TX 2.12%, VSS 2.22% (estimates) | VDD 1.31%, VDD_TX 1.12%, VSS 1.19% at peak, bar 2.4% (estimates, iso5) |
-| power | at the workload; release 2.0: at most 57.0 mW at TT | 64.99 mW at TT (estimate) | 52.03 mW at TT, goal 57.0 met (estimate, iso5) |
-| standard-cell power | release 2.0: at most 90% of release 1.4's, power less macro power | about 18.1 mW (estimate) | 12.78 mW, bound 16.25 met (iso5, own check) |
-| leakage | release 2.0: at most 2% above release 1.4's | 1.472 mW (estimate) | 1.477 mW, bound 1.501 met (estimate, iso5) |
-| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; routing, drc (83,909 stock markers, not judged) and lvs pass | 0 router violations; routing, drc (84,259 stock markers, not judged) and lvs pass (iso5) |
-| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv (against the patched RTL), rtl, crossings, structure pass | equiv, rtl, crossings (``pmc_iso`` through its synchroniser alone) and structure pass (iso5) |
-| spare cells | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | spare check passes with the 17 spares in use held as logic | spare check and its planted faults pass on the final database (worst 45.6 um VDD_TX, 47.3 um VDD, iso5) |
-| cells | about 50,000 (ceiling 100,000) | 51,633 logic cells and 926 spares and ties, 4,290 flip-flops and 124 spare (17 spares in use) | 54,187 logic cells, 4,308 flip-flops, 926 spares and ties; cell area 7,572.8 um2 (iso5) |
-| outline | about 4:1 at 52%; die at most 64,500 um2 | unchanged; 53.9% placed | unchanged (iso5) |
-| SLVT share | at most 25% of cells | 641 of 59,328 (1.1%) | own check passes (iso5) |
-| layers, bumps | signals to M7; M8, M9 power; 50 um bumps | met; bump check passes | met; bump check passes (iso5) |
-| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; chain 9 at 420 links; an error armed across power-down | power-state, reset and scan flush (chain 9 at 423 links) pass on the final netlist (iso5) |
-| UPF | upf/txe.upf held to the final database; flat power intent by instance | flat file names 64 clamps, the new spare_aon1_and2_0 among them | the hierarchical UPF check passes on the final database (spare cells by their group's name); the flat power intent (two strategies, 64 clamp inputs) passes, and each of its 7 planted faults fails for its stated reason (iso5) |
+| throughput | one frame every 288 core cycles or fewer | 288 cycles a frame | 288 cycles a frame (clean16) |
+| function | self-checking bench from the specification | bench (17 items, crcerr included), coverage (99.8%, 99.0%), mutants (96.7%, 95.0%) and gatesim pass | bench 17 of 17, the bank BIST and isolation testbenches, coverage (99.8%, 99.1%), mutants (100%, 85.0%: three SRAM gate enables that cost only power), gatesim 24 of 24 pass; gate checks pass, every planted fault caught (clean16) |
+| clk_core setup | 1.111 ns, 3% uncertainty, SS, 5% derate | met: SS +30.2 ps, TT +218.6, FF +295.0 in func (txoff +33.1 at SS); the armed path +39.7 ps in the stage | met: SS +10.1 ps, TT +183.2, FF +252.6 in func and txoff (clean16) |
+| hold, func and txoff | 8 ps uncertainty, SS, TT, FF | met: SS +25.7 ps, TT +16.8, FF +8.9 | met: SS +30.3 ps, TT +17.0, FF +10.0 (clean16) |
+| shift | 100 MHz, `scan_en` timed, SS, TT, FF | setup +2,242.6 ps at SS; hold SS +21.8, TT +16.0, FF +8.9 ps | setup +2,448.0 ps at SS; hold SS +30.3, TT +17.0, FF +10.0 ps (clean16) |
+| slew, capacitance | Liberty and SDC limits | met at every corner | met at every corner (clean16) |
+| clock pins | 60 ps slew at TT; port skew bars | 35.9 ps; passes; the changed leaf 18.1 ps | met: 43.7 ps at TT, 0 of 4,308 pins over; port skew bars pass (clean16) |
+| clock tree (plan) | clk_core insertion <= 300 ps, skew <= 50 ps; clk_dac and clk_reg mean within 30 ps of clk_core's | clk_core 244.7 to 285.3 ps, skew 40.7 ps at SS (44.2 at FF); clk_dac and clk_reg pass | **not met**, listed open in tb/pending: clk_core 264.3 to 398.9 ps, skew 134.6 ps at SS (183.2 to 312.9 ps, skew 129.8 ps at FF), the latest the coefficient pair's registers; clk_dac and clk_reg pass, means 291.3 and 288.7 ps (clean16, own check) |
+| static IR drop | at most 3% per rail at 1.25 x peak | VDD 1.10%, VDD_TX 2.12%, VSS 2.22% (estimates) | VDD 1.31%, VDD_TX 1.12%, VSS 1.19% at peak, bar 2.4% (estimates, clean16) |
+| power | at the workload; release 2.0: at most 57.0 mW at TT | 64.99 mW at TT (estimate) | 52.03 mW at TT, goal 57.0 met (estimate, clean16) |
+| standard-cell power | release 2.0: at most 90% of release 1.4's, power less macro power | about 18.1 mW (estimate) | 12.78 mW, bound 16.25 met (clean16, own check) |
+| leakage | release 2.0: at most 2% above release 1.4's | 1.472 mW (estimate) | 1.477 mW, bound 1.501 met (estimate, clean16) |
+| routing, DRC, LVS | no marker; every pin on its net | 0 router violations; routing, drc (83,909 stock markers, not judged) and lvs pass | 0 router violations; routing, drc (84,275 stock markers, not judged) and lvs pass (clean16) |
+| equivalence, crossings | final netlist equal to synthesis and RTL; every crossing listed | equiv (against the patched RTL), rtl, crossings, structure pass | equiv, rtl, crossings (``pmc_iso`` through its synchroniser alone) and structure pass (clean16) |
+| spare cells | every placed cell within 50 um of a group on its own supply; inputs tied, outputs unloaded, on the rail of their region, off chains and trees | spare check passes with the 17 spares in use held as logic | spare check and its planted faults pass on the final database (worst 45.6 um VDD_TX, 47.3 um VDD, clean16) |
+| cells | about 50,000 (ceiling 100,000) | 51,633 logic cells and 926 spares and ties, 4,290 flip-flops and 124 spare (17 spares in use) | 54,187 logic cells, 4,308 flip-flops, 926 spares and ties; cell area 7,572.8 um2 (clean16) |
+| outline | about 4:1 at 52%; die at most 64,500 um2 | unchanged; 53.9% placed | unchanged (clean16) |
+| SLVT share | at most 25% of cells | 641 of 59,328 (1.1%) | 589 of 62,590 (0.9%); own check passes (clean16) |
+| layers, bumps | signals to M7; M8, M9 power; 50 um bumps | met; bump check passes | met; bump check passes (clean16) |
+| netlist simulations | power-state, reset and scan flush on the final netlist | all pass; chain 9 at 420 links; an error armed across power-down | power-state, reset and scan flush (chain 9 at 423 links) pass on the final netlist (clean16) |
+| UPF | upf/txe.upf held to the final database; flat power intent by instance | flat file names 64 clamps, the new spare_aon1_and2_0 among them | the hierarchical UPF check passes on the final database (spare cells by their group's name); the flat power intent (two strategies, 64 clamp inputs) passes, and each of its 7 planted faults fails for its stated reason (clean16) |
 
 ## Closed and open
 
 Closed at head:
-- Head's layout signed off: run iso5 (55c707e) gave SIGNOFF PASS. The clock pin slew that
+- Head's layout signed off: run clean16, one `make signoff NUM_CORES=14` from a fresh worktree
+  of 9facbfa, gave SIGNOFF PASS, as had iso5 (55c707e) before it. The clock pin slew that
   failed run iso3 (77.5 ps) reads 43.7 ps at TT; the clamps keep their RVT cells, so the
   hierarchical UPF check passes on the final database, the spare cells taking their domain from
   their group's name, and every planted flat-UPF fault fails for its stated reason
@@ -153,14 +160,20 @@ Closed at head:
   and survivors 1 and 103.
 
 Open:
-- The plan's clk_core tree targets are not met on the routed database (own check, iso5:
-  clk_core 264.3 to 398.9 ps, skew 134.5 ps at SS, against at most 300 and 50 ps); the tree balances to 303.1 ps on placement estimates, and the routed always-on
-  taps come later than the gated ones. Closing them needs the tree balanced on routed wires
+- The plan's clk_core tree targets are not met on the routed database (own check, clean16:
+  clk_core 264.3 to 398.9 ps, skew 134.6 ps at SS, 183.2 to 312.9 ps, skew 129.8 ps at FF,
+  against at most 300 and 50 ps); tb/pending lists the four misses, so the clock check and
+  `make signoff` report them with their figures and end OPEN. The tree balances to 303.1 ps on
+  placement estimates, and the routed always-on taps come later than the gated ones. Closing them needs the tree balanced on routed wires
   inside a tap, which the ECO stage's tune, moving whole taps, does not do.
-- Setup at SS is +1.5 ps (iso5), against release 1.4's +30.2 ps: the worst path runs from a
-  bank BIST comparator's copy of busy to its mismatch register, and a gate enable from the
-  same copies needed the ECO stage's second functional round (-9.6 ps after the first). The
-  margin is thin; it was not analysed further.
+- Setup at SS is +10.1 ps (clean16, from coefficient register ``coef[52]`` to pair 0's
+  precoder lookahead), against release 1.4's +30.2 ps; in iso5 it was +1.5 ps, from a bank
+  BIST comparator's copy of busy to its mismatch register, and a gate enable from the same
+  copies needed the ECO stage's second functional round in both runs (-9.6 and -10.1 ps after
+  the first). The margin is thin; it was not analysed further.
+- A make signoff in another checkout path gives another final database: clean16 and iso5, with
+  the same flow scripts, part from the ECO stage's second functional round on. Sign-off
+  figures hold for the run that made them, not bit for bit for another path.
 - No release has been cut from head; the release bars (`--release`) were not run.
 - The ECO stage's shift round adds hold buffers on shared segments of long functional paths
   (iso2: a comparator path went from about -40 to -126.1 ps at SS), which the functional round
@@ -199,16 +212,21 @@ testbench run on RTL with the clock gate checks bound (`make gate-checks`), earl
 sign-off on the placed database, the own checks that hold a placed database with the UPF
 check and its planted faults, and the spare stage on the placed database with the spare check
 and its planted faults. It prints one line a step with its time and `ci: N passed, M failed`.
-The CI of 055cd64 passed its 8 steps in 17 min from a fresh clone with an empty HOME, on the
-development machine at low priority beside the release parts of iso5 (placement and the
-function checks side by side 617 s, gate checks 82 s, early sign-off 75 s, placed checks with
-the UPF faults 128 s, spare check 126 s); later commits change only documents and records.
+The CI of 5753a1d passed its 8 steps in about 18 min from a fresh clone with an empty HOME, on
+the development machine at low priority beside the release parts of clean16 (placement and the
+function checks side by side 725 s, gate checks 75 s, early sign-off 62 s, placed checks with
+the UPF faults 107 s, spare check 112 s); later commits change only documents and records.
 Release 1.4's CI took 28 min.
 
-`make signoff NUM_CORES=14` builds head from a clean checkout: the flow to GDS with
-its ECO stage, `signoff run signoff/txe.toml --record`, the netlist simulations, the own
-checks, the spare check, the flat power intent, the views and the picture. Each part's time
-goes to build/signoff_time.txt and the flow's stage times to build/stage_times.txt.
+`make signoff` builds head from a clean checkout: the flow to GDS with its ECO stage,
+`signoff run signoff/txe.toml --record`, the netlist simulations, the own checks, the spare
+check, the flat power intent, the views and the picture. The flow runs on 14 threads unless
+`NUM_CORES` names another count; its databases repeat only at the same count, and every layout
+named here was built with 14. Each part's time goes to build/signoff_time.txt, its output to
+build/signoff_parts/, and the flow's stage times to build/stage_times.txt. The last lines
+print every miss that tb/pending lists as open, with the figure this run measured, and one
+verdict: `signoff: FAIL` with the parts that failed (make exits 2), `signoff: OPEN` when every
+part passed but for listed misses (exit 0), or `signoff: PASS` when nothing is open.
 
 | command | what it does |
 |---|---|
@@ -218,7 +236,8 @@ goes to build/signoff_time.txt and the flow's stage times to build/stage_times.t
 | `make eco` | the ECO stage on the routed database: its parasitics, a round in shift that first tunes the clock taps on them (`ECO_CLOCK=0` leaves the tree alone), two in func, each round cutting clock nets over 55 ps at SS on its extracted wires, and a shift check round that routes only if it finds something to repair, then threshold-voltage swaps for the last hold paths (`ECO_REPAIR=0` reports the routed timing only) |
 | `make final` | fill, final report and GDS of the ECO result |
 | `make signoff` | the release run above |
-| `make checks`, `make checks-placed` | own checks on the latest database (domains, SLVT share, utilisation, floorplan, bumps, clocks, UPF), or those that hold a placed one |
+| `make checks`, `make checks-placed` | own checks on the latest database (domains, SLVT share, utilisation, floorplan, bumps, clocks, UPF), or those that hold a placed one; the clock check prints a miss that tb/pending lists (`own:check_clocks:CORNER:CLOCK:ITEM`) as a listed miss with its figure and ends OPEN |
+| `make check-clocks-fault` | the clock check at SS on tb/pending with a row under which nothing fails, with a row it can't read, and without its clock rows; each must fail it for its own reason |
 | `make check-power-goals`, `make check-power-goals-fault` | release 2.0's standard-cell power bound and each SRAM's counted power on a sign-off run's report (scripts/check_power_goals.py); the same on a copy with one frame buffer's row lowered, which must fail |
 | `make gate-checks`, `make gate-checks-faults` | every run of the testbench on RTL with the clock gate checks of tb/txe_gate_checks.sv bound, and every checker seen once; each gate group's planted enable fault (tests/faults/gate_*.patch, applied to a copy), which its checks must catch |
 | `make check-upf-fault` | the UPF check on each planted bad UPF in tests/faults (upf_*.patch) and on a copy of the database with one planted fault (upf_db_*.tcl), each of which must fail |
